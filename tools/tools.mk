@@ -51,3 +51,7 @@ define equivalence
 	cd $(realpath $(BUILD_DIR))/$(1)/equivalence && $(EQUIVALENCE) --config job.yaml
 endef
 comma := ,
+
+# simulation of a file list, for the scan and reset checks
+# $(call simulate,FILE_LIST,TOP)
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --threads 4 -notimingchecks
