@@ -1,0 +1,152 @@
+MAKEFLAGS += --no-builtin-rules
+.SUFFIXES:
+
+LEVEL ?= fe_slice
+THREADS ?= 4
+BUILD_DIR ?= build
+OUT = $(BUILD_DIR)/$(LEVEL)
+
+-include tools/tools.mk
+-include model/model.mk
+-include scripts/checks.mk
+
+RTL_FILES ?= rtl/fe_pkg.sv $(filter-out rtl/fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL := rtl/maduraite_fe.sv $(wildcard rtl/fe_crossbar*.sv rtl/fe_xbar_*.sv rtl/fe_vlan_*.sv rtl/fe_out_stage*.sv rtl/fe_top_*.sv rtl/fe_ctl_*.sv)
+RTL_fe_slice := $(filter-out $(TOP_RTL),$(RTL_FILES))
+RTL_maduraite_fe := $(RTL_FILES)
+COMMON_FLOW := flow/load.tcl flow/$$*.tcl
+SLICE_VIEWS := $(addprefix $(BUILD_DIR)/fe_slice/,fe_slice.lef fe_slice_slow.lib fe_slice_fast.lib)
+LEVEL_INPUTS_fe_slice :=
+LEVEL_INPUTS_maduraite_fe := $(SLICE_VIEWS)
+LEVEL_LAYOUTS_fe_slice :=
+LEVEL_LAYOUTS_maduraite_fe := $(BUILD_DIR)/fe_slice/fe_slice.gds
+
+export THREADS BUILD_DIR
+
+# SRAM timing views
+# The libraries give the read-data load limit in farads against a unit of pF, which reads as no load at
+# all. Synthesis and layout take copies with the limit in pF (0.064, the top of the macros' load tables).
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(BUILD_DIR)/lib/$(master)_$(corner).lib))
+
+.PHONY: synth floorplan scan pdn place cts route final views eco all picture equivalence clean-level FORCE
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/1_floorplan.odb
+scan: $(OUT)/2_scan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb
+cts: $(OUT)/5_cts.odb
+route: $(OUT)/6_route.odb
+final: $(OUT)/final.def
+views: $(OUT)/views.done
+eco: $(OUT)/7_eco.odb
+all: final views
+
+# a picture of a stage's layout
+STAGE ?= 4_place
+picture: $(OUT)/$(STAGE).def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(OUT)/$(STAGE).png WIDTH=2400 openroad -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
+	@echo $(OUT)/$(STAGE).png
+
+# A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the sums
+# of its inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+STAMP_TEXT = $(TOOL_VERSIONS) $(PLATFORM_DIR)
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+define layout
+	LEVEL=$* $(PNR_RUN) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }
+endef
+
+$(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+# synthesis
+$(BUILD_DIR)/%/synth.stamp: $$(RTL_$$*) $(SRAM_LIBS) constraints/$$*_func.sdc constraints/$$*.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.stamp
+	$(SYNTH_RUN) $* $(@D) $(RTL_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth_counts.rpt
+
+# layout stages, each on the database of the one before
+$(BUILD_DIR)/%/floorplan.stamp: $(BUILD_DIR)/%/synth.v $(SRAM_LIBS) flow/floorplan.tcl flow/floorplan_$$*.tcl $(COMMON_FLOW) constraints/$$*_func.sdc constraints/$$*.sdc $$(LEVEL_INPUTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/scan.stamp: $(BUILD_DIR)/%/1_floorplan.odb flow/scan.tcl $(COMMON_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/pdn.stamp: $(BUILD_DIR)/%/2_scan.odb flow/pdn.tcl $(COMMON_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl $(COMMON_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl $(COMMON_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/5_cts.odb flow/route.tcl $(COMMON_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/final.stamp: $(BUILD_DIR)/%/6_route.odb flow/final.tcl flow/gds.py $(COMMON_FLOW) $$(LEVEL_LAYOUTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/6_route.odb flow/eco.tcl $(COMMON_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/%/1_floorplan.odb: $(BUILD_DIR)/%/floorplan.stamp
+	$(call layout,floorplan)
+
+$(BUILD_DIR)/%/2_scan.odb: $(BUILD_DIR)/%/scan.stamp
+	$(call layout,scan)
+
+$(BUILD_DIR)/%/3_pdn.odb: $(BUILD_DIR)/%/pdn.stamp
+	$(call layout,pdn)
+
+$(BUILD_DIR)/%/4_place.odb: $(BUILD_DIR)/%/place.stamp
+	$(call layout,place)
+
+$(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/cts.stamp
+	$(call layout,cts)
+
+$(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/route.stamp
+	$(call layout,route)
+
+$(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/final.stamp
+	$(call layout,final)
+	$(PYTHON_EXE) flow/gds.py $* $(@D) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+
+$(BUILD_DIR)/%/7_eco.odb: $(BUILD_DIR)/%/eco.stamp
+	$(call layout,eco)
+
+# abstract and timing views, one corner a session
+$(BUILD_DIR)/%/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl
+	LEVEL=$* CORNER=slow $(PNR_RUN) flow/views.tcl > $(@D)/views_slow.log 2>&1 || { tail -20 $(@D)/views_slow.log; exit 1; }
+	LEVEL=$* CORNER=fast $(PNR_RUN) flow/views.tcl > $(@D)/views_fast.log 2>&1 || { tail -20 $(@D)/views_fast.log; exit 1; }
+	@touch $@
+
+$(SLICE_VIEWS): $(BUILD_DIR)/fe_slice/views.done
+	@test -s $@
+
+$(BUILD_DIR)/fe_slice/fe_slice.gds: $(BUILD_DIR)/fe_slice/final.def
+	@test -s $@
+
+clean-level:
+	rm -rf $(OUT)
+
+FORCE:
+
+# equivalence of the last netlist of the flow to the RTL
+EQUIVALENCE_NETLIST ?= $(OUT)/final.v
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call equivalence,$(LEVEL),$(EQUIVALENCE_NETLIST))

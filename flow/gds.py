@@ -1,0 +1,39 @@
+import os
+import sys
+
+import klayout.db as db
+
+level, build = sys.argv[1], sys.argv[2]
+platform = os.environ["PLATFORM_DIR"]
+
+lefs = [f"{platform}/lef/sg13g2_tech.lef", f"{platform}/lef/sg13g2_stdcell.lef"]
+layouts = [f"{platform}/gds/sg13g2_stdcell.gds"]
+for name in ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"):
+    lefs.append(f"{platform}/lef/{name}.lef")
+    layouts.append(f"{platform}/gds/{name}.gds")
+if level == "maduraite_fe":
+    slice_build = os.path.join(os.path.dirname(build), "fe_slice")
+    lefs.append(f"{slice_build}/fe_slice.lef")
+    layouts.append(f"{slice_build}/fe_slice.gds")
+
+# cells and macros come from their own layouts, the wiring from the DEF
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs
+config.map_file = f"{platform}/sg13g2.map"
+config.macro_resolution_mode = 2
+config.macro_layout_files = layouts
+config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(f"{build}/final.def", options)
+
+# no cell may stay an empty abstract
+top = layout.top_cell()
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT")]
+if empty:
+    sys.exit(f"gds: cells without layout: {', '.join(sorted(empty)[:10])}")
+
+top.name = level
+layout.write(f"{build}/{level}.gds")
+print(f"gds: {build}/{level}.gds, top cell {top.name}")

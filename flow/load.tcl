@@ -1,0 +1,98 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)/$level
+set platform $::env(PLATFORM_DIR)
+source flow/$level.tcl
+
+# libraries
+# slow 1.08 V 125 C, fast 1.32 V -40 C (the SRAMs' fast view is at -55 C)
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $::env(BUILD_DIR)/lib/${macro}_[dict get $macro_corners $corner].lib
+  }
+  foreach block $block_masters {
+    read_liberty -corner $corner $::env(BUILD_DIR)/$block/${block}_${corner}.lib
+  }
+}
+
+# layout views
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block $block_masters {
+  read_lef $::env(BUILD_DIR)/$block/$block.lef
+}
+
+# design
+if {$stage_input eq "synth.v"} {
+  read_verilog $build/synth.v
+  link_design $level
+} else {
+  read_db $build/$stage_input
+}
+
+# constraints
+# Layout leaves the scan enable free, unlike the functional mode, so that shift paths get hold repair, and
+# keeps sram_hold_margin more hold at the SRAMs' inputs, as margin for their models. Timing views take the
+# functional mode as it stands.
+proc read_constraints {} {
+  read_sdc constraints/${::level}_func.sdc
+  if {[info exists ::timing_views]} return
+  unset_case_analysis [get_ports scan_en]
+  set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ A*CLK"]
+  set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $sram_clocks
+}
+read_constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# flops that capture an SRAM's read data, through buffers and inverters
+proc read_capture_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {sg13g2_*dfrbpq*} $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    } elseif {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[read_capture_flops [$output getNet]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# slack and utilization of a stage
+proc write_stage_report {stage} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {sg13g2_fill_*} [$master getName]]} continue
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  set report [open $::build/$stage.rpt w]
+  puts $report [format "setup_wns_ns      %.3f" [sta::worst_slack -max]]
+  puts $report [format "setup_tns_ns      %.3f" [sta::total_negative_slack -max]]
+  puts $report [format "hold_wns_ns       %.3f" [sta::worst_slack -min]]
+  puts $report [format "cell_area_um2     %.0f" $cell_area]
+  puts $report [format "utilization_pct   %.1f" [expr {100.0 * $cell_area / $row_area}]]
+  close $report
+}

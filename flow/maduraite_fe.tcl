@@ -1,0 +1,60 @@
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set block_masters {fe_slice}
+
+# cells left out
+# Registers stay sg13g2_sdfrbpq_1 once swapped, and the wrapper alone instantiates the clock gate.
+set dont_use {
+  sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfbbp_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2
+  sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# floorplan
+set aspect 1.5
+set core_margin_x 0.96
+# Each slice keeps a row height free inside its edges, so 7.5 um between stripes leaves 15 um between
+# their rows.
+set channel 7.5
+set spine_width 190.0
+set vlan_strip 50.0
+set macro_halo 4.0
+set macro_gap 4.0
+
+# pins
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# scan
+set scan_chains {clk {32 33 34 35 36 37 38 39 40 41 42} pclk {43}}
+set max_chain_length 1000
+
+# power grid
+# TopMetal2 carries power alone and drops onto the slices' TopMetal1 straps.
+set grid_pin_layers TopMetal2
+set strap_width 2.2
+set strap_pitch 50.4
+set strap_offset 12.0
+set top_strap_width 10.0
+set top_strap_pitch 60.0
+set top_strap_spacing 6.0
+set top_strap_offset 10.0
+set sram_strap_width 2.0
+# offset from the pin edge, pitch and count
+set sram_edge_straps {2.0 12.0 3}
+set sram_array_straps {52.0 24.0 3}
+
+# placement
+set place_density 0.66
+
+# clock tree
+set sram_clock_advance 0.25
+set cts_cluster_size 8
+set cts_buffer_distance 160
+set cts_max_sink_slew 0.2
+set sram_hold_margin 0.1
+
+# routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set routing_adjustment 0.3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

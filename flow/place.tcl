@@ -1,0 +1,60 @@
+set stage_input 3_pdn.odb
+source flow/load.tcl
+
+# read-data capture along the pin edges
+# Each SRAM's capture flops stand in the two rows beside its pin edge, each flop level with its own pin,
+# so that the read data have the shortest wire. They are fixed before the cells are spread.
+set block [ord::get_db_block]
+set captured 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ni $macro_masters} continue
+  set box [$sram getBBox]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set beside {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    if {[$sram getOrient] eq "R0" && [$row_box yMax] <= [$box yMin] - $halo} {
+      lappend beside [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+    } elseif {[$sram getOrient] eq "MX" && [$row_box yMin] >= [$box yMax] + $halo} {
+      lappend beside [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+    }
+  }
+  set beside [lmap entry [lsort -integer -index 0 $beside] { lindex $entry 1 }]
+  foreach iterm [$sram getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set flops [read_capture_flops [$iterm getNet]]
+    if {[llength $flops] != 1} continue
+    set flop [lindex $flops 0]
+    regexp {\[([0-9]+)\]} [[$iterm getMTerm] getName] -> bit
+    set row [lindex $beside [expr {$bit % 2}]]
+    set width [[$flop getMaster] getWidth]
+    set x [expr {[[$iterm getBBox] xCenter] - $width / 2}]
+    set origin [[$row getBBox] xMin]
+    set site [[$row getSite] getWidth]
+    set x [expr {$origin + (($x - $origin) / $site) * $site}]
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    incr captured
+  }
+}
+puts "read-data capture flops fixed: $captured"
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/place_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $build/place_timing.rpt
+write_stage_report place
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+write_verilog $build/placed.v

@@ -1,0 +1,69 @@
+set ::clock_tree_built 1
+set stage_input 5_cts.odb
+source flow/load.tcl
+
+# antenna diodes at the blocks
+# A block's abstract carries no antenna values, so a diode goes beside each of its inputs and beside each
+# gate that one of its outputs drives. Nets that run straight to a port of the die are left out, since they
+# only span the gap to the edge.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} continue
+    if {[$iterm isInputSignal]} {
+      set pins [list $iterm]
+    } else {
+      set pins [lmap load [$net getITerms] { if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { set load } else continue }]
+    }
+    foreach pin $pins {
+      set cell [odb::dbInst_create $block $diode "block_antenna_$diodes"]
+      set box [$pin getBBox]
+      $cell setLocation [$box xCenter] [$box yCenter]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+if {$diodes > 0} {
+  puts "antenna diodes at blocks: $diodes"
+  global_connect
+  detailed_placement
+}
+
+# global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $build/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold
+
+# antenna diodes on the global routes
+repair_antennas sg13g2_antennanp
+detailed_placement
+check_placement
+
+# detailed route, then repair on extracted wires
+set top_layer [lindex [split $signal_layers -] end]
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer
+repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+
+# fill, then a check of the whole route
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $build/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer
+check_antennas
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $build/route_timing.rpt
+write_stage_report route
+
+write_db $build/6_route.odb
+write_verilog -remove_cells $fill_cells $build/routed.v
