@@ -1,0 +1,243 @@
+# kit views
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The platform's technology LEF is read, since the router's DEF names its generated via rules.
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(KIT_SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(KIT_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+KIT_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(KIT_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(KIT_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+CORNER_NAME_slow := slow_1p08V_125C
+CORNER_NAME_fast := fast_1p32V_m40C
+
+# levels and make functions
+BUILD_DIR ?= build
+CHECKS_OUT := $(BUILD_DIR)/checks
+CHECK_TIMEOUT ?= 3600
+LEVELS := fe_slice maduraite_fe
+MODES := func shift mbist
+each_target = @status=0; for target in $(1); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+need_tool = @$(if $(value $(1)),true,echo "tools/tools.mk defines no $(1)"; exit 1)
+design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# products of the flow and of a whole sign-off run
+SYNTH_NETLIST_fe_slice ?= $(BUILD_DIR)/fe_slice/synth.v
+SYNTH_NETLIST_maduraite_fe ?= $(BUILD_DIR)/maduraite_fe/synth.v
+FLOORPLAN_DEF_fe_slice ?= $(BUILD_DIR)/fe_slice/2_scan.def
+FLOORPLAN_DEF_maduraite_fe ?= $(BUILD_DIR)/maduraite_fe/2_scan.def
+PLACED_DEF_fe_slice ?= $(BUILD_DIR)/fe_slice/4_place.def
+PLACED_DEF_maduraite_fe ?= $(BUILD_DIR)/maduraite_fe/4_place.def
+ROUTED_DEF_fe_slice ?= $(BUILD_DIR)/fe_slice/final.def
+ROUTED_DEF_maduraite_fe ?= $(BUILD_DIR)/maduraite_fe/final.def
+SLICE_LEF ?= $(BUILD_DIR)/fe_slice/fe_slice.lef
+SIGNOFF_OUT_fe_slice ?= build/signoff/fe_slice
+SIGNOFF_OUT_maduraite_fe ?= build/signoff/maduraite_fe
+FINAL_NETLIST_fe_slice ?= $(SIGNOFF_OUT_fe_slice)/layout/final.v
+FINAL_NETLIST_maduraite_fe ?= $(SIGNOFF_OUT_maduraite_fe)/layout/final.v
+FINAL_GDS_maduraite_fe ?= $(BUILD_DIR)/maduraite_fe/maduraite_fe.gds
+mode_sdc ?= constraints/$(1)_$(2).sdc
+FLOW_NETLISTS_fe_slice ?= $(addprefix $(BUILD_DIR)/fe_slice/,synth.v floorplan.v placed.v cts.v routed.v final.v)
+FLOW_NETLISTS_maduraite_fe ?= $(addprefix $(BUILD_DIR)/maduraite_fe/,synth.v floorplan.v placed.v cts.v routed.v final.v)
+
+# floorplan and scan targets
+FLOORPLAN_fe_slice = LEVEL=fe_slice SRAM_COUNT=4 PARTITION_COUNT=0 \
+  UTILIZATION_PCT=63 UTILIZATION_TOLERANCE_PCT=1 FLOW_SETTINGS=flow/fe_slice.tcl \
+  PIN_SIDES='desc_* west * east' CHAIN_COUNT=8 CHAIN_MAX_FLOPS=1000 \
+  SIGNAL_TOP_LAYER=Metal5 SUPPLY_TOP_LAYER=TopMetal1 \
+  LEFS='$(KIT_LEFS)'
+FLOORPLAN_maduraite_fe = LEVEL=maduraite_fe SRAM_COUNT=5 PARTITION_COUNT=4 PARTITION_CHAINS=8 CHANNEL_MAX_UM=40 \
+  UTILIZATION_PCT=62 UTILIZATION_TOLERANCE_PCT=1 FLOW_SETTINGS=flow/maduraite_fe.tcl \
+  PIN_SIDES='desc* west res* east apb_* north oam_* north clk north pclk north rst_n north presetn north test_mode south scan_* south mbist_* south' \
+  CHAIN_COUNT=44 CHAIN_MAX_FLOPS=1000 \
+  SIGNAL_TOP_LAYER=TopMetal1 SUPPLY_TOP_LAYER=TopMetal2 \
+  LEFS='$(KIT_LEFS) $(SLICE_LEF)'
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(call each_target,$(addprefix check-floorplan-,$(LEVELS)))
+
+# utilization on the floorplan after the scan swap, the rest on the stitched placement, layers on the routing once there is one
+floorplan_run = $(FLOORPLAN_$(1)) CHECKS='$(2)' DEF=$(3) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-%:
+	@status=0; \
+	$(call floorplan_run,$*,utilization,$(FLOORPLAN_DEF_$*)) || status=1; \
+	$(call floorplan_run,$*,keepouts pins macros chains,$(PLACED_DEF_$*)) || status=1; \
+	$(call floorplan_run,$*,layers,$(or $(wildcard $(ROUTED_DEF_$*)),$(PLACED_DEF_$*))) || status=1; \
+	exit $$status
+
+# scan shift through every chain of the final netlists
+SCAN_NETLISTS_fe_slice = $(FINAL_NETLIST_fe_slice)
+SCAN_NETLISTS_maduraite_fe = $(FINAL_NETLIST_fe_slice) $(FINAL_NETLIST_maduraite_fe)
+SCAN_HOLD_fe_slice = scan_en 1 rst_n 1 mbist_en 0
+SCAN_HOLD_maduraite_fe = test_mode 1 scan_en 1 rst_n 1 presetn 1 mbist_en 0
+SCAN_CLOCKS_fe_slice = clk
+SCAN_CLOCKS_maduraite_fe = clk pclk
+
+.PHONY: scan-sim
+scan-sim:
+	$(call each_target,$(addprefix scan-sim-,$(LEVELS)))
+
+scan-sim-%:
+	$(call need_tool,simulate)
+	mkdir -p $(CHECKS_OUT)/scan/$*
+	timeout $(CHECK_TIMEOUT) yosys -q -p "$(foreach lib,$(KIT_LIBS_slow),read_liberty -lib $(lib);) read_slang $(SCAN_NETLISTS_$*) --top $*; tee -q -o $(CHECKS_OUT)/scan/$*/ports.txt portlist $*"
+	PORTS=$(CHECKS_OUT)/scan/$*/ports.txt TOP=$* CLOCKS='$(SCAN_CLOCKS_$*)' HOLD='$(SCAN_HOLD_$*)' PERIOD_NS=40 CHAIN_DEPTH=1100 \
+	  BENCH=$(CHECKS_OUT)/scan/$*/scan_tb.sv tclsh scripts/scan_bench.tcl
+	printf '%s\n' $(KIT_MODELS) $(SCAN_NETLISTS_$*) $(CHECKS_OUT)/scan/$*/scan_tb.sv > $(CHECKS_OUT)/scan/$*/files.f
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS_OUT)/scan/$*/files.f,scan_tb) > $(CHECKS_OUT)/scan/$*/sim.log 2>&1 || { tail -40 $(CHECKS_OUT)/scan/$*/sim.log; exit 1; }
+	grep -E '^(chain|FAIL)' $(CHECKS_OUT)/scan/$*/sim.log
+	grep '^SCAN PASS' $(CHECKS_OUT)/scan/$*/sim.log && ! grep -q '^FAIL' $(CHECKS_OUT)/scan/$*/sim.log
+
+# four-state reset of the RTL with unknown data inputs
+XPROP_CLOCKS_fe_slice = clk 6.4
+XPROP_CLOCKS_maduraite_fe = clk 6.4 pclk 20
+XPROP_RESETS_fe_slice = rst_n clk 40
+XPROP_RESETS_maduraite_fe = rst_n clk 40 presetn pclk 8
+XPROP_HOLD_fe_slice = scan_en 0 mbist_en 0 slice_id 0
+XPROP_HOLD_maduraite_fe = test_mode 0 scan_en 0 mbist_en 0
+XPROP_QUIET = *valid* *ready* *credit* *enable* *_start apb_psel apb_penable scan_in*
+XPROP_CONTROLS = *_valid *_ready *_credit *_done *_busy *_irq *_pready *_pslverr ctl_event ctl_learn_epochs mbist_fail
+
+.PHONY: xprop
+xprop:
+	$(call each_target,$(addprefix xprop-,$(LEVELS)))
+
+xprop-%:
+	$(call need_tool,simulate)
+	mkdir -p $(CHECKS_OUT)/xprop/$*
+	timeout $(CHECK_TIMEOUT) yosys -q -p "$(foreach lib,$(KIT_LIBS_slow),read_liberty -lib $(lib);) read_slang $(call design_files,$*) --top $*; tee -q -o $(CHECKS_OUT)/xprop/$*/ports.txt portlist $*"
+	PORTS=$(CHECKS_OUT)/xprop/$*/ports.txt TOP=$* CLOCKS='$(XPROP_CLOCKS_$*)' RESETS='$(XPROP_RESETS_$*)' HOLD='$(XPROP_HOLD_$*)' \
+	  QUIET='$(XPROP_QUIET)' CONTROLS='$(XPROP_CONTROLS)' CYCLES=400 BENCH=$(CHECKS_OUT)/xprop/$*/xprop_tb.sv tclsh scripts/xprop_bench.tcl
+	printf '%s\n' $(KIT_MODELS) $(call design_files,$*) $(CHECKS_OUT)/xprop/$*/xprop_tb.sv > $(CHECKS_OUT)/xprop/$*/files.f
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS_OUT)/xprop/$*/files.f,xprop_tb) > $(CHECKS_OUT)/xprop/$*/sim.log 2>&1 || { tail -40 $(CHECKS_OUT)/xprop/$*/sim.log; exit 1; }
+	grep '^XPROP PASS' $(CHECKS_OUT)/xprop/$*/sim.log && ! grep -q '^FAIL' $(CHECKS_OUT)/xprop/$*/sim.log
+
+# flat timing of both levels with their parasitics, one session a mode and corner
+TIMING_RUNS := $(foreach mode,$(MODES),$(mode)-slow $(mode)-fast)
+SLICE_PATHS := u_slice0 u_slice1 u_slice2 u_slice3
+timing_env = MODE=$(1) CORNER=$(CORNER_NAME_$(2)) ROLE=$(2) TOP=maduraite_fe \
+  LIBS='$(KIT_LIBS_$(2))' NETLISTS='$(FINAL_NETLIST_fe_slice) $(FINAL_NETLIST_maduraite_fe)' \
+  SPEF=$(SIGNOFF_OUT_maduraite_fe)/parasitics/$(CORNER_NAME_$(2)).spef \
+  BLOCK_SPEFS='$(foreach path,$(SLICE_PATHS),$(path) $(SIGNOFF_OUT_fe_slice)/parasitics/$(CORNER_NAME_$(2)).spef)' \
+  SDC='$(call mode_sdc,maduraite_fe,$(1))' SRAM_SETUP_MARGIN_NS=0.2
+timing_run = mkdir -p $(CHECKS_OUT)/$(1) && $(call timing_env,$(2),$(3)) CHECKS=$(4) \
+  timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(CHECKS_OUT)/$(1)/$(2)-$(3).log 2>&1; \
+  status=$$?; grep -E '^(ok|FAIL|$(2)/)' $(CHECKS_OUT)/$(1)/$(2)-$(3).log; exit $$status
+
+.PHONY: flat-timing sram-slack clock-slew
+flat-timing:
+	$(call each_target,$(addprefix flat-timing-,$(TIMING_RUNS)))
+
+sram-slack:
+	$(call each_target,$(addprefix sram-slack-,$(TIMING_RUNS)))
+
+clock-slew:
+	$(call each_target,$(addprefix clock-slew-,$(TIMING_RUNS)))
+
+flat-timing-%:
+	@$(call timing_run,flat-timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),flat)
+
+sram-slack-%:
+	@$(call timing_run,sram-slack,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),sram)
+
+clock-slew-%:
+	@$(call timing_run,clock-slew,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),slew)
+
+# wide TopMetal2 spacing on the top's GDS, which holds every TopMetal2 shape
+.PHONY: tm2-spacing
+tm2-spacing:
+	LAYOUT=$(FINAL_GDS_maduraite_fe) TM2_LAYER=134/0 TM2_SPACE_UM=5 TM2_WIDE_UM=5 TM2_RUN_UM=50 \
+	  timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/tm2_spacing.py
+
+# static drop of each level against its share of the specification's 3%
+.PHONY: ir-share
+ir-share:
+	IR_REPORTS='fe_slice $(SIGNOFF_OUT_fe_slice)/report.json 1.5 maduraite_fe $(SIGNOFF_OUT_maduraite_fe)/report.json 1.5' \
+	  IR_TOTAL_PCT=3.0 tclsh scripts/ir_share.tcl
+
+# every own check on its good case, then on its bad case, which must fail
+CASES := tests/cases
+CASES_OUT := $(CHECKS_OUT)/cases
+CASE_FLOORPLAN = LEVEL=case SRAM_COUNT=4 PARTITION_COUNT=0 UTILIZATION_PCT=0.0444 UTILIZATION_TOLERANCE_PCT=0.001 \
+  PIN_SIDES='desc_* west * east' CHAIN_COUNT=2 CHAIN_MAX_FLOPS=2 \
+  SIGNAL_TOP_LAYER=Metal5 SUPPLY_TOP_LAYER=TopMetal1 LEFS='$(KIT_LEFS)' \
+  CHECKS='utilization keepouts pins macros chains layers'
+CASE_TOP_FLOORPLAN = LEVEL=case_top SRAM_COUNT=2 PARTITION_COUNT=2 PARTITION_CHAINS=1 CHANNEL_MAX_UM=40 \
+  PIN_SIDES='desc* west res* east clk north scan_* south' CHAIN_COUNT=3 CHAIN_MAX_FLOPS=1000 CHECKS='keepouts pins macros chains' \
+  FLOW_SETTINGS=$(CASES)/floorplan_good.tcl LEFS='$(KIT_LEFS) $(CASES)/floorplan_partition.lef'
+CASE_TIMING = MODE=func CORNER=slow ROLE=slow TOP=case_top CHECKS='flat sram slew' SRAM_SETUP_MARGIN_NS=0.2 \
+  LIBS='$(KIT_LIBS_slow)' NETLISTS='$(CASES)/timing_block.v $(CASES)/timing_top.v' \
+  SPEF=$(CASES)/timing_top.spef BLOCK_SPEFS='u_block0 $(CASES)/timing_block.spef'
+CASE_TM2 = TECH_LEF=$(word 1,$(KIT_LEFS)) TM2_SPACE_UM=5 TM2_WIDE_UM=5 TM2_RUN_UM=50
+CASE_IR = IR_TOTAL_PCT=3.0 IR_REPORTS='fe_slice $(CASES)/ir_slice.json 1.5 maduraite_fe $(CASES)/ir_top_$(1).json 1.5'
+expect_failure = if $(1) > $(CASES_OUT)/$(2).log 2>&1; then cat $(CASES_OUT)/$(2).log; echo "$(2) passed a bad case"; exit 1; \
+  else grep -E 'FAIL|ERROR' $(CASES_OUT)/$(2).log | head -20; echo "$(2) failed its bad case as it must"; fi
+
+.PHONY: check-cases
+check-cases:
+	$(call need_tool,simulate)
+	mkdir -p $(CASES_OUT)
+	$(CASE_FLOORPLAN) DEF=$(CASES)/floorplan_good.def FLOW_SETTINGS=$(CASES)/floorplan_good.tcl openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	@$(call expect_failure,$(CASE_FLOORPLAN) DEF=$(CASES)/floorplan_bad.def FLOW_SETTINGS=$(CASES)/floorplan_bad.tcl openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,check-floorplan)
+	$(CASE_TOP_FLOORPLAN) DEF=$(CASES)/floorplan_top_good.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	@$(call expect_failure,$(CASE_TOP_FLOORPLAN) DEF=$(CASES)/floorplan_top_bad.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,check-floorplan-top)
+	$(CASE_TIMING) SDC=$(CASES)/timing_good.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	@$(call expect_failure,$(CASE_TIMING) SDC=$(CASES)/timing_bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,timing)
+	LAYOUT=$(CASES)/tm2_good.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py
+	@$(call expect_failure,LAYOUT=$(CASES)/tm2_bad.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py,tm2-spacing)
+	$(call CASE_IR,good) tclsh scripts/ir_share.tcl
+	@$(call expect_failure,$(call CASE_IR,bad) tclsh scripts/ir_share.tcl,ir-share)
+	yosys -q -p "read_liberty -lib $(word 1,$(KIT_LIBS_slow)); read_slang $(CASES)/scan_good.v --top case_scan; tee -q -o $(CASES_OUT)/scan_ports.txt portlist case_scan"
+	PORTS=$(CASES_OUT)/scan_ports.txt TOP=case_scan CLOCKS=clk HOLD='scan_en 1 rst_n 1' PERIOD_NS=40 CHAIN_DEPTH=8 \
+	  BENCH=$(CASES_OUT)/scan_tb.sv tclsh scripts/scan_bench.tcl
+	printf '%s\n' $(KIT_MODELS) $(CASES)/scan_good.v $(CASES_OUT)/scan_tb.sv > $(CASES_OUT)/scan_good.f
+	printf '%s\n' $(KIT_MODELS) $(CASES)/scan_bad.v $(CASES_OUT)/scan_tb.sv > $(CASES_OUT)/scan_bad.f
+	$(call simulate,$(CASES_OUT)/scan_good.f,scan_tb) | grep '^SCAN PASS'
+	@$(call expect_failure,$(call simulate,$(CASES_OUT)/scan_bad.f,scan_tb),scan-sim)
+	yosys -q -p "read_slang $(CASES)/xprop_good.sv --top case_xprop; tee -q -o $(CASES_OUT)/xprop_ports.txt portlist case_xprop"
+	PORTS=$(CASES_OUT)/xprop_ports.txt TOP=case_xprop CLOCKS='clk 6.4' RESETS='rst_n clk 40' HOLD= QUIET='*valid*' \
+	  CONTROLS='*valid* busy' CYCLES=100 BENCH=$(CASES_OUT)/xprop_tb.sv tclsh scripts/xprop_bench.tcl
+	printf '%s\n' $(CASES)/xprop_good.sv $(CASES_OUT)/xprop_tb.sv > $(CASES_OUT)/xprop_good.f
+	printf '%s\n' $(CASES)/xprop_bad.sv $(CASES_OUT)/xprop_tb.sv > $(CASES_OUT)/xprop_bad.f
+	$(call simulate,$(CASES_OUT)/xprop_good.f,xprop_tb) | grep '^XPROP PASS'
+	@$(call expect_failure,$(call simulate,$(CASES_OUT)/xprop_bad.f,xprop_tb),xprop)
+
+# continuous integration
+CI_OUT := $(BUILD_DIR)/ci
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+FLOW_CI_fe_slice ?= LEVEL=fe_slice final
+FLOW_CI_maduraite_fe ?= LEVEL=maduraite_fe final
+early_input = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),$(SYNTH_NETLIST_$(1)))
+
+.PHONY: ci
+ci:
+	MAKE_COMMAND='$(MAKE) -f $(firstword $(MAKEFILE_LIST))' CI_LOG_DIR=$(CI_OUT)/logs bash scripts/ci.sh \
+	  signoff-fe_slice signoff-maduraite_fe \
+	  flow-fe_slice early-fe_slice equivalence-fe_slice \
+	  flow-maduraite_fe early-maduraite_fe equivalence-maduraite_fe \
+	  check-floorplan
+
+ci-signoff-%:
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$*
+
+ci-flow-%:
+	$(MAKE) $(FLOW_CI_$*)
+
+ci-early-%:
+	@echo "early checks of $* on $(call early_input,$*)"
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(CI_OUT)/early/$*
+
+ci-equivalence-%:
+	$(call need_tool,equivalence)
+	$(call equivalence,$*,$(lastword $(wildcard $(FLOW_NETLISTS_$*))))
+
+ci-check-floorplan: check-floorplan

@@ -1,0 +1,77 @@
+include = "signoff/fe_slice.limits.toml"
+design = "designs/fe_slice.json"
+
+[files]
+synth = "build/fe_slice/synth.v"
+def = "build/fe_slice/final.def"
+gds = "build/fe_slice/fe_slice.gds"
+
+# the bench's models plant one stuck cell for the memory test's fault run
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+# the MEP memory stands only in the top's part of the bench
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fe_slice_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fe_slice_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the top synchronizes the core reset and retimes it in one flop per slice, so rst_n is released on a clk edge and only asserted asynchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "the memory test start is asynchronous and passes the controller's two-flop synchronizer"
+
+# descriptor pins wired straight to the top's west-edge ports keep the top's budget
+[[timing.port]]
+name = ["desc_*"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+# paths to the spine have one register on each side, so each side takes half the period
+[[timing.port]]
+name = ["slice_id*", "res_*", "xreq_*", "xrsp_*", "breq_*", "brsp_*", "vreq_*", "vrsp_*", "ctl_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# the top's retiming flop and test bypass sit beside the pin
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0.0, 25.0]
+
+# test ports reach the south edge through the top, which takes the other half
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "mbist_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10

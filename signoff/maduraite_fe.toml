@@ -1,0 +1,129 @@
+include = "signoff/maduraite_fe.limits.toml"
+design = "designs/maduraite_fe.json"
+patience = 3
+
+[files]
+synth = "build/maduraite_fe/synth.v"
+def = "build/maduraite_fe/final.def"
+gds = "build/maduraite_fe/maduraite_fe.gds"
+
+# the bench's models plant one stuck cell for the memory test's fault run
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "fe_slice"
+lef = "build/fe_slice/fe_slice.lef"
+gds = "build/fe_slice/fe_slice.gds"
+lib = { slow = "build/fe_slice/fe_slice_slow.lib", typical = "build/fe_slice/fe_slice_typ.lib", fast = "build/fe_slice/fe_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/maduraite_fe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/maduraite_fe_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/maduraite_fe_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, in the slices and at the top"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+# In shift the test_mode bypass takes the reset pins past the synchronizers, and the tester holds them released.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the slices' retiming flops while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.request", "u_control.u_regs.acknowledge", "u_control.u_regs.core_busy", "u_core_reset.stage2"]
+reason = "the four-phase request and acknowledge of every register access, the core's busy flag and the core reset state for the sticky status bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_loss_event.request", "u_control.u_loss_event.seen", "u_control.u_restore_event.request", "u_control.u_restore_event.seen"]
+reason = "loss and restore events cross to the interrupt status by their own four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "the memory test start is asynchronous and passes a two-flop synchronizer in each controller"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb.request_*", "u_control.u_regs.*"]
+reason = "address, write data and read data are held from before the request rises until the acknowledge has been seen in the other domain"
+
+# a joining flush that loses its ports must leave a stale entry that the bench finds
+[[fault]]
+patch = "tests/faults/flush_join_drops_ports.patch"
+fails = "bench"
+
+# the ready back to the parsers has the descriptors' budget
+[[timing.port]]
+name = ["desc0_ready", "desc1_ready", "desc2_ready", "desc3_ready"]
+output_ns = [0.0, 2.6]
+
+# shift keeps the functional budgets of the interfaces
+[[timing.port]]
+name = ["desc0_*", "desc1_*", "desc2_*", "desc3_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["res0_*", "res1_*", "res2_*", "res3_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["oam_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# the tester takes a quarter of the period of the chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "mbist_*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# both resets are bounded by their set_max_delay
+[[timing.port]]
+name = ["rst_n", "presetn"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["clk", "pclk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
