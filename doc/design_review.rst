@@ -1,0 +1,113 @@
+Maduraite-FE design review
+==========================
+
+The plan was reviewed before any design work by readers who had no part in it,
+working concrete cases through it. A second round covered the ordering rules of
+the fixed plan. Each row gives the failing case, its severity, the fix and the
+test or run that covers it. The testbench runs are named by their ``+test``
+argument and the project's checks by their make target.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The flop that retimes the core reset into each slice becomes a scan flop,
+       so in shift the first 0 through it clears the whole slice, chains
+       included.
+     - serious
+     - The ``test_mode`` bypass sits after the retiming flop, at each slice's
+       ``rst_n``.
+     - scan-sim on the final netlist, with zeros and ones at every chain
+       position
+   * - SRAMs start undefined or all ones. An all-ones FDB way reads valid and
+       static, random MEP words declare losses, random VLAN records forward, and
+       MBIST leaves its last background in every word.
+     - serious
+     - After every core reset all 21 macros are cleared through the functional
+       ports in 256 cycles, ``descN_ready`` stays low until then, and MBIST is
+       left through a core reset.
+     - table_clear from random and all-ones starts, mbist followed by a core
+       reset and traffic, xprop
+   * - The core is reset alone while no APB access runs. Ring state and MEP
+       timers are lost, traffic resumes at once and software is never told, so a
+       protected ring can loop.
+     - serious
+     - A sticky core-reset status bit and interrupt in the ``pclk`` domain, and
+       forwarding waits for an enable that software sets after reloading.
+     - core_reset
+   * - All four ports send to one gateway while a flush runs. A background
+       engine that takes every second port cycle leaves too little for the
+       gateway's lookups and learn writes, and one bucket in flight cannot keep
+       the flush pace.
+     - serious
+     - Requests go first, the engine takes idle cycles and priority only behind
+       the pace that ends a sweep by cycle 1,200, and it keeps two buckets in
+       flight. The specification states the traffic for which the rate holds.
+     - workload, hot, and the bank pipeline model
+   * - A second flush request arrives while a flush runs and waits for it,
+       ending about 2,090 cycles after it was made.
+     - serious
+     - A request joins the running sweep. Its ports are ORed in, each bank takes
+       the new epoch, and the sweep wraps to the bucket where it joined. A flush
+       pre-empts aging.
+     - flush_join, with requests during a flush and during an aging sweep
+   * - The top had room for far more than its content while the slices had
+       almost no SRAM halo, and the upper slice estimate broke 7 mm2.
+     - serious
+     - The top's regions are sized from its content (spine about 190 um, north
+       band about 300 um with two SRAM rows, 15 um channels), and the table is
+       redone from the first synthesis.
+     - first-synthesis area run in runs/, check-floorplan
+   * - The SRAM read path left out the capture flop's setup. One clock leaf
+       cannot hold 64 capture flops, and macro input hold reaches 1.05 ns at the
+       slow corner.
+     - minor
+     - Capture flops along the pin edge on leaves of at most eight sinks, a
+       read-data load under 15 fF, each macro clocked about 0.25 ns early with a
+       pin slew under 0.2 ns, and hold repair sized for 1.05 ns.
+     - sram-slack on the final layout, clock-slew
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Software reads the blocked map, a MEP loss blocks a port, and the
+       software write of the old map crosses from ``pclk`` and erases the fresh
+       block.
+     - serious
+     - Blocking is set and cleared through separate masks (BLOCK_SET,
+       BLOCK_CLR). A loss sets a sticky LOSS flag, and an unblock of a port whose
+       flag is set is refused with PSLVERR.
+     - protection
+   * - The two-bit epoch returns to an old value after four joins, so a learn
+       from a lookup made before the first request is written after its flush.
+     - serious
+     - A new epoch is issued only when no learn carrying it is held anywhere,
+       using registered reports from the slices, the crossbar and the VLAN
+       stage.
+     - flush_join, and the message model with four flush requests
+   * - The hot-destination flush budget left out most learn writes. With every
+       SA new, the gateway's bank needs more port cycles than a flush leaves.
+     - serious
+     - The shared-read copy is mandatory, so lookups of the gateway bucket need
+       no SRAM read. The budget counts two port cycles for every learn write.
+     - hot, with every SA new
+   * - A table write right after a core reset is acknowledged and then erased by
+       the table clear.
+     - serious
+     - A table command waits with PREADY low until the clear has ended.
+     - table_clear, core_reset

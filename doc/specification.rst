@@ -1,0 +1,468 @@
+Maduraite-FE specification
+==========================
+
+Maduraite-FE is the forwarding engine of a 4x10GbE carrier access switch with
+ring protection. It is built in IHP SG13G2 for 156.25 MHz at the slow corner
+(1.08 V, 125 C). Every port has a slice that hashes its header descriptors,
+owns one bank of the forwarding database (FDB) and returns the results in
+arrival order. The top connects the slices through a crossbar, holds the VLAN
+table and the protection unit, and is controlled by software over APB3 on its
+own clock.
+
+The design has two levels. The partition ``fe_slice`` is placed four times as
+``u_slice0`` to ``u_slice3``, and the top level is ``maduraite_fe``. The design
+contains 21 single-port SRAMs, 16 in the slices and 5 at the top. The ports,
+registers and formats are given in the interface description, which is the
+reference for verification.
+
+Data path
+---------
+
+A descriptor carries the DA, SA, VID, PCP, a buffer pointer and the length.
+The slice accepts it into a free entry of its reorder window and computes the
+CRC16_CCITT of both keys ({4'h0, VID, MAC}, eight bytes, most significant byte
+first), using the algorithm of that name in "Predefined CRC Algorithms".
+Bits 9:8 of the CRC select the bank and bits 7:0 the bucket. The slice sends a
+DA lookup and an SA lookup through the crossbar to the owning banks, and the
+VID to the VLAN stage at the top. A DA with the group bit set is not looked up
+and is flooded.
+
+The answers return in any order into the window. When the SA answer and the
+VLAN record are both present, the window decides whether the SA is learned and
+issues the learn write to the bank that owns the SA bucket. The result leaves
+when the entry at the window head is complete and its learn write, if any, has
+been issued. A window entry, and so its tag, is freed only when its result
+leaves, which is after every answer for it has returned.
+
+Uncontended latency is counted from the cycle in which the descriptor is
+accepted.
+
+===== ============================ =============================================
+Cycle Place                        Step
+===== ============================ =============================================
+0     slice, west end              ingress register
+1     slice, west end              CRC of both keys, request registers
+2     top, spine                   crossbar and VLAN request stages
+3     owning slice, east region    bank request queue
+4     owning slice, SRAM cluster   SRAM read, address sampled
+5     owning slice, SRAM cluster   read data captured beside the SRAM pins
+6     owning slice, SRAM cluster   way compare, answer register
+7     top, spine                   crossbar answer stage
+8     source slice, east region    reorder window written
+9     source slice, east region    result formed from the head entry
+10    top, east edge               output register, ``resN_valid`` asserted
+===== ============================ =============================================
+
+The VLAN lookup runs beside the FDB lookup (request stage at 2, SRAM read at 3,
+capture at 4, decision at 5, window at 7). The result is therefore valid at
+cycle 10, three cycles inside the bound of 13. The crossbar has exactly one
+register stage in each direction, so no ready signal crosses the die in one
+cycle. Both crossbar hops use credits.
+
+Units
+-----
+
+============== ======= =========================================================
+Unit           Level   Function
+============== ======= =========================================================
+ingress        slice   valid/ready input with a two-entry skid buffer
+hash           slice   two CRC-16 units, request formatting, credit counters
+bank           slice   four per-source queues, arbiter, read-modify-write
+                       pipeline, background engine, four way SRAMs
+reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (32)
+result         slice   64-bit result, learn-write issue
+slice MBIST    slice   March C- controller for the four way SRAMs
+crossbar       top     two-entry queue per source and bank, round-robin
+                       arbiter per bank, answer stages
+VLAN stage     top     arbiter per VLAN SRAM, lane select, blocking map, epoch
+control        top     APB slave, clock crossing, registers, counters,
+                       interrupt, ring state, protection, flush controller,
+                       aging timer, R-APS queue
+output stage   top     two-entry skid buffer per port at the east edge
+top MBIST      top     March C- controller for the VLAN and MEP SRAMs
+============== ======= =========================================================
+
+Each slice learns its port number from ``slice_id``, which is tied at the top.
+``REORDER_DEPTH`` is set in the package and never overridden at instantiation.
+The specification allows a depth of 8 to 40, and the depth is chosen from the
+cell count of the first synthesis.
+
+Memories
+--------
+
+================= ================================ ===== =======================
+Memory            Macro                            Count Word
+================= ================================ ===== =======================
+FDB way k         RM_IHPSG13_1P_256x64_c2_bm_bist  16    way k of one bucket
+VLAN table        RM_IHPSG13_1P_256x64_c2_bm_bist  4     four 16-bit records
+MEP configuration RM_IHPSG13_1P_64x64_c2_bm_bist   1     one MEP
+================= ================================ ===== =======================
+
+An FDB entry fits in 64 bits because the MAC group bit is not stored. Only
+unicast addresses are learned or installed, so that bit position holds the
+valid flag. The age is a single activity bit, set by a learn or refresh and
+cleared by the aging sweep. The sweep removes a non-static entry whose bit is
+already clear. ``A_DLY`` of every macro is tied to 1.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the 256x64 macro delivers read data 5.15 to 5.45 ns after its
+clock. The data is captured in scan flops placed along the pin edge and used in
+the next cycle. The budget below assumes a clock insertion delay of about 1 ns
+at the capture flops, with the 5% derate applied late to the launch path and
+early to the capture path.
+
+======================================================== ========== ===========
+Item                                                     Same clock Macro early
+======================================================== ========== ===========
+period                                                   6.40       6.40
+access time, derated (5.45 x 1.05)                       -5.72      -5.72
+derate on the shared insertion delay (0.1 x 1 ns)        -0.10      -0.10
+macro clock 0.25 ns ahead, derated (0.25 x 1.05)         0          +0.26
+setup uncertainty                                        -0.19      -0.19
+scan-flop setup                                          -0.30      -0.30
+**left for read-data wire and skew**                     **0.09**   **0.35**
+======================================================== ========== ===========
+
+The specification's margin of 0.2 ns on every SRAM path cannot be met with the
+macro on the same clock as its capture flops. Each macro is therefore clocked
+from its own branch of the tree, about 0.25 ns ahead of its capture flops, with
+a clock-pin slew under 0.2 ns. That leaves about 0.15 ns above the margin for
+the read-data wire and the skew among the capture flops, so the capture flops
+sit on clock leaves of at most eight sinks and each read-data net is loaded with
+less than 15 fF. The early clock also helps hold at the macro inputs, which need
+up to 1.05 ns (``A_DIN``) at the slow corner and 0.41 ns at the fast corner. The
+remainder is repaired with delay cells.
+
+Bank scheduling
+---------------
+
+A lookup is one SRAM read. A learn write, a flush step and an aging step are
+read-modify-writes. The bucket is read at cycle R, the data is captured at R+1,
+compared and decided at R+2 and, when something changes, written at R+3. A
+read-modify-write therefore costs two port cycles when it writes and one when it
+does not.
+
+Requests from the queues are served first. The background engine (flush, aging
+and management accesses) takes the idle port cycles, and it takes priority when
+it falls behind a pace that ends 256 buckets by cycle 1,200 after the start or
+the last join. Management accesses go before the sweeps. The engine keeps two
+buckets in flight, so a bucket costs two port cycles and a sweep needs at most
+512 of them.
+
+The bank keeps the last bucket read by a lookup, with its four ways, in a set of
+flip-flops (the shared-read copy). A lookup of that bucket is answered from the
+copy without an SRAM read while no read-modify-write of the bucket is in flight.
+A write to the bucket updates the copy. A copy hit still passes through the
+compare and answer stages, but it leaves the SRAM port free for the background
+engine.
+
+A read of a bucket, from the SRAM or from the copy, waits while a
+read-modify-write of the same bucket is between its read and its write. The
+wait lasts at most three cycles and never blocks another source's queue.
+
+Flush budget
+~~~~~~~~~~~~
+
+The flush must finish within 1,250 cycles while every slice accepts one
+descriptor per 10 cycles. The pace gives the sweep 1,200 cycles, which leaves
+688 port cycles for requests once the 512 of the sweep are taken, or 0.57 port
+cycles a cycle. The worst learning load is assumed in both cases below: every SA
+is new, so every descriptor issues a learn write of two port cycles at the bank
+that owns its SA.
+
+============================================ =============== ===================
+Port cycles per 1,200 cycles, one bank       Random address  One hot destination
+============================================ =============== ===================
+DA lookups that read the SRAM                120             at most 120
+SA lookups (0.1 a cycle)                     120             120
+learn writes, two port cycles each           240             240
+**requests**                                 **480**         **at most 480**
+flush sweep                                  512             512
+**total, against 1,200**                     **992**         **at most 992**
+============================================ =============== ===================
+
+With random addresses each bank sees a quarter of the DA and SA lookups. With
+one hot destination, the usual upstream pattern on an access ring, all four
+ports send to one gateway, so the gateway's bank sees every DA lookup, 0.4 a
+cycle, all of one bucket. They are answered from the copy, except that each SA
+lookup to that bank takes the copy away from the gateway bucket and the next DA
+lookup refills it, so at most 120 of the 480 DA lookups read the SRAM. Without
+the copy the hot bank would need 840 port cycles for requests and 1,352 in all,
+more than the 1,200 available, and every parser would be back-pressured during a
+flush.
+
+The descriptor rate is guaranteed while the traffic asks no bank for more than
+0.57 port cycles a cycle on average over the sweep, counting lookups not
+answered from the copy once and learn writes twice. Both patterns above ask 0.4.
+Traffic beyond that (for example DAs of one bank spread over many buckets) still
+sees every flush end within 1,250 cycles, because the engine takes priority when
+it falls behind its pace, but the parsers may then be back-pressured below one
+descriptor per 10 cycles. The testbench measures both patterns (workload and hot
+runs).
+
+Protection
+----------
+
+Each of the 64 MEPs counts quarters of its own CCM period in a four-bit counter,
+which a CCM arrival clears. At 14 quarters (3.5 periods) the MEP is lost. The
+protection unit then sets the blocked bit of the MEP's port in every ring
+instance whose ring-port mask contains that port, sets the port's sticky loss
+flag, requests a flush of the port in all four banks, raises the loss interrupt
+and queues one R-APS(SF) request per affected instance. A CCM on a lost MEP
+clears its lost bit and raises the restore interrupt. The G.8032 state machine
+is in software, which unblocks a port after clearing its loss flag. A DA that
+hits an entry whose port is blocked in the VLAN's instance is treated as a miss.
+
+Flush and epoch
+~~~~~~~~~~~~~~~
+
+A flush request from a MEP loss, from the OAM neighbor or from software is
+merged into a pending port mask at the top. The top keeps a two-bit epoch, and
+every VLAN answer carries the epoch at the time of its read, which every learn
+write then carries to the bank. Issuing the pending mask increments the epoch and
+sends the mask and the new epoch to all four banks at once.
+
+A bank that is idle starts a sweep from bucket 0 through bucket 255. A bank that
+is already sweeping lets the request join: the ports are ORed into its mask, it
+takes the new epoch, and the sweep runs on past bucket 255 and ends when it comes
+back to the bucket it was about to read at the join. Every request therefore ends
+within one sweep of its issue. A flush pre-empts an aging sweep. A bank drops
+every learn write whose epoch differs from its own, so no entry for a flushed port
+is learned again from a lookup made before the request.
+
+Because the epoch has two bits, it returns to an old value after four issues. The
+top therefore issues a new epoch only when no learn carrying that value is held
+anywhere. Each slice reports the epochs of the learns in its window, its request
+register and its bank, the crossbar reports its queues, and the VLAN stage reports
+the answers it holds between the SRAM read and the window. The reports are
+registered with equal latency, and after each issue the top waits until they
+reflect it before it issues again.
+
+Aging
+~~~~~
+
+The aging sweep starts every ``AGE_PERIOD`` x 256 cycles when aging is enabled
+and the engine is idle. It clears the age bit of every valid non-static entry
+whose bit is set and removes those whose bit is already clear.
+
+Clocks, resets and modes
+------------------------
+
+======== =============================== ======================================
+Clock    Period                          Source
+======== =============================== ======================================
+``clk``  6.4 ns (func, mbist), 40 ns     north edge, east part
+         (shift)
+``pclk`` 20 ns (func, mbist), 40 ns      north edge, east part, asynchronous to
+         (shift)                         ``clk``
+======== =============================== ======================================
+
+Setup uncertainty is 0.19 ns and hold uncertainty 0.05 ns in every mode, with 5%
+OCV. Hold is met at the slow and the fast corner.
+
+======== ================================================
+Mode     Held by case analysis
+======== ================================================
+func     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+shift    ``test_mode`` 1, ``scan_en`` 1
+mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+======== ================================================
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Both clocks enter in the east part of the north band. The ``clk`` tree feeds the
+top and one branch per slice, entering each slice on its east edge. Inside a
+slice, each SRAM has its own branch, balanced about 0.25 ns ahead of its
+read-data capture flops, and the capture flops sit on leaves of at most eight
+sinks. The top's VLAN and MEP SRAMs are clocked the same way. ``pclk`` reaches
+only the APB slave and the pclk side of the crossing in the north band. Clock
+gates are ``sg13g2_slgcp_1`` cells behind the ``fe_clock_gate`` wrapper, with
+``scan_en`` as the test enable. They gate register arrays with a common enable
+(window entries, queue entries, counters, MEP state).
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is
+asserted asynchronously and released through a two-flop synchronizer at the top.
+The synchronized core reset reaches each slice through one retiming flop, and the
+``test_mode`` bypass sits after that flop at the slice's ``rst_n``, so that no
+scan flop drives a reset in test modes. The behavior of each reset alone and the
+minimum lengths are given in the interface description.
+
+After every core reset the core clears its tables through the functional ports,
+all macros in parallel: every FDB bucket invalid, every VLAN record zero and
+every MEP disabled. The clear takes 256 cycles. Forwarding then waits for the
+enable bit that software sets after loading the tables and the ring state.
+
+Memory test
+~~~~~~~~~~~
+
+Each slice and the top have a March C- controller that drives the macros'
+BIST ports. All five start on the rising edge of ``mbist_en`` and run in parallel
+at ``clk``, and the top's controller tests its five macros at once. The
+controller reads through the functional read-data capture register, so no test
+logic sits between a functional flop and a macro pin.
+
+====================================================== ============
+Item                                                   Cycles
+====================================================== ============
+March C-, 10 operations a word, 256 words              2,560
+two data backgrounds (solid, checkerboard)             5,120
+64-word MEP macro, in parallel with the VLAN macros    1,280
+left for pipeline and element overhead                 880
+specification's limit                                  6,000
+====================================================== ============
+
+``mbist_done`` is the AND of the five controllers, and ``mbist_fail`` has one
+sticky bit each. The overhead of the controllers is measured by the mbist run of
+the testbench on RTL and on the final netlist. MBIST leaves its last background in
+every word, so it is left through a core reset, which clears the tables again.
+
+Scan
+~~~~
+
+Flops are mapped to ``sg13g2_dfrbpq_1`` and swapped to ``sg13g2_sdfrbpq_1`` after
+the floorplan, and the chains are stitched by placement. Chains hold at most
+1,000 flops and never mix ``clk`` and ``pclk``. Each slice has eight chains that
+end on its own ports and reach their own top-level pins. The top has eleven
+``clk`` chains and one ``pclk`` chain. All scan and MBIST pins are on the south
+edge.
+
+Floorplan
+---------
+
+================ ============================ ===================================
+Region           Size (um)                    Contents
+================ ============================ ===================================
+die              about 3,190 x 2,127          landscape 3:2, fixed at RTL freeze
+                 (6.79 mm2)
+slices           four stripes of about        west part of the die, slice 0 at
+                 2,980 x 440, 15 um channels  the south
+spine            about 190 wide               crossbar, output stages, scan and
+                                              MBIST pins at its foot
+north band       about 300 tall, full width   two SRAM rows, VLAN stage,
+                                              control, top MBIST
+================ ============================ ===================================
+
+A slice stripe carries its data from west to east. Its four SRAMs form a 2x2
+cluster at the west end. The north row is placed at R0 with pins facing south and
+the south row at MX with pins facing north. Between the rows lies the bank band
+(about 180 um) with the read-data capture flops, the way compare and the MBIST
+controller along the pins, and the ingress and hash at its west end beside the
+descriptor pins. The east region (about 1,390 x 440 um) holds the bank queues,
+the reorder window and the result stage. Every other slice pin is on the east
+edge, facing the spine. Wires cross the SRAM rows only from east to west on
+Metal5, which the macros leave free.
+
+In the north band the upper row (VLAN 0, VLAN 1 and MEP) faces south and the lower
+row (VLAN 2 and VLAN 3) faces north across a strip of about 50 um, which holds the
+VLAN read-data capture and the lane select. The APB, OAM and clock pins sit in the
+band's east part beyond the upper row, and the rest of the top's logic fills the
+band east of the lower row and the spine.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area over the core area less the footprints of the
+macros and partitions with their halos, measured after scan insertion at the
+floorplan. The table is the estimate from the plan, with 63.5 um2 for a scan flop
+and about 10 um2 for other cells. It will be redone from the cell areas of the
+first synthesis, which also sets ``REORDER_DEPTH``. If the outline derived from
+the measured areas exceeds 7 mm2, the floorplan is packed again before any
+utilization is raised.
+
+================ ======= ========= ========== ========================= ===========
+Level            Cells   Cell area Macro area Region                    Utilization
+================ ======= ========= ========== ========================= ===========
+``fe_slice``     24,000  0.55 mm2  0.37 mm2   1.31 mm2                  about 61%
+``maduraite_fe`` 30,000  0.49 mm2  0.42 mm2   band and spine, 1.29 mm2  about 59%
+die              126,000           1.92 mm2   6.79 mm2
+================ ======= ========= ========== ========================= ===========
+
+The estimate leaves about 0.2 mm2 under the specification's 7 mm2.
+
+Power
+-----
+
+Slices route signals on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with Metal5 straps crossing each SRAM's Metal4 supply pins. Their
+supply pins are on TopMetal1. The top routes signals up to TopMetal1 and uses
+TopMetal2 only for power, as horizontal straps across the die that drop onto the
+slices' TopMetal1 straps. The top is fed at the TopMetal2 strap ends on the west
+and east edges. TopMetal2 lines keep 5 um apart wherever one is wider than 5 um
+and they run side by side for more than 50 um.
+
+The drops of the two levels add, so the specification's static IR-drop limit of
+3% per rail is split as 1.5% inside a slice, measured from its TopMetal1 pins,
+and 1.5% in the top, measured from the pads to the slice pins.
+
+Protocol models
+---------------
+
+The messages between the slices, the crossbar, the banks and the top, and the
+bank's read-modify-write pipeline, were model-checked before the bank and the
+window were written. ``make model`` runs both models with the Murphi checker
+rumur, and each model must finish within five minutes on four threads. Every
+fix below has a switch in its model that undoes it, and the run then fails with
+the counterexample.
+
+================= ============================================ ==================
+Model             Size                                         Result
+================= ============================================ ==================
+messages          2 slices (one is the ring port), 1 bank,     30,762,051 states
+                  2 buckets, 1 way, 3 keys (key 0 static),     in 175 s, no error
+                  window of 1, queues of 1, 2-bit epoch,
+                  2 and 1 descriptors, 4 flush requests
+bank pipeline     2 sources, 2 buckets, 2 ways, 3 keys (key 0  3,121,309 states
+                  static), queues of 1, 3 requests, 2 flush    in 150 s, no error
+                  requests, 1 aging sweep, cycle by cycle
+================= ============================================ ==================
+
+Both models check that every answer arrives at an entry waiting for it (an
+unexpected message is an error), that each key has at most one entry, that the
+static entry is never replaced, that no entry learned from a lookup made before a
+flush request survives the end of its flush (including the epoch wrap after four
+issues), that credits are conserved and never overflow, and that nothing
+deadlocks. The pipeline model also checks every read against a reference copy of
+the table with all decided writes applied, and the shared-read copy against the
+same reference.
+
+The checks found the following, and each case is a testbench case.
+
+================================================ ==============================
+Counterexample                                   Decision
+================================================ ==============================
+A learn of bucket A is read at cycle t and a     A read waits while a
+lookup of A from another source at t+2. The      read-modify-write of its
+lookup answers the contents before the learn.    bucket is in flight.
+A lookup of A fills the copy, a learn of A is    A copy hit also waits while a
+read one cycle later, and a second lookup of A   read-modify-write of the
+is answered from the copy while the learn is at  bucket is in flight.
+compare. The answer misses the learn.
+A VLAN answer read with epoch e is still on its  The VLAN stage reports the
+way to the window while four flush requests are  epochs of the answers it holds,
+issued. The epoch is e again, the learn is       and the top waits for the
+accepted after the sweep has ended, and the      reports to reflect each issue
+flushed port is learned again.                   before the next.
+================================================ ==============================
+
+The message model reads the learn reports at the moment of an issue, so it
+relies on the wait after each issue. Two more questions were settled without a
+counterexample. A join may end at the bucket the sweep was about to read,
+because the buckets in flight at the join are read again at the end of the wrap.
+The copy is read as it stood at the start of the cycle, so a refill by a capture
+in the same cycle does not reach a copy hit of that cycle.
+
+The models leave out the following. DA lookups take the same path as SA lookups
+and are not sent in the message model. Management accesses, resets and MBIST are
+not modelled. The message model treats each bank access as atomic and has no
+aging sweep, and the pipeline model covers both. The queues hold one entry in
+both models, against two in the crossbar and four in the bank, and the message
+model's window holds one entry, so tags are reused with every descriptor. The
+message model flushes only the ring port, so the OR of two masks at a join is
+covered by the pipeline model alone, which flushes either source. Inputs are bounded in both models, so a run ends when every input has
+been used and the design has drained.
