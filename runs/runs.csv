@@ -1,0 +1,5 @@
+run,level,commit,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,router DRC,area (um2),note
+r01,fe_slice,a7e7d87,synthesis and floorplan,,,,,,626460,24099 cells; 63.0 % after scan in 3061.92 x 461.16 um
+r01,maduraite_fe,7a6d2dc,synthesis and floorplan,,,,,,557966,20170 cells (before the VLAN answer epoch report); 64.8 %; die 7.10 mm2
+r02,fe_slice,a7e7d87,detailed route,0.010,0.000,0.007,0,0,744751,flow's own timing at slow
+r02,fe_slice,a7e7d87,sign-off,-0.247,-14.35,0.042,0,0,744750,SIGNOFF FAIL; 20 checks passed
