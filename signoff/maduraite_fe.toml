@@ -78,6 +78,10 @@ reason = "address, write data and read data are held from before the request ris
 patch = "tests/faults/flush_join_drops_ports.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/crc_polynomial.patch"
+fails = "bench"
+
 # the ready back to the parsers has the descriptors' budget
 [[timing.port]]
 name = ["desc0_ready", "desc1_ready", "desc2_ready", "desc3_ready"]

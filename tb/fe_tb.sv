@@ -1,0 +1,1668 @@
+`timescale 1ns / 1ps
+
+module fe_tb;
+  import fe_ref_model::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_AGE_PERIOD = 12'h014;
+  localparam logic [11:0] REG_FLUSH = 12'h018;
+  localparam logic [11:0] REG_TICK = 12'h01C;
+  localparam logic [11:0] REG_BLOCK_SET = 12'h020;
+  localparam logic [11:0] REG_BLOCK_CLR = 12'h024;
+  localparam logic [11:0] REG_BLOCKED_LO = 12'h028;
+  localparam logic [11:0] REG_BLOCKED_HI = 12'h02C;
+  localparam logic [11:0] REG_LOSS = 12'h030;
+  localparam logic [11:0] REG_LOSS_CLR = 12'h034;
+  localparam logic [11:0] REG_RINGMASK_LO = 12'h038;
+  localparam logic [11:0] REG_RINGMASK_HI = 12'h03C;
+  localparam logic [11:0] REG_MEP_LOST_LO = 12'h040;
+  localparam logic [11:0] REG_MEP_LOST_HI = 12'h044;
+  localparam logic [11:0] REG_FDB_ADDR = 12'h050;
+  localparam logic [11:0] REG_FDB_DATA_LO = 12'h054;
+  localparam logic [11:0] REG_FDB_DATA_HI = 12'h058;
+  localparam logic [11:0] REG_FDB_CMD = 12'h05C;
+  localparam logic [11:0] REG_VLAN_ADDR = 12'h060;
+  localparam logic [11:0] REG_VLAN_DATA = 12'h064;
+  localparam logic [11:0] REG_VLAN_CMD = 12'h068;
+  localparam logic [11:0] REG_MEP_ADDR = 12'h070;
+  localparam logic [11:0] REG_MEP_DATA_LO = 12'h074;
+  localparam logic [11:0] REG_MEP_DATA_HI = 12'h078;
+  localparam logic [11:0] REG_MEP_CMD = 12'h07C;
+  localparam logic [11:0] REG_CNT = 12'h100;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D46_0001;
+  localparam int WINDOW_BOUND = 48;
+
+  // ports
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic [3:0] desc_valid;
+  logic [127:0] desc_data[4];
+  logic [3:0] desc_ready;
+  logic [3:0] res_valid;
+  logic [63:0] res_data[4];
+  logic [3:0] res_ready;
+  logic oam_ccm_valid;
+  logic [5:0] oam_ccm_mep;
+  logic oam_flush_valid;
+  logic [3:0] oam_flush_ports;
+  logic oam_raps_valid;
+  logic [3:0] oam_raps_inst;
+  logic [1:0] oam_raps_port;
+  logic oam_raps_ready;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic test_mode;
+  logic scan_en;
+  logic [43:0] scan_in;
+  logic [43:0] scan_out;
+  logic mbist_en;
+  logic mbist_done;
+  logic [4:0] mbist_fail;
+
+  maduraite_fe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .desc0_valid(desc_valid[0]),
+    .desc0_data(desc_data[0]),
+    .desc0_ready(desc_ready[0]),
+    .desc1_valid(desc_valid[1]),
+    .desc1_data(desc_data[1]),
+    .desc1_ready(desc_ready[1]),
+    .desc2_valid(desc_valid[2]),
+    .desc2_data(desc_data[2]),
+    .desc2_ready(desc_ready[2]),
+    .desc3_valid(desc_valid[3]),
+    .desc3_data(desc_data[3]),
+    .desc3_ready(desc_ready[3]),
+    .res0_valid(res_valid[0]),
+    .res0_data(res_data[0]),
+    .res0_ready(res_ready[0]),
+    .res1_valid(res_valid[1]),
+    .res1_data(res_data[1]),
+    .res1_ready(res_ready[1]),
+    .res2_valid(res_valid[2]),
+    .res2_data(res_data[2]),
+    .res2_ready(res_ready[2]),
+    .res3_valid(res_valid[3]),
+    .res3_data(res_data[3]),
+    .res3_ready(res_ready[3]),
+    .oam_ccm_valid(oam_ccm_valid),
+    .oam_ccm_mep(oam_ccm_mep),
+    .oam_flush_valid(oam_flush_valid),
+    .oam_flush_ports(oam_flush_ports),
+    .oam_raps_valid(oam_raps_valid),
+    .oam_raps_inst(oam_raps_inst),
+    .oam_raps_port(oam_raps_port),
+    .oam_raps_ready(oam_raps_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  fe_model model = new();
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period = 6.4;
+  real pclk_period = 20.0;
+  longint cycle = 0;
+  longint pclk_cycle = 0;
+  int errors = 0;
+  bit finished = 0;
+  event clk_sample;
+  event pclk_sample;
+  event cycle_done;
+
+  fe_traffic traffic;
+
+  function automatic logic [31:0] random32();
+    return traffic.random.next();
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return traffic.random.below(limit);
+  endfunction
+
+  function automatic logic [47:0] random_unicast();
+    return traffic.random.unicast();
+  endfunction
+
+  function void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0d ns cycle %0d: %s", $time, cycle, message);
+    if (errors >= 20) finish_run();
+  endfunction
+
+  function void finish_run();
+    if (finished) return;
+    finished = 1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    #(clk_period / 2.0 - 0.05);
+    forever begin
+      -> clk_sample;
+      #0.05 clk = 1'b1;
+      cycle++;
+      #(clk_period / 2.0) clk = 1'b0;
+      #(clk_period / 2.0 - 0.05);
+    end
+  end
+
+  // pclk runs from its own phase
+  initial begin
+    pclk = 1'b0;
+    #7.37;
+    forever begin
+      -> pclk_sample;
+      #0.05 pclk = 1'b1;
+      pclk_cycle++;
+      #(pclk_period / 2.0) pclk = 1'b0;
+      #(pclk_period / 2.0 - 0.05);
+    end
+  end
+
+  // descriptor sources
+  typedef struct {
+    desc_t  desc;
+    longint not_before;
+  } offer_t;
+
+  offer_t offers[4][$];
+  bit ready_allowed = 0;
+  bit measure_stalls = 0;
+  longint stalls = 0;
+  longint accepted_count[4] = '{0, 0, 0, 0};
+  longint result_count[4] = '{0, 0, 0, 0};
+  longint first_visible[4] = '{-1, -1, -1, -1};
+  longint worst_latency = 0;
+  int res_ready_percent = 100;
+
+  // oam side
+  int ccm_queue[$];
+  bit ccm_active[64];
+  longint ccm_last[64];
+  int ccm_period = 0;
+  logic [3:0] flush_request = '0;
+  fe_span flush_span_out;
+  longint flush_request_cycle = 0;
+  int raps_ready_percent = 100;
+
+  typedef struct {
+    longint at;
+    logic [3:0] instance_id;
+    logic [1:0] port;
+  } raps_t;
+
+  raps_t raps_seen[$];
+
+  // the bench's own view of the core clock domain
+  always begin
+    @(clk_sample);
+    sample_cycle();
+    @(posedge clk);
+    #0.05;
+    drive_cycle();
+    -> cycle_done;
+  end
+
+  function automatic void sample_cycle();
+    string message;
+    longint edge_cycle;
+    edge_cycle = cycle + 1;
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n && res_valid[p]) fail($sformatf("res%0d_valid high during core reset", p));
+      if (desc_valid[p] && desc_ready[p]) begin
+        if (!ready_allowed) fail($sformatf("desc%0d accepted before forwarding was enabled", p));
+        if (offers[p].size() == 0) begin
+          fail($sformatf("desc%0d accepted with nothing offered", p));
+        end else begin
+          model.accept(p, offers[p][0].desc, edge_cycle);
+          void'(offers[p].pop_front());
+        end
+        accepted_count[p]++;
+      end
+      if (measure_stalls && desc_valid[p] && !desc_ready[p]) stalls++;
+      if (rst_n && res_valid[p] && first_visible[p] < 0) first_visible[p] = cycle;
+      if (rst_n && res_valid[p] && res_ready[p]) begin
+        if (model.pending[p].size() > 0 && res_ready_percent == 100 && first_visible[p] - model.pending[p][0].accepted > worst_latency)
+          worst_latency = first_visible[p] - model.pending[p][0].accepted;
+        message = model.check_result(p, res_data[p], edge_cycle);
+        if (message != "") fail(message);
+        result_count[p]++;
+        first_visible[p] = -1;
+      end
+    end
+    if (rst_n && oam_raps_valid && oam_raps_ready) raps_seen.push_back('{at: edge_cycle, instance_id: oam_raps_inst, port: oam_raps_port});
+    if (rst_n && oam_ccm_valid) ccm_last[oam_ccm_mep] = edge_cycle;
+    if (oam_flush_valid) begin
+      $display("cycle %0d: flush request for ports %b", edge_cycle, oam_flush_ports);
+      flush_span_out = model.flush(oam_flush_ports, edge_cycle);
+      flush_request_cycle = edge_cycle;
+    end
+    if (cycle % 256 == 0) model.prune(cycle);
+  endfunction
+
+  function automatic void drive_cycle();
+    for (int p = 0; p < 4; p++) begin
+      if (offers[p].size() > 0 && offers[p][0].not_before <= cycle) begin
+        desc_valid[p] = 1'b1;
+        desc_data[p] = offers[p][0].desc;
+      end else begin
+        desc_valid[p] = 1'b0;
+        desc_data[p] = {random32(), random32(), random32(), random32()};
+      end
+      res_ready[p] = random_below(100) < res_ready_percent;
+    end
+    oam_raps_ready = random_below(100) < raps_ready_percent;
+
+    // continuity checks keep every active meep alive
+    if (ccm_period > 0 && cycle % ccm_period == 0) begin
+      for (int m = 0; m < 64; m++) if (ccm_active[m]) ccm_queue.push_back(m);
+    end
+    if (ccm_queue.size() > 0) begin
+      oam_ccm_valid = 1'b1;
+      oam_ccm_mep = ccm_queue.pop_front();
+    end else begin
+      oam_ccm_valid = 1'b0;
+      oam_ccm_mep = '0;
+    end
+    if (flush_request != '0) begin
+      oam_flush_valid = 1'b1;
+      oam_flush_ports = flush_request;
+      flush_request = '0;
+    end else begin
+      oam_flush_valid = 1'b0;
+      oam_flush_ports = '0;
+    end
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  // apb master, one transfer at a time for every caller
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  logic [31:0] apb_reply_data = '0;
+  bit apb_reply_error = 0;
+  bit apb_reply_aborted = 0;
+  int apb_issued = 0;
+  int apb_served = 0;
+  bit apb_abort = 0;
+  event apb_kick;
+  event apb_finished;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int ticket;
+    apb_requests.push_back('{write: write, address: address, data: data});
+    apb_issued++;
+    ticket = apb_issued;
+    -> apb_kick;
+    while (apb_served < ticket) @(apb_finished);
+    rdata = apb_reply_data;
+    error = apb_reply_error;
+    aborted = apb_reply_aborted;
+  endtask
+
+  always begin
+    apb_request_t request;
+    int waited;
+    bit chained;
+    chained = 0;
+    forever begin
+      if (!chained) begin
+        while (apb_requests.size() == 0) @(apb_kick);
+        @(posedge pclk);
+        #0.05;
+      end
+      request = apb_requests[0];
+      apb_reply_aborted = 0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request.write;
+      apb_paddr = request.address;
+      apb_pwdata = request.write ? request.data : random32();
+      @(posedge pclk);
+      #0.05;
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(pclk_sample);
+        if (!presetn || apb_abort) begin
+          apb_reply_aborted = 1;
+          break;
+        end
+        if (apb_pready) break;
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("apb access to %h never completed", request.address));
+          apb_reply_aborted = 1;
+          break;
+        end
+      end
+      apb_reply_data = apb_prdata;
+      apb_reply_error = apb_pslverr;
+      void'(apb_requests.pop_front());
+      apb_served++;
+      chained = 0;
+      if (!apb_reply_aborted) begin
+        @(posedge pclk);
+        -> apb_finished;
+
+        // the next transfer of the same caller follows without an idle cycle
+        #0.05;
+        chained = apb_requests.size() > 0 && presetn;
+      end else begin
+        -> apb_finished;
+      end
+      if (!chained) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    end
+  end
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_access(1, address, data, rdata, error, aborted);
+    if (error) fail($sformatf("apb write %h <= %h got PSLVERR", address, data));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    bit error;
+    bit aborted;
+    apb_access(0, address, 0, rdata, error, aborted);
+    if (error) fail($sformatf("apb read %h got PSLVERR", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) != (expected & mask))
+      fail($sformatf("apb read %h = %h, expected %h (mask %h)", address, rdata, expected, mask));
+  endtask
+
+  // clk-domain registers may refuse while the core is still in reset as pclk sees it
+  task automatic apb_write_retry(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    for (int tries = 0; tries < 64; tries++) begin
+      apb_access(1, address, data, rdata, error, aborted);
+      if (!error) return;
+    end
+    fail($sformatf("apb write %h kept getting PSLVERR after reset", address));
+  endtask
+
+  // table access through the management registers
+  task automatic vlan_write(input logic [11:0] vid, input logic [15:0] record);
+    apb_write(REG_VLAN_ADDR, {20'h0, vid});
+    apb_write(REG_VLAN_DATA, {16'h0, record});
+    apb_write(REG_VLAN_CMD, 32'd2);
+    model.vlan[vid] = record;
+  endtask
+
+  task automatic vlan_read(input logic [11:0] vid, output logic [15:0] record);
+    logic [31:0] rdata;
+    apb_write(REG_VLAN_ADDR, {20'h0, vid});
+    apb_write(REG_VLAN_CMD, 32'd1);
+    apb_read(REG_VLAN_DATA, rdata);
+    record = rdata[15:0];
+  endtask
+
+  task automatic fdb_read(input logic [9:0] slot, input logic [1:0] way, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_write(REG_FDB_ADDR, {20'h0, slot, way});
+    apb_write(REG_FDB_CMD, 32'd1);
+    apb_read(REG_FDB_DATA_LO, low);
+    apb_read(REG_FDB_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic fdb_write(input logic [9:0] slot, input logic [1:0] way, input logic [63:0] word);
+    apb_write(REG_FDB_ADDR, {20'h0, slot, way});
+    apb_write(REG_FDB_DATA_LO, word[31:0]);
+    apb_write(REG_FDB_DATA_HI, word[63:32]);
+    apb_write(REG_FDB_CMD, 32'd2);
+  endtask
+
+  task automatic check_bucket(input logic [9:0] slot);
+    logic [63:0] ways[4];
+    string message;
+    for (int w = 0; w < 4; w++) fdb_read(slot, w[1:0], ways[w]);
+    message = model.check_bucket(slot, ways, cycle);
+    if (message != "") fail(message);
+  endtask
+
+  task automatic mep_write(input int mep, input logic [1:0] port, input logic [15:0] quarter, input bit enable);
+    apb_write(REG_MEP_ADDR, mep);
+    apb_write(REG_MEP_DATA_LO, {13'h0, quarter, port, enable});
+    apb_write(REG_MEP_DATA_HI, 32'h0);
+    apb_write(REG_MEP_CMD, 32'd2);
+  endtask
+
+  task automatic mep_read(input int mep, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_write(REG_MEP_ADDR, mep);
+    apb_write(REG_MEP_CMD, 32'd1);
+    apb_read(REG_MEP_DATA_LO, low);
+    apb_read(REG_MEP_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic block_change(input bit set, input logic [3:0] instance_id, input logic [3:0] ports);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    logic [63:0] value;
+    fe_span span;
+    value = model.blocked;
+    if (set) value[4*instance_id +: 4] = value[4*instance_id +: 4] | ports;
+    else value[4*instance_id +: 4] = value[4*instance_id +: 4] & ~ports;
+    span = new(OPEN);
+    model.change_blocked(value, cycle, span);
+    apb_access(1, set ? REG_BLOCK_SET : REG_BLOCK_CLR, {20'h0, instance_id, 4'h0, ports}, rdata, error, aborted);
+    if (error) fail($sformatf("%s of instance %0d ports %b got PSLVERR", set ? "BLOCK_SET" : "BLOCK_CLR", instance_id, ports));
+    span.expiry = cycle;
+  endtask
+
+  task automatic check_blocked();
+    apb_expect(REG_BLOCKED_LO, model.blocked[31:0], '1);
+    apb_expect(REG_BLOCKED_HI, model.blocked[63:32], '1);
+  endtask
+
+  task automatic status(output logic [31:0] value);
+    apb_read(REG_STATUS, value);
+  endtask
+
+  // waits for the flush engine and returns the cycle at which it was seen idle
+  task automatic wait_flush_idle(input longint limit, output longint idle_at);
+    logic [31:0] value;
+    idle_at = -1;
+    while (cycle < limit) begin
+      status(value);
+      if (!value[2]) begin
+        idle_at = cycle;
+        return;
+      end
+    end
+    fail($sformatf("flush still busy at cycle %0d, STATUS %h", cycle, value));
+  endtask
+
+  task automatic wait_clear_done();
+    logic [31:0] value;
+    longint limit;
+    bit error;
+    bit aborted;
+    limit = cycle + 2000;
+    forever begin
+      apb_access(0, REG_STATUS, 0, value, error, aborted);
+      if (!error && !value[0] && !value[1]) return;
+      if (cycle > limit) begin
+        fail("table clear never ended");
+        return;
+      end
+    end
+  endtask
+
+  // traffic drains and posted learns land
+  task automatic wait_quiet();
+    longint limit;
+    limit = cycle + 20000;
+    while (model.in_flight() > 0 || offers[0].size() + offers[1].size() + offers[2].size() + offers[3].size() > 0) begin
+      cycles(1);
+      if (cycle > limit) begin
+        fail($sformatf("traffic did not drain: %0d outstanding", model.in_flight()));
+        return;
+      end
+    end
+    cycles(LEARN_SLACK);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        apb_read(REG_CNT + 12'h20 * p + 12'h4 * k, value);
+        if (value != model.counter[p][k][31:0])
+          fail($sformatf("CNT port %0d counter %0d = %0d, expected %0d", p, k, value, model.counter[p][k]));
+      end
+      apb_read(REG_CNT + 12'h20 * p + 12'h14, value);
+      if (value > model.learns_to_bank[p])
+        fail($sformatf("CNT bank %0d discarded %0d learns of %0d sent to it", p, value, model.learns_to_bank[p]));
+    end
+  endtask
+
+  function automatic desc_t make_desc(logic [47:0] da, logic [47:0] sa, logic [11:0] vid);
+    return traffic.make_desc(da, sa, vid);
+  endfunction
+
+  function automatic void offer(int port, desc_t desc, longint not_before);
+    offers[port].push_back('{desc: desc, not_before: not_before});
+  endfunction
+
+  // resets
+  real core_reset_ns;
+  real apb_reset_ns;
+
+  task automatic core_reset_pulse();
+    ready_allowed = 0;
+    rst_n = 1'b0;
+    model.clear();
+    foreach (first_visible[p]) first_visible[p] = -1;
+    #(core_reset_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(core_reset_ns);
+    presetn = 1'b1;
+    #3.1;
+    rst_n = 1'b1;
+    cycles(4);
+    wait_clear_done();
+  endtask
+
+  // vlan records {learn_en, inst, untag, member} and ring masks used by every run
+  logic [11:0] vids[6] = '{12'd10, 12'd20, 12'd30, 12'd40, 12'd50, 12'd4095};
+  logic [15:0] records[6] = '{16'h1_1_1_F, 16'h1_2_0_F, 16'h1_3_6_7, 16'h0_0_F_F, 16'h1_1_4_B, 16'h1_5_9_F};
+
+  task automatic configure();
+    logic [63:0] masks;
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    for (int i = 0; i < 6; i++) vlan_write(vids[i], records[i]);
+    masks = '0;
+    masks[4*1 +: 4] = 4'b0011;
+    masks[4*2 +: 4] = 4'b1100;
+    masks[4*3 +: 4] = 4'b1001;
+    masks[4*5 +: 4] = 4'b0110;
+    apb_write(REG_RINGMASK_LO, masks[31:0]);
+    apb_write(REG_RINGMASK_HI, masks[63:32]);
+    for (int i = 0; i < 16; i++) model.ring_mask[i] = masks[4*i +: 4];
+    enable_forwarding();
+  endtask
+
+  task automatic enable_forwarding();
+    ready_allowed = 1;
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic make_pool(int count, logic [11:0] vid, int per_slot, logic [9:0] skip_slot, bit skip);
+    traffic.make_pool(count, vid, per_slot, skip_slot, skip);
+  endtask
+
+  // every pool key sent once as a source, at full rate
+  task automatic learn_pool();
+    foreach (traffic.pool[i]) offer(traffic.pool[i].port, make_desc(BROADCAST, traffic.pool[i].mac, traffic.pool[i].vid), 0);
+    wait_quiet();
+  endtask
+
+  function automatic desc_t random_desc(bit fresh_source);
+    return traffic.random_desc(fresh_source);
+  endfunction
+
+  // one descriptor every period cycles on every port
+  task automatic paced_traffic(longint start, int period, int count, bit fresh_source);
+    for (int n = 0; n < count; n++)
+      for (int p = 0; p < 4; p++) offer(p, random_desc(fresh_source), start + longint'(n) * period);
+  endtask
+
+  task automatic sample_buckets(int count);
+    station_key_t station_key;
+    for (int i = 0; i < count; i++) begin
+      station_key = traffic.pool[random_below(traffic.pool.size())];
+      check_bucket(fe_keys::slot(station_key.vid, station_key.mac));
+    end
+  endtask
+
+  task automatic flush_run(bit hot, output longint flush_cycles, output longint flush_stalls);
+    longint start;
+    longint requested;
+    longint idle_at;
+    logic [47:0] hot_mac;
+    logic [9:0] hot_slot;
+    station_t gateway;
+    desc_t desc;
+
+    // the hot destination is a static gateway entry in way 0 of its bucket
+    hot_mac = random_unicast();
+    hot_slot = fe_keys::slot(12'd10, hot_mac);
+    make_pool(4095, 12'd10, 4, hot_slot, 1);
+    gateway = '{present: 1'b1, port: 2'd3, fixed: 1'b1, age: 1'b0};
+    fdb_write(hot_slot, 2'd0, fe_keys::word(fe_keys::key(12'd10, hot_mac), gateway));
+    model.install(fe_keys::key(12'd10, hot_mac), gateway, cycle);
+    learn_pool();
+    $display("cycle %0d: table filled", cycle);
+    sample_buckets(1);
+    check_bucket(hot_slot);
+
+    // flush of all ports under one descriptor per 10 cycles on every port
+    start = cycle + 20;
+    for (int n = 0; n < 150; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (hot) desc = make_desc(hot_mac, random_unicast(), 12'd10);
+        else desc = random_desc(1);
+        offer(p, desc, start + longint'(n) * 10);
+      end
+    end
+    cycles(40);
+    stalls = 0;
+    measure_stalls = 1;
+    flush_request = 4'hF;
+    cycles(2);
+    requested = flush_request_cycle;
+    wait_flush_idle(requested + 4000, idle_at);
+    measure_stalls = 0;
+    flush_cycles = idle_at - requested;
+    flush_stalls = stalls;
+    if (flush_cycles > FLUSH_BOUND) fail($sformatf("flush took %0d cycles", flush_cycles));
+    if (flush_stalls > 0) fail($sformatf("%0d descriptor stalls during the flush", flush_stalls));
+    wait_quiet();
+
+    // after the bound no learned station of the pool may answer
+    while (cycle < requested + FLUSH_BOUND) cycles(1);
+    for (int n = 0; n < 40; n++)
+      for (int p = 0; p < 4; p++) begin
+        station_key_t station_key;
+        station_key = traffic.pool[random_below(traffic.pool.size())];
+        offer(p, make_desc(station_key.mac, random_unicast(), station_key.vid), 0);
+      end
+    for (int p = 0; p < 4; p++) offer(p, make_desc(hot_mac, random_unicast(), 12'd10), 0);
+    wait_quiet();
+    sample_buckets(1);
+    check_bucket(hot_slot);
+    if (!hot) check_counters();
+  endtask
+
+  task automatic run_workload();
+    longint flush_cycles;
+    longint flush_stalls;
+    power_on();
+    configure();
+    flush_run(0, flush_cycles, flush_stalls);
+    $display("FIGURE flush_cycles %0d", flush_cycles);
+    $display("FIGURE flush_stalls %0d", flush_stalls);
+  endtask
+
+  task automatic run_hot();
+    longint flush_cycles;
+    longint flush_stalls;
+    power_on();
+    configure();
+    flush_run(1, flush_cycles, flush_stalls);
+    $display("FIGURE hot_flush_cycles %0d", flush_cycles);
+    $display("FIGURE hot_flush_stalls %0d", flush_stalls);
+  endtask
+
+  // registers, reset values and isolated descriptors
+  task automatic run_latency();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    station_t entry;
+    logic [47:0] mac;
+    power_on();
+    apb_expect(REG_ID, ID_VALUE, '1);
+    apb_expect(REG_CTRL, 32'h0, '1);
+    apb_expect(REG_TICK, 32'd1024, '1);
+    apb_expect(REG_AGE_PERIOD, 32'h0, '1);
+    apb_expect(REG_LOSS, 32'h0, '1);
+    apb_expect(REG_BLOCKED_LO, 32'h0, '1);
+    apb_expect(REG_MEP_LOST_HI, 32'h0, '1);
+    apb_expect(REG_IRQ_STATUS, 32'h1, 32'h7);
+    if (!apb_irq) begin
+      apb_write(REG_IRQ_ENABLE, 32'h1);
+      cycles(8);
+      if (!apb_irq) fail("core-reset interrupt enabled but apb_irq low");
+    end
+    apb_access(0, 12'h04C, 0, rdata, error, aborted);
+    if (!error) fail("read of unmapped address 0x04C did not get PSLVERR");
+    apb_access(1, 12'hFFC, 32'h1, rdata, error, aborted);
+    if (!error) fail("write of unmapped address 0xFFC did not get PSLVERR");
+    apb_write(REG_AGE_PERIOD, 32'h00A5_5A5A);
+    apb_expect(REG_AGE_PERIOD, 32'h00A5_5A5A, 32'h00FF_FFFF);
+    apb_write(REG_AGE_PERIOD, 32'h0);
+    apb_write(REG_TICK, 32'h0000_1234);
+    apb_expect(REG_TICK, 32'h0000_1234, 32'h0000_FFFF);
+    apb_write(REG_TICK, 32'd1024);
+    apb_write(REG_FDB_ADDR, 32'h0000_0ABD);
+    apb_expect(REG_FDB_ADDR, 32'h0000_0ABD, 32'h0000_0FFF);
+    apb_write(REG_MEP_DATA_HI, 32'hDEAD_BEEF);
+    apb_expect(REG_MEP_DATA_HI, 32'hDEAD_BEEF, '1);
+    configure();
+    apb_expect(REG_CTRL, 32'h1, 32'h3);
+    apb_expect(REG_RINGMASK_LO, 32'h0060_9C30, '1);
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] record;
+      vlan_read(vids[i], record);
+      if (record != records[i]) fail($sformatf("VLAN %0d reads %h, written %h", vids[i], record, records[i]));
+    end
+
+    // static and learned stations on every bank
+    make_pool(64, 12'd10, 1, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      entry = '{present: 1'b1, port: i[1:0], fixed: 1'b1, age: 1'b0};
+      fdb_write(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac), 2'd0, fe_keys::word(fe_keys::key(traffic.pool[i].vid, traffic.pool[i].mac), entry));
+      model.install(fe_keys::key(traffic.pool[i].vid, traffic.pool[i].mac), entry, cycle);
+    end
+    for (int i = 4; i < 64; i++) offer(traffic.pool[i].port, make_desc(BROADCAST, traffic.pool[i].mac, traffic.pool[i].vid), 0);
+    wait_quiet();
+    for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
+
+    // one descriptor at a time, uncontended
+    worst_latency = 0;
+    for (int n = 0; n < 48; n++) begin
+      int port;
+      port = n % 4;
+      offer(port, random_desc(n % 3 == 0), 0);
+      wait_quiet_short();
+    end
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_latency > 13) fail($sformatf("uncontended latency %0d cycles", worst_latency));
+    if (worst_latency < 3) fail($sformatf("latency of %0d cycles is not believable", worst_latency));
+
+    // station moves, refreshes and a static source
+    mac = traffic.pool[8].mac;
+    offer(2, make_desc(BROADCAST, mac, 12'd10), 0);
+    wait_quiet_short();
+    offer(1, make_desc(mac, traffic.pool[0].mac, 12'd10), 0);
+    wait_quiet_short();
+    offer(3, make_desc(BROADCAST, traffic.pool[1].mac, 12'd10), 0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic wait_quiet_short();
+    longint limit;
+    limit = cycle + 2000;
+    while (model.in_flight() > 0 || offers[0].size() + offers[1].size() + offers[2].size() + offers[3].size() > 0) begin
+      cycles(1);
+      if (cycle > limit) begin
+        fail("descriptor got no result");
+        return;
+      end
+    end
+    cycles(20);
+  endtask
+
+  // memory test
+  task automatic run_mbist(input bit faulty);
+    longint start;
+    longint done_at;
+    string pattern;
+    logic [4:0] expected;
+    power_on();
+    expected = '0;
+    if (faulty) begin
+      if (!$value$plusargs("sram_fault=%s", pattern)) begin
+        fail("mbist_fault run needs +sram_fault=INSTANCE");
+        return;
+      end
+      expected = 5'b10000;
+      for (int k = 0; k < 4; k++) if (contains(pattern, $sformatf("u_slice%0d", k))) expected = 5'b00001 << k;
+    end
+    cycles(5);
+    mbist_en = 1'b1;
+    start = cycle;
+    done_at = -1;
+    while (cycle < start + 12000) begin
+      cycles(1);
+      if (mbist_done) begin
+        done_at = cycle;
+        break;
+      end
+    end
+    if (done_at < 0) begin
+      fail("mbist_done never rose");
+      return;
+    end
+    $display("FIGURE mbist_cycles %0d", done_at - start);
+    if (done_at - start > 6000) fail($sformatf("MBIST took %0d cycles", done_at - start));
+    cycles(4);
+    if (mbist_fail != expected) fail($sformatf("mbist_fail = %b, expected %b", mbist_fail, expected));
+    if (faulty) return;
+    apb_expect(REG_STATUS, 32'h40, 32'h40);
+
+    // leaving the test through a core reset clears what it left behind
+    mbist_en = 1'b0;
+    cycles(3);
+    core_reset_pulse();
+    cycles(4);
+    wait_clear_done();
+    if (mbist_done || mbist_fail != '0) fail($sformatf("MBIST outputs not cleared by reset: done %b fail %b", mbist_done, mbist_fail));
+    for (int i = 4; i < 6; i++) begin
+      logic [15:0] record;
+      vlan_read(vids[i], record);
+      if (record != '0) fail($sformatf("VLAN %0d reads %h after reset", vids[i], record));
+    end
+    for (int m = 63; m < 64; m++) begin
+      logic [63:0] word;
+      mep_read(m, word);
+      if (word[0] || word[39]) fail($sformatf("MEP %0d reads %h after reset", m, word));
+    end
+    check_bucket(10'h3FF);
+    configure();
+    make_pool(256, 12'd10, 2, 0, 0);
+    learn_pool();
+    paced_traffic(cycle, 3, 100, 0);
+    wait_quiet();
+    sample_buckets(1);
+    check_counters();
+  endtask
+
+  function automatic bit contains(string text, string part);
+    if (part.len() > text.len()) return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++) if (text.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
+  // steady random traffic running beside a test
+  bit background = 0;
+  int background_period = 4;
+
+  always begin
+    @(cycle_done);
+    if (background && ready_allowed && cycle % background_period == 0) begin
+      for (int p = 0; p < 4; p++) if (offers[p].size() < 4) offer(p, random_desc(random_below(100) < 30), 0);
+    end
+  end
+
+  task automatic first_access_after_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+
+    // in the first pclk cycle after the release the core may still be in reset as pclk sees it
+    apb_access(0, REG_CTRL, 0, rdata, error, aborted);
+    if (!error && rdata[1:0] != 2'b00) fail($sformatf("CTRL reads %h right after core reset", rdata));
+    apb_expect(REG_ID, ID_VALUE, '1);
+    apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+  endtask
+
+  task automatic core_reset_checks();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    logic [15:0] record;
+    logic [63:0] word;
+    station_t entry;
+    station_key_t station_key;
+
+    // the table write right after reset waits for the clear and survives it
+    apb_write_retry(REG_VLAN_ADDR, 32'd4095);
+    apb_write(REG_VLAN_DATA, 32'h0000_1A5F);
+    apb_write(REG_VLAN_CMD, 32'd2);
+    model.vlan[4095] = 16'h1A5F;
+    vlan_read(12'd4095, record);
+    if (record != 16'h1A5F) fail($sformatf("VLAN 4095 written right after reset reads %h", record));
+    if (desc_ready != '0) fail($sformatf("descriptors accepted again before enable: ready %b", desc_ready));
+    apb_expect(REG_STATUS, 32'h0, 32'h3);
+    apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    cycles(8);
+    if (!apb_irq) fail("apb_irq low with IRQ_STATUS.core_reset set and enabled");
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
+    apb_expect(REG_CTRL, 32'h0, 32'h3);
+    apb_expect(REG_BLOCKED_LO, 32'h0, '1);
+    apb_expect(REG_RINGMASK_LO, 32'h0, '1);
+    for (int k = 0; k < 5; k++) apb_expect(REG_CNT + 12'h4 * k, 32'h0, '1);
+
+    // tables are empty again
+    for (int i = 0; i < 2; i++) begin
+      vlan_read(vids[i], record);
+      if (record != '0) fail($sformatf("VLAN %0d reads %h after core reset", vids[i], record));
+    end
+    if (traffic.pool.size() > 0) for (int i = 0; i < 1; i++) begin
+      station_key = traffic.pool[random_below(traffic.pool.size())];
+      check_bucket(fe_keys::slot(station_key.vid, station_key.mac));
+    end
+    mep_read(3, word);
+    if (word[0]) fail($sformatf("MEP 3 enabled after core reset: %h", word));
+
+    // a station written right after the clear is found by traffic
+    station_key.mac = random_unicast();
+    entry = '{present: 1'b1, port: 2'd1, fixed: 1'b1, age: 1'b0};
+    fdb_write(fe_keys::slot(12'd10, station_key.mac), 2'd1, fe_keys::word(fe_keys::key(12'd10, station_key.mac), entry));
+    model.install(fe_keys::key(12'd10, station_key.mac), entry, cycle);
+    configure();
+    model.vlan[4095] = 16'h1A5F;
+    vlan_write(12'd4095, 16'h1A5F);
+    for (int p = 0; p < 4; p++) offer(p, make_desc(station_key.mac, random_unicast(), 12'd10), 0);
+    for (int p = 0; p < 4; p++) offer(p, make_desc(random_unicast(), random_unicast(), 12'd4095), 0);
+  endtask
+
+  task automatic run_core_reset();
+    real offset;
+    power_on();
+    configure();
+    make_pool(256, 12'd10, 2, 0, 0);
+    learn_pool();
+    for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
+    background = 1;
+    cycles(300);
+
+    // mid-traffic, off both clock edges
+    offset = (random_below(1000) + 1) * clk_period / 1001.0;
+    #(offset);
+    background = 0;
+    fork
+      core_reset_pulse();
+      begin
+        #60;
+        check_during_core_reset();
+      end
+    join
+    foreach (offers[p]) offers[p].delete();
+    for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
+    first_access_after_core_reset();
+    core_reset_checks();
+    background = 1;
+    cycles(600);
+    background = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic check_during_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_access(0, REG_CTRL, 0, rdata, error, aborted);
+    if (!error) fail("CTRL read during core reset did not get PSLVERR");
+    apb_access(0, REG_ID, 0, rdata, error, aborted);
+    if (error || rdata != ID_VALUE) fail($sformatf("ID during core reset: %h error %0d", rdata, error));
+  endtask
+
+  // an apb reset alone, then in every cycle of one crossing transfer
+  task automatic run_apb_reset();
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] second;
+    bit error;
+    bit aborted;
+    int transfer_cycles;
+    longint begin_cycle;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int step;
+    power_on();
+    configure();
+    apb_write(REG_AGE_PERIOD, 32'h0000_0321);
+    make_pool(256, 12'd10, 2, 0, 0);
+    foreach (traffic.pool[i]) traffic.pool[i].port = i % 3;
+    learn_pool();
+    background = 1;
+    cycles(200);
+
+    // pclk domain alone in mid-traffic
+    #(7.3);
+    presetn = 1'b0;
+    #(apb_reset_ns);
+    presetn = 1'b1;
+    apb_expect(REG_ID, ID_VALUE, '1);
+    apb_expect(REG_AGE_PERIOD, 32'h0000_0321, '1);
+    apb_expect(REG_IRQ_ENABLE, 32'h0, '1);
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h7);
+    apb_expect(REG_CTRL, 32'h1, 32'h3);
+    background = 0;
+    wait_quiet();
+    background = 1;
+
+    // length of an undisturbed crossing write
+    begin_cycle = pclk_cycle;
+    apb_write(REG_AGE_PERIOD, 32'h0000_0100);
+    transfer_cycles = pclk_cycle - begin_cycle - 1;
+    if (transfer_cycles < 2 || transfer_cycles > 40) fail($sformatf("crossing write took %0d pclk cycles", transfer_cycles));
+    previous = 32'h0000_0100;
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      written = 32'h0000_0200 + offset;
+      fork
+        apb_access(1, REG_AGE_PERIOD, written, rdata, error, aborted);
+        begin
+          @(posedge pclk);
+          repeat (offset) @(posedge pclk);
+          #(9.1);
+          presetn = 1'b0;
+          #(apb_reset_ns);
+          presetn = 1'b1;
+        end
+      join
+      apb_read(REG_AGE_PERIOD, rdata);
+      apb_read(REG_AGE_PERIOD, second);
+      if (rdata != second) fail($sformatf("AGE_PERIOD reads %h then %h after apb reset at offset %0d", rdata, second, offset));
+      if (rdata != previous && rdata != written)
+        fail($sformatf("AGE_PERIOD reads %h after apb reset at offset %0d, expected %h or %h", rdata, offset, previous, written));
+      if (offset >= transfer_cycles - 1 && rdata != written)
+        fail($sformatf("write acknowledged towards pclk was lost by the apb reset at offset %0d", offset));
+      previous = rdata;
+    end
+
+    // a flush request must take effect at most once
+    background = 0;
+    wait_quiet();
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      longint flush_start;
+      fe_span span;
+      status(status_before);
+      flush_start = cycle;
+      fork
+        apb_access(1, REG_FLUSH, 32'h8, rdata, error, aborted);
+        begin
+          @(posedge pclk);
+          repeat (offset) @(posedge pclk);
+          #(9.1);
+          presetn = 1'b0;
+          #(apb_reset_ns);
+          presetn = 1'b1;
+        end
+      join
+      span = model.flush(4'h8, flush_start);
+      cycles(100);
+      status(status_after);
+      step = (status_after[5:4] - status_before[5:4]) & 3;
+      if (step > 1) fail($sformatf("flush request repeated by the apb reset at offset %0d: epoch %0d to %0d", offset, status_before[5:4], status_after[5:4]));
+      if (offset >= transfer_cycles - 1 && step != 1)
+        fail($sformatf("acknowledged flush request lost by the apb reset at offset %0d", offset));
+    end
+    background = 1;
+    cycles(200);
+    background = 0;
+    wait_quiet();
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    check_counters();
+  endtask
+
+  task automatic run_both_resets();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    power_on();
+    configure();
+    make_pool(256, 12'd10, 2, 0, 0);
+    learn_pool();
+    background = 1;
+    cycles(250);
+
+    // both asserted together, each released after its own minimum
+    #(2.9);
+    background = 0;
+    fork
+      core_reset_pulse();
+      begin
+        presetn = 1'b0;
+        #(apb_reset_ns);
+        presetn = 1'b1;
+        apb_access(0, REG_ID, 0, rdata, error, aborted);
+        if (error || rdata != ID_VALUE) fail($sformatf("ID after apb reset with the core in reset: %h", rdata));
+        apb_access(0, REG_CTRL, 0, rdata, error, aborted);
+        if (!error) fail("CTRL read with the core in reset did not get PSLVERR");
+      end
+    join
+    foreach (offers[p]) offers[p].delete();
+    for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
+    first_access_after_core_reset();
+    core_reset_checks();
+    background = 1;
+    cycles(300);
+
+    // both asserted and released together
+    #(1.3);
+    background = 0;
+    presetn = 1'b0;
+    core_reset_pulse();
+    presetn = 1'b1;
+    foreach (offers[p]) offers[p].delete();
+    apb_expect(REG_ID, ID_VALUE, '1);
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    wait_clear_done();
+    apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    core_reset_checks();
+    background = 1;
+    cycles(300);
+    background = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ring protection
+  longint quarter;
+  logic [47:0] waiting[$];
+
+  // port 0 is a ring port of the instances of VLANs 10 and 30, not of VLAN 20
+  function automatic logic [11:0] waiting_vid(int n);
+    if (n % 3 == 0) return 12'd10;
+    if (n % 3 == 1) return 12'd20;
+    return 12'd30;
+  endfunction
+
+  task automatic expect_loss(input int port, input longint last_ccm, input fe_span block_span, input fe_span flush_span,
+                             input int most, output longint seen_at);
+    logic [15:0] instances;
+    int count[16];
+    longint limit;
+    instances = '0;
+    foreach (model.ring_mask[i]) if (model.ring_mask[i][port]) instances[i] = 1'b1;
+    foreach (count[i]) count[i] = 0;
+    limit = last_ccm + 17 * quarter + 400;
+    seen_at = -1;
+    while (cycle < limit) begin
+      cycles(1);
+      while (raps_seen.size() > 0) begin
+        raps_t request;
+        request = raps_seen.pop_front();
+        if (request.at < last_ccm + 13 * quarter) fail($sformatf("R-APS for instance %0d at %0d, before the loss could occur", request.instance_id, request.at));
+        if (!instances[request.instance_id] || request.port != port[1:0])
+          fail($sformatf("R-APS for instance %0d port %0d, expected port %0d in instances %b", request.instance_id, request.port, port, instances));
+        count[request.instance_id]++;
+        if (seen_at < 0) begin
+          seen_at = request.at;
+          block_span.expiry = request.at;
+          flush_span.expiry = request.at + FLUSH_BOUND;
+        end
+      end
+      if (seen_at >= 0 && cycle > seen_at + 200) break;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (instances[i] && (count[i] < 1 || count[i] > most)) fail($sformatf("%0d R-APS requests for instance %0d after loss on port %0d", count[i], i, port));
+    end
+    if (seen_at < 0) begin
+      logic [63:0] word;
+      logic [31:0] tick;
+      apb_read(REG_TICK, tick);
+      mep_read(port == 1 ? 0 : (port == 2 ? 1 : 5), word);
+      $display("no loss seen on port %0d: TICK %h, MEP word %h", port, tick, word);
+      block_span.expiry = cycle;
+      flush_span.expiry = cycle + FLUSH_BOUND;
+    end
+  endtask
+
+  // the loss is scheduled at the earliest cycle the specification allows
+  task automatic lose_meps(input int meps[$], input int port, input int most);
+    longint last_ccm;
+    logic [63:0] value;
+    fe_span block_span;
+    fe_span flush_span;
+    longint seen_at;
+    longint idle_at;
+    last_ccm = 0;
+    foreach (meps[i]) begin
+      ccm_active[meps[i]] = 0;
+    end
+    cycles(10);
+    foreach (meps[i]) if (ccm_last[meps[i]] > last_ccm) last_ccm = ccm_last[meps[i]];
+    while (cycle < last_ccm + 13 * quarter) cycles(1);
+    value = model.blocked;
+    foreach (model.ring_mask[i]) if (model.ring_mask[i][port]) value[4*i + port] = 1'b1;
+    block_span = new(OPEN);
+    model.change_blocked(value, cycle, block_span);
+    flush_span = model.flush(4'b0001 << port, cycle);
+    flush_span.expiry = OPEN;
+    expect_loss(port, last_ccm, block_span, flush_span, most, seen_at);
+    apb_expect(REG_LOSS, 32'b1 << port, 32'b1 << port);
+    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+    if (!apb_irq) fail("apb_irq low after a MEP loss");
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    check_blocked();
+    wait_flush_idle(seen_at + FLUSH_BOUND + 400, idle_at);
+  endtask
+
+  task automatic run_protection();
+    logic [31:0] rdata;
+    logic [63:0] word;
+    bit error;
+    bit aborted;
+    int meps[$];
+    longint limit;
+    int refused;
+    int accepted_clear;
+    longint idle_at;
+    power_on();
+    configure();
+    apb_write(REG_TICK, 32'd16);
+    quarter = 64;
+
+    // meps: 0 on port 1, 1 on port 2, 5 to 7 on port 0, 9 on port 3
+    mep_write(0, 2'd1, 16'd1, 1);
+    mep_write(1, 2'd2, 16'd0, 1);
+    mep_write(5, 2'd0, 16'd1, 1);
+    mep_write(6, 2'd0, 16'd1, 1);
+    mep_write(7, 2'd0, 16'd1, 1);
+    mep_write(9, 2'd3, 16'd1, 1);
+    mep_write(12, 2'd3, 16'd1, 0);
+    mep_read(5, word);
+    if (word[18:0] != {16'd1, 2'd0, 1'b1} || word[39]) fail($sformatf("MEP 5 reads %h", word));
+    foreach (ccm_active[m]) ccm_active[m] = 0;
+    foreach (ccm_last[m]) ccm_last[m] = 0;
+    ccm_active[0] = 1;
+    ccm_active[1] = 1;
+    ccm_active[5] = 1;
+    ccm_active[6] = 1;
+    ccm_active[7] = 1;
+    ccm_active[9] = 1;
+    ccm_period = 2 * quarter;
+    make_pool(512, 12'd10, 2, 0, 0);
+    for (int i = 0; i < 256; i++) traffic.pool[i].vid = 12'd20;
+    learn_pool();
+    cycles(20 * quarter);
+    apb_expect(REG_LOSS, 32'h0, '1);
+    apb_expect(REG_MEP_LOST_LO, 32'h0, '1);
+    if (raps_seen.size() != 0) fail("R-APS request with every MEP alive");
+
+    // loss on port 1 under traffic
+    raps_ready_percent = 70;
+    background = 1;
+    background_period = 6;
+    meps = '{0};
+    lose_meps(meps, 1, 1);
+    apb_expect(REG_MEP_LOST_LO, 32'h1, '1);
+
+    // restore, then a refused unblock while the loss flag stands
+    ccm_active[0] = 1;
+    cycles(ccm_period + 200);
+    apb_expect(REG_IRQ_STATUS, 32'h4, 32'h4);
+    apb_expect(REG_MEP_LOST_LO, 32'h0, 32'h1);
+    apb_write(REG_IRQ_STATUS, 32'h4);
+    apb_access(1, REG_BLOCK_CLR, {20'h0, 4'd1, 4'h0, 4'b0010}, rdata, error, aborted);
+    if (!error) fail("BLOCK_CLR of a port with LOSS set was not refused");
+    check_blocked();
+    apb_write(REG_LOSS_CLR, 32'h2);
+    apb_expect(REG_LOSS, 32'h0, 32'h2);
+    block_change(0, 4'd1, 4'b0010);
+    block_change(0, 4'd5, 4'b0010);
+    check_blocked();
+    block_change(1, 4'd7, 4'b0100);
+    block_change(1, 4'd12, 4'b1001);
+    check_blocked();
+    block_change(0, 4'd7, 4'b0100);
+    block_change(0, 4'd12, 4'b1001);
+    check_blocked();
+
+    // loss of the meep on port 2 while unblocks of port 2 keep crossing
+    ccm_active[1] = 0;
+    cycles(10);
+    limit = ccm_last[1] + 16 * quarter;
+    while (cycle < ccm_last[1] + 12 * quarter) cycles(1);
+    begin
+      fe_span block_span;
+      fe_span flush_span;
+      logic [63:0] value;
+      longint seen_at;
+      value = model.blocked;
+      value[4*2 + 2] = 1'b1;
+      value[4*5 + 2] = 1'b1;
+      block_span = new(OPEN);
+      model.change_blocked(value, cycle, block_span);
+      flush_span = model.flush(4'b0100, cycle);
+      flush_span.expiry = OPEN;
+      refused = 0;
+      accepted_clear = 0;
+      while (cycle < limit) begin
+        int reported;
+        reported = raps_seen.size();
+        apb_access(1, REG_BLOCK_CLR, {20'h0, 4'd2, 4'h0, 4'b0100}, rdata, error, aborted);
+        if (error) refused++;
+        else accepted_clear++;
+        if (!error && reported > 0) fail("BLOCK_CLR accepted after the loss was reported");
+      end
+      expect_loss(2, ccm_last[1], block_span, flush_span, 1, seen_at);
+      if (refused == 0) fail("no BLOCK_CLR was refused after the loss");
+      apb_expect(REG_LOSS, 32'h4, 32'h4);
+      check_blocked();
+      wait_flush_idle(cycle + FLUSH_BOUND + 400, idle_at);
+    end
+    apb_write(REG_IRQ_STATUS, 32'h7);
+
+    // three meps of port 0 lost together while its learns wait behind hot traffic
+    background = 0;
+    wait_quiet();
+    waiting.delete();
+    for (int n = 0; n < 80; n++) begin
+      waiting.push_back(random_unicast());
+      offer(0, make_desc(BROADCAST, waiting[$], waiting_vid(n)), 0);
+      for (int p = 1; p < 4; p++) offer(p, make_desc(traffic.pool[300].mac, random_unicast(), 12'd10), 0);
+    end
+    cycles(40);
+    meps = '{5, 6, 7};
+    fork
+      lose_meps(meps, 0, 3);
+      begin
+        cycles(4);
+        for (int n = 80; n < 280; n++) begin
+          waiting.push_back(random_unicast());
+          offer(0, make_desc(BROADCAST, waiting[$], waiting_vid(n)), 0);
+          offer(1, make_desc(traffic.pool[300].mac, random_unicast(), 12'd10), 0);
+        end
+      end
+    join
+    apb_expect(REG_MEP_LOST_LO, 32'h0000_00E0, 32'h0000_00E0);
+    wait_quiet();
+
+    // nothing learned on port 0 before the loss may remain, in any VLAN
+    foreach (waiting[i]) offer(1 + i % 3, make_desc(waiting[i], random_unicast(), waiting_vid(i)), 0);
+    for (int i = 0; i < 40; i++) offer(1 + i % 3, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd20), 0);
+    wait_quiet();
+    for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(waiting_vid(i), waiting[i]));
+    for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[4 * i].vid, traffic.pool[4 * i].mac));
+    ccm_period = 0;
+    check_counters();
+  endtask
+
+  // flush requests that join a running sweep and pre-empt aging
+  task automatic run_flush_join();
+    longint requested[3];
+    longint idle_at;
+    longint start;
+    fe_span age_span;
+    logic [31:0] value;
+    int sweeps;
+    bit was_busy;
+    power_on();
+    configure();
+    make_pool(768, 12'd10, 2, 0, 0);
+    learn_pool();
+
+    // flushes of ports 0, 1 and 2 arriving 400 cycles apart, the last through the register
+    paced_traffic(cycle + 10, 8, 220, 0);
+    cycles(30);
+    flush_request = 4'b0001;
+    cycles(2);
+    requested[0] = flush_request_cycle;
+    cycles(400);
+    flush_request = 4'b0010;
+    cycles(2);
+    requested[1] = flush_request_cycle;
+    cycles(390);
+    requested[2] = cycle;
+    void'(model.flush(4'b0100, cycle));
+    apb_write(REG_FLUSH, 32'h4);
+    wait_flush_idle(requested[2] + FLUSH_BOUND, idle_at);
+    wait_quiet();
+    for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
+
+    // flush arriving during an aging sweep
+    make_pool(256, 12'd10, 2, 0, 0);
+    learn_pool();
+    age_span = new(OPEN);
+    model.age(age_span);
+    apb_write(REG_AGE_PERIOD, 32'h1);
+    apb_write(REG_CTRL, 32'h3);
+    start = cycle;
+    forever begin
+      status(value);
+      if (value[3]) break;
+      if (cycle > start + 3000) begin
+        fail("aging sweep never started");
+        break;
+      end
+    end
+    paced_traffic(cycle, 10, 100, 1);
+    flush_request = 4'b1000;
+    cycles(2);
+    requested[0] = flush_request_cycle;
+    wait_flush_idle(requested[0] + FLUSH_BOUND, idle_at);
+    wait_quiet();
+    while (cycle < requested[0] + FLUSH_BOUND) cycles(1);
+    for (int i = 0; i < 60; i++) offer(i % 3, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd10), 0);
+    wait_quiet();
+
+    // with no traffic, two whole sweeps remove every learned station
+    sweeps = 0;
+    was_busy = 0;
+    apb_write(REG_AGE_PERIOD, 32'h3);
+    start = cycle;
+    while (sweeps < 3 && cycle < start + 8000) begin
+      status(value);
+      if (was_busy && !value[3]) sweeps++;
+      was_busy = value[3];
+    end
+    if (sweeps < 3) fail("aging sweeps did not repeat");
+    apb_write(REG_CTRL, 32'h1);
+    apb_write(REG_AGE_PERIOD, 32'h0);
+    age_span.expiry = cycle;
+    foreach (model.stations[key]) begin
+      fe_station entry;
+      entry = model.stations[key];
+      if (entry.maybe_present()) model.install(key, ABSENT, cycle);
+    end
+    cycles(400);
+    for (int i = 0; i < 40; i++) offer(i % 4, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd10), 0);
+    wait_quiet();
+    for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
+    check_counters();
+  endtask
+
+  // clear after reset, ignored oam events, simultaneous learns of one station
+  task automatic run_table_clear();
+    logic [31:0] value;
+    logic [63:0] word;
+    logic [15:0] record;
+    station_t entry;
+    logic [47:0] mac;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
+    #(core_reset_ns);
+    presetn = 1'b1;
+    #3.1;
+    rst_n = 1'b1;
+    ccm_queue.push_back(3);
+    flush_request = 4'hF;
+    begin
+      bit error;
+      bit aborted;
+      apb_access(0, REG_STATUS, 0, value, error, aborted);
+      if (!error && !value[1] && !value[0]) fail($sformatf("STATUS %h shows no clear right after reset", value));
+    end
+    wait_clear_done();
+
+    // oam events before forwarding is enabled are ignored
+    flush_request = 4'hF;
+    model.flushes.delete();
+    cycles(40);
+    status(value);
+    if (value[5:4] != 2'd0 || value[2]) fail($sformatf("flush request before enable was acted on: STATUS %h", value));
+    foreach (offers[p]) offers[p].delete();
+    configure();
+
+    // statics in every way of one bucket, then learns
+    make_pool(256, 12'd10, 1, 0, 0);
+    for (int w = 0; w < 4; w++) begin
+      entry = '{present: 1'b1, port: w[1:0], fixed: 1'b1, age: 1'b0};
+      mac = random_unicast();
+      while (fe_keys::slot(12'd20, mac) != 10'h155) mac = random_unicast();
+      fdb_write(10'h155, w[1:0], fe_keys::word(fe_keys::key(12'd20, mac), entry));
+      model.install(fe_keys::key(12'd20, mac), entry, cycle);
+      offer(w, make_desc(BROADCAST, mac, 12'd20), 0);
+    end
+    learn_pool();
+    check_bucket(10'h155);
+
+    // one new station sent by all four ports in one cycle
+    for (int n = 0; n < 4; n++) begin
+      mac = random_unicast();
+      for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, mac, 12'd20), cycle + 4);
+      wait_quiet_short();
+      check_bucket(fe_keys::slot(12'd20, mac));
+      for (int p = 0; p < 4; p++) offer(p, make_desc(mac, random_unicast(), 12'd20), 0);
+      wait_quiet_short();
+    end
+    mep_write(3, 2'd1, 16'd5, 1);
+    wait_quiet();
+    check_counters();
+
+    // core reset clears all of it
+    core_reset_pulse();
+    first_access_after_core_reset();
+    core_reset_checks();
+    check_bucket(10'h155);
+    for (int slot = 0; slot < 1024; slot += 700) check_bucket(slot[9:0]);
+    mep_read(3, word);
+    if (word[18:0] != '0 || word[39]) fail($sformatf("MEP 3 reads %h after the clear", word));
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // the queue manager stops, queues and window fill, then release
+  task automatic run_stall();
+    longint baseline[4];
+    logic [47:0] mac;
+    power_on();
+    configure();
+    make_pool(512, 12'd10, 2, 0, 0);
+    learn_pool();
+    res_ready_percent = 0;
+    foreach (baseline[p]) baseline[p] = accepted_count[p];
+    for (int n = 0; n < 120; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (n % 2 == 0) offer(p, make_desc(traffic.pool[7].mac, random_unicast(), 12'd10), 0);
+        else offer(p, random_desc(0), 0);
+      end
+    end
+    cycles(600);
+    for (int p = 0; p < 4; p++) begin
+      if (accepted_count[p] - baseline[p] > WINDOW_BOUND)
+        fail($sformatf("port %0d accepted %0d descriptors with its results held", p, accepted_count[p] - baseline[p]));
+      if (accepted_count[p] - baseline[p] < 8)
+        fail($sformatf("port %0d accepted only %0d descriptors before filling", p, accepted_count[p] - baseline[p]));
+    end
+    res_ready_percent = 100;
+    wait_quiet();
+
+    // random back-pressure on a full load
+    res_ready_percent = 35;
+    for (int n = 0; n < 300; n++) for (int p = 0; p < 4; p++) offer(p, random_desc(random_below(100) < 40), 0);
+    for (int n = 0; n < 6; n++) begin
+      mac = random_unicast();
+      for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, mac, 12'd20), 0);
+    end
+    wait_quiet();
+    res_ready_percent = 100;
+    sample_buckets(4);
+    check_counters();
+  endtask
+
+  logic [7:0] check_text[9] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("cycles=%d", limit));
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
+    finish_run();
+  end
+
+  initial begin
+    string check;
+    desc_valid = '0;
+    res_ready = '1;
+    oam_ccm_valid = 1'b0;
+    oam_ccm_mep = '0;
+    oam_flush_valid = 1'b0;
+    oam_flush_ports = '0;
+    oam_raps_ready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    foreach (desc_data[p]) desc_data[p] = '0;
+    foreach (ccm_active[m]) ccm_active[m] = 0;
+    foreach (ccm_last[m]) ccm_last[m] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    traffic = new(seed);
+
+    // minimum reset lengths: 32 clk and 8 pclk cycles, 4 pclk cycles
+    core_reset_ns = 32.0 * clk_period;
+    if (8.0 * pclk_period > core_reset_ns) core_reset_ns = 8.0 * pclk_period;
+    core_reset_ns = core_reset_ns + 0.2;
+    apb_reset_ns = 4.0 * pclk_period + 0.2;
+
+    // the hash check value of the catalogue
+    begin
+      logic [15:0] crc;
+      crc = '0;
+      foreach (check_text[i]) crc = fe_keys::crc_byte(crc, check_text[i]);
+      if (crc != 16'h2189) fail($sformatf("bench CRC-16 of the check string is %h", crc));
+    end
+    case (test_name)
+      "workload": run_workload();
+      "hot": run_hot();
+      "latency": run_latency();
+      "mbist": run_mbist(0);
+      "mbist_fault": run_mbist(1);
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "both_resets": run_both_resets();
+      "protection": run_protection();
+      "flush_join": run_flush_join();
+      "table_clear": run_table_clear();
+      "stall": run_stall();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s: %0d cycles, %0d descriptors, %0d results", test_name, cycle,
+             accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3],
+             result_count[0] + result_count[1] + result_count[2] + result_count[3]);
+    finish_run();
+  end
+
+endmodule
