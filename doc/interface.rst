@@ -221,7 +221,7 @@ Address  Name           Access Domain Fields
                                       256 cycles, 0 for none
 0x018    FLUSH          WO     clk    [3:0] ports to flush
 0x01C    TICK           RW     clk    [15:0] MEP tick in clk cycles, reset value 1024,
-                                      values below 64 act as 64
+                                      values below 256 act as 256
 0x020    BLOCK_SET      WO     clk    [11:8] instance, [3:0] ports to block
 0x024    BLOCK_CLR      WO     clk    [11:8] instance, [3:0] ports to unblock
 0x028    BLOCKED_LO     RO     clk    blocked ports of instances 0 to 7, instance i at
@@ -338,18 +338,20 @@ Reset                  Effect
                        and OAM events are ignored. In the ``pclk`` domain
                        STATUS.core_in_reset is set and IRQ_STATUS.core_reset is
                        set. An APB access to a ``clk`` register ends at once with
-                       PSLVERR while the core is in reset. Accesses to ``pclk``
-                       registers continue normally.
+                       PSLVERR while the core is in reset, except a read of
+                       STATUS, which the ``pclk`` side answers with
+                       core_in_reset 1. Accesses to ``pclk`` registers continue
+                       normally.
 ``presetn`` alone      The ``pclk`` registers are reset and the access in progress
                        is aborted. Its effect on the core happens exactly once,
                        because the ``clk`` side completes any request it has seen,
                        and the ``pclk`` side starts no new request until it has
                        seen the acknowledge fall. The core keeps forwarding.
                        ``apb_irq`` is low until an interrupt is enabled again.
-both                   Both of the above. IRQ_STATUS.core_reset is set when the
-                       ``pclk`` domain still sees the core in reset after
-                       ``presetn`` ends. Software that finds its own registers
-                       reset treats the core state as lost in every case.
+both                   Both of the above. IRQ_STATUS.core_reset is set in either
+                       order of release, because every core reset leaves one
+                       event pending in the ``clk`` domain, and it is delivered
+                       to the ``pclk`` domain once ``presetn`` has ended.
 ====================== ==========================================================
 
 After the core reset ends, the core clears its tables through the functional
