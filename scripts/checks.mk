@@ -231,6 +231,7 @@ ci-signoff-%:
 
 ci-flow-%:
 	$(MAKE) $(FLOW_CI_$*)
+	$(MAKE) flow-gate-$*
 
 ci-early-%:
 	@echo "early checks of $* on $(call early_input,$*)"
@@ -241,3 +242,27 @@ ci-equivalence-%:
 	$(call equivalence,$*,$(lastword $(wildcard $(FLOW_NETLISTS_$*))))
 
 ci-check-floorplan: check-floorplan
+
+# the routed layout of each level: slack, router markers, macros, supplies, unrouted nets and unconstrained endpoints
+FLOW_GATE_LIBS_fe_slice := $(KIT_LIBS_slow)
+FLOW_GATE_LIBS_maduraite_fe := $(KIT_LIBS_slow) $(BUILD_DIR)/fe_slice/fe_slice_slow.lib
+FLOW_GATE_LEFS_fe_slice := $(KIT_LEFS)
+FLOW_GATE_LEFS_maduraite_fe := $(KIT_LEFS) $(SLICE_LEF)
+
+.PHONY: flow-gate-%
+flow-gate-%:
+	LEVEL=$* BUILD=$(BUILD_DIR)/$* SDC=$(call mode_sdc,$*,func) LEFS='$(FLOW_GATE_LEFS_$*)' LIBS='$(FLOW_GATE_LIBS_$*)' \
+	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit scripts/flow_gate.tcl
+
+# every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=fe_slice final views
+	$(MAKE) LEVEL=maduraite_fe final
+	@status=0; \
+	signoff run signoff/fe_slice.toml --out $(SIGNOFF_OUT_fe_slice) || status=1; \
+	signoff run signoff/maduraite_fe.toml --out $(SIGNOFF_OUT_maduraite_fe) || status=1; \
+	for target in check-floorplan scan-sim xprop flat-timing sram-slack clock-slew tm2-spacing ir-share; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
