@@ -1,11 +1,49 @@
 # outline
-# Four slice stripes fill the west part, the spine lies east of them and the north band above them. The die
-# is 3:2, so the band takes the height that the slices leave.
+# The band with the VLAN and MEP SRAMs lies across the middle of the die, between slices 1 and 2, so that
+# each slice's crossbar, VLAN and control traffic only runs from its own stripe to the middle. Slices 0 and
+# 1 stand south of the band, slices 2 and 3 north of it, and the spine runs along the east edge. Slices
+# abut in pairs, since each keeps a row height free inside its edges and no top wire runs between them.
 set slices [macros_of $block_masters]
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
-set die_width [snap [expr {$slice_width + $channel + $spine_width + 2 * $core_margin_x}] $site_width]
+
+set vlan_srams [macros_of [lindex $macro_masters 0]]
+set mep_sram [lindex [macros_of [lindex $macro_masters 1]] 0]
+set vlan_width [ord::dbu_to_microns [[[lindex $vlan_srams 0] getMaster] getWidth]]
+set vlan_height [ord::dbu_to_microns [[[lindex $vlan_srams 0] getMaster] getHeight]]
+set mep_width [ord::dbu_to_microns [[$mep_sram getMaster] getWidth]]
+set mep_height [ord::dbu_to_microns [[$mep_sram getMaster] getHeight]]
+set step [snap [expr {$vlan_width + $macro_gap}] $site_width]
+
+# rows lost to the slices, the SRAMs and their keep-outs
+# Every block is placed from the west edge of the core and from its south or north edge, so the rows that
+# they take do not depend on the die size. Both halves of the band are alike. Distances count from the
+# south or north edge of the core, whose height is a whole number of rows.
+proc kept_rows {near far} {
+  expr {[snap $far $::row_height] - floor($near / $::row_height + 1e-6) * $::row_height}
+}
+set slice_far [snap [expr {2 * $slice_height + $macro_halo}] $row_height]
+set sram_far [expr {2 * $slice_height + 2 * $macro_halo + $vlan_height}]
+set slice_pairs [expr {2 * ($slice_width + $macro_halo) * $slice_far}]
+set sram_rows [expr {2 * ($step + $vlan_width + $macro_halo) * [kept_rows $slice_far $sram_far]}]
+set mep_area [expr {($mep_width + $macro_halo) * [kept_rows [expr {$sram_far - 2 * $macro_halo - $mep_height}] $sram_far]}]
+set kept_out [expr {$slice_pairs + $sram_rows + $mep_area}]
+
+# The die is 3:2. It is at least as wide as the slices and the spine that their traffic needs, at least as
+# tall as the slices and the band with its narrowest strip, and large enough for the rows left to hold the
+# top's cells at the target utilization. The spine takes any growth in width and the strip between the SRAM
+# rows any growth in height.
+proc fits {die_width} {
+  set die_height [snap [expr {$die_width / $::aspect}] $::row_height]
+  set strip [expr {$die_height - 2 * $::row_height - 4 * $::slice_height - 2 * ($::macro_halo + $::vlan_height)}]
+  set free [expr {($die_width - 2 * $::core_margin_x) * ($die_height - 2 * $::row_height) - $::kept_out}]
+  expr {$strip >= $::min_strip && $free >= $::cell_area / $::utilization}
+}
+set die_width [snap [expr {$slice_width + $macro_halo + $spine_width + 2 * $core_margin_x}] $site_width]
+while {![fits $die_width]} {
+  set die_width [expr {$die_width + 2 * $site_width}]
+}
 set die_height [snap [expr {$die_width / $aspect}] $row_height]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $row_height [expr {$die_width - $core_margin_x}] [expr {$die_height - $row_height}]]
@@ -17,42 +55,33 @@ set core_south [ord::dbu_to_microns [$core yMin]]
 set core_north [ord::dbu_to_microns [$core yMax]]
 
 # slices
-# Slice 0 lies at the south edge. The channels between the stripes carry no cells.
 foreach inst $slices {
   set index [string index [$inst getName] end]
-  set y [expr {$core_south + $index * ($slice_height + $channel)}]
+  if {$index < 2} {
+    set y [expr {$core_south + $index * $slice_height}]
+  } else {
+    set y [expr {$core_north - (4 - $index) * $slice_height}]
+  }
   place_macro -macro_name [$inst getName] -location [list $core_west $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  if {$index > 0} {
-    create_blockage -region [list $core_west [expr {$y - $channel}] [expr {$core_west + $slice_width}] $y]
-  }
 }
-set spine_west [expr {$core_west + $slice_width + $channel}]
-set band_south [expr {$core_south + 4 * $slice_height + 3 * $channel + $channel}]
+set spine_west [expr {$core_west + $slice_width + $macro_halo}]
+set band_south [expr {$core_south + 2 * $slice_height}]
+set band_north [expr {$core_north - 2 * $slice_height}]
 
 # VLAN and MEP SRAMs
 # The upper row (VLAN 0, VLAN 1, MEP) faces south and the lower row (VLAN 2, VLAN 3) north, across the strip
-# that holds the VLAN read-data capture and lane select.
-set vlan_srams [macros_of [lindex $macro_masters 0]]
-set mep_sram [lindex [macros_of [lindex $macro_masters 1]] 0]
-set vlan_width [ord::dbu_to_microns [[[lindex $vlan_srams 0] getMaster] getWidth]]
-set vlan_height [ord::dbu_to_microns [[[lindex $vlan_srams 0] getMaster] getHeight]]
-set mep_height [ord::dbu_to_microns [[$mep_sram getMaster] getHeight]]
-set step [snap [expr {$vlan_width + $macro_gap}] $site_width]
-set upper [expr {$core_north - $vlan_height}]
-set lower [expr {$upper - $vlan_strip - $vlan_height}]
-if {$lower < $band_south} {
-  error "floorplan: the band is [expr {$core_north - $band_south}] um tall, too short for both SRAM rows"
-}
+# that holds the VLAN read-data capture and lane select. The MEP SRAM lines up its pin edge with the upper
+# row's.
+set upper [expr {$band_north - $macro_halo - $vlan_height}]
+set lower [expr {$band_south + $macro_halo}]
 foreach inst $vlan_srams x [list $core_west [expr {$core_west + $step}] $core_west [expr {$core_west + $step}]] \
     y [list $upper $upper $lower $lower] orient {R0 R0 MX MX} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
-place_macro -macro_name [$mep_sram getName] -location [list [expr {$core_west + 2 * $step}] [expr {$core_north - $mep_height}]] \
-  -orientation R0 -exact
+place_macro -macro_name [$mep_sram getName] -location [list [expr {$core_west + 2 * $step}] $upper] -orientation R0 -exact
 $mep_sram setPlacementStatus FIRM
-set upper_row_east [expr {$core_west + 3 * $step}]
 
 # descriptor pins
 # Each top port lies at the west edge, level with the slice pin that it feeds.
@@ -73,14 +102,15 @@ foreach inst $slices {
 }
 
 # other pins
-# Results leave on the east edge level with their slice, software, OAM and clocks on the north edge east of
-# the upper SRAM row, and the test ports at the foot of the spine.
-foreach index {0 1 2 3} {
-  set y [expr {$core_south + $index * ($slice_height + $channel)}]
+# Results leave on the east edge level with their slice, software, OAM, clocks and resets on the north edge
+# above the spine, and the test ports at the foot of the spine.
+foreach inst $slices {
+  set box [$inst getBBox]
+  set index [string index [$inst getName] end]
   set_io_pin_constraint -pin_names [port_names res${index}_*] \
-    -region right:[format %.2f $y]-[format %.2f [expr {$y + $slice_height}]]
+    -region right:[format %.2f [ord::dbu_to_microns [$box yMin]]]-[format %.2f [ord::dbu_to_microns [$box yMax]]]
 }
 set_io_pin_constraint -pin_names [port_names {apb_* oam_* clk pclk rst_n presetn}] \
-  -region top:[format %.2f $upper_row_east]-[format %.2f $core_east]
+  -region top:[format %.2f $spine_west]-[format %.2f $core_east]
 set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out* mbist_*}] \
   -region bottom:[format %.2f $spine_west]-[format %.2f $core_east]

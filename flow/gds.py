@@ -12,7 +12,8 @@ for name in ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"
     lefs.append(f"{platform}/lef/{name}.lef")
     layouts.append(f"{platform}/gds/{name}.gds")
 if level == "maduraite_fe":
-    slice_build = os.path.join(os.path.dirname(build), "fe_slice")
+    # the reader takes relative names from the folder of the DEF
+    slice_build = os.path.abspath(os.path.join(os.path.dirname(build), "fe_slice"))
     lefs.append(f"{slice_build}/fe_slice.lef")
     layouts.append(f"{slice_build}/fe_slice.gds")
 

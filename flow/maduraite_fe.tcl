@@ -10,15 +10,17 @@ set dont_use {
 }
 
 # floorplan
+# The strip between the SRAM rows needs at least the keep-outs and two rows of capture flops on each side.
+# Beside the slices next to the band the spine carries about 1,000 nets upright, those of two slices and
+# the crossbar's own. On Metal2, Metal4 and TopMetal1 it offers about 4.1 tracks a micron, and detailed
+# routing closes only when these nets take no more than about two thirds of them, hence 380 um.
 set aspect 1.5
+set utilization 0.62
 set core_margin_x 0.96
-# Each slice keeps a row height free inside its edges, so 7.5 um between stripes leaves 15 um between
-# their rows.
-set channel 7.5
-set spine_width 190.0
-set vlan_strip 50.0
 set macro_halo 4.0
 set macro_gap 4.0
+set min_strip 24.0
+set spine_width 380.0
 
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
@@ -56,5 +58,9 @@ set sram_hold_margin 0.1
 # routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
-set routing_adjustment 0.3
+# The spine is sized from its own track count, so the global router keeps back only 15% of each layer.
+set routing_adjustment 0.15
+# Long wires across the die end just over the kit's antenna ratios after detailed routing, so diodes go in
+# on the global routes at 70% of them.
+set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
