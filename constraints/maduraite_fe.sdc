@@ -46,9 +46,6 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# reset pins, each on its own domain's clock
-set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
 
 # descriptors from the parsers
 set descriptor_inputs [get_ports {desc*_valid desc*_data[*]}]

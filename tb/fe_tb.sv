@@ -240,10 +240,16 @@ module fe_tb;
     -> cycle_done;
   end
 
+  // the design state is undefined until the first reset
+  bit reset_applied = 0;
+
   function automatic void sample_cycle();
     string message;
     longint edge_cycle;
+    bit live;
     edge_cycle = cycle + 1;
+    if (!rst_n) reset_applied = 1;
+    live = rst_n && reset_applied;
     for (int p = 0; p < 4; p++) begin
       if (!rst_n && res_valid[p]) fail($sformatf("res%0d_valid high during core reset", p));
       if (desc_valid[p] && desc_ready[p]) begin
@@ -257,8 +263,8 @@ module fe_tb;
         accepted_count[p]++;
       end
       if (measure_stalls && desc_valid[p] && !desc_ready[p]) stalls++;
-      if (rst_n && res_valid[p] && first_visible[p] < 0) first_visible[p] = cycle;
-      if (rst_n && res_valid[p] && res_ready[p]) begin
+      if (live && res_valid[p] && first_visible[p] < 0) first_visible[p] = cycle;
+      if (live && res_valid[p] && res_ready[p]) begin
         if (model.pending[p].size() > 0 && res_ready_percent == 100 && first_visible[p] - model.pending[p][0].accepted > worst_latency)
           worst_latency = first_visible[p] - model.pending[p][0].accepted;
         message = model.check_result(p, res_data[p], edge_cycle);
@@ -267,8 +273,8 @@ module fe_tb;
         first_visible[p] = -1;
       end
     end
-    if (rst_n && oam_raps_valid && oam_raps_ready) raps_seen.push_back('{at: edge_cycle, instance_id: oam_raps_inst, port: oam_raps_port});
-    if (rst_n && oam_ccm_valid) ccm_last[oam_ccm_mep] = edge_cycle;
+    if (live && oam_raps_valid && oam_raps_ready) raps_seen.push_back('{at: edge_cycle, instance_id: oam_raps_inst, port: oam_raps_port});
+    if (live && oam_ccm_valid) ccm_last[oam_ccm_mep] = edge_cycle;
     if (oam_flush_valid) begin
       $display("cycle %0d: flush request for ports %b", edge_cycle, oam_flush_ports);
       flush_span_out = model.flush(oam_flush_ports, edge_cycle);
@@ -772,6 +778,8 @@ module fe_tb;
     apb_write(REG_AGE_PERIOD, 32'h0);
     apb_write(REG_TICK, 32'h0000_1234);
     apb_expect(REG_TICK, 32'h0000_1234, 32'h0000_FFFF);
+    apb_write(REG_TICK, 32'h0000_0010);
+    apb_expect(REG_TICK, 32'h0000_0010, 32'h0000_FFFF);
     apb_write(REG_TICK, 32'd1024);
     apb_write(REG_FDB_ADDR, 32'h0000_0ABD);
     apb_expect(REG_FDB_ADDR, 32'h0000_0ABD, 32'h0000_0FFF);
@@ -1268,8 +1276,10 @@ module fe_tb;
     longint idle_at;
     power_on();
     configure();
+    // a tick below the floor is held as written and counts 256 cycles
     apb_write(REG_TICK, 32'd16);
-    quarter = 64;
+    apb_expect(REG_TICK, 32'd16, 32'h0000_FFFF);
+    quarter = 256;
 
     // meps: 0 on port 1, 1 on port 2, 5 to 7 on port 0, 9 on port 3
     mep_write(0, 2'd1, 16'd1, 1);
@@ -1293,7 +1303,9 @@ module fe_tb;
     make_pool(512, 12'd10, 2, 0, 0);
     for (int i = 0; i < 256; i++) traffic.pool[i].vid = 12'd20;
     learn_pool();
-    cycles(20 * quarter);
+
+    // the other meps stay alive through the first loss, which the exact MEP_LOST_LO read checks
+    cycles(4 * quarter);
     apb_expect(REG_LOSS, 32'h0, '1);
     apb_expect(REG_MEP_LOST_LO, 32'h0, '1);
     if (raps_seen.size() != 0) fail("R-APS request with every MEP alive");
@@ -1621,8 +1633,11 @@ module fe_tb;
     scan_en = 1'b0;
     scan_in = '0;
     mbist_en = 1'b0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
+
+    // both resets start released, so that the synchronizers fill with ones before the first
+    // assertion and every reset net falls, as a flop behind a gated clock only resets on that edge
+    rst_n = 1'b1;
+    presetn = 1'b1;
     foreach (desc_data[p]) desc_data[p] = '0;
     foreach (ccm_active[m]) ccm_active[m] = 0;
     foreach (ccm_last[m]) ccm_last[m] = 0;
@@ -1644,6 +1659,7 @@ module fe_tb;
       foreach (check_text[i]) crc = fe_keys::crc_byte(crc, check_text[i]);
       if (crc != 16'h2189) fail($sformatf("bench CRC-16 of the check string is %h", crc));
     end
+    repeat (4) @(posedge pclk);
     case (test_name)
       "workload": run_workload();
       "hot": run_hot();
