@@ -11,7 +11,7 @@ OUT = $(BUILD_DIR)/$(LEVEL)
 -include scripts/checks.mk
 
 RTL_FILES ?= rtl/fe_pkg.sv $(filter-out rtl/fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_RTL := rtl/maduraite_fe.sv $(wildcard rtl/fe_crossbar*.sv rtl/fe_xbar_*.sv rtl/fe_vlan_*.sv rtl/fe_out_stage*.sv rtl/fe_top_*.sv rtl/fe_ctl_*.sv)
+TOP_RTL := rtl/maduraite_fe.sv rtl/fe_mgmt_sender.sv $(wildcard rtl/fe_crossbar*.sv rtl/fe_xbar_*.sv rtl/fe_vlan_*.sv rtl/fe_out_stage*.sv rtl/fe_top_*.sv rtl/fe_ctl_*.sv)
 RTL_fe_slice := $(filter-out $(TOP_RTL),$(RTL_FILES))
 RTL_maduraite_fe := $(RTL_FILES)
 COMMON_FLOW := flow/load.tcl flow/$$*.tcl

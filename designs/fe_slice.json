@@ -15,6 +15,7 @@
     "rtl/fe_hash.sv",
     "rtl/fe_window.sv",
     "rtl/fe_result.sv",
+    "rtl/fe_mgmt_receiver.sv",
     "rtl/fe_slice.sv"
   ],
   "inc": [],
@@ -49,6 +50,7 @@
       "rtl/fe_vlan_stage.sv",
       "rtl/fe_xbar_arbiter.sv",
       "rtl/fe_xbar_queue.sv",
+      "rtl/fe_mgmt_sender.sv",
       "rtl/maduraite_fe.sv",
       "tb/fe_ref_model.sv",
       "tb/fe_tb.sv"

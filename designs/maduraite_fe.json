@@ -17,6 +17,7 @@
     "rtl/fe_hash.sv",
     "rtl/fe_window.sv",
     "rtl/fe_result.sv",
+    "rtl/fe_mgmt_receiver.sv",
     "rtl/fe_slice.sv",
     "rtl/fe_crossbar.sv",
     "rtl/fe_ctl_apb.sv",
@@ -31,6 +32,7 @@
     "rtl/fe_vlan_stage.sv",
     "rtl/fe_xbar_arbiter.sv",
     "rtl/fe_xbar_queue.sv",
+    "rtl/fe_mgmt_sender.sv",
     "rtl/maduraite_fe.sv"
   ],
   "inc": [],

@@ -459,13 +459,8 @@ Port                 Dir Width        Meaning
 ``ctl_flush_busy``   out 1            a flush sweep runs in this bank
 ``ctl_age_start``    in  1            pulse, starts an aging sweep when idle
 ``ctl_age_busy``     out 1            an aging sweep runs
-``ctl_mgmt_valid``   in  1            pulse, management access to this bank
-``ctl_mgmt_write``   in  1            1 write, 0 read
-``ctl_mgmt_bucket``  in  8            bucket
-``ctl_mgmt_way``     in  2            way
-``ctl_mgmt_wdata``   in  64           way word to write
-``ctl_mgmt_done``    out 1            pulse, access complete
-``ctl_mgmt_rdata``   out 64           way word read, valid with done and held
+``ctl_mgmt_in``      in  1            management command frames from the top
+``ctl_mgmt_out``     out 1            management answer frames to the top
 ``ctl_event``        out 6            pulses: descriptor accepted, result sent,
                                       flood, drop, learn issued, learn discarded
                                       at the bank
@@ -485,3 +480,26 @@ destination bank, and the bank queue is written only while the crossbar holds a
 credit for it, so no queue can overflow. Answers and VLAN answers are never
 back-pressured, because their window entries are allocated when the descriptor is
 accepted.
+
+Management link
+~~~~~~~~~~~~~~~
+
+FDB management accesses reach a slice's bank over two serial lines, ``ctl_mgmt_in``
+from the top and ``ctl_mgmt_out`` back to it. A line carries one bit per ``clk``
+cycle, most significant bit first, and idles low. Each end drives and samples the
+lines directly from flip-flops, so the link is timed like any other path between the
+partitions. A core reset returns both lines and both ends to idle.
+
+======== ==== ============================================================
+Frame    Bits Fields in the order sent
+======== ==== ============================================================
+command  76   start bit (1), write, bucket[7:0], way[1:0], wdata[63:0]
+answer   65   start bit (1), rdata[63:0]
+======== ==== ============================================================
+
+The top sends a command on the addressed slice's line only, and it starts no other
+access until the answer has arrived. The slice answers every command, writes
+included, once its bank has completed the access. The answer to a write carries
+the bank's last read data, which the top discards. The link adds 147 cycles to an
+FDB access: the bank starts it 79 cycles after the command is issued at the top,
+and the top sees it complete 68 cycles after the bank has finished.

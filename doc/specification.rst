@@ -72,6 +72,7 @@ bank           slice   four per-source queues, arbiter, read-modify-write
 reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (32)
 result         slice   64-bit result, learn-write issue
 slice MBIST    slice   March C- controller for the four way SRAMs
+FDB link       slice   receiving end of the serial FDB management link
 crossbar       top     two-entry queue per source and bank, round-robin
                        arbiter per bank, answer stages
 VLAN stage     top     arbiter per VLAN SRAM, lane select, blocking map, epoch
@@ -79,6 +80,8 @@ control        top     APB slave, clock crossing, registers, counters,
                        interrupt, ring state, protection, flush controller,
                        aging timer, R-APS queue
 output stage   top     two-entry skid buffer per port at the east edge
+FDB link       top     sending end of the serial FDB management link, one
+                       line each way per slice
 top MBIST      top     March C- controller for the VLAN and MEP SRAMs
 ============== ======= =========================================================
 

@@ -69,13 +69,8 @@ module fe_slice
   output logic                       ctl_flush_busy,
   input  logic                       ctl_age_start,
   output logic                       ctl_age_busy,
-  input  logic                       ctl_mgmt_valid,
-  input  logic                       ctl_mgmt_write,
-  input  logic [7:0]                 ctl_mgmt_bucket,
-  input  logic [1:0]                 ctl_mgmt_way,
-  input  logic [63:0]                ctl_mgmt_wdata,
-  output logic                       ctl_mgmt_done,
-  output logic [63:0]                ctl_mgmt_rdata,
+  input  logic                       ctl_mgmt_in,
+  output logic                       ctl_mgmt_out,
   output logic [5:0]                 ctl_event,
   output logic [3:0]                 ctl_learn_epochs,
 
@@ -254,6 +249,30 @@ module fe_slice
     .learn_taken(learn_taken)
   );
 
+  // management link
+  logic        bank_mgmt_valid;
+  logic        bank_mgmt_write;
+  logic [7:0]  bank_mgmt_bucket;
+  logic [1:0]  bank_mgmt_way;
+  logic [63:0] bank_mgmt_wdata;
+  logic        bank_mgmt_done;
+  logic [63:0] bank_mgmt_rdata;
+
+  fe_mgmt_receiver u_mgmt_receiver (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .ctl_mgmt_in(ctl_mgmt_in),
+    .ctl_mgmt_out(ctl_mgmt_out),
+    .bank_mgmt_valid(bank_mgmt_valid),
+    .bank_mgmt_write(bank_mgmt_write),
+    .bank_mgmt_bucket(bank_mgmt_bucket),
+    .bank_mgmt_way(bank_mgmt_way),
+    .bank_mgmt_wdata(bank_mgmt_wdata),
+    .bank_mgmt_done(bank_mgmt_done),
+    .bank_mgmt_rdata(bank_mgmt_rdata)
+  );
+
   // fdb bank
   logic       bank_learn_discard;
   logic [3:0] bank_learn_epochs;
@@ -285,13 +304,13 @@ module fe_slice
     .ctl_flush_busy(ctl_flush_busy),
     .ctl_age_start(ctl_age_start),
     .ctl_age_busy(ctl_age_busy),
-    .ctl_mgmt_valid(ctl_mgmt_valid),
-    .ctl_mgmt_write(ctl_mgmt_write),
-    .ctl_mgmt_bucket(ctl_mgmt_bucket),
-    .ctl_mgmt_way(ctl_mgmt_way),
-    .ctl_mgmt_wdata(ctl_mgmt_wdata),
-    .ctl_mgmt_done(ctl_mgmt_done),
-    .ctl_mgmt_rdata(ctl_mgmt_rdata),
+    .ctl_mgmt_valid(bank_mgmt_valid),
+    .ctl_mgmt_write(bank_mgmt_write),
+    .ctl_mgmt_bucket(bank_mgmt_bucket),
+    .ctl_mgmt_way(bank_mgmt_way),
+    .ctl_mgmt_wdata(bank_mgmt_wdata),
+    .ctl_mgmt_done(bank_mgmt_done),
+    .ctl_mgmt_rdata(bank_mgmt_rdata),
     .bank_learn_discard(bank_learn_discard),
     .bank_learn_epochs(bank_learn_epochs),
     .scan_en(scan_en),

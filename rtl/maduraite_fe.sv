@@ -162,6 +162,8 @@ module maduraite_fe
   logic [63:0]                              ctl_mgmt_wdata;
   logic [SLICES-1:0]                        slice_mgmt_done;
   logic [SLICES-1:0][63:0]                  slice_mgmt_rdata;
+  logic [SLICES-1:0]                        mgmt_command_line;
+  logic [SLICES-1:0]                        mgmt_answer_line;
   logic [SLICES-1:0][5:0]                   slice_event;
   logic [SLICES-1:0][3:0]                   slice_learn_epochs;
   logic [3:0]                               xbar_learn_epochs;
@@ -251,13 +253,8 @@ module maduraite_fe
     .ctl_flush_busy(slice_flush_busy[0]),
     .ctl_age_start(ctl_age_start),
     .ctl_age_busy(slice_age_busy[0]),
-    .ctl_mgmt_valid(ctl_mgmt_valid[0]),
-    .ctl_mgmt_write(ctl_mgmt_write),
-    .ctl_mgmt_bucket(ctl_mgmt_bucket),
-    .ctl_mgmt_way(ctl_mgmt_way),
-    .ctl_mgmt_wdata(ctl_mgmt_wdata),
-    .ctl_mgmt_done(slice_mgmt_done[0]),
-    .ctl_mgmt_rdata(slice_mgmt_rdata[0]),
+    .ctl_mgmt_in(mgmt_command_line[0]),
+    .ctl_mgmt_out(mgmt_answer_line[0]),
     .ctl_event(slice_event[0]),
     .ctl_learn_epochs(slice_learn_epochs[0]),
     .scan_en(scan_en),
@@ -328,13 +325,8 @@ module maduraite_fe
     .ctl_flush_busy(slice_flush_busy[1]),
     .ctl_age_start(ctl_age_start),
     .ctl_age_busy(slice_age_busy[1]),
-    .ctl_mgmt_valid(ctl_mgmt_valid[1]),
-    .ctl_mgmt_write(ctl_mgmt_write),
-    .ctl_mgmt_bucket(ctl_mgmt_bucket),
-    .ctl_mgmt_way(ctl_mgmt_way),
-    .ctl_mgmt_wdata(ctl_mgmt_wdata),
-    .ctl_mgmt_done(slice_mgmt_done[1]),
-    .ctl_mgmt_rdata(slice_mgmt_rdata[1]),
+    .ctl_mgmt_in(mgmt_command_line[1]),
+    .ctl_mgmt_out(mgmt_answer_line[1]),
     .ctl_event(slice_event[1]),
     .ctl_learn_epochs(slice_learn_epochs[1]),
     .scan_en(scan_en),
@@ -405,13 +397,8 @@ module maduraite_fe
     .ctl_flush_busy(slice_flush_busy[2]),
     .ctl_age_start(ctl_age_start),
     .ctl_age_busy(slice_age_busy[2]),
-    .ctl_mgmt_valid(ctl_mgmt_valid[2]),
-    .ctl_mgmt_write(ctl_mgmt_write),
-    .ctl_mgmt_bucket(ctl_mgmt_bucket),
-    .ctl_mgmt_way(ctl_mgmt_way),
-    .ctl_mgmt_wdata(ctl_mgmt_wdata),
-    .ctl_mgmt_done(slice_mgmt_done[2]),
-    .ctl_mgmt_rdata(slice_mgmt_rdata[2]),
+    .ctl_mgmt_in(mgmt_command_line[2]),
+    .ctl_mgmt_out(mgmt_answer_line[2]),
     .ctl_event(slice_event[2]),
     .ctl_learn_epochs(slice_learn_epochs[2]),
     .scan_en(scan_en),
@@ -482,13 +469,8 @@ module maduraite_fe
     .ctl_flush_busy(slice_flush_busy[3]),
     .ctl_age_start(ctl_age_start),
     .ctl_age_busy(slice_age_busy[3]),
-    .ctl_mgmt_valid(ctl_mgmt_valid[3]),
-    .ctl_mgmt_write(ctl_mgmt_write),
-    .ctl_mgmt_bucket(ctl_mgmt_bucket),
-    .ctl_mgmt_way(ctl_mgmt_way),
-    .ctl_mgmt_wdata(ctl_mgmt_wdata),
-    .ctl_mgmt_done(slice_mgmt_done[3]),
-    .ctl_mgmt_rdata(slice_mgmt_rdata[3]),
+    .ctl_mgmt_in(mgmt_command_line[3]),
+    .ctl_mgmt_out(mgmt_answer_line[3]),
     .ctl_event(slice_event[3]),
     .ctl_learn_epochs(slice_learn_epochs[3]),
     .scan_en(scan_en),
@@ -570,6 +552,22 @@ module maduraite_fe
     .bist_address(bist_address[3:0]),
     .bist_write_data(bist_write_data[3:0]),
     .read_capture(vlan_read_capture)
+  );
+
+  // fdb management, one serial line each way per slice
+  fe_mgmt_sender u_mgmt_sender (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .ctl_mgmt_valid(ctl_mgmt_valid),
+    .ctl_mgmt_write(ctl_mgmt_write),
+    .ctl_mgmt_bucket(ctl_mgmt_bucket),
+    .ctl_mgmt_way(ctl_mgmt_way),
+    .ctl_mgmt_wdata(ctl_mgmt_wdata),
+    .slice_mgmt_done(slice_mgmt_done),
+    .slice_mgmt_rdata(slice_mgmt_rdata),
+    .mgmt_command_line(mgmt_command_line),
+    .mgmt_answer_line(mgmt_answer_line)
   );
 
   // registers, ring state and protection
