@@ -111,3 +111,33 @@ Second round
      - serious
      - A table command waits with PREADY low until the clear has ended.
      - table_clear, core_reset
+
+Layout of the top
+-----------------
+
+The plan was reviewed again when the first routing of the top changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With the band at the north edge, every slice's VLAN and control traffic
+       runs the whole spine. Beside slices 2 and 3 about 2,300 nets must run
+       upright over about 1,300 tracks, and global routing stops.
+     - serious
+     - The band moves between slices 1 and 2, so each slice's traffic only
+       travels from its own stripe to the middle. The APB, OAM and clock pins
+       stay on the north edge.
+     - runs r03, flow-maduraite_fe in CI
+   * - Even with the band in the middle, about 1,000 nets run upright beside
+       slices 1 and 2, and the spine gives about 4.1 tracks a micron, so the top
+       routes only with a spine of 320 to 380 um and a die over 7 mm2.
+     - serious
+     - FDB management, 141 of each slice's 445 spine nets, crosses on a
+       one-bit link each way. The spine is then sized again for the die to
+       stay within 7 mm2.
+     - flush_join and table_clear (FDB access over the link), runs r04
