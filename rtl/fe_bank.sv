@@ -50,6 +50,7 @@ module fe_bank
   localparam int ENTRY_W = 2 + 8 + 47 + 12 + TAG_W + 2;
   localparam int SOURCES = 4;
 
+  localparam logic [2:0] OP_DA = 3'd0;
   localparam logic [2:0] OP_SA = 3'd1;
   localparam logic [2:0] OP_LEARN = 3'd2;
   localparam logic [2:0] OP_READ = 3'd3;
@@ -173,6 +174,8 @@ module fe_bank
   logic                read_valid;
   logic [2:0]          read_kind;
   logic                read_shared;
+  logic                read_paired;
+  logic                read_paired_sa;
   logic [7:0]          read_bucket;
   logic [1:0]          read_source;
   logic [46:0]         read_mac;
@@ -182,6 +185,8 @@ module fe_bank
   logic                capture_valid;
   logic [2:0]          capture_kind;
   logic                capture_shared;
+  logic                capture_paired;
+  logic                capture_paired_sa;
   logic [7:0]          capture_bucket;
   logic [1:0]          capture_source;
   logic [46:0]         capture_mac;
@@ -191,6 +196,9 @@ module fe_bank
   logic                compare_valid;
   logic [2:0]          compare_kind;
   logic                compare_shared;
+  logic                compare_paired;
+  logic                compare_paired_sa;
+  logic                compare_copy;
   logic [7:0]          compare_bucket;
   logic [1:0]          compare_source;
   logic [46:0]         compare_mac;
@@ -223,6 +231,9 @@ module fe_bank
   logic               mgmt_ready;
   logic [1:0]         steps_in_flight;
   logic               issue_blocked;
+  logic               step_first;
+  logic               copy_only;
+  logic               copy_allowed;
 
   // a read of a bucket with a modify step in the read or capture stage would
   // miss that step's write, so the read waits
@@ -235,6 +246,14 @@ module fe_bank
 
   assign issue_blocked = clearing || mbist_active;
   assign steps_in_flight = 2'(read_valid && read_kind >= OP_FLUSH) + 2'(capture_valid && capture_kind >= OP_FLUSH) + 2'(compare_valid && compare_kind >= OP_FLUSH);
+  assign step_ready = step_valid && !issue_blocked && !write_slot && steps_in_flight < 2'd2 && !step_conflict;
+  assign step_first = behind && step_ready;
+
+  // a copy hit needs no SRAM port and a flush or aging step gives no answer,
+  // so a copy hit issues together with a step that goes first. It waits when
+  // the step is on the copied bucket, so that the copy never changes under it.
+  assign copy_only = write_slot || step_first;
+  assign copy_allowed = !(step_first && step_bucket == share_bucket);
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -244,11 +263,10 @@ module fe_bank
       head_bucket = queue_head[s*ENTRY_W+ENTRY_W-3 -: 8];
       source_shared[s] = head_kind != KIND_LEARN && share_valid && head_bucket == share_bucket;
       source_conflict[s] = (read_modify && read_bucket == head_bucket) || (capture_modify && capture_bucket == head_bucket);
-      source_ready[s] = queue_valid[s] && !issue_blocked && !source_conflict[s] && (!write_slot || source_shared[s]);
+      source_ready[s] = queue_valid[s] && !issue_blocked && !source_conflict[s] && (!copy_only || (source_shared[s] && copy_allowed));
     end
   end
 
-  assign step_ready = step_valid && !issue_blocked && !write_slot && steps_in_flight < 2'd2 && !step_conflict;
   assign mgmt_ready = mgmt_pending && !issue_blocked && !write_slot && !mgmt_conflict;
 
   // an incoming request goes straight to the read stage only while every
@@ -259,7 +277,7 @@ module fe_bank
 
   assign incoming_shared = breq_kind != KIND_LEARN && share_valid && breq_bucket == share_bucket;
   assign incoming_conflict = (read_modify && read_bucket == breq_bucket) || (capture_modify && capture_bucket == breq_bucket);
-  assign incoming_ready = breq_valid && queue_valid == '0 && !issue_blocked && !incoming_conflict && (!write_slot || incoming_shared);
+  assign incoming_ready = breq_valid && queue_valid == '0 && !issue_blocked && !incoming_conflict && !step_first && (!write_slot || incoming_shared);
 
   // arbiter
   logic [1:0]         last_source;
@@ -282,7 +300,7 @@ module fe_bank
   always_comb begin
     grant_step = 1'b0;
     grant_mgmt = 1'b0;
-    if (behind && step_ready) begin
+    if (step_first) begin
       grant_step = 1'b1;
     end else if (grant_source || incoming_ready) begin
       grant_step = 1'b0;
@@ -298,11 +316,13 @@ module fe_bank
   logic               issue_valid;
   logic [2:0]         issue_kind;
   logic               issue_shared;
+  logic               issue_paired;
   logic [7:0]         issue_bucket;
   logic               issue_sram;
 
-  assign take_source = grant_source && !grant_step;
+  assign take_source = grant_source;
   assign take_incoming = incoming_ready && !grant_source && !grant_step;
+  assign issue_paired = grant_step && grant_source;
   assign granted_head = take_incoming ? request : queue_head[granted_source*ENTRY_W +: ENTRY_W];
   assign queue_pop = take_source ? SOURCES'(1) << granted_source : '0;
   assign step_issued = grant_step;
@@ -335,7 +355,9 @@ module fe_bank
       if (take_source) begin
         last_source <= granted_source;
       end
-      if (issue_sram && issue_kind <= OP_SA) begin
+      // only DA lookups refill the copy, so that SA lookups, which spread over
+      // the table, do not take it away from a hot destination
+      if (issue_sram && issue_kind == OP_DA) begin
         share_valid <= 1'b1;
         share_bucket <= issue_bucket;
       end
@@ -348,27 +370,35 @@ module fe_bank
       read_valid <= 1'b0;
       read_kind <= '0;
       read_shared <= 1'b0;
+      read_paired <= 1'b0;
       read_bucket <= '0;
       capture_valid <= 1'b0;
       capture_kind <= '0;
       capture_shared <= 1'b0;
+      capture_paired <= 1'b0;
       capture_bucket <= '0;
       compare_valid <= 1'b0;
       compare_kind <= '0;
       compare_shared <= 1'b0;
+      compare_paired <= 1'b0;
+      compare_copy <= 1'b0;
       compare_bucket <= '0;
     end else begin
       read_valid <= issue_valid;
       read_kind <= issue_kind;
       read_shared <= issue_shared;
+      read_paired <= issue_paired;
       read_bucket <= issue_bucket;
       capture_valid <= read_valid;
       capture_kind <= read_kind;
       capture_shared <= read_shared;
+      capture_paired <= read_paired;
       capture_bucket <= read_bucket;
       compare_valid <= capture_valid;
       compare_kind <= capture_kind;
       compare_shared <= capture_shared;
+      compare_paired <= capture_paired;
+      compare_copy <= capture_shared || capture_paired;
       compare_bucket <= capture_bucket;
     end
   end
@@ -402,12 +432,14 @@ module fe_bank
   always_ff @(posedge read_payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_source <= '0;
+      read_paired_sa <= 1'b0;
       read_mac <= '0;
       read_vid <= '0;
       read_tag <= '0;
       read_epoch <= '0;
     end else begin
       read_source <= take_incoming ? breq_src : granted_source;
+      read_paired_sa <= granted_head[ENTRY_W-2];
       read_mac <= granted_head[ENTRY_W-11 -: 47];
       read_vid <= granted_head[TAG_W+13 -: 12];
       read_tag <= granted_head[TAG_W+1 -: TAG_W];
@@ -418,12 +450,14 @@ module fe_bank
   always_ff @(posedge capture_payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_source <= '0;
+      capture_paired_sa <= 1'b0;
       capture_mac <= '0;
       capture_vid <= '0;
       capture_tag <= '0;
       capture_epoch <= '0;
     end else begin
       capture_source <= read_source;
+      capture_paired_sa <= read_paired_sa;
       capture_mac <= read_mac;
       capture_vid <= read_vid;
       capture_tag <= read_tag;
@@ -434,12 +468,14 @@ module fe_bank
   always_ff @(posedge compare_payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_source <= '0;
+      compare_paired_sa <= 1'b0;
       compare_mac <= '0;
       compare_vid <= '0;
       compare_tag <= '0;
       compare_epoch <= '0;
     end else begin
       compare_source <= capture_source;
+      compare_paired_sa <= capture_paired_sa;
       compare_mac <= capture_mac;
       compare_vid <= capture_vid;
       compare_tag <= capture_tag;
@@ -454,7 +490,7 @@ module fe_bank
   logic [WAYS*64-1:0] read_data;
   logic [WAYS*64-1:0] capture_data;
   logic [WAYS*64-1:0] share_data;
-  logic [WAYS*64-1:0] way_words;
+  logic [WAYS*64-1:0] lookup_words;
   logic [WAYS*64-1:0] new_words;
   logic [WAYS-1:0]    write;
   logic [WAYS-1:0]    bist_enable;
@@ -549,7 +585,7 @@ module fe_bank
   logic [7:0] share_data_bucket;
   logic       share_load;
 
-  assign share_load = compare_valid && compare_kind <= OP_SA && !compare_shared;
+  assign share_load = compare_valid && compare_kind == OP_DA && !compare_shared;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -598,10 +634,12 @@ module fe_bank
   logic        discard;
   logic [63:0] mgmt_rdata;
 
-  assign way_words = compare_shared ? share_data : capture_data;
+  // the copy feeds only the key compare, since every step reads the SRAM
+  assign lookup_words = compare_copy ? share_data : capture_data;
 
   fe_bank_compare u_compare (
-    .way_words(way_words),
+    .way_words(capture_data),
+    .lookup_words(lookup_words),
     .kind(compare_kind),
     .source(compare_source),
     .mac(compare_mac),
@@ -635,9 +673,9 @@ module fe_bank
       bank_learn_discard <= 1'b0;
       ctl_mgmt_done <= 1'b0;
     end else begin
-      brsp_valid <= compare_valid && compare_kind <= OP_SA;
+      brsp_valid <= compare_valid && (compare_kind <= OP_SA || compare_paired);
       brsp_dst <= compare_source;
-      brsp_kind <= compare_kind[0];
+      brsp_kind <= compare_paired ? compare_paired_sa : compare_kind[0];
       brsp_tag <= compare_tag;
       brsp_hit <= hit;
       brsp_port <= hit_port;

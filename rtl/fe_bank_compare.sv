@@ -2,6 +2,7 @@ module fe_bank_compare
   import fe_pkg::*;
 (
   input  logic [WAYS*64-1:0] way_words,
+  input  logic [WAYS*64-1:0] lookup_words,
   input  logic [2:0]         kind,
   input  logic [1:0]         source,
   input  logic [46:0]        mac,
@@ -50,11 +51,11 @@ module fe_bank_compare
       valid[w] = way_words[w*64 + ENTRY_VALID];
       entry_static[w] = way_words[w*64 + ENTRY_STATIC];
       age[w] = way_words[w*64 + ENTRY_AGE];
-      match[w] = valid[w] && way_words[w*64+ENTRY_VALID+1 +: 7] == mac[46:40] && way_words[w*64+ENTRY_MAC_LSB +: 40] == mac[39:0] && way_words[w*64+ENTRY_VID_LSB +: 12] == vid;
+      match[w] = lookup_words[w*64 + ENTRY_VALID] && lookup_words[w*64+ENTRY_VALID+1 +: 7] == mac[46:40] && lookup_words[w*64+ENTRY_MAC_LSB +: 40] == mac[39:0] && lookup_words[w*64+ENTRY_VID_LSB +: 12] == vid;
       free[w] = !valid[w];
       aged[w] = valid[w] && !entry_static[w] && !age[w];
       flushed[w] = valid[w] && !entry_static[w] && flush_mask[way_words[w*64+ENTRY_PORT_LSB +: 2]];
-      matched_word = matched_word | (way_words[w*64 +: 64] & {64{match[w]}});
+      matched_word = matched_word | (lookup_words[w*64 +: 64] & {64{match[w]}});
     end
   end
 
