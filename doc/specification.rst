@@ -154,12 +154,16 @@ the last join. Management accesses go before the sweeps. The engine keeps two
 buckets in flight, so a bucket costs two port cycles and a sweep needs at most
 512 of them.
 
-The bank keeps the last bucket read by a lookup, with its four ways, in a set of
-flip-flops (the shared-read copy). A lookup of that bucket is answered from the
-copy without an SRAM read while no read-modify-write of the bucket is in flight.
-A write to the bucket updates the copy. A copy hit still passes through the
-compare and answer stages, but it leaves the SRAM port free for the background
-engine.
+The bank keeps the last bucket read by a DA lookup, with its four ways, in a set
+of flip-flops (the shared-read copy). A lookup of that bucket, DA or SA, is
+answered from the copy without an SRAM read while no read-modify-write of the
+bucket is in flight. A write to the bucket updates the copy. SA lookups do not
+refill the copy, so the bucket of a hot destination stays in it. A copy hit
+still passes through the compare and answer stages, but it needs no SRAM port.
+When a flush or aging step goes first because it is behind its pace, a queue
+head that hits the copy issues in the same cycle, unless the step is on the
+copied bucket, because the step gives no answer and leaves the answer register
+free.
 
 A read of a bucket, from the SRAM or from the copy, waits while a
 read-modify-write of the same bucket is between its read and its write. The
@@ -189,9 +193,10 @@ flush sweep                                  512             512
 With random addresses each bank sees a quarter of the DA and SA lookups. With
 one hot destination, the usual upstream pattern on an access ring, all four
 ports send to one gateway, so the gateway's bank sees every DA lookup, 0.4 a
-cycle, all of one bucket. They are answered from the copy, except that each SA
-lookup to that bank takes the copy away from the gateway bucket and the next DA
-lookup refills it, so at most 120 of the 480 DA lookups read the SRAM. Without
+cycle, all of one bucket. They are answered from the copy, which only DA lookups
+refill, so none of them reads the SRAM once the copy holds the gateway bucket,
+and copy hits also issue beside the sweep's steps. The table's 120 DA reads are
+therefore a bound that the hot case does not reach. Without
 the copy the hot bank would need 840 port cycles for requests and 1,352 in all,
 more than the 1,200 available, and every parser would be back-pressured during a
 flush.
