@@ -22,7 +22,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_b
   -max_sink_slew $cts_max_sink_slew -latency_as_skew
 
 # constraints behind the tree
+# Port delays count from the mean clock arrival that the constraints find, so the wires are estimated first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 
 estimate_parasitics -placement

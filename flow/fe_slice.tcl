@@ -37,8 +37,17 @@ set sram_strap_width 2.0
 set sram_edge_straps {2.0 12.0 3}
 set sram_array_straps {52.0 24.0 3}
 
+# parasitics
+# The kit's extraction rules are nominal, and sign-off reads 1.12 times their capacitance at the slow corner
+# and 0.88 times at the fast one, so estimates and extraction are scaled alike.
+set capacitance_scale {slow 1.12 fast 0.88}
+
 # placement
 set place_density 0.68
+set port_buffer_cell sg13g2_buf_2
+# The memory test start runs from the east edge to the bank's controller, so layout times and buffers it
+# like the scan enable.
+set layout_free_ports {mbist_en}
 
 # clock tree
 set sram_clock_advance 0.25
@@ -51,4 +60,7 @@ set sram_hold_margin 0.1
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set routing_adjustment 0.3
+# Port budgets count from a reference register that suits both corners, which at the slow corner can be
+# 0.12 ns off sign-off's, so repair aims that much further.
+set routed_repair_options {-setup_margin 0.15 -all_gains -design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

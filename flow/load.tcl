@@ -40,19 +40,56 @@ if {$stage_input eq "synth.v"} {
 }
 
 # constraints
-# Layout leaves the scan enable free, unlike the functional mode, so that shift paths get hold repair, and
-# keeps sram_hold_margin more hold at the SRAMs' inputs, as margin for their models. Timing views take the
-# functional mode as it stands.
+# Layout leaves the scan enable free, unlike the functional mode, so that shift paths get hold repair, as
+# well as any port that the level lists in layout_free_ports. It keeps sram_hold_margin more hold at the
+# SRAMs' inputs, as margin for their models. Timing views take the functional mode as it stands.
 proc read_constraints {} {
   read_sdc constraints/${::level}_func.sdc
   if {[info exists ::timing_views]} return
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::layout_free_ports]} {
+    unset_case_analysis [get_ports $::layout_free_ports]
+  }
   set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ A*CLK"]
   set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $sram_clocks
 }
 read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use
+
+# wire capacitance by corner
+# Where a level sets capacitance_scale, each corner's estimates and extraction rules take its factor on the
+# kit's capacitance, as sign-off does.
+set extraction_rules {}
+foreach corner $corners {
+  dict set extraction_rules $corner $platform/rcx_patterns.rules
+}
+if {[info exists capacitance_scale]} {
+  set rc_file [open $platform/setRC.tcl]
+  set rc_lines [split [read $rc_file] \n]
+  close $rc_file
+  foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    foreach line $rc_lines {
+      if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head value tail]} {
+        {*}"$head[expr {$value * $scale}]$tail -corner $corner"
+      }
+    }
+    set rules_in [open $platform/rcx_patterns.rules]
+    set rules_out [open $build/rcx_$corner.rules w]
+    set table {}
+    while {[gets $rules_in line] >= 0} {
+      regexp {^Metal [0-9]+ ([A-Z]+)} $line -> table
+      if {$table ne "RESOVER" && [scan $line "%g %g %g %g %s" distance coupling ground resistance extra] == 4} {
+        set line "$distance [expr {$coupling * $scale}] [expr {$ground * $scale}] $resistance"
+      }
+      puts $rules_out $line
+    }
+    close $rules_in
+    close $rules_out
+    dict set extraction_rules $corner $build/rcx_$corner.rules
+  }
+}
 
 # flops that capture an SRAM's read data, through buffers and inverters
 proc read_capture_flops {net} {

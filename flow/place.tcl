@@ -43,6 +43,12 @@ puts "read-data capture flops fixed: $captured"
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# port buffers
+if {[info exists port_buffer_cell]} {
+  set_opt_config -keep_port_buffers 1
+  buffer_ports -buffer_cell $port_buffer_cell
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

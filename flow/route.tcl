@@ -41,17 +41,30 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $build/congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
 repair_timing -setup -hold
 
 # antenna diodes on the global routes
-repair_antennas sg13g2_antennanp
+if {[info exists antenna_margin]} {
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+} else {
+  repair_antennas sg13g2_antennanp
+}
 detailed_placement
 check_placement
 
 # detailed route, then repair on extracted wires
 set top_layer [lindex [split $signal_layers -] end]
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+# Repair extracts by the slow corner's rules, where setup binds.
+extract_parasitics -ext_model_file [dict get $extraction_rules slow] -for_timing
+read_constraints
+set routed_repair [list -extract_args "-ext_model_file [dict get $extraction_rules slow] -exact"]
+if {[info exists routed_repair_options]} {
+  lappend routed_repair {*}$routed_repair_options
+}
+repair_routed_timing {*}$routed_repair
 
 # fill, then a check of the whole route
 filler_placement $fill_cells
@@ -60,7 +73,16 @@ check_placement
 detailed_route -check_only -output_drc $build/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer
 check_antennas
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# each corner's parasitics, read again behind the constraints
+foreach corner $corners {
+  extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+  write_spef $build/route_$corner.spef
+  read_spef -corner $corner $build/route_$corner.spef
+}
+read_constraints
+foreach corner $corners {
+  read_spef -corner $corner $build/route_$corner.spef
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_timing.rpt
 report_checks -path_delay min -group_path_count 5 >> $build/route_timing.rpt
 write_stage_report route

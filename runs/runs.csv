@@ -3,3 +3,5 @@ r01,fe_slice,a7e7d87,synthesis and floorplan,,,,,,626460,24099 cells; 63.0 % aft
 r01,maduraite_fe,7a6d2dc,synthesis and floorplan,,,,,,557966,20170 cells (before the VLAN answer epoch report); 64.8 %; die 7.10 mm2
 r02,fe_slice,a7e7d87,detailed route,0.010,0.000,0.007,0,0,744751,flow's own timing at slow
 r02,fe_slice,a7e7d87,sign-off,-0.247,-14.35,0.042,0,0,744750,SIGNOFF FAIL; 20 checks passed
+r04,fe_slice,2354674,detailed route,0.042,0.000,0.024,0,0,752833,flow's own timing at slow with sign-off's capacitance
+r04,fe_slice,2354674,sign-off slack electrical clocks sdc constrained structure crossings placement antenna routing,0.023,0.000,0.006,0,0,752830,those checks pass; whole run not yet made

@@ -42,7 +42,12 @@ reason = "the top synchronizes the core reset and retimes it in one flop per sli
 [[crossing]]
 scheme = "synchroniser"
 from = ["mbist_en"]
-reason = "the memory test start is asynchronous and passes the controller's two-flop synchronizer"
+reason = "the memory test start is an asynchronous level from the tester and passes the controller's two-flop synchronizer, which the memory test mode leaves free of case analysis"
+
+[[allow]]
+what = "unread_input"
+names = ["breq_mac[40]"]
+reason = "the way word keeps its valid flag in the MAC's group bit, so a match ignores that bit and the bank never reads it from a request"
 
 # descriptor pins wired straight to the top's west-edge ports keep the top's budget
 [[timing.port]]
