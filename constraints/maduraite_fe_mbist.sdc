@@ -6,7 +6,8 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 set_case_analysis 0 [get_ports test_mode]
 # scan muxes pass functional data
 set_case_analysis 0 [get_ports scan_en]
-# the memory test controllers drive the macros
-set_case_analysis 1 [get_ports mbist_en]
+
+# The start level is left free, since it reaches only the controllers' synchronizers, and held at 1 it would
+# hide those crossings from the checks.
 
 source constraints/maduraite_fe.sdc
