@@ -15,7 +15,7 @@ TOP_RTL := rtl/maduraite_fe.sv rtl/fe_mgmt_sender.sv $(wildcard rtl/fe_crossbar*
 RTL_fe_slice := $(filter-out $(TOP_RTL),$(RTL_FILES))
 RTL_maduraite_fe := $(RTL_FILES)
 COMMON_FLOW := flow/load.tcl flow/$$*.tcl
-SLICE_VIEWS := $(addprefix $(BUILD_DIR)/fe_slice/,fe_slice.lef fe_slice_slow.lib fe_slice_fast.lib)
+SLICE_VIEWS := $(addprefix $(BUILD_DIR)/fe_slice/,fe_slice.lef fe_slice_slow.lib fe_slice_typ.lib fe_slice_fast.lib)
 LEVEL_INPUTS_fe_slice :=
 LEVEL_INPUTS_maduraite_fe := $(SLICE_VIEWS)
 LEVEL_LAYOUTS_fe_slice :=
@@ -28,6 +28,7 @@ export THREADS BUILD_DIR
 # all. Synthesis and layout take copies with the limit in pF (0.064, the top of the macros' load tables).
 SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(BUILD_DIR)/lib/$(master)_$(corner).lib))
+TYPICAL_SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/lib/$(master)_typ_1p20V_25C.lib)
 
 .PHONY: synth floorplan scan pdn place cts route final views eco all picture equivalence clean-level FORCE
 synth: $(OUT)/synth.v
@@ -130,8 +131,9 @@ $(BUILD_DIR)/%/7_eco.odb: $(BUILD_DIR)/%/eco.stamp
 	$(call layout,eco)
 
 # abstract and timing views, one corner a session
-$(BUILD_DIR)/%/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl
+$(BUILD_DIR)/%/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl $(TYPICAL_SRAM_LIBS)
 	LEVEL=$* CORNER=slow $(PNR_RUN) flow/views.tcl > $(@D)/views_slow.log 2>&1 || { tail -20 $(@D)/views_slow.log; exit 1; }
+	LEVEL=$* CORNER=typ $(PNR_RUN) flow/views.tcl > $(@D)/views_typ.log 2>&1 || { tail -20 $(@D)/views_typ.log; exit 1; }
 	LEVEL=$* CORNER=fast $(PNR_RUN) flow/views.tcl > $(@D)/views_fast.log 2>&1 || { tail -20 $(@D)/views_fast.log; exit 1; }
 	@touch $@
 

@@ -40,7 +40,7 @@ set sram_array_straps {52.0 24.0 3}
 # parasitics
 # The kit's extraction rules are nominal, and sign-off reads 1.12 times their capacitance at the slow corner
 # and 0.88 times at the fast one, so estimates and extraction are scaled alike.
-set capacitance_scale {slow 1.12 fast 0.88}
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # placement
 set place_density 0.68

@@ -4,9 +4,9 @@ set platform $::env(PLATFORM_DIR)
 source flow/$level.tcl
 
 # libraries
-# slow 1.08 V 125 C, fast 1.32 V -40 C (the SRAMs' fast view is at -55 C)
-set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+# slow 1.08 V 125 C, typical 1.2 V 25 C for the block's views, fast 1.32 V -40 C (the SRAMs' fast view is at -55 C)
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {![info exists corners]} {
   set corners {slow fast}
 }
