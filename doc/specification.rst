@@ -425,8 +425,8 @@ messages          2 slices (one is the ring port), 1 bank,     30,762,051 states
                   2 buckets, 1 way, 3 keys (key 0 static),     in 175 s, no error
                   window of 1, queues of 1, 2-bit epoch,
                   2 and 1 descriptors, 4 flush requests
-bank pipeline     2 sources, 2 buckets, 2 ways, 3 keys (key 0  3,121,309 states
-                  static), queues of 1, 3 requests, 2 flush    in 150 s, no error
+bank pipeline     2 sources, 2 buckets, 2 ways, 3 keys (key 0  2,140,143 states
+                  static), queues of 1, 3 requests, 2 flush    in 136 s, no error
                   requests, 1 aging sweep, cycle by cycle
 ================= ============================================ ==================
 
@@ -438,6 +438,13 @@ issues), that credits are conserved and never overflow, and that nothing
 deadlocks. The pipeline model also checks every read against a reference copy of
 the table with all decided writes applied, and the shared-read copy against the
 same reference.
+
+The pipeline model leaves the pace free, so a flush or aging step can issue in
+any cycle the bank allows it, alone or with a copy hit beside it. Such a copy
+hit is checked at its compare against the copy as it stands in that cycle, ahead
+of the step's own write, as the bank compares it. Only a DA lookup read from the
+SRAM refills the copy. The model chooses at issue whether a lookup read from the
+SRAM is a DA or an SA lookup, because the kind matters to nothing else it checks.
 
 The checks found the following, and each case is a testbench case.
 
@@ -459,11 +466,17 @@ flushed port is learned again.                   before the next.
 ================================================ ==============================
 
 The message model reads the learn reports at the moment of an issue, so it
-relies on the wait after each issue. Two more questions were settled without a
+relies on the wait after each issue. Three more questions were settled without a
 counterexample. A join may end at the bucket the sweep was about to read,
 because the buckets in flight at the join are read again at the end of the wrap.
 The copy is read as it stood at the start of the cycle, so a refill by a capture
-in the same cycle does not reach a copy hit of that cycle.
+in the same cycle does not reach a copy hit of that cycle. A copy hit that issues
+alone reads the copy in the model when it issues, earlier than in the bank, where
+every copy hit reads the copy at its compare. A copy hit beside a step on the
+copied bucket gives no error when the model lets it issue, because the hit
+compares before the step's write reaches the copy. The bank still holds such a
+hit back. A copy hit beside a step also gives no error without the copy wait,
+because it reads the copy only at its compare.
 
 The models leave out the following. DA lookups take the same path as SA lookups
 and are not sent in the message model. Management accesses, resets and MBIST are
@@ -472,5 +485,7 @@ aging sweep, and the pipeline model covers both. The queues hold one entry in
 both models, against two in the crossbar and four in the bank, and the message
 model's window holds one entry, so tags are reused with every descriptor. The
 message model flushes only the ring port, so the OR of two masks at a join is
-covered by the pipeline model alone, which flushes either source. Inputs are bounded in both models, so a run ends when every input has
-been used and the design has drained.
+covered by the pipeline model alone, which flushes either source. In the
+pipeline model only the second source reads the SRAM with SA lookups, to keep
+the run within five minutes. Inputs are bounded in both models, so a run ends
+when every input has been used and the design has drained.

@@ -12,10 +12,14 @@ const
   TOTAL_REQUESTS: 3;
   FLUSH_REQUESTS: 2;
   AGING_STARTS: 1;
+  ARRIVALS: 2 + 2*KEYS;
 
   -- set false to reproduce a counterexample
   HAZARD_STALL: true;
   COPY_WAITS_FOR_WRITE: true;
+
+  -- set false to let a copy hit ride beside a step on its own bucket
+  RIDER_AVOIDS_STEP_BUCKET: true;
 
 type
   source_t: 0..SOURCES-1;
@@ -48,7 +52,8 @@ type
     slot: array [0..BANK_QUEUE_DEPTH-1] of request_t;
   end;
 
-  -- one pipeline stage: read issued, captured, compared
+  -- one pipeline stage: read issued, captured, compared. a step can carry
+  -- a copy hit beside it (the rider)
   stage_t: record
     busy: boolean;
     kind: kind_t;
@@ -57,7 +62,10 @@ type
     key: key_t;
     epoch: epoch_t;
     stale: boolean;
+    refill: boolean;
     data: bucket_data_t;
+    rider: boolean;
+    rider_bucket: bucket_t;
   end;
 
   write_t: record
@@ -248,6 +256,13 @@ var changed: boolean;
 var written: way_t;
 var b: bucket_t;
 begin
+  -- the rider compares against the copy as it stands now, ahead of the step
+  if compare.rider then
+    b := compare.rider_bucket;
+    assert copy_valid & copy_bucket = b "rider found another bucket in the copy";
+    assert same_data(copy_data, golden[b]) "rider missed an earlier write";
+  endif;
+
   b := compare.bucket;
   d := compare.data;
   assert same_data(d, golden[b]) "read missed an earlier write";
@@ -294,16 +309,18 @@ begin
 end;
 
 -- one request or sweep read into the pipeline
-procedure issue_read(kind: kind_t; source: source_t; b: bucket_t; r: request_t; from_copy: boolean; copied: bucket_data_t);
+procedure issue_read(kind: kind_t; source: source_t; b: bucket_t; r: request_t; from_copy: boolean; refill: boolean; copied: bucket_data_t);
 begin
   capture.busy := true;
   capture.kind := kind;
-  capture.source := source;
   capture.bucket := b;
-  if kind = LOOKUP | kind = LEARN then
-    capture.key := r.key;
-  endif;
+  capture.refill := refill;
+  capture.rider := false;
+
+  -- a lookup's key and source only route its answer, which is not checked
   if kind = LEARN then
+    capture.source := source;
+    capture.key := r.key;
     capture.epoch := r.epoch;
     capture.stale := r.stale;
   endif;
@@ -337,6 +354,14 @@ begin
   return !HAZARD_STALL | !write_in_flight(b);
 end;
 
+function lookup_ready(s: source_t): boolean;
+begin
+  if !request_ready(s) then
+    return false;
+  endif;
+  return queue[s].slot[0].kind = LOOKUP;
+end;
+
 function copy_ready(s: source_t): boolean;
 var b: bucket_t;
 begin
@@ -348,6 +373,41 @@ begin
   endif;
   b := bucket_of(queue[s].slot[0].key);
   return copy_bucket = b & (!COPY_WAITS_FOR_WRITE | !write_in_flight(b));
+end;
+
+function refill_pending(): boolean;
+begin
+  if capture.busy then
+    return capture.refill;
+  endif;
+  return false;
+end;
+
+-- a rider sees the copied bucket as the bank's arbiter does. a DA lookup
+-- from the macro changes it at issue, before the data reaches the copy
+function rider_ready(s: source_t): boolean;
+var b: bucket_t;
+begin
+  if queue[s].count = 0 then
+    return false;
+  endif;
+  if queue[s].slot[0].kind != LOOKUP then
+    return false;
+  endif;
+  b := bucket_of(queue[s].slot[0].key);
+  if refill_pending() then
+    if capture.bucket != b then
+      return false;
+    endif;
+  elsif !copy_valid then
+    return false;
+  elsif copy_bucket != b then
+    return false;
+  endif;
+  if RIDER_AVOIDS_STEP_BUCKET & position = b then
+    return false;
+  endif;
+  return !COPY_WAITS_FOR_WRITE | !write_in_flight(b);
 end;
 
 function sweep_ready(): boolean;
@@ -456,19 +516,27 @@ begin
 end;
 
 -- one rule firing is one clock cycle. the choice names what the arbiter
--- issues this cycle: 0 nothing, 1 and 2 the head of queue 0 or 1,
--- 3 and 4 the same heads answered from the shared-read copy, 5 the sweep.
--- an arrival names source, key and kind (lookup, current learn, learn read
--- before the last flush), and the event a flush of port 0 or 1 or an aging start.
-ruleset choice: 0..5; arrival: 0..SOURCES*KEYS*3; event: 0..3 do
+-- issues this cycle: 0 nothing, 1 and 2 the head of queue 0 or 1 read from
+-- the macro (a lookup as a DA lookup), 3 and 4 the same heads answered from
+-- the shared-read copy, 5 the sweep, 6 and 7 the sweep with the copy hit of
+-- queue 0 or 1 beside it, 8 a lookup of queue 1 read from the macro as an
+-- SA lookup. SA reads from queue 0 are left out to keep the run within five
+-- minutes.
+-- an arrival names the source and then a lookup of bucket 0 or 1, a current
+-- learn of a key, or a learn read before the last flush, which needs a flush
+-- first. the event is a flush of port 0 or 1 or an aging start.
+ruleset choice: 0..8; arrival: 0..SOURCES*ARRIVALS; event: 0..3 do
   rule "cycle"
     (choice = 0 |
      (choice >= 1 & choice <= 2 & !write.busy & request_ready(choice - 1)) |
      (choice >= 3 & choice <= 4 & copy_ready(choice - 3)) |
-     (choice = 5 & !write.busy & sweep_ready())) &
+     (choice = 5 & !write.busy & sweep_ready()) |
+     (choice >= 6 & choice <= 7 & !write.busy & sweep_ready() & rider_ready(choice - 6)) |
+     (choice = 8 & !write.busy & lookup_ready(1))) &
     (arrival = 0 |
-     (credit[(arrival - 1) / (KEYS*3)] > 0 &
-      requests[(arrival - 1) / (KEYS*3)] < REQUESTS & total_requests < TOTAL_REQUESTS)) &
+     (credit[(arrival - 1) / ARRIVALS] > 0 &
+      requests[(arrival - 1) / ARRIVALS] < REQUESTS & total_requests < TOTAL_REQUESTS &
+      ((arrival - 1) % ARRIVALS < 2 + KEYS | flush_requests > 0))) &
     (event = 0 |
      (event <= 2 & flush_requests < FLUSH_REQUESTS & !learn_epoch_seen(EPOCHS-1)) |
      (event = 3 & !flushing & !aging & aging_starts < AGING_STARTS))
@@ -476,7 +544,7 @@ ruleset choice: 0..5; arrival: 0..SOURCES*KEYS*3; event: 0..3 do
   var s: source_t;
   var r: request_t;
   var b: bucket_t;
-  var kind_index: 0..2;
+  var index: 0..ARRIVALS-1;
   var copied: bucket_data_t;
   begin
     -- the copy is read as it stood at the start of the cycle
@@ -497,14 +565,15 @@ ruleset choice: 0..5; arrival: 0..SOURCES*KEYS*3; event: 0..3 do
       do_compare();
     endif;
 
-    -- capture stage; a lookup read from the macro refills the copy
+    -- capture stage; a DA lookup read from the macro refills the copy
     compare := capture;
-    if capture.busy then
-      if capture.kind = LOOKUP then
-        copy_valid := true;
-        copy_bucket := capture.bucket;
-        copy_data := capture.data;
-      endif;
+    if refill_pending() then
+      copy_valid := true;
+      copy_bucket := capture.bucket;
+      copy_data := capture.data;
+    endif;
+    if compare.busy then
+      undefine compare.refill;
     endif;
     clear_stage(capture);
 
@@ -518,20 +587,22 @@ ruleset choice: 0..5; arrival: 0..SOURCES*KEYS*3; event: 0..3 do
     endfor;
 
     -- arbiter
-    if choice >= 1 & choice <= 4 then
+    if (choice >= 1 & choice <= 4) | choice >= 8 then
       if choice <= 2 then
         s := choice - 1;
-      else
+      elsif choice <= 4 then
         s := choice - 3;
+      else
+        s := 1;
       endif;
       r := queue[s].slot[0];
-      issue_read(r.kind, s, bucket_of(r.key), r, choice >= 3, copied);
+      issue_read(r.kind, s, bucket_of(r.key), r, choice >= 3 & choice <= 4, choice <= 2 & r.kind = LOOKUP, copied);
       pop(s);
-    elsif choice = 5 then
+    elsif choice >= 5 then
       if flushing then
-        issue_read(FLUSH_STEP, 0, position, r, false, copied);
+        issue_read(FLUSH_STEP, 0, position, r, false, false, copied);
       else
-        issue_read(AGING_STEP, 0, position, r, false, copied);
+        issue_read(AGING_STEP, 0, position, r, false, false, copied);
       endif;
       position := (position + 1) % BUCKETS;
       if flushing & position = sweep_end then
@@ -540,20 +611,34 @@ ruleset choice: 0..5; arrival: 0..SOURCES*KEYS*3; event: 0..3 do
       if aging & position = 0 then
         sweep_reads_done := true;
       endif;
+
+      -- rider
+      if choice >= 6 then
+        s := choice - 6;
+        capture.rider := true;
+        capture.rider_bucket := bucket_of(queue[s].slot[0].key);
+        pop(s);
+      endif;
     endif;
 
     -- arrival from the crossbar
     if arrival != 0 then
-      s := (arrival - 1) / (KEYS*3);
+      s := (arrival - 1) / ARRIVALS;
+      index := (arrival - 1) % ARRIVALS;
       undefine r;
-      r.key := ((arrival - 1) % (KEYS*3)) / 3;
-      kind_index := (arrival - 1) % 3;
-      if kind_index = 0 then
+      if index < 2 then
         r.kind := LOOKUP;
+        r.key := index + 1;
+      elsif index < 2 + KEYS then
+        r.kind := LEARN;
+        r.key := index - 2;
+        r.epoch := 0;
+        r.stale := false;
       else
         r.kind := LEARN;
-        r.epoch := kind_index - 1;
-        r.stale := kind_index = 2;
+        r.key := index - 2 - KEYS;
+        r.epoch := 1;
+        r.stale := true;
       endif;
       assert queue[s].count < BANK_QUEUE_DEPTH "queue overflow";
       queue[s].slot[queue[s].count] := r;
