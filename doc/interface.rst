@@ -294,16 +294,21 @@ learn and flush                    A learn whose epoch differs from the bank's i
                                    dropped and counts as discarded. After a flush
                                    of port P ends, no entry for P remains that was
                                    learned from a lookup made before the request.
-flush and flush                    A request during a sweep joins it. Each
-                                   request ends within one sweep (at most 1,250
-                                   cycles) of its issue.
+flush and flush                    A pending port mask is issued in the cycle
+                                   after its request when no learn carries the
+                                   next epoch and no issue was made in the
+                                   previous 8 cycles. Requests that arrive while
+                                   it waits are merged into it. A request during
+                                   a sweep joins it. Each request ends within one
+                                   sweep (at most 1,250 cycles) of its issue.
 flush and aging                    The flush pre-empts the aging sweep, whose
                                    remaining buckets wait for the next period.
 management and lookups (FDB)       The management access is served in an idle
                                    port cycle, before the background engine.
                                    A lookup sees the word before or after the
                                    access, and the order is free.
-VLAN lookups of one record         Served one at a time per VLAN SRAM, order free.
+VLAN lookups of one record         Served one at a time per VLAN SRAM, in
+                                   round-robin order over the four slices.
 VLAN write and VLAN lookups        A lookup sees the old or the new record, order
                                    free. Lookups read after the write completes
                                    see the new record.

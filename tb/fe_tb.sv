@@ -825,7 +825,80 @@ module fe_tb;
     wait_quiet_short();
     offer(3, make_desc(BROADCAST, traffic.pool[1].mac, 12'd10), 0);
     wait_quiet();
+    full_buckets();
     check_counters();
+  endtask
+
+  function automatic logic [47:0] mac_in_slot(logic [11:0] vid, logic [9:0] slot);
+    logic [47:0] mac;
+    mac = random_unicast();
+    while (fe_keys::slot(vid, mac) != slot) mac = random_unicast();
+    return mac;
+  endfunction
+
+  function automatic bit slot_empty(logic [9:0] slot);
+    foreach (model.slot_members[slot][i]) if (model.slot_members[slot][i].maybe_present()) return 0;
+    return 1;
+  endfunction
+
+  // a learned station of the port in another bank, as a source that refreshes nothing
+  function automatic int own_source(int port, int bank);
+    for (int k = 10; k < traffic.pool.size(); k++)
+      if (traffic.pool[k].port == port && fe_keys::slot(traffic.pool[k].vid, traffic.pool[k].mac) >> 8 != bank) return k;
+    fail($sformatf("no learned station of port %0d outside bank %0d", port, bank));
+    return 0;
+  endfunction
+
+  task automatic expect_discards(input int expected[4]);
+    logic [31:0] value;
+    for (int b = 0; b < 4; b++) begin
+      apb_read(REG_CNT + 12'h20 * b + 12'h14, value);
+      if (value != expected[b]) fail($sformatf("CNT bank %0d discarded %0d learns, expected exactly %0d", b, value, expected[b]));
+    end
+  endtask
+
+  // one bucket per bank filled by learns, the station of way 3 moves, then new stations find no room
+  task automatic full_buckets();
+    logic [9:0] slot[4];
+    logic [47:0] mac[4][6];
+    int two[4] = '{2, 2, 2, 2};
+    for (int b = 0; b < 4; b++) begin
+      slot[b] = {b[1:0], 8'h40};
+      while (!slot_empty(slot[b])) slot[b] = slot[b] + 10'd1;
+      for (int i = 0; i < 6; i++) mac[b][i] = mac_in_slot(12'd10, slot[b]);
+      for (int i = 0; i < 4; i++) offer((b + 1) % 4, make_desc(BROADCAST, mac[b][i], 12'd10), 0);
+    end
+    wait_quiet();
+
+    // the lookup loads the bucket copy, the move writes way 3, the next lookup must see the move
+    for (int b = 0; b < 4; b++) offer((b + 2) % 4, make_desc(mac[b][3], traffic.pool[own_source((b + 2) % 4, b)].mac, 12'd10), 0);
+    wait_quiet_short();
+    for (int b = 0; b < 4; b++) offer((b + 3) % 4, make_desc(BROADCAST, mac[b][3], 12'd10), 0);
+    wait_quiet();
+    for (int b = 0; b < 4; b++) offer((b + 2) % 4, make_desc(mac[b][3], traffic.pool[own_source((b + 2) % 4, b)].mac, 12'd10), 0);
+    wait_quiet_short();
+
+    // no learn was discarded before in this run, so the counts are exact
+    for (int b = 0; b < 4; b++) begin
+      offer(b, make_desc(BROADCAST, mac[b][4], 12'd10), 0);
+      offer(b, make_desc(BROADCAST, mac[b][5], 12'd10), 0);
+    end
+    wait_quiet();
+    expect_discards(two);
+
+    // management reads of a bank while lookups of the same bucket run
+    for (int n = 0; n < 60; n++)
+      for (int p = 0; p < 4; p++)
+        offer(p, make_desc(n % 2 == 0 ? mac[2][n % 4] : traffic.pool[n].mac, traffic.pool[own_source(p, -1)].mac, 12'd10), cycle + 3 * n);
+    for (int w = 0; w < 4; w += 3) begin
+      logic [63:0] word;
+      station_t entry;
+      entry = '{present: 1'b1, port: w == 3 ? 2'd1 : 2'd3, fixed: 1'b0, age: 1'b1};
+      fdb_read(slot[2], w[1:0], word);
+      if (word != fe_keys::word(fe_keys::key(12'd10, mac[2][w]), entry))
+        fail($sformatf("FDB read of bucket %0d way %0d under traffic: %h", slot[2][7:0], w, word));
+    end
+    wait_quiet();
   endtask
 
   task automatic wait_quiet_short();
@@ -841,6 +914,28 @@ module fe_tb;
     cycles(20);
   endtask
 
+  // a read must never write: every rw register read twice after other reads and writes,
+  // while the registers that steer the core are written with the values they hold
+  task automatic registers_stand(input logic [31:0] irq_enable, input logic [31:0] tick, input logic [63:0] ring_mask);
+    logic [11:0] address[13] = '{REG_IRQ_ENABLE, REG_AGE_PERIOD, REG_TICK, REG_RINGMASK_LO, REG_RINGMASK_HI, REG_FDB_ADDR,
+                                 REG_FDB_DATA_LO, REG_FDB_DATA_HI, REG_VLAN_ADDR, REG_VLAN_DATA, REG_MEP_ADDR, REG_MEP_DATA_LO, REG_MEP_DATA_HI};
+    logic [31:0] mask[13] = '{32'h7, 32'h00FF_FFFF, 32'hFFFF, '1, '1, 32'hFFF, '1, '1, 32'hFFF, 32'hFFFF, 32'h3F, '1, '1};
+    logic [31:0] value[13];
+    foreach (address[i]) value[i] = random32() & mask[i];
+    value[0] = irq_enable;
+    value[2] = tick;
+    value[3] = ring_mask[31:0];
+    value[4] = ring_mask[63:32];
+    foreach (address[i]) apb_write(address[i], value[i]);
+    apb_expect(REG_CTRL, 32'h1, '1);
+    foreach (address[i]) begin
+      apb_expect(address[i], value[i], mask[i]);
+      apb_expect(address[i], value[i], mask[i]);
+    end
+    apb_expect(REG_CTRL, 32'h1, '1);
+    apb_write(REG_AGE_PERIOD, 32'h0);
+  endtask
+
   // memory test
   task automatic run_mbist(input bit faulty);
     longint start;
@@ -854,8 +949,7 @@ module fe_tb;
         fail("mbist_fault run needs +sram_fault=INSTANCE");
         return;
       end
-      expected = 5'b10000;
-      for (int k = 0; k < 4; k++) if (contains(pattern, $sformatf("u_slice%0d", k))) expected = 5'b00001 << k;
+      expected = alternatives_fail(pattern);
     end
     cycles(5);
     mbist_en = 1'b1;
@@ -905,6 +999,31 @@ module fe_tb;
     sample_buckets(1);
     check_counters();
   endtask
+
+  // each slash-separated alternative fails its slice's controller, or the top's when it names no slice
+  function automatic logic [4:0] alternatives_fail(string pattern);
+    logic [4:0] expected;
+    string alternative;
+    int from;
+    bit named;
+    expected = '0;
+    from = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "/") begin
+        alternative = pattern.substr(from, i - 1);
+        named = 0;
+        for (int k = 0; k < 4; k++) begin
+          if (contains(alternative, $sformatf("u_slice%0d", k))) begin
+            expected[k] = 1'b1;
+            named = 1;
+          end
+        end
+        if (!named) expected[4] = 1'b1;
+        from = i + 1;
+      end
+    end
+    return expected;
+  endfunction
 
   function automatic bit contains(string text, string part);
     if (part.len() > text.len()) return 0;
@@ -1198,6 +1317,8 @@ module fe_tb;
     logic [15:0] instances;
     int count[16];
     longint limit;
+    logic [3:0] previous;
+    previous = '0;
     instances = '0;
     foreach (model.ring_mask[i]) if (model.ring_mask[i][port]) instances[i] = 1'b1;
     foreach (count[i]) count[i] = 0;
@@ -1212,6 +1333,11 @@ module fe_tb;
         if (!instances[request.instance_id] || request.port != port[1:0])
           fail($sformatf("R-APS for instance %0d port %0d, expected port %0d in instances %b", request.instance_id, request.port, port, instances));
         count[request.instance_id]++;
+
+        // a single loss is reported once per instance, lowest instance first
+        if (most == 1 && seen_at >= 0 && request.instance_id <= previous)
+          fail($sformatf("R-APS for instance %0d after instance %0d", request.instance_id, previous));
+        previous = request.instance_id;
         if (seen_at < 0) begin
           seen_at = request.at;
           block_span.expiry = request.at;
@@ -1305,7 +1431,14 @@ module fe_tb;
     learn_pool();
 
     // the other meps stay alive through the first loss, which the exact MEP_LOST_LO read checks
-    cycles(4 * quarter);
+    begin
+      longint start;
+      logic [63:0] masks;
+      start = cycle;
+      foreach (model.ring_mask[i]) masks[4*i +: 4] = model.ring_mask[i];
+      registers_stand(32'h7, 32'd16, masks);
+      while (cycle < start + 4 * quarter) cycles(1);
+    end
     apb_expect(REG_LOSS, 32'h0, '1);
     apb_expect(REG_MEP_LOST_LO, 32'h0, '1);
     if (raps_seen.size() != 0) fail("R-APS request with every MEP alive");
@@ -1339,6 +1472,15 @@ module fe_tb;
     block_change(0, 4'd12, 4'b1001);
     check_blocked();
 
+    // port 2 joins every instance that no configured vlan uses, so its loss asks for r-aps in 14 instances
+    begin
+      logic [63:0] masks;
+      for (int i = 0; i < 16; i++) if (i != 1 && i != 3) model.ring_mask[i][2] = 1'b1;
+      foreach (model.ring_mask[i]) masks[4*i +: 4] = model.ring_mask[i];
+      apb_write(REG_RINGMASK_LO, masks[31:0]);
+      apb_write(REG_RINGMASK_HI, masks[63:32]);
+    end
+
     // loss of the meep on port 2 while unblocks of port 2 keep crossing
     ccm_active[1] = 0;
     cycles(10);
@@ -1350,8 +1492,7 @@ module fe_tb;
       logic [63:0] value;
       longint seen_at;
       value = model.blocked;
-      value[4*2 + 2] = 1'b1;
-      value[4*5 + 2] = 1'b1;
+      foreach (model.ring_mask[i]) if (model.ring_mask[i][2]) value[4*i + 2] = 1'b1;
       block_span = new(OPEN);
       model.change_blocked(value, cycle, block_span);
       flush_span = model.flush(4'b0100, cycle);
@@ -1459,6 +1600,12 @@ module fe_tb;
     end
     paced_traffic(cycle, 10, 100, 1);
     flush_request = 4'b1000;
+    cycles(2);
+    requested[0] = flush_request_cycle;
+
+    // the join leaves its end point in every bank, and the aging sweeps below must still cover all buckets
+    cycles(150);
+    flush_request = 4'b0100;
     cycles(2);
     requested[0] = flush_request_cycle;
     wait_flush_idle(requested[0] + FLUSH_BOUND, idle_at);

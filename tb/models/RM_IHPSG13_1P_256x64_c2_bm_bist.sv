@@ -48,7 +48,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   endfunction
 
   // every comma-separated part must appear, so that a flattened netlist name still matches
-  function automatic bit path_matches(string path, string pattern);
+  function automatic bit parts_match(string path, string pattern);
     int from;
     from = 0;
     for (int i = 0; i <= pattern.len(); i++) begin
@@ -58,6 +58,19 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       end
     end
     return 1;
+  endfunction
+
+  // alternatives are separated by a slash
+  function automatic bit path_matches(string path, string pattern);
+    int from;
+    from = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "/") begin
+        if (parts_match(path, pattern.substr(from, i - 1))) return 1;
+        from = i + 1;
+      end
+    end
+    return 0;
   endfunction
 
   // +sram_fault=TEXT gives the instance whose path contains TEXT one stuck cell
