@@ -22,6 +22,8 @@ set macro_gap 4.0
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
+# The abstract keeps the exact shapes within this distance of the edge, so the top lands on the pins.
+set abstract_edge_detail 3.0
 
 # scan
 set scan_chains {clk {0 1 2 3 4 5 6 7}}

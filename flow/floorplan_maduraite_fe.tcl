@@ -30,21 +30,38 @@ set sram_rows [expr {2 * ($step + $vlan_width + $macro_halo) * [kept_rows $slice
 set mep_area [expr {($mep_width + $macro_halo) * [kept_rows [expr {$sram_far - 2 * $macro_halo - $mep_height}] $sram_far]}]
 set kept_out [expr {$slice_pairs + $sram_rows + $mep_area}]
 
-# The die is 3:2. It is at least as wide as the slices and the spine that their traffic needs, at least as
-# tall as the slices and the band with its narrowest strip, and large enough for the rows left to hold the
-# top's cells at the target utilization. The spine takes any growth in width and the strip between the SRAM
-# rows any growth in height.
-proc fits {die_width} {
-  set die_height [snap [expr {$die_width / $::aspect}] $::row_height]
-  set strip [expr {$die_height - 2 * $::row_height - 4 * $::slice_height - 2 * ($::macro_halo + $::vlan_height)}]
-  set free [expr {($die_width - 2 * $::core_margin_x) * ($die_height - 2 * $::row_height) - $::kept_out}]
-  expr {$strip >= $::min_strip && $free >= $::cell_area / $::utilization}
+# The die is 3:2. It is at least as wide as the slices and the spine that their traffic needs, and at least
+# as tall as the slices and the band with its narrowest strip. It then grows until the rows left hold the
+# top's cells at the target utilization, but not past the specification's outline (max_die_area). The spine
+# takes any growth in width and the strip between the SRAM rows any growth in height. Room for routing
+# comes first, so where the spine and the strip alone need more than the outline, the die follows them and
+# the floorplan says so.
+proc die_height_of {die_width} {
+  snap [expr {$die_width / $::aspect}] $::row_height
+}
+proc strip_of {die_width} {
+  expr {[die_height_of $die_width] - 2 * $::row_height - 4 * $::slice_height - 2 * ($::macro_halo + $::vlan_height)}
+}
+proc free_of {die_width} {
+  expr {($die_width - 2 * $::core_margin_x) * ([die_height_of $die_width] - 2 * $::row_height) - $::kept_out}
+}
+proc within_outline {die_width} {
+  expr {$die_width * [die_height_of $die_width] <= $::max_die_area}
 }
 set die_width [snap [expr {$slice_width + $macro_halo + $spine_width + 2 * $core_margin_x}] $site_width]
-while {![fits $die_width]} {
+while {[strip_of $die_width] < $min_strip || ([free_of $die_width] < $cell_area / $utilization
+    && [within_outline [expr {$die_width + 2 * $site_width}]])} {
   set die_width [expr {$die_width + 2 * $site_width}]
 }
-set die_height [snap [expr {$die_width / $aspect}] $row_height]
+set die_height [die_height_of $die_width]
+set spine [expr {$die_width - 2 * $core_margin_x - $slice_width - $macro_halo}]
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), spine %.1f um, strip %.1f um, utilization %.1f%%" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] $spine [strip_of $die_width] \
+  [expr {100.0 * $cell_area / [free_of $die_width]}]]
+if {![within_outline $die_width]} {
+  puts [format "floorplan: over the outline of %.2f mm2, since slices of %.2f x %.2f um need a spine of %.1f um and a strip of %.1f um" \
+    [expr {$max_die_area / 1e6}] $slice_width $slice_height $spine_width $min_strip]
+}
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $row_height [expr {$die_width - $core_margin_x}] [expr {$die_height - $row_height}]]
 set core [$block getCoreArea]
@@ -84,7 +101,8 @@ place_macro -macro_name [$mep_sram getName] -location [list [expr {$core_west + 
 $mep_sram setPlacementStatus FIRM
 
 # descriptor pins
-# Each top port lies at the west edge, level with the slice pin that it feeds.
+# Each top port lies at the west edge, level with the first shape of the slice pin that it feeds, since the
+# abstract may add the slice's own wires to the pin.
 foreach inst $slices {
   foreach iterm [$inst getITerms] {
     if {![string match {desc_*} [[$iterm getMTerm] getName]]} continue
@@ -95,7 +113,7 @@ foreach inst $slices {
     }
     set pin [lindex [[$iterm getMTerm] getMPins] 0]
     set shape [lindex [$pin getGeometry] 0]
-    set y [expr {[ord::dbu_to_microns [[$iterm getBBox] yCenter]]}]
+    set y [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 1] + [$shape yCenter]}]]
     place_pin -pin_name [[lindex $ports 0] getName] -layer [[$shape getTechLayer] getName] \
       -location [list 0 $y] -pin_size [list 0.6 [ord::dbu_to_microns [$shape dy]]]
   }

@@ -11,16 +11,18 @@ set dont_use {
 
 # floorplan
 # The strip between the SRAM rows needs at least the keep-outs and two rows of capture flops on each side.
-# Beside the slices next to the band the spine carries about 1,000 nets upright, those of two slices and
-# the crossbar's own. On Metal2, Metal4 and TopMetal1 it offers about 4.1 tracks a micron, and detailed
-# routing closes only when these nets take no more than about two thirds of them, hence 380 um.
+# Beside slice 2, the placed top has about 970 nets whose pins lie on both sides of a line across the spine:
+# those of two slices, the answers that all four share, the crossbar's requests between the halves and the
+# test chains that run to the foot of the spine. Detailed routing has closed with up to about 3.6 such nets
+# a micron of spine, hence 268 um. The outline is the specification's.
 set aspect 1.5
 set utilization 0.62
+set max_die_area 7.0e6
 set core_margin_x 0.96
 set macro_halo 4.0
 set macro_gap 4.0
 set min_strip 24.0
-set spine_width 380.0
+set spine_width 268.0
 
 # pins
 set pin_layers_horizontal {Metal3 Metal5}

@@ -12,13 +12,125 @@ write_timing_model -library_name ${level}_$::env(CORNER) $build/${level}_$::env(
 # The abstract's TopMetal1 holds only the supply straps, which are its pins, so its blanket obstruction
 # on that layer is taken out and the top routes across the slices between the straps.
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef $build/$level.lef
+  if {[info exists abstract_edge_detail]} {
+    write_abstract_lef -bloat_factor 0 $build/$level.lef
+  } else {
+    write_abstract_lef $build/$level.lef
+  }
   set file [open $build/$level.lef]
   set abstract [read $file]
   close $file
-  set count [regsub {(\n\s*OBS\s*\n(?:(?!\n\s*END\s*\n).)*?)\n\s*LAYER TopMetal1 ;\s*\n(\s*RECT [^;]*;\s*\n)+} $abstract "\\1\n" abstract]
-  if {$count != 1} {
-    error "views: no TopMetal1 obstruction found in the abstract"
+  # The router sees the block's own wires at its pins as obstructions, and a top wire that lands on a pin
+  # then touches them. Where the level sets abstract_edge_detail, the abstract is written with exact shapes,
+  # and every shape near the edge that overlaps or abuts a pin's metal on its layer is that pin's net, so it
+  # is moved into the pin. Shapes farther inside are closed into one obstruction a layer, but for TopMetal1.
+  if {[info exists abstract_edge_detail]} {
+    regexp {SIZE (\S+) BY (\S+) ;} $abstract -> width height
+    set inner_west $abstract_edge_detail
+    set inner_south $abstract_edge_detail
+    set inner_east [expr {$width - $abstract_edge_detail}]
+    set inner_north [expr {$height - $abstract_edge_detail}]
+    set obs_start [string first "\n  OBS\n" $abstract]
+    set obs_end [string first "\n  END\n" $abstract $obs_start]
+    set head [split [string range $abstract 0 [expr {$obs_start - 1}]] \n]
+    set tail [string range $abstract $obs_end end]
+
+    # pin shapes
+    set pin_shapes {}
+    set port_ends {}
+    set index 0
+    foreach line $head {
+      if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+      } elseif {[scan $line " RECT %f %f %f %f" x1 y1 x2 y2] == 4} {
+        dict lappend pin_shapes $layer [list $pin $x1 $y1 $x2 $y2]
+      } elseif {[regexp {^    END\s*$} $line]} {
+        dict set port_ends $index $pin
+      }
+      incr index
+    }
+
+    # obstructions near the edge, the rest closed
+    set layers {}
+    set closed {}
+    set near {}
+    foreach line [split [string range $abstract [expr {$obs_start + 7}] [expr {$obs_end - 1}]] \n] {
+      if {[scan $line " RECT %f %f %f %f" x1 y1 x2 y2] == 4} {
+        if {$x1 >= $inner_west && $y1 >= $inner_south && $x2 <= $inner_east && $y2 <= $inner_north} {
+          dict set closed $layer 1
+        } else {
+          lappend near [list $layer $x1 $y1 $x2 $y2]
+        }
+      } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        lappend layers $layer
+      }
+    }
+
+    # shapes joined to a pin, until none is left
+    set added {}
+    set moved 0
+    set found 1
+    while {$found} {
+      set found 0
+      set left {}
+      foreach shape $near {
+        lassign $shape layer x1 y1 x2 y2
+        set owners {}
+        if {[dict exists $pin_shapes $layer]} {
+          foreach pin_shape [dict get $pin_shapes $layer] {
+            lassign $pin_shape pin px1 py1 px2 py2
+            set overlap_x [expr {min($x2, $px2) - max($x1, $px1)}]
+            set overlap_y [expr {min($y2, $py2) - max($y1, $py1)}]
+            if {$overlap_x >= 0 && $overlap_y >= 0 && $overlap_x + $overlap_y > 0 && $pin ni $owners} {
+              lappend owners $pin
+            }
+          }
+        }
+        if {[llength $owners] == 1} {
+          set pin [lindex $owners 0]
+          dict lappend pin_shapes $layer [list $pin $x1 $y1 $x2 $y2]
+          dict lappend added $pin "      LAYER $layer ;" "        RECT  $x1 $y1 $x2 $y2 ;"
+          incr moved
+          set found 1
+        } else {
+          lappend left $shape
+        }
+      }
+      set near $left
+    }
+
+    set result {}
+    set index 0
+    foreach line $head {
+      if {[dict exists $port_ends $index] && [dict exists $added [dict get $port_ends $index]]} {
+        lappend result {*}[dict get $added [dict get $port_ends $index]]
+      }
+      lappend result $line
+      incr index
+    }
+    lappend result "  OBS"
+    foreach layer $layers {
+      if {$layer eq "TopMetal1"} continue
+      set rects {}
+      if {[dict exists $closed $layer]} {
+        lappend rects "     RECT  $inner_west $inner_south $inner_east $inner_north ;"
+      }
+      foreach shape $near {
+        if {[lindex $shape 0] eq $layer} {
+          lappend rects "     RECT  [lrange $shape 1 end] ;"
+        }
+      }
+      if {[llength $rects] > 0} {
+        lappend result "    LAYER $layer ;" {*}$rects
+      }
+    }
+    set abstract "[join $result \n]$tail"
+    puts "views: $moved shapes at the pins moved into [dict size $added] pins"
+  } else {
+    set count [regsub {(\n\s*OBS\s*\n(?:(?!\n\s*END\s*\n).)*?)\n\s*LAYER TopMetal1 ;\s*\n(\s*RECT [^;]*;\s*\n)+} $abstract "\\1\n" abstract]
+    if {$count != 1} {
+      error "views: no TopMetal1 obstruction found in the abstract"
+    }
   }
   set file [open $build/$level.lef w]
   puts -nonewline $file $abstract

@@ -390,7 +390,17 @@ if {"macros" in $checks} {
       set below [[lindex $order [expr {$i - 1}]] getBBox]
       set above [[lindex $order $i] getBBox]
       set channel [microns [expr {[$above yMin] - [$below yMax]}]]
-      if {$channel < 0 || $channel > $channel_max} {
+      # A gap that holds SRAMs of this level is a band of its own content, not a plain channel.
+      set held 0
+      foreach sram $srams {
+        set box [$sram getBBox]
+        if {[$box yMin] >= [$below yMax] && [$box yMax] <= [$above yMin]} {
+          incr held
+        }
+      }
+      if {$held > 0} {
+        pass [format "macros: band of %.1f um with %d SRAMs between %s and %s" $channel $held [lindex $names [expr {$i - 1}]] [lindex $names $i]]
+      } elseif {$channel < 0 || $channel > $channel_max} {
         fail [format "macros: channel of %.1f um between %s and %s, limit %.1f" $channel [lindex $names [expr {$i - 1}]] [lindex $names $i] $channel_max]
       } else {
         pass [format "macros: channel of %.1f um between %s and %s" $channel [lindex $names [expr {$i - 1}]] [lindex $names $i]]
