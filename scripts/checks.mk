@@ -213,7 +213,7 @@ check-cases:
 
 # continuous integration
 CI_OUT := $(BUILD_DIR)/ci
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_CI_fe_slice ?= LEVEL=fe_slice final
 FLOW_CI_maduraite_fe ?= LEVEL=maduraite_fe final
 early_input = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),$(SYNTH_NETLIST_$(1)))

@@ -131,3 +131,7 @@ driver = "sg13g2_buf_8"
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The kit's extra rules over a 7.5 mm2 die take over an hour; a release runs them.
+[decks]
+extra_rules = false
