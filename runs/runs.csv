@@ -5,3 +5,6 @@ r02,fe_slice,a7e7d87,detailed route,0.010,0.000,0.007,0,0,744751,flow's own timi
 r02,fe_slice,a7e7d87,sign-off,-0.247,-14.35,0.042,0,0,744750,SIGNOFF FAIL; 20 checks passed
 r04,fe_slice,2354674,detailed route,0.042,0.000,0.024,0,0,752833,flow's own timing at slow with sign-off's capacitance
 r04,fe_slice,2354674,sign-off slack electrical clocks sdc constrained structure crossings placement antenna routing,0.023,0.000,0.006,0,0,752830,those checks pass; whole run not yet made
+r05,maduraite_fe,cf9dc44,detailed route (own build folder),-0.035,-0.069,0.024,1313 edges over with free tracks,0,,smallest routed die 7.232 mm2 with 122-row slices; 268 um spine
+r05,maduraite_fe,cf9dc44,detailed route (own build folder),0.091,0.000,0.034,48 edges over,40,,7.456 mm2 with 120-row slices; 40 off-grid markers fixed in the floorplan afterwards
+r06,fe_slice,6c7953d,whole sign-off,0.023,0.000,0.006,0,0,752833,SIGNOFF FAIL: 27 checks pass; mutants (24 of 30 all; 17 of 20 control) and record fail
