@@ -346,52 +346,66 @@ Floorplan
 ================ ============================ ===================================
 Region           Size (um)                    Contents
 ================ ============================ ===================================
-die              about 3,190 x 2,127          landscape 3:2, fixed at RTL freeze
-                 (6.79 mm2)
-slices           four stripes of about        west part of the die, slice 0 at
-                 2,980 x 440, 15 um channels  the south
-spine            about 190 wide               crossbar, output stages, scan and
-                                              MBIST pins at its foot
-north band       about 300 tall, full width   two SRAM rows, VLAN stage,
-                                              control, top MBIST
+die              3,343.68 x 2,230.20          landscape 3:2
+                 (7.46 mm2)
+slices           four stripes of              west part of the die, slice 0 at
+                 3,069.6 x 461.16, abutting   the south, slices 0 and 1 below
+                 in pairs                     the band, 2 and 3 above it
+band             about 378 tall, full width   two VLAN SRAM rows and the MEP
+                                              SRAM, VLAN stage, control, top
+                                              MBIST
+spine            about 272 wide               crossbar at the band's level,
+                                              output stages beside their slices,
+                                              scan and MBIST pins at its foot
 ================ ============================ ===================================
 
 A slice stripe carries its data from west to east. Its four SRAMs form a 2x2
 cluster at the west end. The north row is placed at R0 with pins facing south and
 the south row at MX with pins facing north. Between the rows lies the bank band
-(about 180 um) with the read-data capture flops, the way compare and the MBIST
-controller along the pins, and the ingress and hash at its west end beside the
-descriptor pins. The east region (about 1,390 x 440 um) holds the bank queues,
-the reorder window and the result stage. Every other slice pin is on the east
-edge, facing the spine. Wires cross the SRAM rows only from east to west on
-Metal5, which the macros leave free.
+with the read-data capture flops, the way compare and the MBIST controller along
+the pins, and the ingress and hash at its west end beside the descriptor pins.
+The east region holds the bank queues, the reorder window and the result stage.
+Every other slice pin is on the east edge, facing the spine. Wires cross the
+SRAM rows only from east to west on Metal5, which the macros leave free.
 
-In the north band the upper row (VLAN 0, VLAN 1 and MEP) faces south and the lower
-row (VLAN 2 and VLAN 3) faces north across a strip of about 50 um, which holds the
-VLAN read-data capture and the lane select. The APB, OAM and clock pins sit in the
-band's east part beyond the upper row, and the rest of the top's logic fills the
-band east of the lower row and the spine.
+The band lies between slices 1 and 2, so each slice's traffic to the VLAN stage,
+the control block and the crossbar only travels from its own stripe to the
+middle of the die. Its upper row (VLAN 0, VLAN 1 and MEP) faces south and its
+lower row (VLAN 2 and VLAN 3) faces north across a strip that holds the VLAN
+read-data capture and the lane select, and the rest of the top's logic fills the
+band east of the rows. The APB, OAM and clock pins are on the north edge above
+the spine, descriptors enter each slice from the west edge, results leave from
+the east edge beside their slice, and the test pins are at the spine's foot on
+the south edge.
+
+The spine is sized by the nets that run upright in it beside slices 1 and 2.
+Each slice has 396 nets on its east edge, 151 of them shared by all four slices,
+and about 800 to 970 nets cross the spine beside slices 1 and 2. The router
+closed at about 3.6 such nets a micron, which gives about 268 um. Before FDB
+management moved to a one-bit link each way (141 nets a slice), the top routed
+only with a 380 um spine on a 7.94 mm2 die.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 Utilization is standard-cell area over the core area less the footprints of the
 macros and partitions with their halos, measured after scan insertion at the
-floorplan. The table is the estimate from the plan, with 63.5 um2 for a scan flop
-and about 10 um2 for other cells. It will be redone from the cell areas of the
-first synthesis, which also sets ``REORDER_DEPTH``. If the outline derived from
-the measured areas exceeds 7 mm2, the floorplan is packed again before any
-utilization is raised.
+floorplan. The areas below are those of the current RTL and layouts (runs r05 and r06).
 
-================ ======= ========= ========== ========================= ===========
-Level            Cells   Cell area Macro area Region                    Utilization
-================ ======= ========= ========== ========================= ===========
-``fe_slice``     24,000  0.55 mm2  0.37 mm2   1.31 mm2                  about 61%
-``maduraite_fe`` 30,000  0.49 mm2  0.42 mm2   band and spine, 1.29 mm2  about 59%
-die              126,000           1.92 mm2   6.79 mm2
-================ ======= ========= ========== ========================= ===========
+================ ======= ========== ========== ========================= ===========
+Level            Cells   Cell area  Macro area Region                    Utilization
+================ ======= ========== ========== ========================= ===========
+``fe_slice``     23,753  0.63 mm2   0.37 mm2   1.42 mm2                  63 %
+``maduraite_fe`` 20,212  0.56 mm2   0.42 mm2   band and spine, 1.79 mm2  44 %
+die              115,224            1.91 mm2   7.46 mm2
+================ ======= ========== ========== ========================= ===========
 
-The estimate leaves about 0.2 mm2 under the specification's 7 mm2.
+The die misses the specification's 7 mm2 by 0.46 mm2. At 62 % the top's cells
+would need about 0.91 mm2 of free rows, but the band and spine that routing needs
+leave 1.27 mm2, so the top starts at 44 %. The smallest die that routed was
+7.23 mm2 with slices of 122 rows. A die within 7 mm2 needs fewer nets between
+the halves of the die, for example VLAN answers or crossbar requests sent over
+two cycles, or smaller slices.
 
 Power
 -----
