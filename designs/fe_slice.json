@@ -63,7 +63,7 @@
       "+test=hot",
       "+test=latency",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_slice2/u_protection +sram_fault_bit=4 +sram_fault_value=0",
+      "+test=mbist_fault +sram_fault=u_slice2/u_protection +sram_fault_bit=4 +sram_fault_value=0 +sram_bridge=u_slice1",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",

@@ -209,8 +209,10 @@ module fe_tb;
   longint accepted_count[4] = '{0, 0, 0, 0};
   longint result_count[4] = '{0, 0, 0, 0};
   longint first_visible[4] = '{-1, -1, -1, -1};
+  longint result_at[4][$];
   longint worst_latency = 0;
   int res_ready_percent = 100;
+  bit res_hold[4] = '{0, 0, 0, 0};
 
   // oam side
   int ccm_queue[$];
@@ -270,6 +272,8 @@ module fe_tb;
         message = model.check_result(p, res_data[p], edge_cycle);
         if (message != "") fail(message);
         result_count[p]++;
+        result_at[p].push_back(edge_cycle);
+        if (result_at[p].size() > 8) void'(result_at[p].pop_front());
         first_visible[p] = -1;
       end
     end
@@ -292,7 +296,7 @@ module fe_tb;
         desc_valid[p] = 1'b0;
         desc_data[p] = {random32(), random32(), random32(), random32()};
       end
-      res_ready[p] = random_below(100) < res_ready_percent;
+      res_ready[p] = random_below(100) < res_ready_percent && !res_hold[p];
     end
     oam_raps_ready = random_below(100) < raps_ready_percent;
 
@@ -870,13 +874,15 @@ module fe_tb;
     end
     wait_quiet();
 
-    // the lookup loads the bucket copy, the move writes way 3, the next lookup must see the move
-    for (int b = 0; b < 4; b++) offer((b + 2) % 4, make_desc(mac[b][3], traffic.pool[own_source((b + 2) % 4, b)].mac, 12'd10), 0);
-    wait_quiet_short();
-    for (int b = 0; b < 4; b++) offer((b + 3) % 4, make_desc(BROADCAST, mac[b][3], 12'd10), 0);
-    wait_quiet();
-    for (int b = 0; b < 4; b++) offer((b + 2) % 4, make_desc(mac[b][3], traffic.pool[own_source((b + 2) % 4, b)].mac, 12'd10), 0);
-    wait_quiet_short();
+    // the lookup loads the bucket copy, the move writes one way, the next lookup must see the move
+    for (int w = 3; w >= 0; w--) begin
+      for (int b = 0; b < 4; b++) offer((b + 2) % 4, make_desc(mac[b][w], traffic.pool[own_source((b + 2) % 4, b)].mac, 12'd10), 0);
+      wait_quiet_short();
+      for (int b = 0; b < 4; b++) offer((b + 3) % 4, make_desc(BROADCAST, mac[b][w], 12'd10), 0);
+      wait_quiet();
+      for (int b = 0; b < 4; b++) offer((b + 2) % 4, make_desc(mac[b][w], traffic.pool[own_source((b + 2) % 4, b)].mac, 12'd10), 0);
+      wait_quiet_short();
+    end
 
     // no learn was discarded before in this run, so the counts are exact
     for (int b = 0; b < 4; b++) begin
@@ -893,7 +899,7 @@ module fe_tb;
     for (int w = 0; w < 4; w += 3) begin
       logic [63:0] word;
       station_t entry;
-      entry = '{present: 1'b1, port: w == 3 ? 2'd1 : 2'd3, fixed: 1'b0, age: 1'b1};
+      entry = '{present: 1'b1, port: 2'd1, fixed: 1'b0, age: 1'b1};
       fdb_read(slot[2], w[1:0], word);
       if (word != fe_keys::word(fe_keys::key(12'd10, mac[2][w]), entry))
         fail($sformatf("FDB read of bucket %0d way %0d under traffic: %h", slot[2][7:0], w, word));
@@ -950,6 +956,9 @@ module fe_tb;
         return;
       end
       expected = alternatives_fail(pattern);
+
+      // a bridged cell is found by the checkerboard background alone
+      if ($value$plusargs("sram_bridge=%s", pattern)) expected = expected | alternatives_fail(pattern);
     end
     cycles(5);
     mbist_en = 1'b1;
@@ -1637,7 +1646,45 @@ module fe_tb;
     for (int i = 0; i < 40; i++) offer(i % 4, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd10), 0);
     wait_quiet();
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
+    late_learn_across_four_flushes();
     check_counters();
+  endtask
+
+  // A learn read before three flushes of its port is held in the window by the queue manager.
+  // A fourth flush brings its epoch back, so its issue must wait until the learn has passed the bank.
+  task automatic late_learn_across_four_flushes();
+    logic [47:0] station;
+    logic [9:0] slot;
+    logic [63:0] expected;
+    longint idle_at;
+    station = random_unicast();
+    slot = fe_keys::slot(12'd10, station);
+    res_hold[3] = 1'b1;
+    for (int n = 0; n < 3; n++) offer(3, make_desc(BROADCAST, BROADCAST, 12'd10), 0);
+    offer(3, make_desc(BROADCAST, station, 12'd10), 0);
+    cycles(40);
+    for (int n = 0; n < 4; n++) begin
+      flush_request = n < 3 ? 4'b1000 : 4'b0001;
+      cycles(12);
+    end
+
+    // the sweep of port 3 must end first, so that only the epoch can remove the learn
+    cycles(FLUSH_BOUND);
+
+    // lookups from the other ports keep the learn's bank busy when it is released
+    for (int n = 0; n < 12; n++)
+      for (int p = 0; p < 3; p++) offer(p, make_desc(mac_in_slot(12'd10, {slot[9:8], 8'(random_below(256))}), BROADCAST, 12'd10), 0);
+    cycles(6);
+    res_hold[3] = 1'b0;
+    wait_flush_idle(cycle + FLUSH_BOUND, idle_at);
+    wait_quiet();
+    expected = fe_keys::word(fe_keys::key(12'd10, station), '{present: 1'b1, port: 2'd3, fixed: 1'b0, age: 1'b1});
+    for (int w = 0; w < 4; w++) begin
+      logic [63:0] word;
+      fdb_read(slot, w[1:0], word);
+      if (word[63:4] == expected[63:4])
+        fail($sformatf("station %h learned from a lookup made before three flushes of its port", station));
+    end
   endtask
 
   // clear after reset, ignored oam events, simultaneous learns of one station
@@ -1745,7 +1792,18 @@ module fe_tb;
       for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, mac, 12'd20), 0);
     end
     wait_quiet();
+
+    // With the queue manager stopped, the output register, the skid entry and the slice's
+    // result register hold one result each and a fourth waits in the window. All four must
+    // leave back to back. Group sources are never learned, so no learn write holds them back.
+    res_ready_percent = 0;
+    for (int p = 0; p < 4; p++) for (int n = 0; n < 4; n++) offer(p, make_desc(BROADCAST, BROADCAST, 12'd10), 0);
+    cycles(60);
     res_ready_percent = 100;
+    cycles(8);
+    for (int p = 0; p < 4; p++)
+      if (result_at[p].size() < 4 || result_at[p][$] - result_at[p][$ - 3] != 3)
+        fail($sformatf("port %0d: four held results did not leave in consecutive cycles", p));
     sample_buckets(4);
     check_counters();
   endtask

@@ -24,6 +24,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   reg [5:0]  fault_address;
   reg [5:0]  fault_bit;
   reg        fault_value;
+  reg        bridged;
 
   // port select
   wire        clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -60,6 +61,13 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     return 1;
   endfunction
 
+  // A bridged cell (word 26, bit 9) reads its neighbour bit 8, so only a background with
+  // unequal neighbours in a word finds it. A read beside a write returns the write data unbridged.
+  function automatic [63:0] bridge(input [5:0] at, input [63:0] value);
+    bridge = value;
+    if (bridged && at == 6'd26) bridge[9] = value[8];
+  endfunction
+
   // alternatives are separated by a slash
   function automatic bit path_matches(string path, string pattern);
     int from;
@@ -73,7 +81,8 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     return 0;
   endfunction
 
-  // +sram_fault=TEXT gives the instance whose path contains TEXT one stuck cell
+  // +sram_fault=TEXT gives the instance whose path contains TEXT one stuck cell,
+  // +sram_bridge=TEXT one bridged cell
   initial begin
     string pattern;
     int number;
@@ -88,6 +97,11 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       if ($value$plusargs("sram_fault_value=%d", number)) fault_value = number[0];
       if (faulty) $display("stuck-at-%0d cell at word %0d bit %0d in %m", fault_value, fault_address, fault_bit);
     end
+    bridged = 1'b0;
+    if ($value$plusargs("sram_bridge=%s", pattern)) begin
+      bridged = path_matches($sformatf("%m"), pattern);
+      if (bridged) $display("bridged cell at word 26 bit 9 in %m");
+    end
   end
 
   always @(posedge clock) begin
@@ -95,7 +109,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       memory[address] <= stuck(address, merged);
       if (read) read_register <= stuck(address, merged);
     end else if (enable && read) begin
-      read_register <= stuck(address, memory[address]);
+      read_register <= stuck(address, bridge(address, memory[address]));
     end
   end
 
