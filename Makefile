@@ -49,6 +49,10 @@ picture: $(OUT)/$(STAGE).def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(OUT)/$(STAGE).png WIDTH=2400 openroad -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
 	@echo $(OUT)/$(STAGE).png
 
+# the README's small picture of the routed top, committed with this rule as its generator
+doc/layout.png: $(BUILD_DIR)/maduraite_fe/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=900 openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/maduraite_fe/layout_picture.log 2>&1
+
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the sums
 # of its inputs and is rewritten only when they differ.
 define stamp
