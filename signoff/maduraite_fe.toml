@@ -60,8 +60,8 @@ reason = "the four-phase request and acknowledge of every register access, the c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_loss_event.request", "u_control.u_loss_event.seen", "u_control.u_restore_event.request", "u_control.u_restore_event.seen"]
-reason = "loss and restore events cross to the interrupt status by their own four-phase handshake"
+from = ["u_control.u_loss_event.request", "u_control.u_loss_event.seen", "u_control.u_restore_event.request", "u_control.u_restore_event.seen", "u_control.u_core_reset_event.request", "u_control.u_core_reset_event.seen"]
+reason = "loss, restore and core-reset events cross to the interrupt status by their own four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
