@@ -47,17 +47,8 @@ set sram_strap_width 2.0
 set sram_edge_straps {2.0 12.0 3}
 set sram_array_straps {52.0 24.0 3}
 
-# parasitics
-# The kit's extraction rules are nominal, and sign-off reads 1.12 times their capacitance at the slow corner
-# and 0.88 times at the fast one, so estimates and extraction are scaled alike.
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
-
 # placement
 set place_density 0.66
-set port_buffer_cell sg13g2_buf_2
-# The memory test start runs from the south edge to the five controllers, so layout times and buffers it
-# like the scan enable.
-set layout_free_ports {mbist_en}
 
 # clock tree
 set sram_clock_advance 0.25
@@ -74,7 +65,4 @@ set routing_adjustment 0.15
 # Long wires across the die end just over the kit's antenna ratios after detailed routing, so diodes go in
 # on the global routes at 70% of them.
 set antenna_margin 30
-# Port budgets count from a reference register that suits both corners, so repair aims further, as in the
-# slice.
-set routed_repair_options {-setup_margin 0.15 -all_gains -design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
