@@ -123,14 +123,15 @@ the clocks.
 ======== ========= ======== ==================================================
 Chains   Level     Clock    Length
 ======== ========= ======== ==================================================
-0 to 7   slice 0   ``clk``  from the scan report of the final slice netlist
-8 to 15  slice 1   ``clk``  from the scan report of the final slice netlist
-16 to 23 slice 2   ``clk``  from the scan report of the final slice netlist
-24 to 31 slice 3   ``clk``  from the scan report of the final slice netlist
-32 to 42 top       ``clk``  from the scan report of the final top netlist
-43       top       ``pclk`` from the scan report of the final top netlist
+0 to 7   slice 0   ``clk``  922 flops each
+8 to 15  slice 1   ``clk``  922 flops each
+16 to 23 slice 2   ``clk``  922 flops each
+24 to 31 slice 3   ``clk``  922 flops each
+32 to 42 top       ``clk``  609 or 610 flops each
+43       top       ``pclk`` 101 flops
 ======== ========= ======== ==================================================
 
+The lengths are those of the layouts of runs r06 and r07, written by the scan stage of the flow.
 The four slices are copies of one layout, so chains k, k+8, k+16 and k+24 have
 the same length.
 

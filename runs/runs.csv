@@ -8,3 +8,6 @@ r04,fe_slice,2354674,sign-off slack electrical clocks sdc constrained structure 
 r05,maduraite_fe,cf9dc44,detailed route (own build folder),-0.035,-0.069,0.024,1313 edges over with free tracks,0,,smallest routed die 7.232 mm2 with 122-row slices; 268 um spine
 r05,maduraite_fe,cf9dc44,detailed route (own build folder),0.091,0.000,0.034,48 edges over,40,,7.456 mm2 with 120-row slices; 40 off-grid markers fixed in the floorplan afterwards
 r06,fe_slice,6c7953d,whole sign-off,0.023,0.000,0.006,0,0,752833,SIGNOFF FAIL: 27 checks pass; mutants (24 of 30 all; 17 of 20 control) and record fail
+r07,maduraite_fe,cf9dc44,detailed route,-0.040,-0.925,0.033,0,0,712767,flow's own timing; die 3343.68 x 2230.20 um (7.46 mm2)
+r07,maduraite_fe,cf9dc44,whole sign-off,-0.175,-0.654,,0,0,712767,slack electrical crossings lvs fail; 23 checks pass
+r08,maduraite_fe,a02afc2,global route,,,,GRT-0116: 520 nets over 22 tracks at the west margin,,,port buffers at the top stop global routing
