@@ -18,8 +18,9 @@ and extracted parasitics (the slice's from r06).
      - setup into the SRAMs at least 1.99 ns and out of them at least 1.05 ns in func at slow
        (bound 0.2 ns); hold at least 0.12 ns at fast; the shift and mbist modes ran after this
        record was written
-   * - scan shift through every chain of the slice's final netlist
-     - pass, 8 chains of 922 flops
+   * - scan shift through every chain of each level's final netlist, zeros and ones at every
+       position
+     - pass at both levels (8 chains of 922 flops in the slice, 12 chains at the top)
    * - four-state reset simulation of the top
      - pass, 14 control outputs known for 400 cycles after reset
    * - TopMetal2 spacing on the top's GDS
@@ -28,6 +29,9 @@ and extracted parasitics (the slice's from r06).
      - slice pass (62.6 %); top fails utilization only (43.76 % against 62 %)
    * - equivalence of the last netlist of each level with the RTL
      - pass at both levels
+   * - IR share of each level
+     - pass, 0.099 % (slice) and 0.085 % (top) against 1.5 % each; the check first failed on the
+       sign-off report's figure format (a value with its record), which it now reads
 
 The flat misses do not show in either level's own sign-off, which times the top with the slice's
 Liberty views. The views carry the slice's clock-to-output at each corner, while the flat run sees
@@ -35,9 +39,7 @@ the slice's own clock tree and the top's tree balanced to the views' insertion d
 at the top's output stage are paths of under one cycle from a slice flop to a top flop, where the
 top's tree arrives 0.3 ns later than the views assume.
 
-Not run: scan shift through the top's chains (the top's scan check needs the top's final netlist
-from a passing run), clock-slew (the constraints set no clock-path slew limit), and ir-share, which
-reads both levels' whole runs.
+Not run: clock-slew, because the constraints set no clock-path slew limit.
 
 RTL freeze
 ----------

@@ -41,6 +41,10 @@ foreach {level path share} $::env(IR_REPORTS) {
     fail "$level: the report gives no ir_drop_pct"
     continue
   }
+  # a check's own figures carry the value with its record
+  if {[llength $drop] > 1 && [dict exists $drop value]} {
+    set drop [dict get $drop value]
+  }
   if {![string is double -strict $drop]} {
     fail "$level: ir_drop_pct is '$drop'"
     continue

@@ -33,6 +33,7 @@ says otherwise. "Miss" rows are open and listed in `signoff/pending`.
 | MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,126 cycles; gate simulation of both final netlists passes | met | r06, r07 |
 | every SRAM path 0.2 ns setup slack | slice 1.32 ns; top and flat at least 1.05 ns in func at slow | met where run | r04, r09 |
 | scan chains at most 1,000 flops | 922 (slice), 609 to 610 and 101 (top) | met | r06, r07 |
+| scan shift through every chain of the final netlists | pass at both levels | met | r09 |
 | static IR drop 1.5 % a level | 0.10 % (slice), 0.09 % (top, slices by Liberty) | met | r06, r07 |
 | outline within 7 mm2, 3:2 | 3,343.68 x 2,230.20 um, 7.46 mm2 | miss | r05, r07 |
 | starting utilization 63 % slice, 62 % top | 62.6 % slice, 43.8 % top | miss (top) | r04, r07 |
