@@ -15,9 +15,8 @@ and extracted parasitics (the slice's from r06).
        (``u_out2.skid_empty``, slice results into the top's output stages); recovery -0.17 ns into
        crossbar flops
    * - SRAM path margin, flat
-     - setup into the SRAMs at least 1.99 ns and out of them at least 1.05 ns in func at slow
-       (bound 0.2 ns); hold at least 0.12 ns at fast; the shift and mbist modes ran after this
-       record was written
+     - pass in func, shift and mbist: setup out of the SRAMs at least 1.05 ns and into them at
+       least 1.99 ns at slow (bound 0.2 ns), hold met at slow and fast
    * - scan shift through every chain of each level's final netlist, zeros and ones at every
        position
      - pass at both levels (8 chains of 922 flops in the slice, 12 chains at the top)

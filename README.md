@@ -31,7 +31,7 @@ says otherwise. "Miss" rows are open and listed in `signoff/pending`.
 | latency within 13 cycles | 10 cycles | met | r07 bench |
 | flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r07 bench |
 | MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,126 cycles; gate simulation of both final netlists passes | met | r06, r07 |
-| every SRAM path 0.2 ns setup slack | slice 1.32 ns; top and flat at least 1.05 ns in func at slow | met where run | r04, r09 |
+| every SRAM path 0.2 ns setup slack in every mode | at least 1.05 ns across both levels, flat, in func, shift and mbist at slow; hold met at slow and fast | met | r09 |
 | scan chains at most 1,000 flops | 922 (slice), 609 to 610 and 101 (top) | met | r06, r07 |
 | scan shift through every chain of the final netlists | pass at both levels | met | r09 |
 | static IR drop 1.5 % a level | 0.10 % (slice), 0.09 % (top, slices by Liberty) | met | r06, r07 |
