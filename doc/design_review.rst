@@ -138,6 +138,7 @@ The plan was reviewed again when the first routing of the top changed it.
        routes only with a spine of 320 to 380 um and a die over 7 mm2.
      - serious
      - FDB management, 141 of each slice's 445 spine nets, crosses on a
-       one-bit link each way. The spine is then sized again for the die to
-       stay within 7 mm2.
-     - flush_join and table_clear (FDB access over the link), runs r04
+       one-bit link each way, which leaves about 800 to 970 upright nets. The
+       spine is sized again to 268 um, and the die of 7.46 mm2 stays over the
+       limit, listed as open with what a smaller die needs.
+     - flush_join and table_clear (FDB access over the link), runs r05 and r07
