@@ -12,3 +12,4 @@ r07,maduraite_fe,cf9dc44,detailed route,-0.040,-0.925,0.033,0,0,712767,flow's ow
 r07,maduraite_fe,cf9dc44,whole sign-off,-0.175,-0.654,,0,0,712767,slack electrical crossings lvs fail; 23 checks pass
 r08,maduraite_fe,a02afc2,global route,,,,GRT-0116: 520 nets over 22 tracks at the west margin,,,port buffers at the top stop global routing
 r09,both,d97afcf,flat timing with extracted parasitics,-0.639,,-0.299,,,,hold -0.199 ns at fast; crossbar requests and output stages
+r10,fe_slice,a9d9486,whole sign-off,0.023,0.000,0.006,0,0,752833,SIGNOFF PASS; 28 checks

@@ -10,10 +10,10 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 
 ![Layout of maduraite_fe](doc/layout.png)
 
-The design is **not signed off**. Closed: the slice's whole sign-off run passes 27 checks (DRC, LVS,
-timing in every mode and corner, gate simulation, equivalence, crossings, IR), and its mutant check
-passes since on the improved bench; the bench, coverage and mutants pass at the top, and so do 25 of
-the top's checks. Open: the slice's record row, the top's slack (-0.175 ns), slew and port buffers,
+The design is **not signed off**. Closed: the partition `fe_slice` is signed off, with SIGNOFF PASS
+in its whole run (record r10: 28 checks, among them DRC, LVS, timing in every mode and corner, gate
+simulation, equivalence, crossings, IR, coverage and mutants). At the top the bench, coverage and
+mutants pass, and so do 25 of its checks. Open: the top's slack (-0.175 ns), slew and port buffers,
 DRC and LVS evidence, flat timing across the levels (setup -0.639 ns, hold -0.299 ns), and the
 outline, 7.46 mm2 against the specification's 7 mm2 with the top at 43.8 % utilization. Every open
 item stands in `signoff/pending` with its figure and cause.
