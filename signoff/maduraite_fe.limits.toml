@@ -84,3 +84,8 @@ max = 1250
 [[goal]]
 figure = "bench_hot_flush_stalls"
 max = 0
+
+# outline: a 3:2 die within 7 mm2, SRAMs and slices included
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
