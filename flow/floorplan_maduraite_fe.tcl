@@ -48,13 +48,14 @@ proc free_of {die_width} {
 proc within_outline {die_width} {
   expr {$die_width * [die_height_of $die_width] <= $::max_die_area}
 }
-set die_width [snap [expr {$slice_width + $macro_halo + $spine_width + 2 * $core_margin_x}] $site_width]
+set buffer_column [snap $port_buffer_column $site_width]
+set die_width [snap [expr {$buffer_column + $slice_width + $macro_halo + $spine_width + 2 * $core_margin_x}] $site_width]
 while {[strip_of $die_width] < $min_strip || ([free_of $die_width] < $cell_area / $utilization
     && [within_outline [expr {$die_width + 2 * $site_width}]])} {
   set die_width [expr {$die_width + 2 * $site_width}]
 }
 set die_height [die_height_of $die_width]
-set spine [expr {$die_width - 2 * $core_margin_x - $slice_width - $macro_halo}]
+set spine [expr {$die_width - 2 * $core_margin_x - $buffer_column - $slice_width - $macro_halo}]
 puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), spine %.1f um, strip %.1f um, utilization %.1f%%" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] $spine [strip_of $die_width] \
   [expr {100.0 * $cell_area / [free_of $die_width]}]]
@@ -72,6 +73,8 @@ set core_south [ord::dbu_to_microns [$core yMin]]
 set core_north [ord::dbu_to_microns [$core yMax]]
 
 # slices
+# The descriptor port buffers stand in a column between the west edge and the slices.
+set slice_west [expr {$core_west + $buffer_column}]
 foreach inst $slices {
   set index [string index [$inst getName] end]
   if {$index < 2} {
@@ -79,10 +82,10 @@ foreach inst $slices {
   } else {
     set y [expr {$core_north - (4 - $index) * $slice_height}]
   }
-  place_macro -macro_name [$inst getName] -location [list $core_west $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $slice_west $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
-set spine_west [expr {$core_west + $slice_width + $macro_halo}]
+set spine_west [expr {$slice_west + $slice_width + $macro_halo}]
 set band_south [expr {$core_south + 2 * $slice_height}]
 set band_north [expr {$core_north - 2 * $slice_height}]
 
