@@ -27,39 +27,53 @@ if {![info exists timing_views]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
   set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 }
-set_load 0.01 $outputs
+# The top's first cell on an output stands within about 100 um of the pin, and the descriptor ready meets
+# its port buffer in the column beside the pin.
+set_load 0.03 $outputs
+set_load 0.01 [get_ports desc_ready]
 
 set outside [at_mean_arrival clk]
+# Hold allows the top's registers to be clocked up to 0.3 ns away from the slice's.
+set level_skew 0.3
 
 # descriptors
-# The pins lie on the die's west edge and are wired straight to the top's ports, so they keep the top's budget.
+# The parsers take 2.6 ns at the die's edge, and the port buffer column and the skew between the levels
+# take another 0.5 ns.
 set descriptor_inputs [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$outside -max 2.6 $descriptor_inputs
-set_input_delay {*}$outside -min 0.0 $descriptor_inputs
-set_output_delay {*}$outside -max 2.6 [get_ports desc_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports desc_ready]
+set_input_delay {*}$outside -max 3.1 $descriptor_inputs
+set_input_delay {*}$outside -min [expr {-$level_skew}] $descriptor_inputs
+set_output_delay {*}$outside -max 3.1 [get_ports desc_ready]
+set_output_delay {*}$outside -min [expr {-$level_skew}] [get_ports desc_ready]
 
-# spine
-# Every path between a slice register and the crossbar, output stage or control registers has one register
-# at each end, so each side of the boundary takes half the period.
-set spine_ports [get_ports {slice_id* res_* xreq_* xrsp_* breq_* brsp_* vreq_* vrsp_* ctl_*}]
-set spine_inputs [get_ports $spine_ports -filter "direction == input"]
-set spine_outputs [get_ports $spine_ports -filter "direction == output"]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $spine_inputs
-set_input_delay {*}$outside -min 0.0 $spine_inputs
-set_output_delay {*}$outside -max [expr {0.5 * $period}] $spine_outputs
-set_output_delay {*}$outside -min 0.0 $spine_outputs
+# spine outputs
+# Every spine output leaves from a register, so the slice keeps 1.3 ns for clock-to-output, the pin buffer
+# and its own skew, and the top takes the rest.
+set spine_outputs [get_ports {res_* xreq_* breq_* brsp_* vreq_* ctl_*} -filter "direction == output"]
+set_output_delay {*}$outside -max 5.1 $spine_outputs
+set_output_delay {*}$outside -min [expr {-$level_skew}] $spine_outputs
+
+# spine inputs
+# Each input leaves the slice what the top's register, its wire to the far pin and the skew between the
+# levels do not take: the output stage beside the slice, the crossbar and control at the band's level, and
+# the VLAN answers from the east end of the SRAM rows.
+set_input_delay {*}$outside -max 1.0 [get_ports res_ready]
+set band_inputs [get_ports {slice_id* xreq_* xrsp_* breq_* vreq_* ctl_*} -filter "direction == input"]
+set_input_delay {*}$outside -max 1.5 $band_inputs
+set_input_delay {*}$outside -max 2.0 [get_ports vrsp_*]
+set spine_inputs [get_ports {slice_id* res_* xreq_* xrsp_* breq_* vreq_* vrsp_* ctl_*} -filter "direction == input"]
+set_input_delay {*}$outside -min [expr {-$level_skew}] $spine_inputs
 
 # core reset
-# The top's retiming flop and test bypass sit beside the pin, so the slice's reset tree gets three quarters of the period.
-set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# The top's retiming flop and test bypass sit within about 1 mm of the pin.
+set_input_delay {*}$outside -max 1.6 [get_ports rst_n]
+set_input_delay {*}$outside -min [expr {-$level_skew}] [get_ports rst_n]
 
 # test ports
-# The top carries them from the south edge, where the tester takes a quarter of the period, so half is left here.
+# The tester takes a quarter of the period at the foot of the spine, and the top's wire from there to
+# slice 3 takes up to 1.8 ns in and 2.0 ns out, through the memory test's AND.
 set test_inputs [get_ports {scan_in[*] mbist_en}]
 set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $test_inputs
-set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max [expr {0.5 * $period}] $test_outputs
-set_output_delay {*}$outside -min 0.0 $test_outputs
+set_input_delay {*}$outside -max [expr {0.25 * $period + 1.8}] $test_inputs
+set_input_delay {*}$outside -min [expr {-$level_skew}] $test_inputs
+set_output_delay {*}$outside -max [expr {0.25 * $period + 2.0}] $test_outputs
+set_output_delay {*}$outside -min [expr {-$level_skew}] $test_outputs

@@ -340,6 +340,102 @@ end on its own ports and reach their own top-level pins. The top has eleven
 ``clk`` chains and one ``pclk`` chain. All scan and MBIST pins are on the south
 edge.
 
+Port budgets
+------------
+
+The top's ports keep the specification's budgets. Every port of the slice has a
+budget of its own, which splits the cycle between the slice and the top by the
+registers at the two ends of the port and the top's wire between them. Budgets
+count from the mean clock arrival at each level's registers, as sign-off
+measures them.
+
+Every spine output of the slice leaves straight from a register, and the top
+registers the crossbar requests before it arbitrates them. The slice therefore
+keeps 1.3 ns of an output: clock-to-output of a scan flop (0.4 ns at slow,
+derated), the pin buffer into 30 fF (0.25 ns), its wire (0.15 ns), the setup
+uncertainty (0.19 ns) and 0.3 ns for a port register clocked after the slice's
+mean. The top takes the other 5.1 ns. For an input, the top takes the skew
+between the levels (0.3 ns), its register's clock-to-output (0.4 ns) and its wire
+to the far pin, rounded up to 0.1 ns, and the slice keeps the rest.
+
+The wire lengths are those of a die of about 3,000 x 2,000 um, with four slice
+stripes of about 2,740 x 425 um from the south, a band of about 300 um between
+slices 1 and 2, and a spine of 250 to 300 um east of the slices. The far pin of
+slice 0 or 3 lies about 1,000 um from the middle of the band and about 130 um from
+the middle of the spine, taken as 1.25 mm with the router's detours. The top's
+repeated wire is taken at 0.6 ns a millimetre, the fastest tenth of the long
+crossbar, VLAN and control nets into the slices in the routed top of run r07
+(slow corner, 5% OCV). The median of those nets was 0.81 ns a millimetre, where
+repair had left slack.
+
+=================== =========================== ============== ======== ===========
+Slice ports         Register at the top          Top wire       Input    Output
+                                                                delay    delay
+=================== =========================== ============== ======== ===========
+``desc_*``          parser, through the port     port buffer    3.1      3.1
+                    buffer column                column
+``res_*``           output stage beside the      0.5 mm         1.0      5.1
+                    slice
+``xreq_*``          crossbar source register     1.25 mm        1.5      5.1
+``xrsp_*``          crossbar answer stage        1.25 mm        1.5
+``breq_*``          crossbar bank register       1.25 mm        1.5      5.1
+``brsp_*``          crossbar answer stage        1.25 mm                 5.1
+``vreq_*``          VLAN request queue           1.25 mm        1.5      5.1
+``vrsp_*``          VLAN answer register at the  2.2 mm         2.0
+                    east end of the SRAM rows
+``ctl_*``           control block at the band    1.25 mm        1.5      5.1
+``rst_n``           retiming flop and test       up to 1 mm     1.6
+                    bypass
+``scan_*``,         tester at the foot of the    2.2 mm         T/4      T/4
+``mbist_*``         spine                                       + 1.8    + 2.0
+=================== =========================== ============== ======== ===========
+
+Delays are in ns and T is the period of the mode. The descriptors take the
+parsers' 2.6 ns, 0.2 ns for the port buffer and its column, and the skew between
+the levels. ``res_ready`` comes from the output stage's skid register 0.5 mm away
+(0.3 + 0.4 + 0.3 ns). The band's inputs take 0.3 + 0.4 + 0.75 ns, and the VLAN
+answers 0.3 + 0.4 + 1.32 ns. ``rst_n`` adds the bypass multiplexer (0.25 ns) to a
+retiming flop within 1 mm. The test ports add the port buffer (0.2 ns), 2.2 mm
+of wire from slice 3 to the south edge (1.32 ns) and the skew to the tester's
+quarter of the period, and the outputs add the AND of the memory test results
+(0.2 ns). ``slice_id`` is tied at the top and is timed with the band's inputs.
+
+The longest need of the top on a slice output is a crossbar request from slice 0
+or 3 to a source register beside the far bank, about 2.1 mm: 0.3 ns of skew,
+1.26 ns of wire, 0.37 ns of setup and 0.19 ns of uncertainty, 2.1 ns in all,
+well within its 5.1 ns. The output stage needs 1.4 ns, including its
+multiplexer.
+
+Hold
+~~~~
+
+Every port of the slice has a minimum input and output delay of -0.3 ns, the
+skew between the levels. The flat timing of run r09 found the top's tree at its
+output stages 0.3 ns later than the slice's views assumed at slow, and 0.2 ns
+later at fast. The top's ports keep the specification's minimum of 0 ns.
+
+Loads and drivers
+~~~~~~~~~~~~~~~~~
+
+Each slice output is loaded with 30 fF, the first cell of the top within about
+100 um of the pin (an input of 2 to 8 fF and about 0.2 fF a micron of wire). In
+run r07 the slice outputs saw a median of 29 fF at the top, and the top buffers
+the longer ones nearer the pin. ``desc_ready`` is loaded with 10 fF, its port
+buffer in the column and the column's wire.
+
+Each slice input is driven by ``sg13g2_buf_4``. For the descriptors this is the
+top's port buffer. On the spine it stands for the top's last cell before the pin,
+which in run r07 ranged from ``sg13g2_buf_1`` and a register's own output to
+``sg13g2_inv_8``. The top times the real cells, so the weaker ones are covered
+there. The slice's ``clk`` is driven by ``sg13g2_buf_8``, the size of the last
+stages of the top's tree.
+
+The top's inputs are driven by ``sg13g2_buf_4`` and its clocks by
+``sg13g2_buf_8``, standing for the output cells of the parsers, the queue
+manager, the OAM neighbor, the APB master and the tester at the die's edge. Its
+outputs are loaded with 10 fF, the input flop or buffer of the receiving block at
+the edge.
+
 Floorplan
 ---------
 

@@ -49,28 +49,45 @@ what = "unread_input"
 names = ["breq_mac[40]"]
 reason = "the way word keeps its valid flag in the MAC's group bit, so a match ignores that bit and the bank never reads it from a request"
 
-# descriptor pins wired straight to the top's west-edge ports keep the top's budget
+# Budgets between the levels, as the specification derives them. Hold allows 0.3 ns of clock skew
+# between the top's registers and the slice's.
 [[timing.port]]
 name = ["desc_*"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
+input_ns = [-0.3, 3.1]
+output_ns = [-0.3, 3.1]
 
-# paths to the spine have one register on each side, so each side takes half the period
 [[timing.port]]
-name = ["slice_id*", "res_*", "xreq_*", "xrsp_*", "breq_*", "brsp_*", "vreq_*", "vrsp_*", "ctl_*"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+name = ["res_ready"]
+input_ns = [-0.3, 1.0]
 
-# the top's retiming flop and test bypass sit beside the pin
+[[timing.port]]
+name = ["vrsp_*"]
+input_ns = [-0.3, 2.0]
+
+# every spine output leaves from a register, and the top's first cell is within about 100 um of the pin
+[[timing.port]]
+name = ["slice_id*", "res_*", "xreq_*", "xrsp_*", "breq_*", "brsp_*", "vreq_*", "ctl_*"]
+input_ns = [-0.3, 1.5]
+output_ns = [-0.3, 5.1]
+load_ff = 30
+
 [[timing.port]]
 name = ["rst_n"]
-input_pct = [0.0, 25.0]
+input_ns = [-0.3, 1.6]
 
-# test ports reach the south edge through the top, which takes the other half
+# the tester's quarter of the period and the top's wire to the foot of the spine
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "mbist_*"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+modes = ["shift"]
+input_ns = [-0.3, 11.8]
+output_ns = [-0.3, 12.0]
+load_ff = 30
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "mbist_*"]
+input_ns = [-0.3, 3.4]
+output_ns = [-0.3, 3.6]
+load_ff = 30
 
 [[timing.port]]
 name = ["clk"]
