@@ -49,6 +49,11 @@ set sram_strap_width 2.0
 set sram_edge_straps {2.0 12.0 3}
 set sram_array_straps {52.0 24.0 3}
 
+# parasitics
+# The kit's extraction rules are nominal, and sign-off reads 1.12 times their capacitance at the slow corner
+# and 0.88 times at the fast one, so estimates and extraction are scaled alike.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # placement
 set place_density 0.66
 
