@@ -436,6 +436,22 @@ manager, the OAM neighbor, the APB master and the tester at the die's edge. Its
 outputs are loaded with 10 fF, the input flop or buffer of the receiving block at
 the edge.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every port of the top that meets logic has a buffer of its own, an
+``sg13g2_buf_4``. The descriptor ports lie on the west edge level with their
+slice pins, 130 to a slice within about 154 um of its edge and up to ten in one
+row height. Their buffers stand in a column between the west edge and the
+slices, five to a row. Ports and row places are matched in their order along the
+edge with the least total distance, so a buffer stands at most about 14 um above
+or below its port and each net otherwise runs straight across the column. At
+most about 16 nets then turn past one row edge, against about 17 tracks that the
+global router offers across a gcell edge there. The column is 26.4 um wide: the
+slices' keep-out of 4 um, five buffers of 3.84 um and two antenna diodes of
+1.44 um, which routing adds beside the slice pins. The buffers of the other ports
+stand beside their pins.
+
 Floorplan
 ---------
 

@@ -24,7 +24,9 @@ set macro_halo 4.0
 set macro_gap 4.0
 set min_strip 68.0
 set spine_width 268.0
-set port_buffer_column 0.0
+# The descriptor port buffers stand between the west edge and the slices, five to a row: the slices' keep-out
+# (4 um), five sg13g2_buf_4 (19.2 um) and two antenna diodes (2.88 um) that routing adds at the slice pins.
+set port_buffer_column 26.4
 
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
@@ -56,6 +58,8 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # placement
 set place_density 0.66
+set port_buffer_master sg13g2_buf_4
+set port_buffers_per_row 5
 
 # clock tree
 set sram_clock_advance 0.25
