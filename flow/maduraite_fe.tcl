@@ -60,6 +60,9 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set place_density 0.66
 set port_buffer_master sg13g2_buf_4
 set port_buffers_per_row 5
+# The test mode reaches reset multiplexers across the die, and repair leaves a net under case analysis as it
+# is, so layout frees it to buffer its net.
+set layout_free_ports {test_mode}
 
 # clock tree
 set sram_clock_advance 0.25
@@ -76,4 +79,7 @@ set routing_adjustment 0.15
 # Long wires across the die end just over the kit's antenna ratios after detailed routing, so diodes go in
 # on the global routes at 70% of them.
 set antenna_margin 30
+# Routed repair keeps a tenth of the slew limit in hand, as the slice's does. Long nets still read low, since
+# the platform's wire values give a via 2 ohm where sign-off takes the kit's 20 ohm.
+set routed_repair_options {-design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
