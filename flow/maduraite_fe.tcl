@@ -79,7 +79,8 @@ set routing_adjustment 0.15
 # Long wires across the die end just over the kit's antenna ratios after detailed routing, so diodes go in
 # on the global routes at 70% of them.
 set antenna_margin 30
-# Routed repair keeps a tenth of the slew limit in hand, as the slice's does. Long nets still read low, since
-# the platform's wire values give a via 2 ohm where sign-off takes the kit's 20 ohm.
+# Where routed repair finds a net over the slew limit, it buffers it to a tenth under the limit, as the slice's
+# does. Long nets still read low in the flow, since the platform's wire values give a via 2 ohm where sign-off
+# takes the kit's 20 ohm.
 set routed_repair_options {-design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
