@@ -27,7 +27,7 @@ The top's flow now scales wire capacitance as sign-off does. On the routed top o
 flow's own extraction moved from -0.040 ns (TNS -0.925 ns) to -0.113 ns (TNS -1.394 ns) at route,
 and from +0.268 ns to +0.016 ns at placement, against sign-off's -0.175 ns. Most of the remaining
 difference comes from the vias. With the scaling alone the flow's extraction of that layout shows 5
-of sign-off's 16 slew misses, those within 5% of the limit. The platform's wire values set every via
+pins over the slew limit, by at most 5%, and only 3 of them are among sign-off's 16. The platform's wire values set every via
 of Metal1 to Metal5 to 2 ohm, where sign-off takes the kit's 20 ohm. With the kit's via resistance as
 well, the flow's extraction gives exactly sign-off's 16 pins over the limit (worst
 ``rebuffer9063/A`` 1.148 ns against 1.138 ns) and the static timer -0.212 ns of setup at slow. The flow's load
