@@ -13,3 +13,4 @@ r07,maduraite_fe,cf9dc44,whole sign-off,-0.175,-0.654,,0,0,712767,slack electric
 r08,maduraite_fe,a02afc2,global route,,,,GRT-0116: 520 nets over 22 tracks at the west margin,,,port buffers at the top stop global routing
 r09,both,d97afcf,flat timing with extracted parasitics,-0.639,,-0.299,,,,hold -0.199 ns at fast; crossbar requests and output stages
 r10,fe_slice,a9d9486,whole sign-off,0.023,0.000,0.006,0,0,752833,SIGNOFF PASS; 28 checks
+r15,both,4ce89df with a 16-entry window,detailed route (scratch build),-0.042,-0.097,0.044,145 edges over with free tracks,0,,die 3016.80 x 2014.74 um (6.08 mm2); slices 2699.52 x 423.36 um; top 56.3 % at the floorplan
