@@ -57,8 +57,8 @@ module fe_crossbar
   end
 
   // queues, arbiter and request register per bank
-  // a request that finds its queue empty competes at once, so the request
-  // register is the only stage between a source and a bank
+  // every request is written into its queue in its arrival cycle and competes
+  // from the next one, so no slice pin reaches an arbiter
   logic [SLICES-1:0][SLICES-1:0]                                      grant;
   logic [SLICES-1:0][SLICES-1:0][XBAR_QUEUE_DEPTH-1:0]                entry_valid;
   logic [SLICES-1:0][SLICES-1:0][XBAR_QUEUE_DEPTH-1:0][REQUEST_W-1:0] entry_data;
@@ -76,7 +76,7 @@ module fe_crossbar
     logic [1:0]                       source_q;
 
     for (genvar source = 0; source < SLICES; source++) begin : g_source
-      logic [REQUEST_W-1:0] head_data;
+      logic                 credit_returned;
       logic [CREDIT_W-1:0]  bank_credit;
       logic [CREDIT_W-1:0]  credit_next;
       logic                 credit_available;
@@ -90,20 +90,26 @@ module fe_crossbar
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(incoming[source]),
-        .push(incoming[source] && (queued[source] || !grant[bank][source])),
+        .push(incoming[source]),
         .push_data(request[source]),
-        .pop(grant[bank][source] && queued[source]),
+        .pop(grant[bank][source]),
         .head_valid(queued[source]),
-        .head_data(head_data),
+        .head_data(candidate[source]),
         .entry_valid(entry_valid[bank][source]),
         .entry_data(entry_data[bank][source])
       );
 
-      assign candidate[source] = queued[source] ? head_data : request[source];
-
       // free entries in the bank's queue for this source
-      assign credit_next = bank_credit - CREDIT_W'(grant[bank][source]) + CREDIT_W'(breq_credit[bank][source]);
+      // the returned credit is registered at the top before it is counted
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          credit_returned <= 1'b0;
+        end else begin
+          credit_returned <= breq_credit[bank][source];
+        end
+      end
+
+      assign credit_next = bank_credit - CREDIT_W'(grant[bank][source]) + CREDIT_W'(credit_returned);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -115,7 +121,7 @@ module fe_crossbar
         end
       end
 
-      assign eligible[source] = (queued[source] || incoming[source]) && credit_available;
+      assign eligible[source] = queued[source] && credit_available;
     end
 
     fe_xbar_arbiter #(

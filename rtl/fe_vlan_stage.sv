@@ -102,7 +102,6 @@ module fe_vlan_stage
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(arriving),
         .push(arriving),
         .push_data({vreq_vid[source][11:4], vreq_vid[source][1:0], vreq_tag[source]}),
         .pop(queue_pop[memory][source]),

@@ -5,7 +5,6 @@ module fe_xbar_queue #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic                        write,
   input  logic                        push,
   input  logic [WIDTH-1:0]            push_data,
   input  logic                        pop,
@@ -36,15 +35,13 @@ module fe_xbar_queue #(
   end
 
   // entries
-  // data is written at the write pointer whenever it arrives and kept only
-  // when pushed, so the entry enables do not wait for a late push
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data;
 
     fe_clock_gate u_gate (
       .clk(clk),
-      .enable(write && write_pointer == POINTER_W'(i)),
+      .enable(push && write_pointer == POINTER_W'(i)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
