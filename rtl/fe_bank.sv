@@ -99,8 +99,8 @@ module fe_bank
   logic       behind;
   logic [1:0] bank_epoch;
   logic [3:0] flush_mask;
-  logic       flush_in_pipeline;
-  logic       age_in_pipeline;
+  logic       flush_entering;
+  logic       age_entering;
 
   fe_bank_engine u_engine (
     .clk(clk),
@@ -110,8 +110,8 @@ module fe_bank
     .ctl_flush_epoch(ctl_flush_epoch),
     .ctl_age_start(ctl_age_start),
     .step_issued(step_issued),
-    .flush_in_pipeline(flush_in_pipeline),
-    .age_in_pipeline(age_in_pipeline),
+    .flush_entering(flush_entering),
+    .age_entering(age_entering),
     .clearing(clearing),
     .clear_address(clear_address),
     .ctl_clear_done(ctl_clear_done),
@@ -483,8 +483,9 @@ module fe_bank
     end
   end
 
-  assign flush_in_pipeline = (read_valid && read_kind == OP_FLUSH) || (capture_valid && capture_kind == OP_FLUSH) || (compare_valid && compare_kind == OP_FLUSH);
-  assign age_in_pipeline = (read_valid && read_kind == OP_AGE) || (capture_valid && capture_kind == OP_AGE) || (compare_valid && compare_kind == OP_AGE);
+  // sweep steps in the read, capture and compare stages from the next cycle
+  assign flush_entering = (issue_valid && issue_kind == OP_FLUSH) || (read_valid && read_kind == OP_FLUSH) || (capture_valid && capture_kind == OP_FLUSH);
+  assign age_entering = (issue_valid && issue_kind == OP_AGE) || (read_valid && read_kind == OP_AGE) || (capture_valid && capture_kind == OP_AGE);
 
   // way memories
   logic [WAYS*64-1:0] read_data;

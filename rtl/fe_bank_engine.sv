@@ -8,8 +8,8 @@ module fe_bank_engine
   input  logic [1:0] ctl_flush_epoch,
   input  logic       ctl_age_start,
   input  logic       step_issued,
-  input  logic       flush_in_pipeline,
-  input  logic       age_in_pipeline,
+  input  logic       flush_entering,
+  input  logic       age_entering,
   output logic       clearing,
   output logic [7:0] clear_address,
   output logic       ctl_clear_done,
@@ -113,7 +113,22 @@ module fe_bank_engine
   assign behind = step_valid && pace_debt > 0;
 
   // busy flags
-  assign ctl_flush_busy = flush_active || flush_in_pipeline;
-  assign ctl_age_busy = age_active || age_in_pipeline;
+  // both are registered from the next state of the sweep and the bank
+  // pipeline, so the ports are driven by flops with no added cycle
+  logic flush_active_next;
+  logic age_active_next;
+
+  assign flush_active_next = ctl_flush_valid || (flush_active && !last_step);
+  assign age_active_next = !start_flush && (start_age || (age_active && !last_step));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_flush_busy <= 1'b0;
+      ctl_age_busy <= 1'b0;
+    end else begin
+      ctl_flush_busy <= flush_active_next || flush_entering;
+      ctl_age_busy <= age_active_next || age_entering;
+    end
+  end
 
 endmodule

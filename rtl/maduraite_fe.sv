@@ -652,8 +652,16 @@ module maduraite_fe
     .read_capture({mep_read_capture, vlan_read_capture})
   );
 
-  assign mbist_done = top_mbist_done && slice_mbist_done == '1;
-  assign mbist_fail = {top_mbist_fail, slice_mbist_fail};
+  // test status, registered beside the south pins
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= '0;
+    end else begin
+      mbist_done <= top_mbist_done && slice_mbist_done == '1;
+      mbist_fail <= {top_mbist_fail, slice_mbist_fail};
+    end
+  end
 
   // result ports
   fe_out_stage u_out0 (
