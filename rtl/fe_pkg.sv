@@ -2,11 +2,11 @@ package fe_pkg;
 
   // sizes
   localparam int SLICES = 4;
-  localparam int REORDER_DEPTH = 32;
+  localparam int REORDER_DEPTH = 16;
   localparam int TAG_W = $clog2(REORDER_DEPTH);
   localparam int BUCKETS = 256;
   localparam int WAYS = 4;
-  localparam int BANK_QUEUE_DEPTH = 4;
+  localparam int BANK_QUEUE_DEPTH = 2;
   localparam int XBAR_QUEUE_DEPTH = 2;
   localparam int VLAN_QUEUE_DEPTH = 2;
   localparam int MEPS = 64;
