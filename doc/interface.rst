@@ -3,8 +3,8 @@ Maduraite-FE interface
 
 This description covers what is seen at the ports of ``maduraite_fe`` and
 ``fe_slice`` and at the software registers. The testbench checks the design
-against it. Sizes are those of the package (``TAG_W`` = 5 for a reorder window of
-32 entries).
+against it. Sizes are those of the package (``TAG_W`` = 4 for a reorder window of
+16 entries).
 
 Normal operation
 ----------------
@@ -13,7 +13,7 @@ After reset and the table clear, software loads the VLAN table, the MEP table,
 the ring-port masks and any static FDB entries, then sets ``CTRL.fwd_enable``.
 From then on each port accepts descriptors on ``descN_*`` and returns one result
 per accepted descriptor on ``resN_*``, in the order of acceptance. A result is
-valid at the east edge 10 cycles after its descriptor is accepted when nothing
+valid at the east edge 11 cycles after its descriptor is accepted when nothing
 contends, and never later than 13 cycles without contention.
 
 Both links use valid/ready. A transfer takes place in a cycle in which valid and
@@ -60,8 +60,10 @@ Port                    Dir Width Clock    Edge      Meaning
 ``scan_in``             in  44    clk/pclk south     scan chain inputs
 ``scan_out``            out 44    clk/pclk south     scan chain outputs
 ``mbist_en``            in  1     clk      south     starts the memory test on its rise
-``mbist_done``          out 1     clk      south     AND of the five controllers
-``mbist_fail``          out 5     clk      south     bit k slice k, bit 4 the top
+``mbist_done``          out 1     clk      south     AND of the five controllers,
+                                                     registered
+``mbist_fail``          out 5     clk      south     bit k slice k, bit 4 the top,
+                                                     registered
 ======================= === ===== ======== ========= ==================================
 
 Scan chains 8k to 8k+7 belong to slice k and run straight to its ports. Chains 32
@@ -437,7 +439,7 @@ Port                 Dir Width        Meaning
 ``breq_tag``         in  TAG_W        window entry at the source
 ``breq_epoch``       in  2            epoch of a learn write
 ``breq_credit``      out 4            pulse per source: one bank queue entry
-                                      freed, 4 credits each after reset
+                                      freed, 2 credits each after reset
 ``brsp_valid``       out 1            answer to a lookup, never to a learn
 ``brsp_dst``         out 2            source slice
 ``brsp_kind``        out 1            0 DA, 1 SA
@@ -479,6 +481,9 @@ Port                 Dir Width        Meaning
 ``mbist_done``       out 1            memory test finished, held
 ``mbist_fail``       out 1            sticky until reset
 ==================== === ============ ===========================================
+
+Every slice output is driven by a flip-flop with no logic between it and the
+port, except ``scan_out``, which is tied in the RTL.
 
 A slice sends a request to the crossbar only while it holds a credit for the
 destination bank, and the bank queue is written only while the crossbar holds a

@@ -42,22 +42,26 @@ Cycle Place                        Step
 ===== ============================ =============================================
 0     slice, west end              ingress register
 1     slice, west end              CRC of both keys, request registers
-2     top, spine                   crossbar and VLAN request stages
-3     owning slice, east region    bank request queue
-4     owning slice, SRAM cluster   SRAM read, address sampled
-5     owning slice, SRAM cluster   read data captured beside the SRAM pins
-6     owning slice, SRAM cluster   way compare, answer register
-7     top, spine                   crossbar answer stage
-8     source slice, east region    reorder window written
-9     source slice, east region    result formed from the head entry
-10    top, east edge               output register, ``resN_valid`` asserted
+2     top, spine                   crossbar queues and VLAN queues written
+3     top, spine                   crossbar arbitration, request register
+4     owning slice, east region    bank request queue
+5     owning slice, SRAM cluster   SRAM read, address sampled
+6     owning slice, SRAM cluster   read data captured beside the SRAM pins
+7     owning slice, SRAM cluster   way compare, answer register
+8     top, spine                   crossbar answer stage
+9     source slice, east region    reorder window written
+10    source slice, east region    result formed from the head entry
+11    top, east edge               output register, ``resN_valid`` asserted
 ===== ============================ =============================================
 
-The VLAN lookup runs beside the FDB lookup (request stage at 2, SRAM read at 3,
-capture at 4, decision at 5, window at 7). The result is therefore valid at
-cycle 10, three cycles inside the bound of 13. The crossbar has exactly one
-register stage in each direction, so no ready signal crosses the die in one
-cycle. Both crossbar hops use credits.
+The VLAN lookup runs beside the FDB lookup (queue at 2, SRAM read at 3, capture
+at 4, decision at 5, window at 7). The result is therefore valid at cycle 11, two
+cycles inside the bound of 13. Every request from a slice pin is written into a
+queue at the top in its arrival cycle and is arbitrated only from the next
+cycle, so the wire from the farthest slice ends in a flop and not in an
+arbiter. The crossbar thus has two register stages on the request side and one
+on the answer side, and no ready signal crosses the die in one cycle. Both
+crossbar hops use credits.
 
 Units
 -----
@@ -69,12 +73,12 @@ ingress        slice   valid/ready input with a two-entry skid buffer
 hash           slice   two CRC-16 units, request formatting, credit counters
 bank           slice   four per-source queues, arbiter, read-modify-write
                        pipeline, background engine, four way SRAMs
-reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (32)
+reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (16)
 result         slice   64-bit result, learn-write issue
 slice MBIST    slice   March C- controller for the four way SRAMs
 FDB link       slice   receiving end of the serial FDB management link
 crossbar       top     two-entry queue per source and bank, round-robin
-                       arbiter per bank, answer stages
+                       arbiter and request register per bank, answer stages
 VLAN stage     top     arbiter per VLAN SRAM, lane select, blocking map, epoch
 control        top     APB slave, clock crossing, registers, counters,
                        interrupt, ring state, protection, flush controller,
@@ -87,8 +91,8 @@ top MBIST      top     March C- controller for the VLAN and MEP SRAMs
 
 Each slice learns its port number from ``slice_id``, which is tied at the top.
 ``REORDER_DEPTH`` is set in the package and never overridden at instantiation.
-The specification allows a depth of 8 to 40, and the depth is chosen from the
-cell count of the first synthesis.
+The specification allows a depth of 8 to 40. The depth and the queue sizes are
+derived under Bank scheduling.
 
 Memories
 --------
@@ -209,6 +213,58 @@ sees every flush end within 1,250 cycles, because the engine takes priority when
 it falls behind its pace, but the parsers may then be back-pressured below one
 descriptor per 10 cycles. The testbench measures both patterns (workload and hot
 runs).
+
+Queue and window sizes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every queue between a slice and the top is written only against a credit, and a
+credit loop of R cycles with D entries carries D/R requests a cycle. At the rated
+load a slice asks one bank for at most 0.3 requests a cycle (a DA lookup, an SA
+lookup and a learn write for each descriptor, all of one bank) and one VLAN SRAM
+for at most 0.1. All three request loops take 4 cycles from the use of a credit
+to its reuse, because each request is registered at the top before it is
+arbitrated and each returned credit is registered before it is counted. The
+queues are rings with power-of-two depths, so 2 is their smallest depth.
+
+The reorder window holds an entry from acceptance until its result leaves. At one
+descriptor per 10 cycles, a window of D entries back-pressures the parser only
+when a descriptor stays longer than about 10 x D cycles. Without contention an
+entry is freed within the 11 cycles of the latency. During a flush, lookups that miss the shared-read copy
+wait in the bank queues while the sweep is behind its pace, and their entries
+wait with them. The longest stay measured in the flush runs is 34 cycles (hot
+destination), so 16 entries leave a margin of almost five, and 8 entries, which
+allow 80 cycles, a margin of about two. A window fills at any depth when the
+queue manager holds ``resN_ready`` low or the parser sends faster than the rated
+load, and the parser is then back-pressured as intended.
+
+The peaks below are the largest occupancies over all testbench runs at the chosen
+sizes, with the run that reached them. Only the window and the bank queues were
+made smaller. The peak in a flush is given where it differs.
+
+================= ====== ====== =============================================== ========= ===================
+Structure         Before Depth  Reason                                          Peak      Run
+================= ====== ====== =============================================== ========= ===================
+reorder window    32     16     160 cycles of stay at the rated load against    16, 4 in  stall, hot
+                                the 34 measured in a flush                      a flush
+ingress skid      2      2      ``descN_ready`` is registered, so a second      2, 1 in   workload
+                                entry takes the descriptor of the cycle in      a flush
+                                which it falls
+crossbar queue,   2      2      0.5 requests a cycle against 0.3, and the DA    2         hot (full 72 cycles
+per source and                  and SA lookups of one descriptor can leave                behind the hot
+bank                            back to back for one bank                                 bank's credits)
+bank queue,       4      2      0.5 requests a cycle against 0.3; the bank      2         hot, workload
+per source                      port serves one request a cycle for all four
+                                sources
+VLAN queue, per   2      2      0.5 requests a cycle against 0.1                2, 1 in   workload (pool load)
+source and SRAM                                                                 a flush
+output stage      2      2      ``resN_ready`` arrives late, so the stage's     2         flush_join, stall
+                                input ready is registered and one skid entry
+                                holds the result of the cycle in which it falls
+================= ====== ====== =============================================== ========= ===================
+
+With two bank-queue entries one source alone can use at most half of a bank's
+port cycles, which is above the rated load. ``TAG_W`` follows from
+``REORDER_DEPTH`` in the package, so every tag port is 4 bits wide.
 
 Protection
 ----------
@@ -390,7 +446,10 @@ Area and utilization
 
 Utilization is standard-cell area over the core area less the footprints of the
 macros and partitions with their halos, measured after scan insertion at the
-floorplan. The areas below are those of the current RTL and layouts (runs r05 and r06).
+floorplan. The areas below are those of the RTL with a 32-entry window and its
+layouts (runs r05 and r06). With 16 entries and two-entry bank queues, synthesis
+gives 16,055 slice cells (4,771 registers) against 23,757 (7,376), and 19,055 top
+cells against 20,212.
 
 ================ ======= ========== ========== ========================= ===========
 Level            Cells   Cell area  Macro area Region                    Utilization
