@@ -8,7 +8,8 @@ platform = os.environ["PLATFORM_DIR"]
 
 lefs = [f"{platform}/lef/sg13g2_tech.lef", f"{platform}/lef/sg13g2_stdcell.lef"]
 layouts = [f"{platform}/gds/sg13g2_stdcell.gds"]
-for name in ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"):
+srams = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist")
+for name in srams:
     lefs.append(f"{platform}/lef/{name}.lef")
     layouts.append(f"{platform}/gds/{name}.gds")
 if level == "maduraite_fe":
@@ -28,6 +29,24 @@ config.read_lef_with_def = False
 
 layout = db.Layout()
 layout.read(f"{build}/final.def", options)
+
+# one cell for each SRAM
+# The slice's layout brings its own copy of each SRAM, which the reader keeps beside the kit's under a
+# suffixed name (RM_..._bist$1). Sign-off knows the kit's macros by name and checks only their pins and
+# the spacing to them, so a renamed copy is checked inside and shows the kit's own off-grid pins.
+for name in srams:
+    kit = layout.cell(name)
+    if kit is None:
+        continue
+    copies = [cell for cell in layout.each_cell() if cell.name.startswith(f"{name}$")]
+    for copy in copies:
+        for parent_index in list(copy.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for inst in [inst for inst in parent.each_inst() if inst.cell_index == copy.cell_index()]:
+                inst.cell_index = kit.cell_index()
+        if copy.parent_cells() > 0:
+            sys.exit(f"gds: {copy.name} is still placed")
+        layout.prune_cell(copy.cell_index(), -1)
 
 # no cell may stay an empty abstract
 top = layout.top_cell()
