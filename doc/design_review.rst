@@ -142,3 +142,77 @@ The plan was reviewed again when the first routing of the top changed it.
        spine is sized again to 268 um, and the die of 7.46 mm2 stays over the
        limit, listed as open with what a smaller die needs.
      - flush_join and table_clear (FDB access over the link), runs r05 and r07
+
+Sixteen-entry window and registered crossbar
+--------------------------------------------
+
+The plan was reviewed again when the reorder window went to 16 entries, the
+bank queues to two entries a source, the crossbar began to register every
+request before arbitration and the outline was packed within 7 mm2. The flush
+with one hot destination, a flush joining a sweep, the latency, the credit
+loops, a core reset in mid-traffic, tag reuse, a stalled queue manager and the
+memory test hold as planned (runs hot, workload, flush_join, latency, stall,
+core_reset and mbist). The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The outline of 3,016.80 x 2,014.74 um keeps slice stripes of 110 rows
+       and a spine of 311 um. The top starts at 56.3 % against 62 % (run r15).
+       The slice's final logic synthesizes to 16,055 cells and 342,765 um2,
+       about 412,000 um2 after the scan swap against the 458,691 um2 for which
+       the 110 rows were sized, so the slice starts at about 57 % against 63 %.
+       check-floorplan fails at both levels.
+     - serious
+     - Open. The outline is derived again from the final logic. At 63 % a
+       slice needs about 1.07 mm2, and a 3:2 die that keeps the 68 um strip
+       and a 266 um spine gives stripes of about 2,640 x 405 um (107 rows) and
+       a die of about 2,912 x 1,941 um (5.65 mm2), with the top near 62 %.
+       That spine carries about 956 nets at 3.6 a micron, the densest routing
+       that has closed, so the top is routed before the outline is fixed.
+     - check-floorplan at both levels on the new floorplan, and a route of the
+       top recorded in runs/
+   * - The specification's floorplan and area tables still give the 7.46 mm2
+       die, stripes of 120 rows and a spine of 272 um, and say that the die
+       misses 7 mm2. Its count of 396 nets a slice, 151 of them shared, is
+       that of 5-bit tags. With 4-bit tags a slice has about 384 nets on its
+       east edge and 143 shared (VLAN answers 92, crossbar answers 40, control
+       9, the scan enable and the memory-test start).
+     - minor
+     - Open. The floorplan, area and spine sizing are written again from the
+       outline derived above.
+     - the floorplan run that fixes the outline
+   * - The latency section places the VLAN SRAM read at cycle 3, the capture
+       at 4 and the decision at 5. The VLAN queue is now written at cycle 2 and
+       arbitrated at 3, so the address is sampled at 4, the data captured at 5,
+       the answer registered at 6 and the window written at 7.
+     - minor
+     - Open. The VLAN timeline is corrected. The window is still written two
+       cycles ahead of the DA answer, so the result stays at cycle 11.
+     - latency (11 cycles)
+   * - The flush budget counts copy hits as free. A copy hit takes the issue
+       slot whenever the sweep is on its pace, so with one hot destination the
+       sweep falls behind and ends on the pace, in 1,161 to 1,183 cycles over
+       five seeds of the hot run (924 to 946 with random addresses). The hot
+       case has about 70 cycles left to 1,250, not the 208 idle port cycles
+       that the table implies.
+     - minor
+     - Open. The budget states that the hot case ends on the pace, with its
+       margin to 1,250 cycles.
+     - hot (flush cycles and stalls), with more than one seed
+   * - The slice port budgets take the top's repeated wire at 0.6 ns a
+       millimetre, the fastest tenth of run r07's long nets. At r07's median of
+       0.81 ns a millimetre the VLAN answers to the far pin of slice 0 or 3
+       (2.2 mm) need 0.3 + 0.4 + 1.78 = 2.48 ns of the top against the 2.0 ns
+       they get, and the test inputs 2.28 ns against T/4 + 1.8 ns. The stated
+       rule of rounding up to 0.1 ns also gives 2.1 and 1.9 ns, not 2.0 and
+       1.8 ns.
+     - minor
+     - Open. These budgets are taken from the median rate or from the routed
+       top's wires, which leaves the slice about 3.9 ns for the VLAN answers.
+     - flat-timing on the routed top with the new budgets
