@@ -192,8 +192,9 @@ core_reset and mbist). The faults below remain.
        arbitrated at 3, so the address is sampled at 4, the data captured at 5,
        the answer registered at 6 and the window written at 7.
      - minor
-     - Open. The VLAN timeline is corrected. The window is still written two
-       cycles ahead of the DA answer, so the result stays at cycle 11.
+     - Fixed in the specification's latency section. The window is still
+       written two cycles ahead of the DA answer, so the result stays at cycle
+       11.
      - latency (11 cycles)
    * - The flush budget counts copy hits as free. A copy hit takes the issue
        slot whenever the sweep is on its pace, so with one hot destination the
@@ -202,8 +203,8 @@ core_reset and mbist). The faults below remain.
        case has about 70 cycles left to 1,250, not the 208 idle port cycles
        that the table implies.
      - minor
-     - Open. The budget states that the hot case ends on the pace, with its
-       margin to 1,250 cycles.
+     - Fixed in the specification's flush budget, which now states that the
+       hot case ends on the pace, about 70 cycles inside 1,250.
      - hot (flush cycles and stalls), with more than one seed
    * - The slice port budgets take the top's repeated wire at 0.6 ns a
        millimetre, the fastest tenth of run r07's long nets. At r07's median of

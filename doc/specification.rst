@@ -54,9 +54,10 @@ Cycle Place                        Step
 11    top, east edge               output register, ``resN_valid`` asserted
 ===== ============================ =============================================
 
-The VLAN lookup runs beside the FDB lookup (queue at 2, SRAM read at 3, capture
-at 4, decision at 5, window at 7). The result is therefore valid at cycle 11, two
-cycles inside the bound of 13. Every request from a slice pin is written into a
+The VLAN lookup runs beside the FDB lookup (queue written at 2, arbitration at 3,
+SRAM address sampled at 4, data captured at 5, answer registered at 6, window
+written at 7), two cycles ahead of the DA answer. The result is therefore valid
+at cycle 11, two cycles inside the bound of 13. Every request from a slice pin is written into a
 queue at the top in its arrival cycle and is arbitrated only from the next
 cycle, so the wire from the farthest slice ends in a flop and not in an
 arbiter. The crossbar thus has two register stages on the request side and one
@@ -198,9 +199,13 @@ With random addresses each bank sees a quarter of the DA and SA lookups. With
 one hot destination, the usual upstream pattern on an access ring, all four
 ports send to one gateway, so the gateway's bank sees every DA lookup, 0.4 a
 cycle, all of one bucket. They are answered from the copy, which only DA lookups
-refill, so none of them reads the SRAM once the copy holds the gateway bucket,
-and copy hits also issue beside the sweep's steps. The table's 120 DA reads are
-therefore a bound that the hot case does not reach. Without
+refill, so none of them reads the SRAM once the copy holds the gateway bucket.
+The table's 120 DA reads are therefore a bound that the hot case does not reach.
+A copy hit still takes the bank's issue slot in its cycle, so with one hot
+destination the sweep falls behind and then ends on its pace rather than ahead
+of it. The hot run ends in 1,161 to 1,183 cycles over five seeds (924 to 946
+with random addresses), which leaves about 70 cycles to the bound of 1,250, not
+the 208 idle port cycles that the table alone would suggest. Without
 the copy the hot bank would need 840 port cycles for requests and 1,352 in all,
 more than the 1,200 available, and every parser would be back-pressured during a
 flush.

@@ -10,10 +10,10 @@ set dont_use {
 }
 
 # floorplan
-# The stripe holds 120 rows, with one row height free above and below for the rails' ends. Its width
-# follows from the cell area at 63% utilization. At this height four stripes, the spine and a north band
-# of two SRAM rows make a 3:2 die of the least area.
-set core_rows 120
+# The stripe holds 106 rows, with one row height free above and below for the rails' ends. Its width
+# follows from the cell area at 63% utilization. At this height four stripes, a spine of at least 268 um
+# and a band with a 68 um strip make a 3:2 die whose free rows hold the top's cells at 62%.
+set core_rows 106
 set core_margin_x 0.96
 set utilization 0.63
 set macro_halo 4.0
