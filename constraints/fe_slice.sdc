@@ -56,24 +56,24 @@ set_output_delay {*}$outside -min [expr {-$level_skew}] $spine_outputs
 # Each input leaves the slice what the top's register, its wire to the far pin and the skew between the
 # levels do not take: the output stage beside the slice, the crossbar and control at the band's level, and
 # the VLAN answers from the east end of the SRAM rows.
-set_input_delay {*}$outside -max 1.0 [get_ports res_ready]
+set_input_delay {*}$outside -max 1.2 [get_ports res_ready]
 set band_inputs [get_ports {slice_id* xreq_* xrsp_* breq_* vreq_* ctl_*} -filter "direction == input"]
-set_input_delay {*}$outside -max 1.5 $band_inputs
-set_input_delay {*}$outside -max 2.0 [get_ports vrsp_*]
+set_input_delay {*}$outside -max 1.8 $band_inputs
+set_input_delay {*}$outside -max 2.5 [get_ports vrsp_*]
 set spine_inputs [get_ports {slice_id* res_* xreq_* xrsp_* breq_* vreq_* vrsp_* ctl_*} -filter "direction == input"]
 set_input_delay {*}$outside -min [expr {-$level_skew}] $spine_inputs
 
 # core reset
 # The top's retiming flop and test bypass sit within about 1 mm of the pin.
-set_input_delay {*}$outside -max 1.6 [get_ports rst_n]
+set_input_delay {*}$outside -max 1.8 [get_ports rst_n]
 set_input_delay {*}$outside -min [expr {-$level_skew}] [get_ports rst_n]
 
 # test ports
 # The tester takes a quarter of the period at the foot of the spine, and the top's wire from there to
-# slice 3 takes up to 1.8 ns in and 2.0 ns out, through the memory test's AND.
+# slice 3 takes up to 2.3 ns in and 2.5 ns out, through the memory test's AND.
 set test_inputs [get_ports {scan_in[*] mbist_en}]
 set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
-set_input_delay {*}$outside -max [expr {0.25 * $period + 1.8}] $test_inputs
+set_input_delay {*}$outside -max [expr {0.25 * $period + 2.3}] $test_inputs
 set_input_delay {*}$outside -min [expr {-$level_skew}] $test_inputs
-set_output_delay {*}$outside -max [expr {0.25 * $period + 2.0}] $test_outputs
+set_output_delay {*}$outside -max [expr {0.25 * $period + 2.5}] $test_outputs
 set_output_delay {*}$outside -min [expr {-$level_skew}] $test_outputs

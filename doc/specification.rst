@@ -424,10 +424,9 @@ stripes of about 2,740 x 425 um from the south, a band of about 300 um between
 slices 1 and 2, and a spine of 250 to 300 um east of the slices. The far pin of
 slice 0 or 3 lies about 1,000 um from the middle of the band and about 130 um from
 the middle of the spine, taken as 1.25 mm with the router's detours. The top's
-repeated wire is taken at 0.6 ns a millimetre, the fastest tenth of the long
-crossbar, VLAN and control nets into the slices in the routed top of run r07
-(slow corner, 5% OCV). The median of those nets was 0.81 ns a millimetre, where
-repair had left slack.
+wire is taken at 0.81 ns a millimetre, the median of the long crossbar, VLAN and
+control nets into the slices in the routed top of run r07 (slow corner, 5% OCV).
+The fastest tenth of those nets reached 0.6 ns a millimetre.
 
 =================== =========================== ============== ======== ===========
 Slice ports         Register at the top          Top wire       Input    Output
@@ -435,36 +434,36 @@ Slice ports         Register at the top          Top wire       Input    Output
 =================== =========================== ============== ======== ===========
 ``desc_*``          parser, through the port     port buffer    3.1      3.1
                     buffer column                column
-``res_*``           output stage beside the      0.5 mm         1.0      5.1
+``res_*``           output stage beside the      0.5 mm         1.2      5.1
                     slice
-``xreq_*``          crossbar source register     1.25 mm        1.5      5.1
-``xrsp_*``          crossbar answer stage        1.25 mm        1.5
-``breq_*``          crossbar bank register       1.25 mm        1.5      5.1
+``xreq_*``          crossbar source register     1.25 mm        1.8      5.1
+``xrsp_*``          crossbar answer stage        1.25 mm        1.8
+``breq_*``          crossbar bank register       1.25 mm        1.8      5.1
 ``brsp_*``          crossbar answer stage        1.25 mm                 5.1
-``vreq_*``          VLAN request queue           1.25 mm        1.5      5.1
-``vrsp_*``          VLAN answer register at the  2.2 mm         2.0
+``vreq_*``          VLAN request queue           1.25 mm        1.8      5.1
+``vrsp_*``          VLAN answer register at the  2.2 mm         2.5
                     east end of the SRAM rows
-``ctl_*``           control block at the band    1.25 mm        1.5      5.1
-``rst_n``           retiming flop and test       up to 1 mm     1.6
+``ctl_*``           control block at the band    1.25 mm        1.8      5.1
+``rst_n``           retiming flop and test       up to 1 mm     1.8
                     bypass
 ``scan_*``,         tester at the foot of the    2.2 mm         T/4      T/4
-``mbist_*``         spine                                       + 1.8    + 2.0
+``mbist_*``         spine                                       + 2.3    + 2.5
 =================== =========================== ============== ======== ===========
 
 Delays are in ns and T is the period of the mode. The descriptors take the
 parsers' 2.6 ns, 0.2 ns for the port buffer and its column, and the skew between
 the levels. ``res_ready`` comes from the output stage's skid register 0.5 mm away
-(0.3 + 0.4 + 0.3 ns). The band's inputs take 0.3 + 0.4 + 0.75 ns, and the VLAN
-answers 0.3 + 0.4 + 1.32 ns. ``rst_n`` adds the bypass multiplexer (0.25 ns) to a
-retiming flop within 1 mm. The test ports add the port buffer (0.2 ns), 2.2 mm
-of wire from slice 3 to the south edge (1.32 ns) and the skew to the tester's
-quarter of the period, and the outputs add the AND of the memory test results
-(0.2 ns). ``slice_id`` is tied at the top and is timed with the band's inputs.
+(0.3 + 0.4 + 0.41 ns). The band's inputs take 0.3 + 0.4 + 1.01 ns, and the VLAN
+answers 0.3 + 0.4 + 1.78 ns. ``rst_n`` adds the bypass multiplexer (0.25 ns) to a
+retiming flop within 1 mm (0.81 ns). The test ports add the port buffer (0.2 ns),
+2.2 mm of wire from slice 3 to the south edge (1.78 ns) and the skew to the
+tester's quarter of the period, and the outputs add the AND of the memory test
+results (0.2 ns). ``slice_id`` is tied at the top and is timed with the band's inputs.
 
 The longest need of the top on a slice output is a crossbar request from slice 0
 or 3 to a source register beside the far bank, about 2.1 mm: 0.3 ns of skew,
-1.26 ns of wire, 0.37 ns of setup and 0.19 ns of uncertainty, 2.1 ns in all,
-well within its 5.1 ns. The output stage needs 1.4 ns, including its
+1.7 ns of wire, 0.37 ns of setup and 0.19 ns of uncertainty, 2.6 ns in all,
+well within its 5.1 ns. The output stage needs 1.6 ns, including its
 multiplexer.
 
 Hold

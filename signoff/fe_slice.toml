@@ -58,35 +58,35 @@ output_ns = [-0.3, 3.1]
 
 [[timing.port]]
 name = ["res_ready"]
-input_ns = [-0.3, 1.0]
+input_ns = [-0.3, 1.2]
 
 [[timing.port]]
 name = ["vrsp_*"]
-input_ns = [-0.3, 2.0]
+input_ns = [-0.3, 2.5]
 
 # every spine output leaves from a register, and the top's first cell is within about 100 um of the pin
 [[timing.port]]
 name = ["slice_id*", "res_*", "xreq_*", "xrsp_*", "breq_*", "brsp_*", "vreq_*", "ctl_*"]
-input_ns = [-0.3, 1.5]
+input_ns = [-0.3, 1.8]
 output_ns = [-0.3, 5.1]
 load_ff = 30
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [-0.3, 1.6]
+input_ns = [-0.3, 1.8]
 
 # the tester's quarter of the period and the top's wire to the foot of the spine
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "mbist_*"]
 modes = ["shift"]
-input_ns = [-0.3, 11.8]
-output_ns = [-0.3, 12.0]
+input_ns = [-0.3, 12.3]
+output_ns = [-0.3, 12.5]
 load_ff = 30
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "mbist_*"]
-input_ns = [-0.3, 3.4]
-output_ns = [-0.3, 3.6]
+input_ns = [-0.3, 3.9]
+output_ns = [-0.3, 4.1]
 load_ff = 30
 
 [[timing.port]]
