@@ -3,11 +3,13 @@ Port budgets, the top's parasitics and port buffers
 
 Every spine port of the slice took half the period, whatever its wire. The budgets are now derived
 port by port in the specification (port budgets) from the registers at the two ends and the top's
-wire between them, taken at 0.6 ns a millimetre from the crossbar, VLAN and control nets of the
-routed top of run r07. Spine outputs keep 1.3 ns in the slice, inputs give the top 1.0 to 2.0 ns,
-and every port has a minimum of -0.3 ns for the skew between the levels. Sign-off's sdc check
-passes on the slice with the new constraints (29 of 29 items). Its slack check on the slice's last
-layout, which was built to the old budgets, shows what the next build has to close::
+wire between them, taken at 0.81 ns a millimetre, the median of the crossbar, VLAN and control nets
+into the slices of the routed top of run r07. Spine outputs keep 1.3 ns in the slice, inputs give
+the top 1.2 to 2.5 ns, and every port has a minimum of -0.3 ns for the skew between the levels. A
+first version took the fastest tenth of those nets (0.6 ns a millimetre), which left the VLAN
+answers and the test ports 0.5 ns short of the top's median wires. Sign-off's sdc check passes on
+the slice with the constraints (29 of 29 items). Its slack check on the slice's last layout, which
+was built to the old budgets, shows against the first version what the next build has to close::
 
   fail output_setup/func/slow_1p08V_125C: -1.7708 ns (at least 0), u_bank.read_kind[1]$_DFF_PN0_/Q
        to ctl_age_busy; 158 of 206 endpoints miss, by 109 ns in all
