@@ -472,7 +472,11 @@ Hold
 Every port of the slice has a minimum input and output delay of -0.3 ns, the
 skew between the levels. The flat timing of run r09 found the top's tree at its
 output stages 0.3 ns later than the slice's views assumed at slow, and 0.2 ns
-later at fast. The top's ports keep the specification's minimum of 0 ns.
+later at fast. The skew grows with the clock latency that the levels do not
+share, so it is allowed on either side of a port. Each slice input therefore
+needs about 0.3 ns of delay behind its pin at the fast corner, which the
+descriptor inputs must fit into their 3.3 ns at slow. The top's ports keep the
+specification's minimum of 0 ns.
 
 Loads and drivers
 ~~~~~~~~~~~~~~~~~
