@@ -60,9 +60,6 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set place_density 0.66
 set port_buffer_master sg13g2_buf_4
 set port_buffers_per_row 5
-# The test mode reaches reset multiplexers across the die, and repair leaves a net under case analysis as it
-# is, so layout frees it to buffer its net.
-set layout_free_ports {test_mode}
 
 # clock tree
 set sram_clock_advance 0.25

@@ -173,4 +173,21 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $port_buffers]
 set_dont_touch [get_nets $port_nets]
-puts "port buffers: [llength $port_buffers], $column_buffers of them in the descriptor column, [llength $other_ports] beside other ports"
+
+# nets held by case analysis
+# Repair leaves the net of a port under case analysis as it is, however far it runs (the test mode reaches
+# reset multiplexers across the die). The nets behind these ports' buffers get their repeaters here, with
+# the case analysis lifted for this one repair and read again after it.
+set held_ports {}
+foreach port $ports_to_buffer {
+  if {[sta::pin_case_logic_value [sta::get_port_pin [get_ports [$port getName]]]] ne "X"} {
+    lappend held_ports [$port getName]
+  }
+}
+if {[llength $held_ports] > 0} {
+  unset_case_analysis [get_ports $held_ports]
+  estimate_parasitics -placement
+  repair_design
+  read_constraints
+}
+puts "port buffers: [llength $port_buffers], $column_buffers of them in the descriptor column, [llength $other_ports] beside other ports, [llength $held_ports] on ports under case analysis"
