@@ -503,7 +503,7 @@ the edge.
 Port buffers
 ~~~~~~~~~~~~
 
-Every port of the top that meets logic has a buffer of its own, an
+Every port of the top but the clocks has a buffer of its own, an
 ``sg13g2_buf_4``. The descriptor ports lie on the west edge level with their
 slice pins, 130 to a slice within about 154 um of its edge and up to ten in one
 row height. Their buffers stand in a column between the west edge and the
