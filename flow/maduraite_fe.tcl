@@ -10,8 +10,9 @@ set dont_use {
 }
 
 # floorplan
-# About 820 nets run along the strip between the SRAM rows to the VLAN read-data capture and lane select. A
-# strip of 30 um offered 392 tracks and failed global routing, and one of 68 um routed clean, hence 68 um.
+# About 750 nets run along the strip between the SRAM rows to the VLAN read-data capture and lane select.
+# A strip of 68 um routed in a die of 6.08 mm2, but in one of 5.72 mm2 it left gcell edges short of free
+# tracks at the strip's east end and detailed routing did not converge. A strip of 80 um routed clean.
 # Beside slice 2, the placed top has about 970 nets whose pins lie on both sides of a line across the spine:
 # those of two slices, the answers that all four share, the crossbar's requests between the halves and the
 # test chains that run to the foot of the spine. Detailed routing has closed with up to about 3.6 such nets
@@ -22,7 +23,7 @@ set max_die_area 7.0e6
 set core_margin_x 0.96
 set macro_halo 4.0
 set macro_gap 4.0
-set min_strip 68.0
+set min_strip 80.0
 set spine_width 268.0
 set port_buffer_column 0.0
 

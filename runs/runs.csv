@@ -14,3 +14,6 @@ r08,maduraite_fe,a02afc2,global route,,,,GRT-0116: 520 nets over 22 tracks at th
 r09,both,d97afcf,flat timing with extracted parasitics,-0.639,,-0.299,,,,hold -0.199 ns at fast; crossbar requests and output stages
 r10,fe_slice,a9d9486,whole sign-off,0.023,0.000,0.006,0,0,752833,SIGNOFF PASS; 28 checks
 r15,both,4ce89df with a 16-entry window,detailed route (scratch build),-0.042,-0.097,0.044,145 edges over with free tracks,0,,die 3016.80 x 2014.74 um (6.08 mm2); slices 2699.52 x 423.36 um; top 56.3 % at the floorplan
+r16,maduraite_fe,27018d2 (strip 68 um),detailed route stopped,,,,968 edges over; 17 short of free tracks,33542,,die 2926.08 x 1954.26 um (5.718 mm2); 58.8 %
+r16,maduraite_fe,27018d2 (MEP at the spine),global route failed,,,,GRT-0116: 714 nets against 388 tracks at the strip's west end,,,die 5.719 mm2
+r16,maduraite_fe,27018d2 (strip 80 um),detailed route (scratch build),,,,1660 edges over with free tracks,0,,die 2948.64 x 1969.38 um (5.807 mm2); 53.7 %
