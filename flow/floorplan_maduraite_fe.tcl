@@ -100,6 +100,19 @@ foreach inst $vlan_srams x [list $core_west [expr {$core_west + $step}] $core_we
 place_macro -macro_name [$mep_sram getName] -location [list [expr {$core_west + 2 * $step}] $upper] -orientation R0 -exact
 $mep_sram setPlacementStatus FIRM
 
+# Metal1 keep-out round the SRAMs
+# The router spaces a macro's obstruction as a minimum-width shape (0.18 um), but the SRAMs' own Metal1 along
+# their edges is wide and needs 0.22 um (M1.e). One halo from the slices, both rows have their pin edges
+# 0.28 um from a Metal1 track, where wires would end up 0.20 um from that metal. An obstruction 0.04 um
+# larger than each SRAM keeps them the 0.22 um away.
+set metal1 [[$db getTech] findLayer Metal1]
+set keep_out [ord::microns_to_dbu 0.04]
+foreach inst [concat $vlan_srams [list $mep_sram]] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+    [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
+}
+
 # descriptor pins
 # Each top port lies at the west edge, level with the first shape of the slice pin that it feeds, since the
 # abstract may add the slice's own wires to the pin.
