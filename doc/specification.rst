@@ -424,10 +424,9 @@ stripes of about 2,740 x 425 um from the south, a band of about 300 um between
 slices 1 and 2, and a spine of 250 to 300 um east of the slices. The far pin of
 slice 0 or 3 lies about 1,000 um from the middle of the band and about 130 um from
 the middle of the spine, taken as 1.25 mm with the router's detours. The top's
-repeated wire is taken at 0.6 ns a millimetre, the fastest tenth of the long
-crossbar, VLAN and control nets into the slices in the routed top of run r07
-(slow corner, 5% OCV). The median of those nets was 0.81 ns a millimetre, where
-repair had left slack.
+wire is taken at 0.81 ns a millimetre, the median of the long crossbar, VLAN and
+control nets into the slices in the routed top of run r07 (slow corner, 5% OCV).
+The fastest tenth of those nets reached 0.6 ns a millimetre.
 
 =================== =========================== ============== ======== ===========
 Slice ports         Register at the top          Top wire       Input    Output
@@ -435,36 +434,36 @@ Slice ports         Register at the top          Top wire       Input    Output
 =================== =========================== ============== ======== ===========
 ``desc_*``          parser, through the port     port buffer    3.1      3.1
                     buffer column                column
-``res_*``           output stage beside the      0.5 mm         1.0      5.1
+``res_*``           output stage beside the      0.5 mm         1.2      5.1
                     slice
-``xreq_*``          crossbar source register     1.25 mm        1.5      5.1
-``xrsp_*``          crossbar answer stage        1.25 mm        1.5
-``breq_*``          crossbar bank register       1.25 mm        1.5      5.1
+``xreq_*``          crossbar source register     1.25 mm        1.8      5.1
+``xrsp_*``          crossbar answer stage        1.25 mm        1.8
+``breq_*``          crossbar bank register       1.25 mm        1.8      5.1
 ``brsp_*``          crossbar answer stage        1.25 mm                 5.1
-``vreq_*``          VLAN request queue           1.25 mm        1.5      5.1
-``vrsp_*``          VLAN answer register at the  2.2 mm         2.0
+``vreq_*``          VLAN request queue           1.25 mm        1.8      5.1
+``vrsp_*``          VLAN answer register at the  2.2 mm         2.5
                     east end of the SRAM rows
-``ctl_*``           control block at the band    1.25 mm        1.5      5.1
-``rst_n``           retiming flop and test       up to 1 mm     1.6
+``ctl_*``           control block at the band    1.25 mm        1.8      5.1
+``rst_n``           retiming flop and test       up to 1 mm     1.8
                     bypass
 ``scan_*``,         tester at the foot of the    2.2 mm         T/4      T/4
-``mbist_*``         spine                                       + 1.8    + 2.0
+``mbist_*``         spine                                       + 2.3    + 2.5
 =================== =========================== ============== ======== ===========
 
 Delays are in ns and T is the period of the mode. The descriptors take the
 parsers' 2.6 ns, 0.2 ns for the port buffer and its column, and the skew between
 the levels. ``res_ready`` comes from the output stage's skid register 0.5 mm away
-(0.3 + 0.4 + 0.3 ns). The band's inputs take 0.3 + 0.4 + 0.75 ns, and the VLAN
-answers 0.3 + 0.4 + 1.32 ns. ``rst_n`` adds the bypass multiplexer (0.25 ns) to a
-retiming flop within 1 mm. The test ports add the port buffer (0.2 ns), 2.2 mm
-of wire from slice 3 to the south edge (1.32 ns) and the skew to the tester's
-quarter of the period, and the outputs add the AND of the memory test results
-(0.2 ns). ``slice_id`` is tied at the top and is timed with the band's inputs.
+(0.3 + 0.4 + 0.41 ns). The band's inputs take 0.3 + 0.4 + 1.01 ns, and the VLAN
+answers 0.3 + 0.4 + 1.78 ns. ``rst_n`` adds the bypass multiplexer (0.25 ns) to a
+retiming flop within 1 mm (0.81 ns). The test ports add the port buffer (0.2 ns),
+2.2 mm of wire from slice 3 to the south edge (1.78 ns) and the skew to the
+tester's quarter of the period, and the outputs add the AND of the memory test
+results (0.2 ns). ``slice_id`` is tied at the top and is timed with the band's inputs.
 
 The longest need of the top on a slice output is a crossbar request from slice 0
 or 3 to a source register beside the far bank, about 2.1 mm: 0.3 ns of skew,
-1.26 ns of wire, 0.37 ns of setup and 0.19 ns of uncertainty, 2.1 ns in all,
-well within its 5.1 ns. The output stage needs 1.4 ns, including its
+1.7 ns of wire, 0.37 ns of setup and 0.19 ns of uncertainty, 2.6 ns in all,
+well within its 5.1 ns. The output stage needs 1.6 ns, including its
 multiplexer.
 
 Hold
@@ -473,7 +472,11 @@ Hold
 Every port of the slice has a minimum input and output delay of -0.3 ns, the
 skew between the levels. The flat timing of run r09 found the top's tree at its
 output stages 0.3 ns later than the slice's views assumed at slow, and 0.2 ns
-later at fast. The top's ports keep the specification's minimum of 0 ns.
+later at fast. The skew grows with the clock latency that the levels do not
+share, so it is allowed on either side of a port. Each slice input therefore
+needs about 0.3 ns of delay behind its pin at the fast corner, which the
+descriptor inputs must fit into their 3.3 ns at slow. The top's ports keep the
+specification's minimum of 0 ns.
 
 Loads and drivers
 ~~~~~~~~~~~~~~~~~
@@ -496,6 +499,22 @@ The top's inputs are driven by ``sg13g2_buf_4`` and its clocks by
 manager, the OAM neighbor, the APB master and the tester at the die's edge. Its
 outputs are loaded with 10 fF, the input flop or buffer of the receiving block at
 the edge.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port of the top that meets logic has a buffer of its own, an
+``sg13g2_buf_4``. The descriptor ports lie on the west edge level with their
+slice pins, 130 to a slice within about 154 um of its edge and up to ten in one
+row height. Their buffers stand in a column between the west edge and the
+slices, five to a row. Ports and row places are matched in their order along the
+edge with the least total distance, so a buffer stands at most about 14 um above
+or below its port and each net otherwise runs straight across the column. At
+most about 16 nets then turn past one row edge, against about 17 tracks that the
+global router offers across a gcell edge there. The column is 26.4 um wide: the
+slices' keep-out of 4 um, five buffers of 3.84 um and two antenna diodes of
+1.44 um, which routing adds beside the slice pins. The buffers of the other ports
+stand beside their pins.
 
 Floorplan
 ---------

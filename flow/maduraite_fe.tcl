@@ -25,7 +25,9 @@ set macro_halo 4.0
 set macro_gap 4.0
 set min_strip 80.0
 set spine_width 268.0
-set port_buffer_column 0.0
+# The descriptor port buffers stand between the west edge and the slices, five to a row: the slices' keep-out
+# (4 um), five sg13g2_buf_4 (19.2 um) and two antenna diodes (2.88 um) that routing adds at the slice pins.
+set port_buffer_column 26.4
 
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
@@ -57,6 +59,11 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # placement
 set place_density 0.66
+set port_buffer_master sg13g2_buf_4
+set port_buffers_per_row 5
+# The test mode reaches reset multiplexers across the die, and repair leaves a net under case analysis as it
+# is, so layout frees it to buffer its net.
+set layout_free_ports {test_mode}
 
 # clock tree
 set sram_clock_advance 0.25
@@ -73,4 +80,8 @@ set routing_adjustment 0.15
 # Long wires across the die end just over the kit's antenna ratios after detailed routing, so diodes go in
 # on the global routes at 70% of them.
 set antenna_margin 30
+# Where routed repair finds a net over the slew limit, it buffers it to a tenth under the limit, as the slice's
+# does. Long nets still read low in the flow, since the platform's wire values give a via 2 ohm where sign-off
+# takes the kit's 20 ohm.
+set routed_repair_options {-design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
