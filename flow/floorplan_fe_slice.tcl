@@ -30,8 +30,12 @@ set band_bottom [expr {$south + $sram_height + $macro_halo}]
 set band_top [expr {$north - $macro_halo}]
 
 # pins
-# Descriptors enter the band at its west end, every other pin faces the spine.
+# Descriptors enter the band at its west end, every other pin faces the spine. The clock enters at the
+# middle of the east edge, where the clock trunk starts along the stripe's centre line.
 set descriptor_ports [port_names {desc_*}]
-set other_ports [lmap name [port_names *] { if {$name in $descriptor_ports} continue; set name }]
+set clock_ports [port_names clk]
+set other_ports [lmap name [port_names *] { if {$name in [concat $descriptor_ports $clock_ports]} continue; set name }]
 set_io_pin_constraint -pin_names $descriptor_ports -region left:[format %.2f $band_bottom]-[format %.2f $band_top]
 set_io_pin_constraint -pin_names $other_ports -region right:*
+set core_middle [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2}]
+set_io_pin_constraint -pin_names $clock_ports -region right:[format %.2f [expr {$core_middle - 2.0}]]-[format %.2f [expr {$core_middle + 2.0}]]
