@@ -1,25 +1,161 @@
 set stage_input 4_place.odb
 source flow/load.tcl
+source flow/cts_report.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_port_net [[$block findBTerm clk] getNet]
+
+# clock buffers by hand
+# Each buffer stands at a point of the trunk and drives a new net named after it. Detailed placement
+# later moves it to the nearest free site.
+proc add_clock_buffer {name input_net point} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_trunk_cell]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign $point x y
+  set x [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}]
+  set y [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  lappend ::trunk_buffers $inst
+  lappend ::trunk_nets $output_net
+  return $output_net
+}
+
+# A straight run of trunk from one point to another, with buffers spaced evenly at most
+# clock_trunk_reach apart and the last at the far end. It returns the net of the last buffer.
+proc lay_clock_run {net from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $::clock_trunk_reach - 1e-6)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set share [expr {double($step) / $steps}]
+    set point [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    set net [add_clock_buffer ${name}_$step $net $point]
+  }
+  return $net
+}
+
+# clock pins of registers, gates and macros on a net, with their places
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  }
+  return $sinks
+}
+
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# clock gates beside their loads
+# A gate whose registers spread along the stripe further than clock_gate_span is copied, one copy for each
+# stretch of that length, since one long gated net would need a slow tree of its own. Each gate or copy
+# then goes to the centre of its registers.
+proc place_clock_gate {inst loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set gated_nets {}
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [lsort -real -index 1 [clock_sinks $gated]]
+  if {[llength $loads] == 0} continue
+  set span [expr {[lindex $loads end 1] - [lindex $loads 0 1]}]
+  set parts [expr {max(1, int(ceil($span / $clock_gate_span)))}]
+  set share [expr {int(ceil(double([llength $loads]) / $parts))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    if {[llength $group] == 0} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$part"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$gated getName]_copy$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $group {
+      move_sink [lindex $load 0] $copy_net
+    }
+    place_clock_gate $copy $group
+    lappend gated_nets [$copy_net getName]
+    incr gate_copies
+  }
+  place_clock_gate $inst [lrange $loads 0 [expr {$share - 1}]]
+  lappend gated_nets [$gated getName]
+}
+puts "clock gates beside their loads: [llength $gated_nets], of which copies: $gate_copies"
+
+# the level's own trunk, which leaves tap_nets for the tree builder
+set trunk_buffers {}
+set trunk_nets {}
+set tap_nets {}
+source flow/cts_$level.tcl
+detailed_placement
+check_placement
+puts "trunk buffers: [llength $trunk_buffers], taps: [llength $tap_nets]"
+
+# trunk wiring
+# The trunk runs on the thick upper layers at twice the width and spacing, so that its delay and coupling
+# stay small and alike on every branch.
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+foreach net $trunk_nets {
+  if {[$net getName] in $tap_nets} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers $clock_trunk_layers [lmap net $trunk_nets { if {[$net getName] in $tap_nets} continue; $net getName }]
+set_dont_touch [lmap inst $trunk_buffers { $inst getName }]
 
 # SRAM clocks ahead of their capture flops
 # The read data arrive late in the cycle, so the flops that capture them are clocked later than the macro
 # by sram_clock_advance. The tree builds this latency as skew.
 set capture_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+set capture_flops {}
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} continue
   foreach iterm [$inst getITerms] {
     if {[string match {A_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       foreach flop [read_capture_flops [$iterm getNet]] {
-        lappend capture_pins [get_pins -of_objects [get_cells [$flop getName]] -filter "name == CLK"]
+        set cell [get_cells [$flop getName]]
+        lappend capture_pins [get_pins -of_objects $cell -filter "name == CLK"]
+        lappend capture_flops [get_full_name $cell]
       }
     }
   }
 }
 puts "capture flops behind the SRAMs: [llength $capture_pins]"
-set_clock_latency $sram_clock_advance $capture_pins
+if {[llength $capture_pins]} {
+  set_clock_latency $sram_clock_advance $capture_pins
+}
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-  -max_sink_slew $cts_max_sink_slew -latency_as_skew
+# local trees below the gates, then below the taps
+# Every tap and every gated net is named, or the builder would buffer the trunk again and leave gated
+# registers without a tree. The gated trees come first, so that the taps' trees see their delay and
+# balance against it.
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -max_sink_slew $cts_max_sink_slew -no_tree_balance
+clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew \
+  -latency_as_skew -no_tree_balance
 
 # constraints behind the tree
 # Port delays count from the mean clock arrival that the constraints find, so the wires are estimated first.
@@ -28,6 +164,7 @@ estimate_parasitics -placement
 read_constraints
 
 estimate_parasitics -placement
+write_clock_report $build/cts_clock_tree.rpt $capture_flops
 repair_timing -setup -hold
 detailed_placement
 check_placement
@@ -37,6 +174,7 @@ report_clock_skew > $build/cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $build/cts_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/cts_timing.rpt
 write_stage_report cts
+write_clock_report $build/cts_clock.rpt $capture_flops
 
 write_db $build/5_cts.odb
 write_verilog $build/cts.v
