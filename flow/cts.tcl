@@ -76,9 +76,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
-  set loads [lsort -real -index 1 [clock_sinks $gated]]
+  set loads [clock_sinks $gated]
   if {[llength $loads] == 0} continue
-  set span [expr {[lindex $loads end 1] - [lindex $loads 0 1]}]
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($x_span, $y_span)}]
+  set loads [lsort -real -index [expr {$x_span >= $y_span ? 1 : 2}] $loads]
   set parts [expr {max(1, int(ceil($span / $clock_gate_span)))}]
   set share [expr {int(ceil(double([llength $loads]) / $parts))}]
   for {set part 1} {$part < $parts} {incr part} {
@@ -152,10 +157,9 @@ if {[llength $capture_pins]} {
 # registers without a tree. The gated trees come first, so that the taps' trees see their delay and
 # balance against it.
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -max_sink_slew $cts_max_sink_slew -no_tree_balance
+  -root_buf $cts_gated_root_cell -max_sink_slew $cts_max_sink_slew -no_inverters -no_tree_balance
 clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew \
-  -latency_as_skew -no_tree_balance
+  -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew -latency_as_skew -no_inverters -no_tree_balance
 
 # constraints behind the tree
 # Port delays count from the mean clock arrival that the constraints find, so the wires are estimated first.

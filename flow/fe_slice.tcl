@@ -63,7 +63,7 @@ set clock_trunk_width {Metal4:Metal5 *2}
 set clock_trunk_spacing {Metal4:Metal5 *2}
 set sram_clock_advance 0.25
 set cts_cluster_size 8
-set cts_buffer_distance 160
+set cts_gated_root_cell sg13g2_buf_4
 set cts_max_sink_slew 0.2
 set cts_max_skew 0.15
 set sram_hold_margin 0.1
