@@ -9,9 +9,9 @@ set clock_port_net [[$block findBTerm clk] getNet]
 # clock buffers by hand
 # Each buffer stands at a point of the trunk and drives a new net named after it. Detailed placement
 # later moves it to the nearest free site.
-proc add_clock_buffer {name input_net point} {
+proc add_clock_buffer {name input_net point {cell ""}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_trunk_cell]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::clock_trunk_cell : $cell}]]
   set inst [odb::dbInst_create $block $master $name]
   lassign $point x y
   set x [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}]
@@ -133,20 +133,8 @@ set_dont_touch [lmap inst $trunk_buffers { $inst getName }]
 # SRAM clocks ahead of their capture flops
 # The read data arrive late in the cycle, so the flops that capture them are clocked later than the macro
 # by sram_clock_advance. The tree builds this latency as skew.
-set capture_pins {}
-set capture_flops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
-  foreach iterm [$inst getITerms] {
-    if {[string match {A_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      foreach flop [read_capture_flops [$iterm getNet]] {
-        set cell [get_cells [$flop getName]]
-        lappend capture_pins [get_pins -of_objects $cell -filter "name == CLK"]
-        lappend capture_flops [get_full_name $cell]
-      }
-    }
-  }
-}
+set capture_flops [sram_capture_flops]
+set capture_pins [lmap flop $capture_flops { get_pins -of_objects [get_cells $flop] -filter "name == CLK" }]
 puts "capture flops behind the SRAMs: [llength $capture_pins]"
 if {[llength $capture_pins]} {
   set_clock_latency $sram_clock_advance $capture_pins
@@ -161,6 +149,63 @@ clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_si
 clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_cluster_size \
   -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew -latency_as_skew -no_inverters -no_tree_balance
 
+# taps evened out
+# The regions' trees differ in depth and load, so each tap's registers are timed at the slow corner, and
+# every tap that comes earlier than the latest gets delay buffers at its root, one at a time.
+proc clock_pins_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] || $master in $::clock_gate_cells} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[clock_pins_below [$output getNet]]
+        }
+      }
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc mean_tap_arrival {net skip} {
+  set arrivals {}
+  foreach name [clock_pins_below $net] {
+    set pin [get_pins $name]
+    if {[get_full_name [$pin instance]] in $skip || [get_property [$pin instance] ref_name] in $::macro_masters} continue
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}
+}
+
+estimate_parasitics -placement
+set means [lmap net $tap_nets { mean_tap_arrival [$block findNet $net] $capture_flops }]
+set latest [tcl::mathfunc::max {*}$means]
+foreach net $tap_nets mean $means {
+  set root [$block findNet $net]
+  set added 0
+  while {$added < $cts_tap_delay_limit && $latest - [mean_tap_arrival $root $capture_flops] > $cts_tap_tolerance} {
+    incr added
+    set loads [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set driver [lindex [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set box [[$driver getInst] getBBox]
+    set point [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    set root [add_clock_buffer ${net}_delay$added $root $point $cts_tap_delay_cell]
+    foreach load $loads {
+      move_sink $load $root
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "tap %s: mean %.3f ns, latest %.3f ns, delay buffers %d, now %.3f ns" $net $mean $latest $added [mean_tap_arrival $root $capture_flops]]
+}
+set_dont_touch [lmap inst $trunk_buffers { $inst getName }]
+
 # constraints behind the tree
 # Port delays count from the mean clock arrival that the constraints find, so the wires are estimated first.
 set ::clock_tree_built 1
@@ -168,7 +213,6 @@ estimate_parasitics -placement
 read_constraints
 
 estimate_parasitics -placement
-write_clock_report $build/cts_clock_tree.rpt $capture_flops
 repair_timing -setup -hold
 detailed_placement
 check_placement

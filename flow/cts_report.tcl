@@ -1,3 +1,19 @@
+# flops that capture the SRAMs' read data
+proc sram_capture_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match {A_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        foreach flop [read_capture_flops [$iterm getNet]] {
+          lappend flops [get_full_name [get_cells [$flop getName]]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 # clock arrivals by corner
 # Each figure is the mean of the early and late arrival of the rising edge, so the 5% derate is left out.
 # Register pins exclude the clock gates. The read-data capture flops are listed apart, because they are
@@ -84,4 +100,22 @@ proc write_clock_report {path capture_flops} {
   }
   puts $report [format "worst clock slew %.3f at %s" $worst $worst_pin]
   close $report
+}
+
+# A stage's own clock report, with each corner's extracted parasitics once routed:
+# LEVEL=fe_slice CLOCK_REPORT_STAGE=6_route.odb laypnr ... flow/cts_report.tcl
+if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
+  set stage_input $::env(CLOCK_REPORT_STAGE)
+  source flow/load.tcl
+  set ::clock_tree_built 1
+  read_constraints
+  set stage [file rootname $stage_input]
+  if {[string match 6_* $stage] || [string match final* $stage]} {
+    foreach corner $corners {
+      read_spef -corner $corner $build/route_$corner.spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+  write_clock_report $build/clock_$stage.rpt [sram_capture_flops]
 }

@@ -66,6 +66,9 @@ set cts_cluster_size 8
 set cts_gated_root_cell sg13g2_buf_4
 set cts_max_sink_slew 0.2
 set cts_max_skew 0.15
+set cts_tap_delay_cell sg13g2_buf_16
+set cts_tap_delay_limit 4
+set cts_tap_tolerance 0.05
 set sram_hold_margin 0.1
 
 # routing
