@@ -42,6 +42,55 @@ proc lay_clock_run {net from to name} {
   return $net
 }
 
+# A binary tree along a straight line. The net arrives at the middle of the line, and each level splits
+# every branch in two, so that 2^levels taps stand at the middles of equal parts of the line, all the same
+# length of trunk from the middle. It returns each tap's net and place.
+proc lay_split_tree {net from to levels name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set nodes [list [list $net 0.5]]
+  for {set level 1} {$level <= $levels} {incr level} {
+    set offset [expr {1.0 / (1 << ($level + 1))}]
+    set next {}
+    foreach node $nodes {
+      lassign $node node_net share
+      set here [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      foreach sign {-1 1} {
+        set target [expr {$share + $sign * $offset}]
+        set there [list [expr {$x0 + $target * ($x1 - $x0)}] [expr {$y0 + $target * ($y1 - $y0)}]]
+        set part [expr {int($target * (1 << $levels))}]
+        lappend next [list [lay_clock_run $node_net $here $there ${name}${level}_$part] $target]
+      }
+    }
+    set nodes $next
+  }
+  lmap node $nodes {
+    lassign $node node_net share
+    list $node_net [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+  }
+}
+
+# A binary tree over given points: each branch splits its points in two halves along y and runs to the
+# middle of each, down to one buffer at each point. It returns the buffers' nets in the order of the points.
+proc lay_point_tree {net here points name} {
+  if {[llength $points] == 1} {
+    return [list $net]
+  }
+  set order [lsort -real -index 1 [lmap point $points { list [lsearch -exact $points $point] [lindex $point 1] }]]
+  set half [expr {[llength $points] / 2}]
+  set nets [lrepeat [llength $points] {}]
+  foreach part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] side {0 1} {
+    set members [lmap entry $part { lindex $points [lindex $entry 0] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $members { lindex $point 0 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $members { lindex $point 1 }]] / [llength $members]}]
+    set branch [lay_clock_run $net $here [list $x $y] ${name}_$side]
+    foreach entry $part result [lay_point_tree $branch [list $x $y] $members ${name}_$side] {
+      lset nets [lindex $entry 0] $result
+    }
+  }
+  return $nets
+}
+
 # clock pins of registers, gates and macros on a net, with their places
 proc clock_sinks {net} {
   set sinks {}
@@ -110,13 +159,15 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates beside their loads: [llength $gated_nets], of which copies: $gate_copies"
 
-# the level's own trunk, which leaves tap_nets for the tree builder
+# the level's own trunk, which leaves its taps for the tree builder by clock in tap_groups
 set trunk_buffers {}
 set trunk_nets {}
-set tap_nets {}
+set tap_groups {}
+set shared_delay_roots {}
 source flow/cts_$level.tcl
 detailed_placement
 check_placement
+set tap_nets [concat {*}[dict values $tap_groups]]
 puts "trunk buffers: [llength $trunk_buffers], taps: [llength $tap_nets]"
 
 # trunk wiring
@@ -146,6 +197,24 @@ if {[llength $capture_pins]} {
 # balance against it.
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size \
   -root_buf $cts_gated_root_cell -max_sink_slew $cts_max_sink_slew -no_inverters -no_tree_balance
+# gates beside their trees' roots
+# A gate's output is weak, so once its tree is built the gate moves next to the tree's first buffer, and the
+# tap's tree, built next, drives the longer wire to it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [clock_sinks $gated]
+  if {[llength $loads] != 1} continue
+  lassign [lindex $loads 0] iterm x y
+  if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} continue
+  place_clock_gate $inst [list [list $iterm $x $y]]
+  incr moved
+}
+puts "clock gates moved beside their trees' roots: $moved"
+detailed_placement
+
 clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_cluster_size \
   -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew -latency_as_skew -no_inverters -no_tree_balance
 
@@ -184,25 +253,51 @@ proc mean_tap_arrival {net skip} {
   expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}
 }
 
-estimate_parasitics -placement
-set means [lmap net $tap_nets { mean_tap_arrival [$block findNet $net] $capture_flops }]
-set latest [tcl::mathfunc::max {*}$means]
-foreach net $tap_nets mean $means {
-  set root [$block findNet $net]
-  set added 0
-  while {$added < $cts_tap_delay_limit && $latest - [mean_tap_arrival $root $capture_flops] > $cts_tap_tolerance} {
-    incr added
-    set loads [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    set driver [lindex [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-    set box [[$driver getInst] getBBox]
-    set point [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-    set root [add_clock_buffer ${net}_delay$added $root $point $cts_tap_delay_cell]
-    foreach load $loads {
-      move_sink $load $root
-    }
-    estimate_parasitics -placement
+# one delay buffer after a net's driver, which then drives only the buffer
+proc delay_net {net name} {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+  set box [[$driver getInst] getBBox]
+  set point [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  set delayed [add_clock_buffer $name $net $point $::cts_tap_delay_cell]
+  foreach load $loads {
+    move_sink $load $delayed
   }
-  puts [format "tap %s: mean %.3f ns, latest %.3f ns, delay buffers %d, now %.3f ns" $net $mean $latest $added [mean_tap_arrival $root $capture_flops]]
+  estimate_parasitics -placement
+  return $delayed
+}
+
+# The taps of each clock are raised to the latest of them, or to the level's own target where it names one
+# (clock_target). A level may name a net above all of a clock's taps (shared_delay_roots), where the common
+# part of the delay goes first.
+unset_dont_touch [lmap inst $trunk_buffers { $inst getName }]
+estimate_parasitics -placement
+foreach {clock nets} $tap_groups {
+  set means [lmap net $nets { mean_tap_arrival [$block findNet $net] $capture_flops }]
+  set latest [tcl::mathfunc::max {*}$means]
+  set target $latest
+  if {[info procs clock_target] ne ""} {
+    set target [expr {max($latest, [clock_target $clock])}]
+  }
+  puts [format "clock %s: taps %.3f to %.3f ns, target %.3f ns" $clock [tcl::mathfunc::min {*}$means] $latest $target]
+  if {[dict exists $shared_delay_roots $clock]} {
+    set root [$block findNet [dict get $shared_delay_roots $clock]]
+    set added 0
+    while {$target - $latest > $cts_tap_tolerance + $cts_shared_delay_step} {
+      set root [delay_net $root ${clock}_shared_delay[incr added]]
+      set means [lmap net $nets { mean_tap_arrival [$block findNet $net] $capture_flops }]
+      set latest [tcl::mathfunc::max {*}$means]
+    }
+    puts [format "clock %s: shared delay buffers %d, taps up to %.3f ns" $clock $added $latest]
+  }
+  foreach net $nets mean $means {
+    set root [$block findNet $net]
+    set added 0
+    while {$added < $cts_tap_delay_limit && $target - [mean_tap_arrival $root $capture_flops] > $cts_tap_tolerance} {
+      set root [delay_net $root ${net}_delay[incr added]]
+    }
+    puts [format "tap %s: mean %.3f ns, delay buffers %d, now %.3f ns" $net $mean $added [mean_tap_arrival $root $capture_flops]]
+  }
 }
 set_dont_touch [lmap inst $trunk_buffers { $inst getName }]
 

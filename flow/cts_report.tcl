@@ -14,6 +14,36 @@ proc sram_capture_flops {} {
   return $flops
 }
 
+# A block's own insertion delay at one corner, as its timing view gives it: the middle of the earliest and
+# latest clock-tree path at the pin's slew.
+proc view_insertion {pin corner} {
+  set block [get_property [$pin instance] ref_name]
+  set file [open $::env(BUILD_DIR)/$block/${block}_$corner.lib]
+  set text [read $file]
+  close $file
+  set slew [get_property $pin slew_max]
+  set paths {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $type]
+    if {![regexp $pattern $text -> template values]} {
+      error "no $type in the $corner view of $block"
+    }
+    regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template] $text -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      if {$slew <= [lindex $slews $i]} {
+        set share [expr {($slew - [lindex $slews $i-1]) / ([lindex $slews $i] - [lindex $slews $i-1])}]
+        set value [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
+        break
+      }
+    }
+    lappend paths $value
+  }
+  expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+}
+
 # clock arrivals by corner
 # Each figure is the mean of the early and late arrival of the rising edge, so the 5% derate is left out.
 # Register pins exclude the clock gates. The read-data capture flops are listed apart, because they are
@@ -42,14 +72,13 @@ proc write_clock_report {path capture_flops} {
   foreach clock [all_clocks] {
     set groups {}
     set names {}
-    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_* || ref_name == fe_slice"]
-    set macro_pins [lmap pin [get_pins -of_objects $macros -filter "direction == input"] {
-      if {[sta::is_clock $pin]} { set pin } else continue
-    }]
-    foreach pin [lsort -unique [concat [all_registers -clock $clock -clock_pins] $macro_pins]] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
       set cell [$pin instance]
       set name [get_full_name $cell]
-      if {[get_property $cell ref_name] in [concat $::macro_masters $::block_masters]} {
+      set master [get_property $cell ref_name]
+      if {$master in $::block_masters} {
+        set group blocks
+      } elseif {$master in $::macro_masters} {
         set group macros
       } elseif {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] > 0
           && 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
@@ -64,12 +93,17 @@ proc write_clock_report {path capture_flops} {
         if {$arrival ne ""} {
           dict lappend groups "$corner $group" $arrival
           dict lappend names "$corner $group" [list $arrival [get_full_name $pin]]
+          if {$group eq "blocks"} {
+            set inside [expr {$arrival + [view_insertion $pin $corner]}]
+            dict lappend groups "$corner inside" $inside
+            dict lappend names "$corner inside" [list $inside [get_full_name $pin]]
+          }
         }
       }
     }
     foreach corner $corners {
       puts $report "clock [get_name $clock] corner $corner"
-      foreach group {registers capture macros} {
+      foreach group {registers capture macros blocks inside} {
         set values [expr {[dict exists $groups "$corner $group"] ? [dict get $groups "$corner $group"] : {}}]
         puts $report [format "  %-10s %s" $group [arrival_summary $values]]
         if {[llength $values]} {

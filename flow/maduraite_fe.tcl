@@ -51,10 +51,25 @@ set sram_array_straps {52.0 24.0 3}
 set place_density 0.66
 
 # clock tree
+# The trunk buffers stand at most clock_trunk_reach apart on doubled Metal4 and Metal5. Below the taps the
+# builder makes leaves of at most eight sinks, the library's fanout limit.
+set clock_gate_cells {sg13g2_slgcp_1}
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_reach 1600
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_width {Metal4:Metal5 *2}
+set clock_trunk_spacing {Metal4:Metal5 *2}
+set clock_gate_span 400
+set clock_pin_offset 6.0
 set sram_clock_advance 0.25
 set cts_cluster_size 8
-set cts_buffer_distance 160
+set cts_gated_root_cell sg13g2_buf_4
 set cts_max_sink_slew 0.2
+set cts_max_skew 0.15
+set cts_tap_delay_cell sg13g2_buf_16
+set cts_tap_delay_limit 8
+set cts_tap_tolerance 0.05
+set cts_shared_delay_step 0.12
 set sram_hold_margin 0.1
 
 # routing
