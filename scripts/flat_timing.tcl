@@ -53,14 +53,33 @@ if {[info exists ::env(BLOCK_SPEFS)]} {
     read_spef -path $path [readable $spef]
   }
 }
+# clock-path slew limits, in the given files and every file that they source
+proc clock_slew_limits {path} {
+  set file [open $path r]
+  set text [read $file]
+  close $file
+  set limits {}
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "source" && [file readable [lindex $words end]]} {
+      lappend limits {*}[clock_slew_limits [lindex $words end]]
+    } elseif {[lindex $words 0] eq "set_max_transition" && "-clock_path" in $words} {
+      set values [lmap word [lrange $words 1 end] { if {[string is double -strict $word]} { set word } else continue }]
+      if {[llength $values] == 0} {
+        fail "cannot read the clock-path slew limit in $path: [string trim $line]"
+        continue
+      }
+      lappend limits [lindex $values 0]
+    }
+  }
+  return $limits
+}
+
 set limits {}
 foreach sdc [setting SDC] {
   read_sdc [readable $sdc]
-  set file [open $sdc r]
-  set text [read $file]
-  close $file
-  foreach {-> value} [regexp -all -inline {set_max_transition\s+([0-9.]+)[^\n]*-clock_path} $text] {
-    lappend limits $value
+  if {"slew" in $checks} {
+    lappend limits {*}[clock_slew_limits $sdc]
   }
 }
 set_propagated_clock [all_clocks]
@@ -127,10 +146,10 @@ if {"sram" in $checks} {
   }
 }
 
-# slew on every pin of the clock network, where the constraints limit it
+# slew on every pin of the clock network: buffers, gates, muxes, and register and macro clock pins
 if {"slew" in $checks} {
   if {[llength $limits] == 0} {
-    puts "$label: the constraints set no clock-path slew limit, so there is nothing to hold"
+    fail "$label: the constraints set no clock-path slew limit"
   } else {
     set limit [tcl::mathfunc::min {*}$limits]
     set worst 0.0
