@@ -192,6 +192,8 @@ check-cases:
 	@$(call expect_failure,$(CASE_TOP_FLOORPLAN) DEF=$(CASES)/floorplan_top_bad.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,check-floorplan-top)
 	$(CASE_TIMING) SDC=$(CASES)/timing_good.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl
 	@$(call expect_failure,$(CASE_TIMING) SDC=$(CASES)/timing_bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,timing)
+	@$(call expect_failure,$(CASE_TIMING) CHECKS=slew SDC=$(CASES)/timing_slew_bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,clock-slew)
+	@$(call expect_failure,$(CASE_TIMING) CHECKS=slew SDC=$(CASES)/timing_slew_unset.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,clock-slew-unset)
 	LAYOUT=$(CASES)/tm2_good.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py
 	@$(call expect_failure,LAYOUT=$(CASES)/tm2_bad.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py,tm2-spacing)
 	$(call CASE_IR,good) tclsh scripts/ir_share.tcl
