@@ -7,6 +7,7 @@ set outputs [all_outputs]
 # core clock
 set_clock_uncertainty -setup 0.19 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_max_transition 0.25 -clock_path [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }

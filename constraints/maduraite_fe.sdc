@@ -6,6 +6,7 @@ set apb_period [get_property [get_clocks pclk] period]
 # clocks
 set_clock_uncertainty -setup 0.19 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+set_max_transition 0.25 -clock_path [get_clocks {clk pclk}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {clk pclk}]
 }
