@@ -97,7 +97,7 @@ $(BUILD_DIR)/%/pdn.stamp: $(BUILD_DIR)/%/2_scan.odb flow/pdn.tcl $(COMMON_FLOW) 
 $(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl $(COMMON_FLOW) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl $(COMMON_FLOW) FORCE
+$(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl flow/cts_$$*.tcl flow/cts_report.tcl $(COMMON_FLOW) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/5_cts.odb flow/route.tcl $(COMMON_FLOW) FORCE
