@@ -308,6 +308,34 @@ estimate_parasitics -placement
 read_constraints
 
 estimate_parasitics -placement
+
+# registers behind long input paths
+# Requests from the spine cross the whole stripe to the bank, and the balanced tree gives them no time that
+# the stock tree's westward lag used to. Each register whose worst setup path starts at an input and misses
+# is clocked later by a short chain of buffers before its clock pin, where its own paths onward keep input_skew_room
+# of slack beyond it. Registers of one leaf share the chain.
+if {[info exists input_skew_cells]} {
+  set late {}
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 0.0 \
+    -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set cell [[get_property $path endpoint] instance]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {$clock_pin eq "" || [get_full_name $cell] in $capture_flops || [get_property $cell ref_name] in $clock_gate_cells} continue
+    set onward [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
+    if {[llength $onward] && [get_property [lindex $onward 0] slack] < $input_skew_room} continue
+    dict set late [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
+  }
+  set delayed 0
+  dict for {net pins} $late {
+    foreach cell $input_skew_cells {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [dict keys $pins]] -buffer_name input_skew
+    }
+    incr delayed [dict size $pins]
+  }
+  puts "registers behind late inputs clocked later: $delayed on [dict size $late] leaves"
+  estimate_parasitics -placement
+}
 repair_timing -setup -hold
 detailed_placement
 check_placement

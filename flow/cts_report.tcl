@@ -46,8 +46,8 @@ proc view_insertion {pin corner} {
 
 # clock arrivals by corner
 # Each figure is the mean of the early and late arrival of the rising edge, so the 5% derate is left out.
-# Register pins exclude the clock gates. The read-data capture flops are listed apart, because they are
-# clocked sram_clock_advance after their SRAM on purpose.
+# Register pins exclude the clock gates. The read-data capture flops and the registers behind late inputs
+# are listed apart, because their clocks are later on purpose.
 proc clock_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 5 $pin }
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -85,6 +85,8 @@ proc write_clock_report {path capture_flops} {
         continue
       } elseif {$name in $capture_flops} {
         set group capture
+      } elseif {[string match input_skew* [get_full_name [[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]]]} {
+        set group late
       } else {
         set group registers
       }
@@ -103,7 +105,7 @@ proc write_clock_report {path capture_flops} {
     }
     foreach corner $corners {
       puts $report "clock [get_name $clock] corner $corner"
-      foreach group {registers capture macros blocks inside} {
+      foreach group {registers late capture macros blocks inside} {
         set values [expr {[dict exists $groups "$corner $group"] ? [dict get $groups "$corner $group"] : {}}]
         puts $report [format "  %-10s %s" $group [arrival_summary $values]]
         if {[llength $values]} {
@@ -112,7 +114,7 @@ proc write_clock_report {path capture_flops} {
         }
       }
       set everything {}
-      foreach group {registers capture} {
+      foreach group {registers late capture} {
         if {[dict exists $groups "$corner $group"]} {
           lappend everything {*}[dict get $groups "$corner $group"]
         }

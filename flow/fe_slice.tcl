@@ -69,6 +69,8 @@ set cts_max_skew 0.15
 set cts_tap_delay_cell sg13g2_buf_16
 set cts_tap_delay_limit 4
 set cts_tap_tolerance 0.05
+set input_skew_cells {sg13g2_buf_2 sg13g2_buf_2}
+set input_skew_room 0.6
 set sram_hold_margin 0.1
 
 # routing
