@@ -195,7 +195,7 @@ if {[llength $capture_pins]} {
 # Every tap and every gated net is named, or the builder would buffer the trunk again and leave gated
 # registers without a tree. The gated trees come first, so that the taps' trees see their delay and
 # balance against it.
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size -buf_list $cts_buffer_cells \
   -root_buf $cts_gated_root_cell -max_sink_slew $cts_max_sink_slew -no_inverters -no_tree_balance
 # gates beside their trees' roots
 # A gate's output is weak, so once its tree is built the gate moves next to the tree's first buffer, and the
@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
 puts "clock gates moved beside their trees' roots: $moved"
 detailed_placement
 
-clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_cluster_size -buf_list $cts_buffer_cells \
   -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew -latency_as_skew -no_inverters -no_tree_balance
 
 # taps evened out

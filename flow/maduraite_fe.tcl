@@ -64,6 +64,8 @@ set clock_pin_offset 6.0
 set sram_clock_advance 0.25
 set cts_cluster_size 8
 set cts_gated_root_cell sg13g2_buf_4
+# buf_1 is left out: as a balancing cell it drove whole leaves at 0.24 ns of slew
+set cts_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_sink_slew 0.2
 set cts_max_skew 0.15
 set cts_tap_delay_cell sg13g2_buf_16
