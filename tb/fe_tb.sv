@@ -544,6 +544,28 @@ module fe_tb;
     fail($sformatf("flush still busy at cycle %0d, STATUS %h", cycle, value));
   endtask
 
+  // A sweep reads each of the 256 buckets through the single port, so no flush can end sooner
+  // after its request or join. Once idle, flush_busy stays low while nothing new is requested.
+  task automatic wait_sweep_end(input longint joined, input longint limit, output longint idle_at);
+    logic [31:0] value;
+    wait_flush_idle(limit, idle_at);
+    if (idle_at < 0) return;
+    if (idle_at < joined + 256) fail($sformatf("flush requested at cycle %0d reported idle at %0d, before a sweep of 256 buckets", joined, idle_at));
+    for (int n = 0; n < 3; n++) begin
+      status(value);
+      if (value[2]) fail($sformatf("flush_busy rose again at cycle %0d with no new request, STATUS %h", cycle, value));
+    end
+  endtask
+
+  // with no flush requested and aging disabled, traffic alone never shows a sweep
+  task automatic expect_no_sweep(input longint end_cycle);
+    logic [31:0] value;
+    while (cycle < end_cycle) begin
+      status(value);
+      if (value[3:2] != 2'b00) fail($sformatf("STATUS %h shows a sweep under traffic with no flush or aging", value));
+    end
+  endtask
+
   task automatic wait_clear_done();
     logic [31:0] value;
     longint limit;
@@ -709,7 +731,7 @@ module fe_tb;
     flush_request = 4'hF;
     cycles(2);
     requested = flush_request_cycle;
-    wait_flush_idle(requested + 4000, idle_at);
+    wait_sweep_end(requested, requested + 4000, idle_at);
     measure_stalls = 0;
     flush_cycles = idle_at - requested;
     flush_stalls = stalls;
@@ -1124,7 +1146,7 @@ module fe_tb;
     learn_pool();
     for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
     background = 1;
-    cycles(300);
+    expect_no_sweep(cycle + 300);
 
     // mid-traffic, off both clock edges
     offset = (random_below(1000) + 1) * clk_period / 1001.0;
@@ -1142,7 +1164,7 @@ module fe_tb;
     first_access_after_core_reset();
     core_reset_checks();
     background = 1;
-    cycles(600);
+    expect_no_sweep(cycle + 600);
     background = 0;
     wait_quiet();
     check_counters();
@@ -1587,7 +1609,7 @@ module fe_tb;
     requested[2] = cycle;
     void'(model.flush(4'b0100, cycle));
     apb_write(REG_FLUSH, 32'h4);
-    wait_flush_idle(requested[2] + FLUSH_BOUND, idle_at);
+    wait_sweep_end(requested[2], requested[2] + FLUSH_BOUND, idle_at);
     wait_quiet();
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
 
@@ -1617,7 +1639,7 @@ module fe_tb;
     flush_request = 4'b0100;
     cycles(2);
     requested[0] = flush_request_cycle;
-    wait_flush_idle(requested[0] + FLUSH_BOUND, idle_at);
+    wait_sweep_end(requested[0], requested[0] + FLUSH_BOUND, idle_at);
     wait_quiet();
     while (cycle < requested[0] + FLUSH_BOUND) cycles(1);
     for (int i = 0; i < 60; i++) offer(i % 3, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd10), 0);
