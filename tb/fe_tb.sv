@@ -1001,7 +1001,10 @@ module fe_tb;
     if (done_at - start > 6000) fail($sformatf("MBIST took %0d cycles", done_at - start));
     cycles(4);
     if (mbist_fail != expected) fail($sformatf("mbist_fail = %b, expected %b", mbist_fail, expected));
-    if (faulty) return;
+    if (faulty) begin
+      coupled_cell_in_each_way(expected);
+      return;
+    end
     apb_expect(REG_STATUS, 32'h40, 32'h40);
 
     // leaving the test through a core reset clears what it left behind
@@ -1029,6 +1032,28 @@ module fe_tb;
     wait_quiet();
     sample_buckets(1);
     check_counters();
+  endtask
+
+  // Further tests after a core reset, each with a coupled cell in one way of every slice, which
+  // only the solid background finds. Each way has its own write enable, so each takes a turn.
+  task automatic coupled_cell_in_each_way(input logic [4:0] faulty);
+    longint start;
+    for (int way = 0; way < 4; way++) begin
+      mbist_en = 1'b0;
+      cycles(3);
+      core_reset_pulse();
+      cycles(4);
+      wait_clear_done();
+      if (mbist_done || mbist_fail != '0) fail($sformatf("MBIST outputs not cleared by reset: done %b fail %b", mbist_done, mbist_fail));
+      fe_sram_faults::coupled_ways = 4'b0001 << way;
+      mbist_en = 1'b1;
+      start = cycle;
+      while (!mbist_done && cycle < start + 12000) cycles(1);
+      if (!mbist_done) fail($sformatf("mbist_done never rose with coupled cells in way %0d", way));
+      cycles(4);
+      if (mbist_fail != (faulty | 5'b01111)) fail($sformatf("mbist_fail = %b with a coupled cell in way %0d of every slice", mbist_fail, way));
+    end
+    fe_sram_faults::coupled_ways = '0;
   endtask
 
   // each slash-separated alternative fails its slice's controller, or the top's when it names no slice

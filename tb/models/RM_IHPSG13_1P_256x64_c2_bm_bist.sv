@@ -1,3 +1,8 @@
+// way k of every slice bank reads one coupled cell while bit k is set
+package fe_sram_faults;
+  bit [3:0] coupled_ways = '0;
+endpackage
+
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -25,6 +30,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   reg [5:0]  fault_bit;
   reg        fault_value;
   reg        bridged;
+  int        way;
 
   // port select
   wire        clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -68,6 +74,13 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     if (bridged && at == 8'd26) bridge[9] = value[8];
   endfunction
 
+  // A coupled cell (word 26, bit 9) reads 0 while its neighbour bit 8 holds 1, so only a
+  // background with equal neighbours in a word finds it. A read beside a write is not coupled.
+  function automatic [63:0] couple(input [7:0] at, input [63:0] value);
+    couple = value;
+    if (way >= 0 && fe_sram_faults::coupled_ways[way] && at == 8'd26 && value[8]) couple[9] = 1'b0;
+  endfunction
+
   // alternatives are separated by a slash
   function automatic bit path_matches(string path, string pattern);
     int from;
@@ -97,6 +110,8 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       if ($value$plusargs("sram_fault_value=%d", number)) fault_value = number[0];
       if (faulty) $display("stuck-at-%0d cell at word %0d bit %0d in %m", fault_value, fault_address, fault_bit);
     end
+    way = -1;
+    for (int k = 0; k < 4; k++) if (path_matches($sformatf("%m"), $sformatf("u_bank,g_way[%0d]", k))) way = k;
     bridged = 1'b0;
     if ($value$plusargs("sram_bridge=%s", pattern)) begin
       bridged = path_matches($sformatf("%m"), pattern);
@@ -109,7 +124,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       memory[address] <= stuck(address, merged);
       if (read) read_register <= stuck(address, merged);
     end else if (enable && read) begin
-      read_register <= stuck(address, bridge(address, memory[address]));
+      read_register <= stuck(address, couple(address, bridge(address, memory[address])));
     end
   end
 
