@@ -1840,6 +1840,27 @@ module fe_tb;
     end
     wait_quiet();
 
+    // every port asks the same VLAN memory for every descriptor, which round robin shares evenly
+    begin
+      longint start_count[4];
+      longint fewest;
+      longint most;
+      res_ready_percent = 100;
+      for (int p = 0; p < 4; p++) for (int n = 0; n < 150; n++) offer(p, make_desc(BROADCAST, BROADCAST, 12'd30), 0);
+      cycles(40);
+      foreach (start_count[p]) start_count[p] = accepted_count[p];
+      cycles(200);
+      fewest = accepted_count[0] - start_count[0];
+      most = fewest;
+      for (int p = 1; p < 4; p++) begin
+        if (accepted_count[p] - start_count[p] < fewest) fewest = accepted_count[p] - start_count[p];
+        if (accepted_count[p] - start_count[p] > most) most = accepted_count[p] - start_count[p];
+      end
+      $display("VLAN memory shared by four ports: %0d to %0d descriptors each in 200 cycles", fewest, most);
+      if (2 * fewest < most) fail($sformatf("VLAN memory shared unevenly: %0d to %0d descriptors a port in 200 cycles", fewest, most));
+      wait_quiet();
+    end
+
     // With the queue manager stopped, the output register, the skid entry and the slice's
     // result register hold one result each and a fourth waits in the window. All four must
     // leave back to back. Group sources are never learned, so no learn write holds them back.
