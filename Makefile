@@ -9,6 +9,7 @@ OUT = $(BUILD_DIR)/$(LEVEL)
 -include tools/tools.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 RTL_FILES ?= rtl/fe_pkg.sv $(filter-out rtl/fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_RTL := rtl/maduraite_fe.sv rtl/fe_mgmt_sender.sv $(wildcard rtl/fe_crossbar*.sv rtl/fe_xbar_*.sv rtl/fe_vlan_*.sv rtl/fe_out_stage*.sv rtl/fe_top_*.sv rtl/fe_ctl_*.sv)
@@ -143,6 +144,48 @@ $(BUILD_DIR)/%/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl $(TYPICAL_SRA
 
 $(SLICE_VIEWS): $(BUILD_DIR)/fe_slice/views.done
 	@test -s $@
+
+# hand-off views of both levels, from their final databases, into build/LEVEL/handoff
+HANDOFF_LEVELS := fe_slice maduraite_fe
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift mbist
+handoff_files = $(1).gds $(1).lef $(1).v $(1)_power.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(BUILD_DIR)/$(level)/handoff/manifest.txt)
+
+# abstract, timing models and parasitics, one corner a session
+$(BUILD_DIR)/%/handoff/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl $(TYPICAL_SRAM_LIBS) $$(LEVEL_INPUTS_$$*)
+	@mkdir -p $(@D)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "views of $* at $$corner"; \
+	  LEVEL=$* CORNER=$$corner HANDOFF_DIR=$(@D) $(PNR_RUN) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+# netlists and the merged layout as the flow wrote them
+$(BUILD_DIR)/%/handoff/layout.done: $(BUILD_DIR)/%/final.def
+	@mkdir -p $(@D)
+	cp $(<D)/final.v $(@D)/$*.v
+	cp $(<D)/final_power.v $(@D)/$*_power.v
+	cp $(<D)/$*.gds $(@D)/$*.gds
+	@touch $@
+
+# each mode's constraints with the port budgets resolved on this layout
+$(BUILD_DIR)/%/handoff/constraints.done: $(BUILD_DIR)/%/handoff/views.done $(BUILD_DIR)/%/handoff/layout.done flow/handoff_sdc.tcl \
+  constraints/$$*.sdc $$(foreach mode,$(HANDOFF_MODES),constraints/$$*_$$(mode).sdc)
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "constraints of $* in $$mode"; \
+	  LEVEL=$* MODE=$$mode HANDOFF_DIR=$(@D) sta -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl > $(@D)/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/sdc_$$mode.log; exit 1; }; \
+	  grep -q '^create_clock' $(@D)/$*_$$mode.sdc || { echo "$(@D)/$*_$$mode.sdc has no clock"; exit 1; }; \
+	done
+	@touch $@
+
+$(BUILD_DIR)/%/handoff/manifest.txt: $(BUILD_DIR)/%/handoff/views.done $(BUILD_DIR)/%/handoff/layout.done $(BUILD_DIR)/%/handoff/constraints.done
+	@cd $(@D) && for file in $(call handoff_files,$*); do test -s $$file || { echo "hand-off view $$file is missing"; exit 1; }; done
+	cd $(@D) && sha256sum $(call handoff_files,$*) > manifest.txt.new && mv manifest.txt.new manifest.txt
+	@echo "hand-off views of $* in $(@D)"
 
 $(BUILD_DIR)/fe_slice/fe_slice.gds: $(BUILD_DIR)/fe_slice/final.def
 	@test -s $@

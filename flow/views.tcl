@@ -1,23 +1,45 @@
 # The block's views for the top, one corner a session. The constraints leave out the drivers, so that the
 # top's own cells drive the pins.
-set corners [list $::env(CORNER)]
+set corner $::env(CORNER)
+set corners [list $corner]
 set timing_views 1
 set ::clock_tree_built 1
 set stage_input final.odb
+
+# hand-off views
+# Where HANDOFF_DIR is given, the views go there, with the corner's SPEF, and each corner is extracted with
+# sign-off's factor on the kit's capacitance. Port drivers are dropped from any SDC, since a driver on the clock
+# port would count into every arc of the model.
+set handoff [info exists ::env(HANDOFF_DIR)]
+if {$handoff} {
+  set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+  rename set_driving_cell sdc_driving_cell
+  proc set_driving_cell {args} {}
+}
+
 source flow/load.tcl
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_timing_model -library_name ${level}_$::env(CORNER) $build/${level}_$::env(CORNER).lib
+if {$handoff} {
+  set views $::env(HANDOFF_DIR)
+  file mkdir $views
+  extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+  write_spef $views/${level}_$corner.spef
+  read_spef $views/${level}_$corner.spef
+} else {
+  set views $build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
-# The abstract's TopMetal1 holds only the supply straps, which are its pins, so its blanket obstruction
-# on that layer is taken out and the top routes across the slices between the straps.
-if {$::env(CORNER) eq "slow"} {
+# The abstract's supply pin layer holds only the supply straps, which are its pins, so its blanket
+# obstruction on that layer is taken out and the level above routes across the block between the straps.
+if {$corner eq "slow"} {
   if {[info exists abstract_edge_detail]} {
-    write_abstract_lef -bloat_factor 0 $build/$level.lef
+    write_abstract_lef -bloat_factor 0 $views/$level.lef
   } else {
-    write_abstract_lef $build/$level.lef
+    write_abstract_lef $views/$level.lef
   }
-  set file [open $build/$level.lef]
+  set file [open $views/$level.lef]
   set abstract [read $file]
   close $file
   # The router sees the block's own wires at its pins as obstructions, and a top wire that lands on a pin
@@ -110,7 +132,7 @@ if {$::env(CORNER) eq "slow"} {
     }
     lappend result "  OBS"
     foreach layer $layers {
-      if {$layer eq "TopMetal1"} continue
+      if {$layer eq $grid_pin_layers} continue
       set rects {}
       if {[dict exists $closed $layer]} {
         lappend rects "     RECT  $inner_west $inner_south $inner_east $inner_north ;"
@@ -127,12 +149,12 @@ if {$::env(CORNER) eq "slow"} {
     set abstract "[join $result \n]$tail"
     puts "views: $moved shapes at the pins moved into [dict size $added] pins"
   } else {
-    set count [regsub {(\n\s*OBS\s*\n(?:(?!\n\s*END\s*\n).)*?)\n\s*LAYER TopMetal1 ;\s*\n(\s*RECT [^;]*;\s*\n)+} $abstract "\\1\n" abstract]
+    set count [regsub "(\\n\\s*OBS\\s*\\n(?:(?!\\n\\s*END\\s*\\n).)*?)\\n\\s*LAYER $grid_pin_layers ;\\s*\\n(\\s*RECT \[^;\]*;\\s*\\n)+" $abstract "\\1\n" abstract]
     if {$count != 1} {
-      error "views: no TopMetal1 obstruction found in the abstract"
+      error "views: no $grid_pin_layers obstruction found in the abstract"
     }
   }
-  set file [open $build/$level.lef w]
+  set file [open $views/$level.lef w]
   puts -nonewline $file $abstract
   close $file
 }
