@@ -33,6 +33,11 @@ write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
 # The abstract's supply pin layer holds only the supply straps, which are its pins, so its blanket
 # obstruction on that layer is taken out and the level above routes across the block between the straps.
+# The hand-off abstract of a level without its own setting closes every signal layer inside the same edge
+# band as the slice, so the chip finds the top's signal layers blocked but at the pins.
+if {$handoff && ![info exists abstract_edge_detail]} {
+  set abstract_edge_detail 3.0
+}
 if {$corner eq "slow"} {
   if {[info exists abstract_edge_detail]} {
     write_abstract_lef -bloat_factor 0 $views/$level.lef

@@ -1,0 +1,52 @@
+# read-back of the hand-off views
+
+HANDOFF_CHECKS_OUT := $(BUILD_DIR)/checks/handoff
+HANDOFF_TOLERANCE_NS ?= 0.02
+# the top bounds its resets by set_max_delay, the slice times its retimed reset as a port
+HANDOFF_ASYNC_GROUPS_maduraite_fe := rst presetn
+HANDOFF_CELL_CORNER_slow := slow_1p08V_125C
+HANDOFF_CELL_CORNER_typ := typ_1p20V_25C
+HANDOFF_CELL_CORNER_fast := fast_1p32V_m40C
+HANDOFF_SRAM_CORNER_slow := slow_1p08V_125C
+HANDOFF_SRAM_CORNER_typ := typ_1p20V_25C
+HANDOFF_SRAM_CORNER_fast := fast_1p32V_m55C
+# The top is timed with the slice views that its own sign-off reads.
+handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELL_CORNER_$(2)).lib \
+  $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/lib/$(master)_$(HANDOFF_SRAM_CORNER_$(2)).lib) \
+  $(if $(filter maduraite_fe,$(1)),$(BUILD_DIR)/fe_slice/fe_slice_$(2).lib)
+
+.PHONY: handoff-check handoff-timing
+handoff-check:
+	$(call each_target,$(foreach level,$(HANDOFF_LEVELS),handoff-abstract-$(level) handoff-timing-$(level)))
+
+handoff-timing:
+	$(call each_target,$(addprefix handoff-timing-,$(HANDOFF_LEVELS)))
+
+# each model against its own block at every corner, in the functional mode
+handoff_timing_run = LEVEL=$(1) CORNER=$(2) PART=$(3) HANDOFF_DIR=$(BUILD_DIR)/$(1)/handoff OUT_DIR=$(HANDOFF_CHECKS_OUT)/timing \
+  LIBS='$(call handoff_libs,$(1),$(2))' timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit -threads $(THREADS) \
+  scripts/handoff_timing.tcl > $(HANDOFF_CHECKS_OUT)/timing/$(1)_$(2)_$(3).log 2>&1 \
+  || { tail -20 $(HANDOFF_CHECKS_OUT)/timing/$(1)_$(2)_$(3).log; exit 1; }
+
+handoff-timing-%: $(BUILD_DIR)/%/handoff/manifest.txt
+	@mkdir -p $(HANDOFF_CHECKS_OUT)/timing
+	@$(foreach corner,$(HANDOFF_CORNERS),$(foreach part,own model,$(call handoff_timing_run,$*,$(corner),$(part)) ;)) true
+	@LEVEL=$* CORNERS='$(HANDOFF_CORNERS)' OUT_DIR=$(HANDOFF_CHECKS_OUT)/timing TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) ASYNC_GROUPS='$(HANDOFF_ASYNC_GROUPS_$*)' \
+	  tclsh scripts/handoff_compare.tcl > $(HANDOFF_CHECKS_OUT)/timing/$*_compare.log; \
+	  status=$$?; cat $(HANDOFF_CHECKS_OUT)/timing/$*_compare.log; exit $$status
+
+# each abstract placed in a die of its own, against the netlist and the final layout, with the floorplan's pin
+# sides and layers
+HANDOFF_PIN_LAYERS := Metal2 Metal3 Metal4 Metal5
+HANDOFF_STRAP_EDGES_maduraite_fe := west east
+
+.PHONY: handoff-abstract
+handoff-abstract:
+	$(call each_target,$(addprefix handoff-abstract-,$(HANDOFF_LEVELS)))
+
+handoff-abstract-%: $(BUILD_DIR)/%/handoff/manifest.txt
+	@mkdir -p $(HANDOFF_CHECKS_OUT)/abstract
+	@$(FLOORPLAN_$*) HANDOFF_DIR=$(BUILD_DIR)/$*/handoff ABSTRACT=$(BUILD_DIR)/$*/handoff/$*.lef DEF=$(BUILD_DIR)/$*/final.def \
+	  PIN_LAYERS='$(HANDOFF_PIN_LAYERS)' STRAP_EDGES='$(HANDOFF_STRAP_EDGES_$*)' MARGIN_UM=60 OUT_DIR=$(HANDOFF_CHECKS_OUT)/abstract \
+	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/handoff_abstract.tcl > $(HANDOFF_CHECKS_OUT)/abstract/$*.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|HANDOFF)' $(HANDOFF_CHECKS_OUT)/abstract/$*.log || tail -20 $(HANDOFF_CHECKS_OUT)/abstract/$*.log; exit $$status
