@@ -50,3 +50,26 @@ handoff-abstract-%: $(BUILD_DIR)/%/handoff/manifest.txt
 	  PIN_LAYERS='$(HANDOFF_PIN_LAYERS)' STRAP_EDGES='$(HANDOFF_STRAP_EDGES_$*)' MARGIN_UM=60 OUT_DIR=$(HANDOFF_CHECKS_OUT)/abstract \
 	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/handoff_abstract.tcl > $(HANDOFF_CHECKS_OUT)/abstract/$*.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|HANDOFF)' $(HANDOFF_CHECKS_OUT)/abstract/$*.log || tail -20 $(HANDOFF_CHECKS_OUT)/abstract/$*.log; exit $$status
+
+# memory test of all 21 macros on both final netlists together, with the bench's SRAM models, and once with a
+# stuck cell and a bridged cell planted, which the controllers must report
+MBIST_NETLISTS = $(BUILD_DIR)/fe_slice/handoff/fe_slice.v $(BUILD_DIR)/maduraite_fe/handoff/maduraite_fe.v
+MBIST_FILES = $(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(KIT_MODELS)) $(wildcard tb/models/*.sv) rtl/fe_pkg.sv \
+  $(MBIST_NETLISTS) tb/fe_ref_model.sv tb/fe_tb.sv
+MBIST_RUNS := pass fault
+MBIST_PLUSARGS_pass := +test=mbist +period_ns=6.4
+MBIST_PLUSARGS_fault := +test=mbist_fault +sram_fault=u_slice2/u_protection +sram_fault_bit=4 +sram_fault_value=0 \
+  +sram_bridge=u_slice1 +period_ns=6.4
+MBIST_OUT := $(BUILD_DIR)/checks/mbist
+
+.PHONY: mbist-sim
+mbist-sim:
+	$(call each_target,$(addprefix mbist-sim-,$(MBIST_RUNS)))
+
+mbist-sim-%: $(BUILD_DIR)/fe_slice/handoff/manifest.txt $(BUILD_DIR)/maduraite_fe/handoff/manifest.txt
+	$(call need_tool,simulate)
+	@mkdir -p $(MBIST_OUT)
+	printf '%s\n' $(MBIST_FILES) $(MBIST_PLUSARGS_$*) > $(MBIST_OUT)/$*.f
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(MBIST_OUT)/$*.f,fe_tb) > $(MBIST_OUT)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|BENCH|stuck|bridged|ERROR|FAIL)|rror' $(MBIST_OUT)/$*.log | head -30; \
+	  grep -q '^BENCH PASS' $(MBIST_OUT)/$*.log && exit $$status; echo "memory test $* on the final netlists failed"; exit 1
