@@ -96,6 +96,29 @@ foreach port [concat [all_inputs] [all_outputs]] {
   dict lappend groups "$prefix [get_property $port direction]" $port
 }
 
+# clock insertion from the block's clock pins to its registers, and to the clock pins of blocks timed as registers
+if {$part eq "own"} {
+  set latency [open $out/${level}_${corner}_latency.txt w]
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set sinks {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+      set cell [get_cells -of_objects $pin]
+      set kind [expr {[get_property $cell is_macro] ? [get_property $cell ref_name] : "registers"}]
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} continue
+      dict lappend sinks $kind [expr {($early + $late) / 2.0}]
+    }
+    dict for {kind times} $sinks {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $latency [format "%s %s %d %.3f %.3f %.3f" $name $kind [llength $times] \
+        [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  close $latency
+}
+
 set results [open $out/${level}_${corner}_$part.txt w]
 foreach key [lsort [dict keys $groups]] {
   lassign $key prefix direction
