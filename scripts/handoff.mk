@@ -73,3 +73,27 @@ mbist-sim-%: $(BUILD_DIR)/fe_slice/handoff/manifest.txt $(BUILD_DIR)/maduraite_f
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(MBIST_OUT)/$*.f,fe_tb) > $(MBIST_OUT)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|BENCH|stuck|bridged|ERROR|FAIL)|rror' $(MBIST_OUT)/$*.log | head -30; \
 	  grep -q '^BENCH PASS' $(MBIST_OUT)/$*.log && exit $$status; echo "memory test $* on the final netlists failed"; exit 1
+
+# the generated tables of the integration notes, from the hand-off netlists, the top's final DEF and the
+# clock insertion of the hand-off timing run
+.PHONY: integration-tables
+integration-tables: $(BUILD_DIR)/fe_slice/handoff/manifest.txt $(BUILD_DIR)/maduraite_fe/handoff/manifest.txt
+	$(PYTHON_EXE) scripts/integration_tables.py \
+	  --top-netlist $(BUILD_DIR)/maduraite_fe/handoff/maduraite_fe.v --slice-netlist $(BUILD_DIR)/fe_slice/handoff/fe_slice.v \
+	  --top-def $(BUILD_DIR)/maduraite_fe/final.def --timing $(HANDOFF_CHECKS_OUT)/timing \
+	  --lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --document doc/integration.rst
+
+# power of each level at slow and typical, from the activity of the workload run that sign-off's power check
+# records on the final netlist
+POWER_CORNERS := slow typ
+POWER_OUT := $(BUILD_DIR)/checks/power
+power_run = LEVEL=$(1) CORNER=$(2) HANDOFF_DIR=$(BUILD_DIR)/$(1)/handoff ACTIVITY=$(SIGNOFF_OUT_$(1))/activity/activity.tcl \
+  LIBS='$(call handoff_libs,$(1),$(2))' timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit -threads $(THREADS) \
+  scripts/power_corners.tcl > $(POWER_OUT)/$(1)_$(2).log 2>&1 || { tail -20 $(POWER_OUT)/$(1)_$(2).log; exit 1; }
+
+.PHONY: power-corners
+power-corners: $(BUILD_DIR)/fe_slice/handoff/manifest.txt $(BUILD_DIR)/maduraite_fe/handoff/manifest.txt
+	@mkdir -p $(POWER_OUT)
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(POWER_CORNERS),$(call power_run,$(level),$(corner)) ;)) true
+	@grep -h '^power ' $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(POWER_CORNERS),$(POWER_OUT)/$(level)_$(corner).log))
