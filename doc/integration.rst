@@ -1,87 +1,140 @@
 Maduraite-FE integration
 ========================
 
-Maduraite-FE is delivered as a hard macro, ``maduraite_fe``, built in IHP SG13G2
-with the PDK's standard cells and SRAMs. It contains four placed copies of the
-hardened partition ``fe_slice``. The die is a landscape 3:2 rectangle of about
-3,190 x 2,127 um. The final outline is fixed at RTL freeze and is given in the
-LEF.
+Maduraite-FE is delivered as a hard macro, ``maduraite_fe``, in IHP SG13G2 with
+the PDK's standard cells and single-port SRAMs. It contains four placed copies of
+the hardened partition ``fe_slice``, each with four 256x64 SRAMs, and five SRAMs
+of its own (four 256x64 VLAN memories and one 64x64 MEP memory). The outline is
+the one given in the abstract and in the generated tables below. The design is
+not signed off at the top; the README lists what is open.
 
-Views
------
+Hand-off views
+--------------
 
-Every view is built by ``make`` from a clean checkout into ``build/LEVEL/``, for
-LEVEL ``maduraite_fe`` and, for reference, ``fe_slice``.
+``make handoff`` writes the views of both levels from their final databases into
+``build/LEVEL/handoff/``, for LEVEL ``maduraite_fe`` and, for reference,
+``fe_slice``. Each view is written by the flow from a clean checkout, and
+``manifest.txt`` in the same folder holds the SHA-256 sum of every file.
 
-=========================== ============================== ========================
-View                        File                           Use
-=========================== ============================== ========================
-layout                      ``LEVEL.gds``                  merged GDS, SRAMs and
-                                                           slices included
-abstract                    ``LEVEL.lef``                  placement and routing
-timing, slow corner         ``LEVEL_slow.lib``             1.08 V, 125 C
-timing, fast corner         ``LEVEL_fast.lib``             1.32 V, -55 C
-netlist                     ``final.v``                    simulation, equivalence
-netlist with supplies       ``final_power.v``              LVS
-parasitics                  ``final.spef``                 flat timing
-constraints                 ``final.sdc``                  the functional mode
-constraints by mode         ``constraints/*_func.sdc``,    block constraints
-                            ``*_shift.sdc``,
-                            ``*_mbist.sdc``
-=========================== ============================== ========================
+============================= =============================================================
+File                          Content
+============================= =============================================================
+``LEVEL.gds``                 layout; the top's is merged with its slices and SRAMs
+``LEVEL.lef``                 abstract: outline, signal and supply pins, obstructions
+``LEVEL_slow.lib``            timing model at 1.08 V, 125 C (SRAMs at 125 C)
+``LEVEL_typ.lib``             timing model at 1.2 V, 25 C
+``LEVEL_fast.lib``            timing model at 1.32 V, -40 C (SRAMs at -55 C)
+``LEVEL.v``                   final netlist, without filler cells
+``LEVEL_power.v``             final netlist with supply connections, for LVS
+``LEVEL_slow.spef`` and so on extracted parasitics at each of the three corners
+``LEVEL_func.sdc`` and so on  constraints of the modes func, shift and mbist
+============================= =============================================================
 
-The timing models are written from the routed layout with extracted parasitics.
-Figures that rest on them are only as exact as the SRAM timing views of the PDK,
-which are given for the slow and fast corners.
+The parasitics of each corner are extracted with the kit's rules and the
+capacitance factor that sign-off applies (1.12 at slow, 1.0 at typical, 0.88 at
+fast). The SDC of each mode is the committed constraint set as sign-off reads it,
+written out after the layout has resolved it, so it needs no helper script. Its
+port budgets name a reference register inside the block (``-reference_pin``),
+which is valid with the netlist and the parasitics and must be removed where
+the timing model stands for the block.
+
+``make handoff-check`` reads the views back. It places each abstract in a die of
+its own, checks its outline, pins, edges, supply straps and obstructions against
+the netlist and the final DEF, and routes every pin to a port. It then times each
+model against its own block at the three corners with the same constraints and
+compares the worst slack of every port group. The run record r13 gives the
+results.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner is written in a session of its own, so every model carries its own
+corner's clock-to-output and hold figures. The arcs count from the block's clock
+pins and include the clock tree inside the block, whose insertion is tabled
+below. The models hold no on-chip variation: the chip applies its 5% derate to
+the model's arcs as to any cell. The worst slack of every port group then agrees
+with the block's own timing within 0.02 ns at each corner, or is lower in the
+model (by up to 0.14 ns on the APB inputs). The models
+contain no port drivers, so the chip's own drivers, clock buffer included, drive
+the pins.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+synchronizers inside the block, where sign-off bounds them to one core period
+without a hold check. A model can hold this only as a recovery arc that counts
+the clock tree, which shows up to 4.5 ns more slack at slow than the block
+has. These two pins must therefore be timed by the SDC's bound of 6.4 ns, not by
+the model's arcs.
+
+The slices' timing models and the SRAMs' Liberty views of the PDK (slow, typical
+and fast) stand inside the top's model. The slices' models carry no power, so the
+top's power and IR figures taken with them are estimates; the slices' own figures
+come from their own netlists.
 
 Pins and edges
 --------------
+
+Every signal pin lies on the die's edge, on Metal2 to Metal5, with the groups
+below. The table "Pins by edge" gives each port's layers and position range.
 
 ============================== ======== ==========================================
 Group                          Edge     Notes
 ============================== ======== ==========================================
 ``desc0_*`` to ``desc3_*``     west     one group per port, port 0 to the south
-``res0_*`` to ``res3_*``       east     one group per port
+``res0_*`` to ``res3_*``       east     one group per port, beside its slice
 ``oam_*``, ``apb_*``           north    east part of the edge
 ``clk``, ``pclk``, resets      north    east part of the edge
-test and MBIST ports           south    at the foot of the spine
+test and MBIST ports           south    east part of the edge
 ============================== ======== ==========================================
-
-The descriptor inputs are timed with an input delay of 2.6 ns and their ready
-with an output delay of 2.6 ns, because the parsers abut the west edge. The
-results have an output delay of 4.2 ns and their ready an input delay of 4.2 ns,
-because the queue manager sits across the die and enqueues in the same cycle.
-The OAM events are timed at 3.2 ns and APB at 8 ns, in and out.
 
 Clocks
 ------
 
-======== ================================= ======================================
-Clock    Period                            Source
-======== ================================= ======================================
-``clk``  6.4 ns (156.25 MHz) in func and   the 10GbE 64-bit word clock
-         mbist, 40 ns in shift
-``pclk`` 20 ns (50 MHz) in func and        the APB clock, asynchronous to
-         mbist, 40 ns in shift             ``clk``
-======== ================================= ======================================
+======== ============================= ====================================== ======
+Clock    Period                        Source                                 Edge
+======== ============================= ====================================== ======
+``clk``  6.4 ns in func and mbist,     the 10GbE 64-bit word clock            north
+         40 ns in shift
+``pclk`` 20 ns in func and mbist,      the APB clock, asynchronous to ``clk`` north
+         40 ns in shift
+======== ============================= ====================================== ======
 
-Both clocks are expected with a setup uncertainty of 0.19 ns and a hold
-uncertainty of 0.05 ns. The two domains meet only in the APB crossing, which uses
-two-flop synchronizers and a four-phase handshake, so no timed path runs between
-them.
+Both clocks are constrained with a setup uncertainty of 0.19 ns, a hold
+uncertainty of 0.05 ns and 5% on-chip variation. The two domains meet only in the
+APB crossing, which uses two-flop synchronizers and a four-phase handshake, so no
+timed path runs between them.
+
+The port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The chip therefore clocks the registers that talk to the
+block so that they see the clock about as late as the block's own registers, or
+it times the ports through the models, whose arcs hold the insertion. The table
+"Clock insertion" gives that arrival at each corner.
 
 Resets
 ------
 
-``rst_n`` resets the core (``clk``) and ``presetn`` the APB logic (``pclk``).
-Both are active low, asserted asynchronously and released through synchronizers
-inside the macro, so they may be driven from any source. ``rst_n`` must be low
-for at least 32 ``clk`` and 8 ``pclk`` cycles, and ``presetn`` for at least 4
-``pclk`` cycles, with the clocks running. The behavior of each reset alone is
-given in the interface description.
+Both resets are active low, asserted asynchronously and released through
+synchronizers inside the macro, so they may be driven from any source. They must
+be held low for the lengths below with both clocks running.
+
+=========== ======== ================================== ==========================================
+Reset       Domain   Minimum length                     Effect of this reset alone
+=========== ======== ================================== ==========================================
+``rst_n``   ``clk``  32 ``clk`` and 8 ``pclk`` cycles   Every ``clk`` register, pipeline and queue
+                     (205 ns at the functional clocks)  is reset. ``descN_ready`` and
+                                                        ``resN_valid`` stay low and OAM events are
+                                                        ignored. STATUS.core_in_reset and
+                                                        IRQ_STATUS.core_reset are set, and an APB
+                                                        access to a ``clk`` register ends at once
+                                                        with PSLVERR.
+``presetn`` ``pclk`` 4 ``pclk`` cycles (80 ns)          The ``pclk`` registers are reset and the
+                                                        access in progress is aborted. Its effect on
+                                                        the core happens exactly once, and the core
+                                                        keeps forwarding.
+=========== ======== ================================== ==========================================
 
 After a core reset the macro clears its tables in 256 cycles. Software then loads
-the tables and sets CTRL.fwd_enable before traffic is accepted.
+the tables and sets CTRL.fwd_enable before traffic is accepted. The interface
+description gives the registers and the behavior of both resets together.
 
 Modes
 -----
@@ -98,9 +151,71 @@ mbist    ``test_mode`` 0, ``scan_en`` 0,         raise ``mbist_en`` after reset 
          ``mbist_en`` 1                          wait for ``mbist_done``
 ======== ======================================= ==================================
 
-MBIST runs at the functional ``clk`` and finishes within 6,000 cycles. It is left
-through a core reset, which clears the tables again. Capture cycles in scan use
-``scan_en`` 0 with ``test_mode`` 1.
+Capture cycles in scan use ``scan_en`` 0 with ``test_mode`` 1. MBIST runs all
+five controllers in parallel at the functional ``clk`` and takes 5,126 cycles for
+all 21 macros, within the specification's 6,000, on the final netlists of both
+levels. It is left through a core reset, which clears the tables again.
+
+Port budgets
+------------
+
+The budgets below are those of the specification's interface targets, set in the
+constraints of every mode. The drivers and loads follow the sign-off
+configuration's port entries: an ``sg13g2_buf_4`` drives every input but the
+clocks, an ``sg13g2_buf_8`` drives ``clk`` and ``pclk``, and every output drives
+10 fF. Each minimum delay is 0 ns.
+
+============================================ ======== ========================= =====================
+Ports                                        Clock    Budget (maximum delay)    Reason
+============================================ ======== ========================= =====================
+``descN_valid``, ``descN_data``              ``clk``  input 2.6 ns              parsers abut the west
+``descN_ready``                                       output 2.6 ns             edge
+``resN_valid``, ``resN_data``                ``clk``  output 4.2 ns             the queue manager
+``resN_ready``                                        input 4.2 ns              sits across the die
+``oam_*``                                    ``clk``  3.2 ns in and out         OAM neighbor
+``apb_*``                                    ``pclk`` 8 ns in and out           APB3
+``mbist_*``, ``scan_in`` and ``scan_out``    ``clk``  a quarter of the period   tester
+0 to 42                                               (1.6 ns, 10 ns in shift)
+``scan_in[43]``, ``scan_out[43]``            ``pclk`` a quarter of the period   tester
+                                                      (5 ns, 10 ns in shift)
+``rst_n``, ``presetn``                       none     6.4 ns, no hold check     asynchronous
+``test_mode``, ``scan_en``                   none     held by case analysis     static in each mode
+============================================ ======== ========================= =====================
+
+In shift mode the interface ports keep their functional budgets.
+
+Power
+-----
+
+The macro has one supply, ``VDD``, and one ground, ``VSS``, which also feed the
+SRAM arrays. Its supply pins are the TopMetal2 straps tabled below, which run
+across the die from the west to the east edge. The chip feeds each strap at both
+ends, on the west and east edges. The macro's signals route up to TopMetal1, and
+TopMetal2 carries only power. TopMetal2 lines of the chip beside the straps keep
+5 um of space where either is wider than 5 um and they run together for more
+than 50 um.
+
+The specification's static drop limit of 3% per rail is shared between the
+levels, because their drops add.
+
+================ ====================== ============== =========================================
+Level            Share, measured from   Share          Measured (sign-off)
+================ ====================== ============== =========================================
+``maduraite_fe`` strap ends             1.5%           0.09% (VDD), estimate: the slices by
+                                                       their models, which carry no power
+``fe_slice``     its TopMetal1 pins     1.5%           0.10% (VDD)
+================ ====================== ============== =========================================
+
+Keep-outs
+---------
+
+Inside the block no standard cell lies within one site (0.96 um) of the west and
+east edges or within one row (3.78 um) of the south and north edges. The
+abstract gives every shape exactly within 3 um of the edge and closes Metal1 to
+TopMetal1 inside that band, so the chip keeps the kit's spacing to those shapes
+and needs no further halo. Only pin connections enter the outline, and no chip
+wire crosses the block below TopMetal2. On TopMetal2 the chip may run between the
+straps, with the spacing given under Power.
 
 Scan and BIST ports
 -------------------
@@ -118,32 +233,173 @@ Port            Dir Width Function
 =============== === ===== ==========================================================
 
 The flops are mux-D scan flops. A chain holds at most 1,000 flops and never mixes
-the clocks.
+the clocks. Chains 0 to 31 run through the slices, eight to a slice, and the four
+slices are copies of one layout. The tables "Scan chains" and "BIST ports" are
+traced through the final netlists.
 
-======== ========= ======== ==================================================
-Chains   Level     Clock    Length
-======== ========= ======== ==================================================
-0 to 7   slice 0   ``clk``  922 flops each
-8 to 15  slice 1   ``clk``  922 flops each
-16 to 23 slice 2   ``clk``  922 flops each
-24 to 31 slice 3   ``clk``  922 flops each
-32 to 42 top       ``clk``  609 or 610 flops each
-43       top       ``pclk`` 101 flops
-======== ========= ======== ==================================================
+Generated tables
+----------------
 
-The lengths are those of the layouts of runs r06 and r07, written by the scan stage of the flow.
-The four slices are copies of one layout, so chains k, k+8, k+16 and k+24 have
-the same length.
+.. generated tables begin
 
-Power
------
+The tables below were generated by scripts/integration_tables.py from the hand-off netlists, the final DEF of ``maduraite_fe`` (die 3,343.68 x 2,230.20 um) and the clock insertion of ``make handoff-timing``. They are rewritten by ``make integration-tables``.
 
-The macro has one supply, VDD, and one ground, VSS, which also feed the SRAM
-arrays. It is fed on TopMetal2 straps that run horizontally across the die and
-end on the west and east edges. The macro's signals route up to TopMetal1 and
-TopMetal2 carries only power. The static drop from the strap ends to the slices'
-TopMetal1 pins stays within 1.5% of the supply, and the drop inside each slice
-within another 1.5%, so that the total stays within the specification's 3% per
-rail. TopMetal2 wires of the chip
-that run beside the straps keep 5 um of space where either is wider than 5 um and
-they run together for more than 50 um.
+Pins by edge
+~~~~~~~~~~~~
+
+Positions run along the edge from the die's origin, in um, and give the first and last pin of each port.
+
+===== =================== ==== ============== ======== ========
+Edge  Port                Pins Layers         From     To
+===== =================== ==== ============== ======== ========
+west  ``desc0_data``      128  Metal3, Metal5 131.04   284.76
+west  ``desc0_ready``     1    Metal3         144.48   144.48
+west  ``desc0_valid``     1    Metal3         147.00   147.00
+west  ``desc1_data``      128  Metal3, Metal5 592.20   745.92
+west  ``desc1_ready``     1    Metal3         605.64   605.64
+west  ``desc1_valid``     1    Metal3         608.16   608.16
+west  ``desc2_data``      128  Metal3, Metal5 1,431.36 1,585.08
+west  ``desc2_ready``     1    Metal3         1,444.80 1,444.80
+west  ``desc2_valid``     1    Metal3         1,447.32 1,447.32
+west  ``desc3_data``      128  Metal3, Metal5 1,892.52 2,046.24
+west  ``desc3_ready``     1    Metal3         1,905.96 1,905.96
+west  ``desc3_valid``     1    Metal3         1,908.48 1,908.48
+north ``apb_paddr``       12   Metal2, Metal4 3,075.36 3,153.12
+north ``apb_prdata``      32   Metal2, Metal4 3,077.28 3,092.64
+north ``apb_pready``      1    Metal2         3,093.60 3,093.60
+north ``apb_pslverr``     1    Metal4         3,093.60 3,093.60
+north ``apb_pwdata``      32   Metal2, Metal4 3,094.56 3,109.92
+north ``apb_irq``         1    Metal2         3,098.40 3,098.40
+north ``apb_pwrite``      1    Metal4         3,109.92 3,109.92
+north ``oam_ccm_mep``     6    Metal2, Metal4 3,110.88 3,112.80
+north ``oam_ccm_valid``   1    Metal2         3,113.76 3,113.76
+north ``oam_flush_ports`` 4    Metal2, Metal4 3,113.76 3,139.68
+north ``oam_raps_inst``   4    Metal2, Metal4 3,115.68 3,116.64
+north ``oam_raps_port``   2    Metal2, Metal4 3,117.60 3,117.60
+north ``oam_raps_ready``  1    Metal2         3,118.56 3,118.56
+north ``oam_raps_valid``  1    Metal4         3,118.56 3,118.56
+north ``pclk``            1    Metal2         3,121.44 3,121.44
+north ``presetn``         1    Metal4         3,121.44 3,121.44
+north ``rst_n``           1    Metal2         3,130.08 3,130.08
+north ``clk``             1    Metal2         3,144.48 3,144.48
+north ``oam_flush_valid`` 1    Metal2         3,145.44 3,145.44
+north ``apb_psel``        1    Metal2         3,156.96 3,156.96
+north ``apb_penable``     1    Metal2         3,157.92 3,157.92
+east  ``res0_data``       64   Metal3, Metal5 142.38   282.66
+east  ``res0_valid``      1    Metal3         193.62   193.62
+east  ``res0_ready``      1    Metal3         194.46   194.46
+east  ``res1_data``       64   Metal3, Metal5 534.66   767.34
+east  ``res1_ready``      1    Metal3         616.98   616.98
+east  ``res1_valid``      1    Metal3         617.82   617.82
+east  ``res2_data``       64   Metal3, Metal5 1,525.02 1,618.26
+east  ``res2_valid``      1    Metal3         1,573.74 1,573.74
+east  ``res2_ready``      1    Metal3         1,574.58 1,574.58
+east  ``res3_data``       64   Metal3, Metal5 1,903.86 2,039.94
+east  ``res3_valid``      1    Metal3         1,953.42 1,953.42
+east  ``res3_ready``      1    Metal3         1,954.26 1,954.26
+south ``mbist_done``      1    Metal2         3,075.36 3,075.36
+south ``mbist_en``        1    Metal4         3,075.36 3,075.36
+south ``mbist_fail``      5    Metal2, Metal4 3,076.32 3,078.24
+south ``scan_in``         44   Metal2, Metal4 3,078.24 3,340.32
+south ``scan_out``        44   Metal2, Metal4 3,093.60 3,141.60
+south ``test_mode``       1    Metal4         3,108.96 3,108.96
+south ``scan_en``         1    Metal2         3,144.48 3,144.48
+===== =================== ==== ============== ======== ========
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion is the clock arrival from the block's clock pin, driven by the constraints' driving cell, as the mean with the least and largest value, in ns. The slices' registers add the slice's own insertion to the arrival at its clock pin.
+
+======== ================= ====== =================== =================== ===================
+Clock    Sinks             Count  Slow                Typical             Fast
+======== ================= ====== =================== =================== ===================
+``clk``  top's registers   6,711  4.80 (3.93 to 5.10) 3.00 (2.44 to 3.15) 2.01 (1.62 to 2.12)
+``clk``  slice clock pins  4      1.62 (1.60 to 1.64) 1.03 (1.01 to 1.04) 0.70 (0.70 to 0.71)
+``clk``  slices' registers 29,520 4.40 (3.42 to 4.84) 2.76 (2.15 to 3.03) 1.88 (1.47 to 2.04)
+``pclk`` top's registers   101    1.48 (1.47 to 1.50) 0.90 (0.90 to 0.91) 0.59 (0.58 to 0.59)
+======== ================= ====== =================== =================== ===================
+
+Supply straps
+~~~~~~~~~~~~~
+
+Each strap runs from the west to the east edge and is fed at both ends. Sizes are in um, positions give the lower edge of the first strap and the upper edge of the last.
+
+======= ========= ====== ===== ===== ===== ========
+Net     Layer     Straps Width Pitch First Last
+======= ========= ====== ===== ===== ===== ========
+``VDD`` TopMetal2 37     10    60    24.78 2,194.78
+``VSS`` TopMetal2 37     10    60    8.78  2,178.78
+======= ========= ====== ===== ===== ===== ========
+
+Scan chains
+~~~~~~~~~~~
+
+=============== ================ ======== ===== ======= ================ =====================
+scan_in         scan_out         Clock    Flops Lockups Level            Where
+=============== ================ ======== ===== ======= ================ =====================
+``scan_in[0]``  ``scan_out[0]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 0
+``scan_in[1]``  ``scan_out[1]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 1
+``scan_in[2]``  ``scan_out[2]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 2
+``scan_in[3]``  ``scan_out[3]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 3
+``scan_in[4]``  ``scan_out[4]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 4
+``scan_in[5]``  ``scan_out[5]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 5
+``scan_in[6]``  ``scan_out[6]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 6
+``scan_in[7]``  ``scan_out[7]``  ``clk``  922   0       ``fe_slice``     ``u_slice0``, chain 7
+``scan_in[8]``  ``scan_out[8]``  ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 0
+``scan_in[9]``  ``scan_out[9]``  ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 1
+``scan_in[10]`` ``scan_out[10]`` ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 2
+``scan_in[11]`` ``scan_out[11]`` ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 3
+``scan_in[12]`` ``scan_out[12]`` ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 4
+``scan_in[13]`` ``scan_out[13]`` ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 5
+``scan_in[14]`` ``scan_out[14]`` ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 6
+``scan_in[15]`` ``scan_out[15]`` ``clk``  922   0       ``fe_slice``     ``u_slice1``, chain 7
+``scan_in[16]`` ``scan_out[16]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 0
+``scan_in[17]`` ``scan_out[17]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 1
+``scan_in[18]`` ``scan_out[18]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 2
+``scan_in[19]`` ``scan_out[19]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 3
+``scan_in[20]`` ``scan_out[20]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 4
+``scan_in[21]`` ``scan_out[21]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 5
+``scan_in[22]`` ``scan_out[22]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 6
+``scan_in[23]`` ``scan_out[23]`` ``clk``  922   0       ``fe_slice``     ``u_slice2``, chain 7
+``scan_in[24]`` ``scan_out[24]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 0
+``scan_in[25]`` ``scan_out[25]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 1
+``scan_in[26]`` ``scan_out[26]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 2
+``scan_in[27]`` ``scan_out[27]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 3
+``scan_in[28]`` ``scan_out[28]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 4
+``scan_in[29]`` ``scan_out[29]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 5
+``scan_in[30]`` ``scan_out[30]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 6
+``scan_in[31]`` ``scan_out[31]`` ``clk``  922   0       ``fe_slice``     ``u_slice3``, chain 7
+``scan_in[32]`` ``scan_out[32]`` ``clk``  609   0       ``maduraite_fe`` top
+``scan_in[33]`` ``scan_out[33]`` ``clk``  610   0       ``maduraite_fe`` top
+``scan_in[34]`` ``scan_out[34]`` ``clk``  609   0       ``maduraite_fe`` top
+``scan_in[35]`` ``scan_out[35]`` ``clk``  610   0       ``maduraite_fe`` top
+``scan_in[36]`` ``scan_out[36]`` ``clk``  610   0       ``maduraite_fe`` top
+``scan_in[37]`` ``scan_out[37]`` ``clk``  609   0       ``maduraite_fe`` top
+``scan_in[38]`` ``scan_out[38]`` ``clk``  610   0       ``maduraite_fe`` top
+``scan_in[39]`` ``scan_out[39]`` ``clk``  610   0       ``maduraite_fe`` top
+``scan_in[40]`` ``scan_out[40]`` ``clk``  609   0       ``maduraite_fe`` top
+``scan_in[41]`` ``scan_out[41]`` ``clk``  610   0       ``maduraite_fe`` top
+``scan_in[42]`` ``scan_out[42]`` ``clk``  610   0       ``maduraite_fe`` top
+``scan_in[43]`` ``scan_out[43]`` ``pclk`` 101   0       ``maduraite_fe`` top
+=============== ================ ======== ===== ======= ================ =====================
+
+BIST ports
+~~~~~~~~~~
+
+================= ====== ================ =======================================================================================
+Port              Dir    Level            Connects to
+================= ====== ================ =======================================================================================
+``mbist_done``    output ``maduraite_fe`` logic of pin mbist_done of u_slice0, u_slice1, u_slice2, u_slice3 and 1 register on clk
+``mbist_en``      input  ``maduraite_fe`` 1 register on clk; pin mbist_en of u_slice0, u_slice1, u_slice2, u_slice3
+``mbist_fail[4]`` output ``maduraite_fe`` register on clk
+``mbist_fail[3]`` output ``maduraite_fe`` pin mbist_fail of u_slice3
+``mbist_fail[2]`` output ``maduraite_fe`` pin mbist_fail of u_slice2
+``mbist_fail[1]`` output ``maduraite_fe`` pin mbist_fail of u_slice1
+``mbist_fail[0]`` output ``maduraite_fe`` pin mbist_fail of u_slice0
+``mbist_done``    output ``fe_slice``     register on clk
+``mbist_en``      input  ``fe_slice``     1 register on clk
+``mbist_fail``    output ``fe_slice``     register on clk
+================= ====== ================ =======================================================================================
+
+.. generated tables end
