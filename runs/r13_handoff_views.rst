@@ -72,14 +72,14 @@ those views are optimistic at slow, on the outputs below and by up to 0.18 ns on
 inputs. They are extracted with the kit's nominal rules at every corner, while sign-off and the
 hand-off take 1.12 times the capacitance at slow and 0.88 at fast:
 
-======= ================================ ==========================================
-Corner  Setup, slice outputs             Hold, slice outputs
-======= ================================ ==========================================
-slow    +0.14 to +0.30 ns (``desc_ready`` model pessimistic by 0.07 to 0.26 ns
-        +0.298, ``xreq`` +0.240)
-fast    model pessimistic by 0.06 to     +0.03 to +0.10 ns (``desc_ready`` +0.103,
-        0.12 ns                          ``mbist`` +0.079, ``res`` +0.027)
-======= ================================ ==========================================
+======= ========================================= ==========================================
+Corner  Setup, slice outputs                      Hold, slice outputs
+======= ========================================= ==========================================
+slow    +0.14 to +0.30 ns (``desc_ready`` +0.298, model pessimistic by 0.07 to 0.26 ns
+        ``xreq`` +0.240)
+fast    model pessimistic by 0.06 to 0.12 ns      +0.03 to +0.10 ns (``desc_ready`` +0.103,
+                                                  ``mbist`` +0.079, ``res`` +0.027)
+======= ========================================= ==========================================
 
 This is in the direction of the flat setup miss of record r09, on crossbar requests from the
 slices' ``xreq`` ports, which the top's own timing does not see. The cure is to write the views for
