@@ -13,7 +13,6 @@ set stage_input final.odb
 set handoff [info exists ::env(HANDOFF_DIR)]
 if {$handoff} {
   set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
-  rename set_driving_cell sdc_driving_cell
   proc set_driving_cell {args} {}
 }
 
