@@ -42,22 +42,27 @@ Cycle Place                        Step
 ===== ============================ =============================================
 0     slice, west end              ingress register
 1     slice, west end              CRC of both keys, request registers
-2     top, spine                   crossbar and VLAN request stages
-3     owning slice, east region    bank request queue
-4     owning slice, SRAM cluster   SRAM read, address sampled
-5     owning slice, SRAM cluster   read data captured beside the SRAM pins
-6     owning slice, SRAM cluster   way compare, answer register
-7     top, spine                   crossbar answer stage
-8     source slice, east region    reorder window written
-9     source slice, east region    result formed from the head entry
-10    top, east edge               output register, ``resN_valid`` asserted
+2     top, spine                   crossbar queues and VLAN queues written
+3     top, spine                   crossbar arbitration, request register
+4     owning slice, east region    bank request queue
+5     owning slice, SRAM cluster   SRAM read, address sampled
+6     owning slice, SRAM cluster   read data captured beside the SRAM pins
+7     owning slice, SRAM cluster   way compare, answer register
+8     top, spine                   crossbar answer stage
+9     source slice, east region    reorder window written
+10    source slice, east region    result formed from the head entry
+11    top, east edge               output register, ``resN_valid`` asserted
 ===== ============================ =============================================
 
-The VLAN lookup runs beside the FDB lookup (request stage at 2, SRAM read at 3,
-capture at 4, decision at 5, window at 7). The result is therefore valid at
-cycle 10, three cycles inside the bound of 13. The crossbar has exactly one
-register stage in each direction, so no ready signal crosses the die in one
-cycle. Both crossbar hops use credits.
+The VLAN lookup runs beside the FDB lookup (queue written at 2, arbitration at 3,
+SRAM address sampled at 4, data captured at 5, answer registered at 6, window
+written at 7), two cycles ahead of the DA answer. The result is therefore valid
+at cycle 11, two cycles inside the bound of 13. Every request from a slice pin is written into a
+queue at the top in its arrival cycle and is arbitrated only from the next
+cycle, so the wire from the farthest slice ends in a flop and not in an
+arbiter. The crossbar thus has two register stages on the request side and one
+on the answer side, and no ready signal crosses the die in one cycle. Both
+crossbar hops use credits.
 
 Units
 -----
@@ -69,12 +74,12 @@ ingress        slice   valid/ready input with a two-entry skid buffer
 hash           slice   two CRC-16 units, request formatting, credit counters
 bank           slice   four per-source queues, arbiter, read-modify-write
                        pipeline, background engine, four way SRAMs
-reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (32)
+reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (16)
 result         slice   64-bit result, learn-write issue
 slice MBIST    slice   March C- controller for the four way SRAMs
 FDB link       slice   receiving end of the serial FDB management link
 crossbar       top     two-entry queue per source and bank, round-robin
-                       arbiter per bank, answer stages
+                       arbiter and request register per bank, answer stages
 VLAN stage     top     arbiter per VLAN SRAM, lane select, blocking map, epoch
 control        top     APB slave, clock crossing, registers, counters,
                        interrupt, ring state, protection, flush controller,
@@ -87,8 +92,8 @@ top MBIST      top     March C- controller for the VLAN and MEP SRAMs
 
 Each slice learns its port number from ``slice_id``, which is tied at the top.
 ``REORDER_DEPTH`` is set in the package and never overridden at instantiation.
-The specification allows a depth of 8 to 40, and the depth is chosen from the
-cell count of the first synthesis.
+The specification allows a depth of 8 to 40. The depth and the queue sizes are
+derived under Bank scheduling.
 
 Memories
 --------
@@ -194,9 +199,13 @@ With random addresses each bank sees a quarter of the DA and SA lookups. With
 one hot destination, the usual upstream pattern on an access ring, all four
 ports send to one gateway, so the gateway's bank sees every DA lookup, 0.4 a
 cycle, all of one bucket. They are answered from the copy, which only DA lookups
-refill, so none of them reads the SRAM once the copy holds the gateway bucket,
-and copy hits also issue beside the sweep's steps. The table's 120 DA reads are
-therefore a bound that the hot case does not reach. Without
+refill, so none of them reads the SRAM once the copy holds the gateway bucket.
+The table's 120 DA reads are therefore a bound that the hot case does not reach.
+A copy hit still takes the bank's issue slot in its cycle, so with one hot
+destination the sweep falls behind and then ends on its pace rather than ahead
+of it. The hot run ends in 1,161 to 1,183 cycles over five seeds (924 to 946
+with random addresses), which leaves about 70 cycles to the bound of 1,250, not
+the 208 idle port cycles that the table alone would suggest. Without
 the copy the hot bank would need 840 port cycles for requests and 1,352 in all,
 more than the 1,200 available, and every parser would be back-pressured during a
 flush.
@@ -209,6 +218,58 @@ sees every flush end within 1,250 cycles, because the engine takes priority when
 it falls behind its pace, but the parsers may then be back-pressured below one
 descriptor per 10 cycles. The testbench measures both patterns (workload and hot
 runs).
+
+Queue and window sizes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every queue between a slice and the top is written only against a credit, and a
+credit loop of R cycles with D entries carries D/R requests a cycle. At the rated
+load a slice asks one bank for at most 0.3 requests a cycle (a DA lookup, an SA
+lookup and a learn write for each descriptor, all of one bank) and one VLAN SRAM
+for at most 0.1. All three request loops take 4 cycles from the use of a credit
+to its reuse, because each request is registered at the top before it is
+arbitrated and each returned credit is registered before it is counted. The
+queues are rings with power-of-two depths, so 2 is their smallest depth.
+
+The reorder window holds an entry from acceptance until its result leaves. At one
+descriptor per 10 cycles, a window of D entries back-pressures the parser only
+when a descriptor stays longer than about 10 x D cycles. Without contention an
+entry is freed within the 11 cycles of the latency. During a flush, lookups that miss the shared-read copy
+wait in the bank queues while the sweep is behind its pace, and their entries
+wait with them. The longest stay measured in the flush runs is 34 cycles (hot
+destination), so 16 entries leave a margin of almost five, and 8 entries, which
+allow 80 cycles, a margin of about two. A window fills at any depth when the
+queue manager holds ``resN_ready`` low or the parser sends faster than the rated
+load, and the parser is then back-pressured as intended.
+
+The peaks below are the largest occupancies over all testbench runs at the chosen
+sizes, with the run that reached them. Only the window and the bank queues were
+made smaller. The peak in a flush is given where it differs.
+
+================= ====== ====== =============================================== ========= ===================
+Structure         Before Depth  Reason                                          Peak      Run
+================= ====== ====== =============================================== ========= ===================
+reorder window    32     16     160 cycles of stay at the rated load against    16, 4 in  stall, hot
+                                the 34 measured in a flush                      a flush
+ingress skid      2      2      ``descN_ready`` is registered, so a second      2, 1 in   workload
+                                entry takes the descriptor of the cycle in      a flush
+                                which it falls
+crossbar queue,   2      2      0.5 requests a cycle against 0.3, and the DA    2         hot (full 72 cycles
+per source and                  and SA lookups of one descriptor can leave                behind the hot
+bank                            back to back for one bank                                 bank's credits)
+bank queue,       4      2      0.5 requests a cycle against 0.3; the bank      2         hot, workload
+per source                      port serves one request a cycle for all four
+                                sources
+VLAN queue, per   2      2      0.5 requests a cycle against 0.1                2, 1 in   workload (pool load)
+source and SRAM                                                                 a flush
+output stage      2      2      ``resN_ready`` arrives late, so the stage's     2         flush_join, stall
+                                input ready is registered and one skid entry
+                                holds the result of the cycle in which it falls
+================= ====== ====== =============================================== ========= ===================
+
+With two bank-queue entries one source alone can use at most half of a bank's
+port cycles, which is above the rated load. ``TAG_W`` follows from
+``REORDER_DEPTH`` in the package, so every tag port is 4 bits wide.
 
 Protection
 ----------
@@ -340,6 +401,102 @@ end on its own ports and reach their own top-level pins. The top has eleven
 ``clk`` chains and one ``pclk`` chain. All scan and MBIST pins are on the south
 edge.
 
+Port budgets
+------------
+
+The top's ports keep the specification's budgets. Every port of the slice has a
+budget of its own, which splits the cycle between the slice and the top by the
+registers at the two ends of the port and the top's wire between them. Budgets
+count from the mean clock arrival at each level's registers, as sign-off
+measures them.
+
+Every spine output of the slice leaves straight from a register, and the top
+registers the crossbar requests before it arbitrates them. The slice therefore
+keeps 1.3 ns of an output: clock-to-output of a scan flop (0.4 ns at slow,
+derated), the pin buffer into 30 fF (0.25 ns), its wire (0.15 ns), the setup
+uncertainty (0.19 ns) and 0.3 ns for a port register clocked after the slice's
+mean. The top takes the other 5.1 ns. For an input, the top takes the skew
+between the levels (0.3 ns), its register's clock-to-output (0.4 ns) and its wire
+to the far pin, rounded up to 0.1 ns, and the slice keeps the rest.
+
+The wire lengths are those of a die of about 3,000 x 2,000 um, with four slice
+stripes of about 2,740 x 425 um from the south, a band of about 300 um between
+slices 1 and 2, and a spine of 250 to 300 um east of the slices. The far pin of
+slice 0 or 3 lies about 1,000 um from the middle of the band and about 130 um from
+the middle of the spine, taken as 1.25 mm with the router's detours. The top's
+repeated wire is taken at 0.6 ns a millimetre, the fastest tenth of the long
+crossbar, VLAN and control nets into the slices in the routed top of run r07
+(slow corner, 5% OCV). The median of those nets was 0.81 ns a millimetre, where
+repair had left slack.
+
+=================== =========================== ============== ======== ===========
+Slice ports         Register at the top          Top wire       Input    Output
+                                                                delay    delay
+=================== =========================== ============== ======== ===========
+``desc_*``          parser, through the port     port buffer    3.1      3.1
+                    buffer column                column
+``res_*``           output stage beside the      0.5 mm         1.0      5.1
+                    slice
+``xreq_*``          crossbar source register     1.25 mm        1.5      5.1
+``xrsp_*``          crossbar answer stage        1.25 mm        1.5
+``breq_*``          crossbar bank register       1.25 mm        1.5      5.1
+``brsp_*``          crossbar answer stage        1.25 mm                 5.1
+``vreq_*``          VLAN request queue           1.25 mm        1.5      5.1
+``vrsp_*``          VLAN answer register at the  2.2 mm         2.0
+                    east end of the SRAM rows
+``ctl_*``           control block at the band    1.25 mm        1.5      5.1
+``rst_n``           retiming flop and test       up to 1 mm     1.6
+                    bypass
+``scan_*``,         tester at the foot of the    2.2 mm         T/4      T/4
+``mbist_*``         spine                                       + 1.8    + 2.0
+=================== =========================== ============== ======== ===========
+
+Delays are in ns and T is the period of the mode. The descriptors take the
+parsers' 2.6 ns, 0.2 ns for the port buffer and its column, and the skew between
+the levels. ``res_ready`` comes from the output stage's skid register 0.5 mm away
+(0.3 + 0.4 + 0.3 ns). The band's inputs take 0.3 + 0.4 + 0.75 ns, and the VLAN
+answers 0.3 + 0.4 + 1.32 ns. ``rst_n`` adds the bypass multiplexer (0.25 ns) to a
+retiming flop within 1 mm. The test ports add the port buffer (0.2 ns), 2.2 mm
+of wire from slice 3 to the south edge (1.32 ns) and the skew to the tester's
+quarter of the period, and the outputs add the AND of the memory test results
+(0.2 ns). ``slice_id`` is tied at the top and is timed with the band's inputs.
+
+The longest need of the top on a slice output is a crossbar request from slice 0
+or 3 to a source register beside the far bank, about 2.1 mm: 0.3 ns of skew,
+1.26 ns of wire, 0.37 ns of setup and 0.19 ns of uncertainty, 2.1 ns in all,
+well within its 5.1 ns. The output stage needs 1.4 ns, including its
+multiplexer.
+
+Hold
+~~~~
+
+Every port of the slice has a minimum input and output delay of -0.3 ns, the
+skew between the levels. The flat timing of run r09 found the top's tree at its
+output stages 0.3 ns later than the slice's views assumed at slow, and 0.2 ns
+later at fast. The top's ports keep the specification's minimum of 0 ns.
+
+Loads and drivers
+~~~~~~~~~~~~~~~~~
+
+Each slice output is loaded with 30 fF, the first cell of the top within about
+100 um of the pin (an input of 2 to 8 fF and about 0.2 fF a micron of wire). In
+run r07 the slice outputs saw a median of 29 fF at the top, and the top buffers
+the longer ones nearer the pin. ``desc_ready`` is loaded with 10 fF, its port
+buffer in the column and the column's wire.
+
+Each slice input is driven by ``sg13g2_buf_4``. For the descriptors this is the
+top's port buffer. On the spine it stands for the top's last cell before the pin,
+which in run r07 ranged from ``sg13g2_buf_1`` and a register's own output to
+``sg13g2_inv_8``. The top times the real cells, so the weaker ones are covered
+there. The slice's ``clk`` is driven by ``sg13g2_buf_8``, the size of the last
+stages of the top's tree.
+
+The top's inputs are driven by ``sg13g2_buf_4`` and its clocks by
+``sg13g2_buf_8``, standing for the output cells of the parsers, the queue
+manager, the OAM neighbor, the APB master and the tester at the die's edge. Its
+outputs are loaded with 10 fF, the input flop or buffer of the receiving block at
+the edge.
+
 Floorplan
 ---------
 
@@ -390,7 +547,10 @@ Area and utilization
 
 Utilization is standard-cell area over the core area less the footprints of the
 macros and partitions with their halos, measured after scan insertion at the
-floorplan. The areas below are those of the current RTL and layouts (runs r05 and r06).
+floorplan. The areas below are those of the RTL with a 32-entry window and its
+layouts (runs r05 and r06). With 16 entries and two-entry bank queues, synthesis
+gives 16,055 slice cells (4,771 registers) against 23,757 (7,376), and 19,055 top
+cells against 20,212.
 
 ================ ======= ========== ========== ========================= ===========
 Level            Cells   Cell area  Macro area Region                    Utilization

@@ -10,7 +10,9 @@ set dont_use {
 }
 
 # floorplan
-# The strip between the SRAM rows needs at least the keep-outs and two rows of capture flops on each side.
+# About 750 nets run along the strip between the SRAM rows to the VLAN read-data capture and lane select.
+# A strip of 68 um routed in a die of 6.08 mm2, but in one of 5.72 mm2 it left gcell edges short of free
+# tracks at the strip's east end and detailed routing did not converge. A strip of 80 um routed clean.
 # Beside slice 2, the placed top has about 970 nets whose pins lie on both sides of a line across the spine:
 # those of two slices, the answers that all four share, the crossbar's requests between the halves and the
 # test chains that run to the foot of the spine. Detailed routing has closed with up to about 3.6 such nets
@@ -21,8 +23,9 @@ set max_die_area 7.0e6
 set core_margin_x 0.96
 set macro_halo 4.0
 set macro_gap 4.0
-set min_strip 24.0
+set min_strip 80.0
 set spine_width 268.0
+set port_buffer_column 0.0
 
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
@@ -46,6 +49,11 @@ set sram_strap_width 2.0
 # offset from the pin edge, pitch and count
 set sram_edge_straps {2.0 12.0 3}
 set sram_array_straps {52.0 24.0 3}
+
+# parasitics
+# The kit's extraction rules are nominal, and sign-off reads 1.12 times their capacitance at the slow corner
+# and 0.88 times at the fast one, so estimates and extraction are scaled alike.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # placement
 set place_density 0.66
