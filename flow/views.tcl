@@ -8,17 +8,19 @@ set stage_input final.odb
 
 # hand-off views
 # Where HANDOFF_DIR is given, the views go there, with the corner's SPEF, and each corner is extracted with
-# sign-off's factor on the kit's capacitance. Port drivers are dropped from any SDC, since a driver on the clock
-# port would count into every arc of the model.
+# the level's factor on the kit's capacitance, as sign-off extracts. Port drivers are dropped from any SDC,
+# since a driver on the clock port would count into every arc of the model.
 set handoff [info exists ::env(HANDOFF_DIR)]
 if {$handoff} {
-  set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
   proc set_driving_cell {args} {}
 }
 
 source flow/load.tcl
 
 if {$handoff} {
+  if {![info exists capacitance_scale]} {
+    error "views: $level sets no capacitance_scale, so its hand-off parasitics would be nominal"
+  }
   set views $::env(HANDOFF_DIR)
   file mkdir $views
   extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
