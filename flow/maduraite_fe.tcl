@@ -10,8 +10,9 @@ set dont_use {
 }
 
 # floorplan
-# About 820 nets run along the strip between the SRAM rows to the VLAN read-data capture and lane select. A
-# strip of 30 um offered 392 tracks and failed global routing, and one of 68 um routed clean, hence 68 um.
+# About 750 nets run along the strip between the SRAM rows to the VLAN read-data capture and lane select.
+# A strip of 68 um routed in a die of 6.08 mm2, but in one of 5.72 mm2 it left gcell edges short of free
+# tracks at the strip's east end and detailed routing did not converge. A strip of 80 um routed clean.
 # Beside slice 2, the placed top has about 970 nets whose pins lie on both sides of a line across the spine:
 # those of two slices, the answers that all four share, the crossbar's requests between the halves and the
 # test chains that run to the foot of the spine. Detailed routing has closed with up to about 3.6 such nets
@@ -22,7 +23,7 @@ set max_die_area 7.0e6
 set core_margin_x 0.96
 set macro_halo 4.0
 set macro_gap 4.0
-set min_strip 68.0
+set min_strip 80.0
 set spine_width 268.0
 # The descriptor port buffers stand between the west edge and the slices, five to a row: the slices' keep-out
 # (4 um), five sg13g2_buf_4 (19.2 um) and two antenna diodes (2.88 um) that routing adds at the slice pins.
@@ -62,10 +63,27 @@ set port_buffer_master sg13g2_buf_4
 set port_buffers_per_row 5
 
 # clock tree
+# The trunk buffers stand at most clock_trunk_reach apart on doubled Metal4 and Metal5. Below the taps the
+# builder makes leaves of at most eight sinks, the library's fanout limit.
+set clock_gate_cells {sg13g2_slgcp_1}
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_reach 1600
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_width {Metal4:Metal5 *2}
+set clock_trunk_spacing {Metal4:Metal5 *2}
+set clock_gate_span 400
+set clock_pin_offset 6.0
 set sram_clock_advance 0.25
 set cts_cluster_size 8
-set cts_buffer_distance 160
+set cts_gated_root_cell sg13g2_buf_4
+# buf_1 is left out: as a balancing cell it drove whole leaves at 0.24 ns of slew
+set cts_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_sink_slew 0.2
+set cts_max_skew 0.15
+set cts_tap_delay_cell sg13g2_buf_16
+set cts_tap_delay_limit 8
+set cts_tap_tolerance 0.05
+set cts_shared_delay_step 0.12
 set sram_hold_margin 0.1
 
 # routing

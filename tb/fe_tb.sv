@@ -544,6 +544,28 @@ module fe_tb;
     fail($sformatf("flush still busy at cycle %0d, STATUS %h", cycle, value));
   endtask
 
+  // A sweep reads each of the 256 buckets through the single port, so no flush can end sooner
+  // after its request or join. Once idle, flush_busy stays low while nothing new is requested.
+  task automatic wait_sweep_end(input longint joined, input longint limit, output longint idle_at);
+    logic [31:0] value;
+    wait_flush_idle(limit, idle_at);
+    if (idle_at < 0) return;
+    if (idle_at < joined + 256) fail($sformatf("flush requested at cycle %0d reported idle at %0d, before a sweep of 256 buckets", joined, idle_at));
+    for (int n = 0; n < 3; n++) begin
+      status(value);
+      if (value[2]) fail($sformatf("flush_busy rose again at cycle %0d with no new request, STATUS %h", cycle, value));
+    end
+  endtask
+
+  // with no flush requested and aging disabled, traffic alone never shows a sweep
+  task automatic expect_no_sweep(input longint end_cycle);
+    logic [31:0] value;
+    while (cycle < end_cycle) begin
+      status(value);
+      if (value[3:2] != 2'b00) fail($sformatf("STATUS %h shows a sweep under traffic with no flush or aging", value));
+    end
+  endtask
+
   task automatic wait_clear_done();
     logic [31:0] value;
     longint limit;
@@ -709,7 +731,7 @@ module fe_tb;
     flush_request = 4'hF;
     cycles(2);
     requested = flush_request_cycle;
-    wait_flush_idle(requested + 4000, idle_at);
+    wait_sweep_end(requested, requested + 4000, idle_at);
     measure_stalls = 0;
     flush_cycles = idle_at - requested;
     flush_stalls = stalls;
@@ -979,7 +1001,10 @@ module fe_tb;
     if (done_at - start > 6000) fail($sformatf("MBIST took %0d cycles", done_at - start));
     cycles(4);
     if (mbist_fail != expected) fail($sformatf("mbist_fail = %b, expected %b", mbist_fail, expected));
-    if (faulty) return;
+    if (faulty) begin
+      coupled_cell_in_each_way(expected);
+      return;
+    end
     apb_expect(REG_STATUS, 32'h40, 32'h40);
 
     // leaving the test through a core reset clears what it left behind
@@ -1007,6 +1032,28 @@ module fe_tb;
     wait_quiet();
     sample_buckets(1);
     check_counters();
+  endtask
+
+  // Further tests after a core reset, each with a coupled cell in one way of every slice, which
+  // only the solid background finds. Each way has its own write enable, so each takes a turn.
+  task automatic coupled_cell_in_each_way(input logic [4:0] faulty);
+    longint start;
+    for (int way = 0; way < 4; way++) begin
+      mbist_en = 1'b0;
+      cycles(3);
+      core_reset_pulse();
+      cycles(4);
+      wait_clear_done();
+      if (mbist_done || mbist_fail != '0) fail($sformatf("MBIST outputs not cleared by reset: done %b fail %b", mbist_done, mbist_fail));
+      fe_sram_faults::coupled_ways = 4'b0001 << way;
+      mbist_en = 1'b1;
+      start = cycle;
+      while (!mbist_done && cycle < start + 12000) cycles(1);
+      if (!mbist_done) fail($sformatf("mbist_done never rose with coupled cells in way %0d", way));
+      cycles(4);
+      if (mbist_fail != (faulty | 5'b01111)) fail($sformatf("mbist_fail = %b with a coupled cell in way %0d of every slice", mbist_fail, way));
+    end
+    fe_sram_faults::coupled_ways = '0;
   endtask
 
   // each slash-separated alternative fails its slice's controller, or the top's when it names no slice
@@ -1124,7 +1171,7 @@ module fe_tb;
     learn_pool();
     for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
     background = 1;
-    cycles(300);
+    expect_no_sweep(cycle + 300);
 
     // mid-traffic, off both clock edges
     offset = (random_below(1000) + 1) * clk_period / 1001.0;
@@ -1142,7 +1189,7 @@ module fe_tb;
     first_access_after_core_reset();
     core_reset_checks();
     background = 1;
-    cycles(600);
+    expect_no_sweep(cycle + 600);
     background = 0;
     wait_quiet();
     check_counters();
@@ -1587,7 +1634,7 @@ module fe_tb;
     requested[2] = cycle;
     void'(model.flush(4'b0100, cycle));
     apb_write(REG_FLUSH, 32'h4);
-    wait_flush_idle(requested[2] + FLUSH_BOUND, idle_at);
+    wait_sweep_end(requested[2], requested[2] + FLUSH_BOUND, idle_at);
     wait_quiet();
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
 
@@ -1617,7 +1664,7 @@ module fe_tb;
     flush_request = 4'b0100;
     cycles(2);
     requested[0] = flush_request_cycle;
-    wait_flush_idle(requested[0] + FLUSH_BOUND, idle_at);
+    wait_sweep_end(requested[0], requested[0] + FLUSH_BOUND, idle_at);
     wait_quiet();
     while (cycle < requested[0] + FLUSH_BOUND) cycles(1);
     for (int i = 0; i < 60; i++) offer(i % 3, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd10), 0);
@@ -1792,6 +1839,27 @@ module fe_tb;
       for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, mac, 12'd20), 0);
     end
     wait_quiet();
+
+    // every port asks the same VLAN memory for every descriptor, which round robin shares evenly
+    begin
+      longint start_count[4];
+      longint fewest;
+      longint most;
+      res_ready_percent = 100;
+      for (int p = 0; p < 4; p++) for (int n = 0; n < 150; n++) offer(p, make_desc(BROADCAST, BROADCAST, 12'd30), 0);
+      cycles(40);
+      foreach (start_count[p]) start_count[p] = accepted_count[p];
+      cycles(200);
+      fewest = accepted_count[0] - start_count[0];
+      most = fewest;
+      for (int p = 1; p < 4; p++) begin
+        if (accepted_count[p] - start_count[p] < fewest) fewest = accepted_count[p] - start_count[p];
+        if (accepted_count[p] - start_count[p] > most) most = accepted_count[p] - start_count[p];
+      end
+      $display("VLAN memory shared by four ports: %0d to %0d descriptors each in 200 cycles", fewest, most);
+      if (2 * fewest < most) fail($sformatf("VLAN memory shared unevenly: %0d to %0d descriptors a port in 200 cycles", fewest, most));
+      wait_quiet();
+    end
 
     // With the queue manager stopped, the output register, the skid entry and the slice's
     // result register hold one result each and a fourth waits in the window. All four must
