@@ -7,7 +7,8 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build/final_power.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The report is taken at the slow corner with its own capacitance, as sign-off reads it.
+extract_parasitics -ext_model_file [dict get $extraction_rules slow]
 write_spef $build/final.spef
 read_spef $build/final.spef
 write_sdc $build/final.sdc

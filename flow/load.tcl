@@ -75,6 +75,11 @@ if {[info exists capacitance_scale]} {
         {*}"$head[expr {$value * $scale}]$tail -corner $corner"
       }
     }
+    # The platform's wire values give the cuts of Metal1 to Metal5 2 ohm, where the technology LEF and
+    # sign-off give 20, so the cuts take the LEF's values.
+    foreach {via resistance} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+      set_layer_rc -via $via -resistance [expr {$resistance / 1000.0}] -corner $corner
+    }
     set rules_in [open $platform/rcx_patterns.rules]
     set rules_out [open $build/rcx_$corner.rules w]
     set table {}

@@ -44,6 +44,9 @@ puts "read-data capture flops fixed: $captured"
 global_placement -timing_driven -routability_driven -density $place_density
 
 # port buffers
+if {[info exists port_buffers_per_row]} {
+  source flow/port_buffers.tcl
+}
 if {[info exists port_buffer_cell]} {
   set_opt_config -keep_port_buffers 1
   buffer_ports -buffer_cell $port_buffer_cell
