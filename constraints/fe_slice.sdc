@@ -47,10 +47,10 @@ set_output_delay {*}$outside -max 3.1 [get_ports desc_ready]
 set_output_delay {*}$outside -min [expr {-$level_skew}] [get_ports desc_ready]
 
 # spine outputs
-# Every spine output leaves from a register, so the slice keeps 1.3 ns for clock-to-output, the pin buffer
-# and its own skew, and the top takes the rest.
+# Every spine output leaves from a register. The slice keeps 2.0 ns, so that the hold delay that the -0.3 ns
+# minimum needs at the fast corner fits beside the slow path, and the top takes the rest.
 set spine_outputs [get_ports {res_* xreq_* breq_* brsp_* vreq_* ctl_*} -filter "direction == output"]
-set_output_delay {*}$outside -max 5.1 $spine_outputs
+set_output_delay {*}$outside -max 4.4 $spine_outputs
 set_output_delay {*}$outside -min [expr {-$level_skew}] $spine_outputs
 
 # spine inputs

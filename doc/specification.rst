@@ -411,11 +411,14 @@ count from the mean clock arrival at each level's registers, as sign-off
 measures them.
 
 Every spine output of the slice leaves straight from a register, and the top
-registers the crossbar requests before it arbitrates them. The slice therefore
-keeps 1.3 ns of an output: clock-to-output of a scan flop (0.4 ns at slow,
+registers the crossbar requests before it arbitrates them. An output path then
+needs 1.3 ns in the slice: clock-to-output of a scan flop (0.4 ns at slow,
 derated), the pin buffer into 30 fF (0.25 ns), its wire (0.15 ns), the setup
 uncertainty (0.19 ns) and 0.3 ns for a port register clocked after the slice's
-mean. The top takes the other 5.1 ns. For an input, the top takes the skew
+mean. The minimum of -0.3 ns (see Hold below) asks the same path for at least
+0.35 ns at the fast corner, where cells are about 2.3 times faster, so the hold
+delay that it needs costs up to 0.7 ns at slow. The slice therefore keeps 2.0 ns
+of an output, and the top takes the other 4.4 ns. For an input, the top takes the skew
 between the levels (0.3 ns), its register's clock-to-output (0.4 ns) and its wire
 to the far pin, rounded up to 0.1 ns, and the slice keeps the rest.
 
@@ -434,16 +437,16 @@ Slice ports         Register at the top          Top wire       Input    Output
 =================== =========================== ============== ======== ===========
 ``desc_*``          parser, through the port     port buffer    3.1      3.1
                     buffer column                column
-``res_*``           output stage beside the      0.5 mm         1.2      5.1
+``res_*``           output stage beside the      0.5 mm         1.2      4.4
                     slice
-``xreq_*``          crossbar source register     1.25 mm        1.8      5.1
+``xreq_*``          crossbar source register     1.25 mm        1.8      4.4
 ``xrsp_*``          crossbar answer stage        1.25 mm        1.8
-``breq_*``          crossbar bank register       1.25 mm        1.8      5.1
-``brsp_*``          crossbar answer stage        1.25 mm                 5.1
-``vreq_*``          VLAN request queue           1.25 mm        1.8      5.1
+``breq_*``          crossbar bank register       1.25 mm        1.8      4.4
+``brsp_*``          crossbar answer stage        1.25 mm                 4.4
+``vreq_*``          VLAN request queue           1.25 mm        1.8      4.4
 ``vrsp_*``          VLAN answer register at the  2.2 mm         2.5
                     east end of the SRAM rows
-``ctl_*``           control block at the band    1.25 mm        1.8      5.1
+``ctl_*``           control block at the band    1.25 mm        1.8      4.4
 ``rst_n``           retiming flop and test       up to 1 mm     1.8
                     bypass
 ``scan_*``,         tester at the foot of the    2.2 mm         T/4      T/4
@@ -463,7 +466,7 @@ results (0.2 ns). ``slice_id`` is tied at the top and is timed with the band's i
 The longest need of the top on a slice output is a crossbar request from slice 0
 or 3 to a source register beside the far bank, about 2.1 mm: 0.3 ns of skew,
 1.7 ns of wire, 0.37 ns of setup and 0.19 ns of uncertainty, 2.6 ns in all,
-well within its 5.1 ns. The output stage needs 1.6 ns, including its
+well within its 4.4 ns. The output stage needs 1.6 ns, including its
 multiplexer.
 
 Hold

@@ -68,7 +68,7 @@ input_ns = [-0.3, 2.5]
 [[timing.port]]
 name = ["slice_id*", "res_*", "xreq_*", "xrsp_*", "breq_*", "brsp_*", "vreq_*", "ctl_*"]
 input_ns = [-0.3, 1.8]
-output_ns = [-0.3, 5.1]
+output_ns = [-0.3, 4.4]
 load_ff = 30
 
 [[timing.port]]
