@@ -1694,7 +1694,34 @@ module fe_tb;
     wait_quiet();
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
     late_learn_across_four_flushes();
+    learns_right_after_flush_requests();
     check_counters();
+  endtask
+
+  // A flush request is issued in the cycle after it arrives when nothing holds it, so stations
+  // sent right after it carry the new epoch and are learned. Requests 73 cycles apart meet
+  // every phase of the eight-cycle spacing between issues. Bank 1 sees no other learn meanwhile.
+  task automatic learns_right_after_flush_requests();
+    logic [31:0] discarded[2];
+    logic [9:0] slot;
+    longint next;
+    apb_read(REG_CNT + 12'h20 + 12'h14, discarded[0]);
+    slot = 10'h100;
+    next = cycle + 20;
+    for (int n = 0; n < 8; n++) begin
+      while (cycle < next) cycles(1);
+      flush_request = 4'b1000;
+      cycles(2);
+      for (int k = 0; k < 4; k++) begin
+        while (!slot_empty(slot)) slot = slot + 10'd1;
+        offer(0, make_desc(BROADCAST, mac_in_slot(12'd10, slot), 12'd10), 0);
+        slot = slot + 10'd1;
+      end
+      next = next + 73;
+    end
+    wait_quiet();
+    apb_read(REG_CNT + 12'h20 + 12'h14, discarded[1]);
+    if (discarded[1] != discarded[0]) fail($sformatf("%0d learns sent right after flush requests were discarded", discarded[1] - discarded[0]));
   endtask
 
   // A learn read before three flushes of its port is held in the window by the queue manager.
