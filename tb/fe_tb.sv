@@ -842,6 +842,7 @@ module fe_tb;
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_latency > 13) fail($sformatf("uncontended latency %0d cycles", worst_latency));
     if (worst_latency < 3) fail($sformatf("latency of %0d cycles is not believable", worst_latency));
+    lookups_beside_a_learn();
 
     // station moves, refreshes and a static source
     mac = traffic.pool[8].mac;
@@ -853,6 +854,33 @@ module fe_tb;
     wait_quiet();
     full_buckets();
     check_counters();
+  endtask
+
+  // A group DA leaves the SA lookup alone on the way to the result. It meets a learn write of
+  // another bucket of bank 0 at every offset and may lose one cycle, to the learn in the
+  // crossbar or to its write, since a read waits for a modify step of its own bucket only.
+  task automatic lookups_beside_a_learn();
+    logic [9:0] slot;
+    logic [47:0] station[2];
+    longint alone;
+    slot = 10'h080;
+    worst_latency = 0;
+    for (int offset = -1; offset < 20; offset++) begin
+      for (int i = 0; i < 2; i++) begin
+        while (!slot_empty(slot)) slot = slot + 10'd1;
+        station[i] = mac_in_slot(12'd10, slot);
+        slot = slot + 10'd1;
+      end
+      if (offset >= 0) offer(1, make_desc(BROADCAST, station[0], 12'd10), cycle + 2);
+      offer(2, make_desc(BROADCAST, station[1], 12'd10), cycle + 2 + offset);
+      wait_quiet_short();
+      if (offset < 0) begin
+        alone = worst_latency;
+        worst_latency = 0;
+      end
+    end
+    if (worst_latency > alone + 1)
+      fail($sformatf("a lookup beside a learn write of another bucket took %0d cycles, %0d alone", worst_latency, alone));
   endtask
 
   function automatic logic [47:0] mac_in_slot(logic [11:0] vid, logic [9:0] slot);
