@@ -842,6 +842,7 @@ module fe_tb;
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_latency > 13) fail($sformatf("uncontended latency %0d cycles", worst_latency));
     if (worst_latency < 3) fail($sformatf("latency of %0d cycles is not believable", worst_latency));
+    lookups_beside_a_learn();
 
     // station moves, refreshes and a static source
     mac = traffic.pool[8].mac;
@@ -853,6 +854,33 @@ module fe_tb;
     wait_quiet();
     full_buckets();
     check_counters();
+  endtask
+
+  // A group DA leaves the SA lookup alone on the way to the result. It meets a learn write of
+  // another bucket of bank 0 at every offset and may lose one cycle, to the learn in the
+  // crossbar or to its write, since a read waits for a modify step of its own bucket only.
+  task automatic lookups_beside_a_learn();
+    logic [9:0] slot;
+    logic [47:0] station[2];
+    longint alone;
+    slot = 10'h080;
+    worst_latency = 0;
+    for (int offset = -1; offset < 20; offset++) begin
+      for (int i = 0; i < 2; i++) begin
+        while (!slot_empty(slot)) slot = slot + 10'd1;
+        station[i] = mac_in_slot(12'd10, slot);
+        slot = slot + 10'd1;
+      end
+      if (offset >= 0) offer(1, make_desc(BROADCAST, station[0], 12'd10), cycle + 2);
+      offer(2, make_desc(BROADCAST, station[1], 12'd10), cycle + 2 + offset);
+      wait_quiet_short();
+      if (offset < 0) begin
+        alone = worst_latency;
+        worst_latency = 0;
+      end
+    end
+    if (worst_latency > alone + 1)
+      fail($sformatf("a lookup beside a learn write of another bucket took %0d cycles, %0d alone", worst_latency, alone));
   endtask
 
   function automatic logic [47:0] mac_in_slot(logic [11:0] vid, logic [9:0] slot);
@@ -1694,7 +1722,34 @@ module fe_tb;
     wait_quiet();
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
     late_learn_across_four_flushes();
+    learns_right_after_flush_requests();
     check_counters();
+  endtask
+
+  // A flush request is issued in the cycle after it arrives when nothing holds it, so stations
+  // sent right after it carry the new epoch and are learned. Requests 73 cycles apart meet
+  // every phase of the eight-cycle spacing between issues. Bank 1 sees no other learn meanwhile.
+  task automatic learns_right_after_flush_requests();
+    logic [31:0] discarded[2];
+    logic [9:0] slot;
+    longint next;
+    apb_read(REG_CNT + 12'h20 + 12'h14, discarded[0]);
+    slot = 10'h100;
+    next = cycle + 20;
+    for (int n = 0; n < 8; n++) begin
+      while (cycle < next) cycles(1);
+      flush_request = 4'b1000;
+      cycles(2);
+      for (int k = 0; k < 4; k++) begin
+        while (!slot_empty(slot)) slot = slot + 10'd1;
+        offer(0, make_desc(BROADCAST, mac_in_slot(12'd10, slot), 12'd10), 0);
+        slot = slot + 10'd1;
+      end
+      next = next + 73;
+    end
+    wait_quiet();
+    apb_read(REG_CNT + 12'h20 + 12'h14, discarded[1]);
+    if (discarded[1] != discarded[0]) fail($sformatf("%0d learns sent right after flush requests were discarded", discarded[1] - discarded[0]));
   endtask
 
   // A learn read before three flushes of its port is held in the window by the queue manager.
