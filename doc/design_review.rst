@@ -169,14 +169,12 @@ core_reset and mbist). The faults below remain.
        the 110 rows were sized, so the slice starts at about 57 % against 63 %.
        check-floorplan fails at both levels.
      - serious
-     - Open. The outline is derived again from the final logic. At 63 % a
-       slice needs about 1.07 mm2, and a 3:2 die that keeps the 68 um strip
-       and a 266 um spine gives stripes of about 2,640 x 405 um (107 rows) and
-       a die of about 2,912 x 1,941 um (5.65 mm2), with the top near 62 %.
-       That spine carries about 956 nets at 3.6 a micron, the densest routing
-       that has closed, so the top is routed before the outline is fixed.
-     - check-floorplan at both levels on the new floorplan, and a route of the
-       top recorded in runs/
+     - Partly fixed. The stripes are 106 rows (2,612.64 x 408.24 um) and
+       start at 63.0 %. A die of 5.72 mm2 with a 68 um strip did not route, so
+       the strip is 80 um and the die 2,948.64 x 1,969.38 um (5.81 mm2), which
+       routes clean. The top then starts at 53.7 %, because its region is set
+       by the spine and the strip. That miss stays open in signoff/pending.
+     - check-floorplan at both levels, runs r16 and r17
    * - The specification's floorplan and area tables still give the 7.46 mm2
        die, stripes of 120 rows and a spine of 272 um, and say that the die
        misses 7 mm2. Its count of 396 nets a slice, 151 of them shared, is
@@ -184,9 +182,9 @@ core_reset and mbist). The faults below remain.
        east edge and 143 shared (VLAN answers 92, crossbar answers 40, control
        9, the scan enable and the memory-test start).
      - minor
-     - Open. The floorplan, area and spine sizing are written again from the
-       outline derived above.
-     - the floorplan run that fixes the outline
+     - Fixed. The specification's floorplan, area and spine sizing are written
+       again from the routed outline, with 4-bit tags.
+     - run r17
    * - The latency section places the VLAN SRAM read at cycle 3, the capture
        at 4 and the decision at 5. The VLAN queue is now written at cycle 2 and
        arbitrated at 3, so the address is sampled at 4, the data captured at 5,
@@ -214,6 +212,7 @@ core_reset and mbist). The faults below remain.
        rule of rounding up to 0.1 ns also gives 2.1 and 1.9 ns, not 2.0 and
        1.8 ns.
      - minor
-     - Open. These budgets are taken from the median rate or from the routed
-       top's wires, which leaves the slice about 3.9 ns for the VLAN answers.
+     - Fixed. The input budgets take the median rate of 0.81 ns a millimetre,
+       so the VLAN answers get 2.5 ns of the top and the test ports T/4 + 2.3
+       ns in and T/4 + 2.5 ns out.
      - flat-timing on the routed top with the new budgets

@@ -525,15 +525,17 @@ Floorplan
 ================ ============================ ===================================
 Region           Size (um)                    Contents
 ================ ============================ ===================================
-die              3,343.68 x 2,230.20          landscape 3:2
-                 (7.46 mm2)
+die              2,948.64 x 1,969.38          landscape 3:2
+                 (5.81 mm2)
 slices           four stripes of              west part of the die, slice 0 at
-                 3,069.6 x 461.16, abutting   the south, slices 0 and 1 below
-                 in pairs                     the band, 2 and 3 above it
-band             about 378 tall, full width   two VLAN SRAM rows and the MEP
-                                              SRAM, VLAN stage, control, top
-                                              MBIST
-spine            about 272 wide               crossbar at the band's level,
+                 2,612.64 x 408.24 (106       the south, slices 0 and 1 below
+                 rows), abutting in pairs     the band, 2 and 3 above it
+port column      26.4 wide, west of the       descriptor port buffers
+                 slices
+band             328.86 tall, full width      two VLAN SRAM rows across an 83 um
+                                              strip, the MEP SRAM, VLAN stage,
+                                              control, top MBIST
+spine            about 300 wide               crossbar at the band's level,
                                               output stages beside their slices,
                                               scan and MBIST pins at its foot
 ================ ============================ ===================================
@@ -541,11 +543,12 @@ spine            about 272 wide               crossbar at the band's level,
 A slice stripe carries its data from west to east. Its four SRAMs form a 2x2
 cluster at the west end. The north row is placed at R0 with pins facing south and
 the south row at MX with pins facing north. Between the rows lies the bank band
-with the read-data capture flops, the way compare and the MBIST controller along
-the pins, and the ingress and hash at its west end beside the descriptor pins.
-The east region holds the bank queues, the reorder window and the result stage.
-Every other slice pin is on the east edge, facing the spine. Wires cross the
-SRAM rows only from east to west on Metal5, which the macros leave free.
+(155 um) with the read-data capture flops, the way compare and the MBIST
+controller along the pins, and the ingress and hash at its west end beside the
+descriptor pins. The east region holds the bank queues, the reorder window and
+the result stage. Every other slice pin is on the east edge, facing the spine.
+Wires cross the SRAM rows only from east to west on Metal5, which the macros
+leave free.
 
 The band lies between slices 1 and 2, so each slice's traffic to the VLAN stage,
 the control block and the crossbar only travels from its own stripe to the
@@ -553,41 +556,44 @@ middle of the die. Its upper row (VLAN 0, VLAN 1 and MEP) faces south and its
 lower row (VLAN 2 and VLAN 3) faces north across a strip that holds the VLAN
 read-data capture and the lane select, and the rest of the top's logic fills the
 band east of the rows. The APB, OAM and clock pins are on the north edge above
-the spine, descriptors enter each slice from the west edge, results leave from
-the east edge beside their slice, and the test pins are at the spine's foot on
-the south edge.
+the spine, descriptors enter from the west edge through a column of port buffers
+beside the slices, results leave from the east edge beside their slice, and the
+test pins are at the spine's foot on the south edge.
 
-The spine is sized by the nets that run upright in it beside slices 1 and 2.
-Each slice has 396 nets on its east edge, 151 of them shared by all four slices,
-and about 800 to 970 nets cross the spine beside slices 1 and 2. The router
-closed at about 3.6 such nets a micron, which gives about 268 um. Before FDB
-management moved to a one-bit link each way (141 nets a slice), the top routed
-only with a 380 um spine on a 7.94 mm2 die.
+Every slice has about 384 nets on its east edge, 143 of them shared by all four
+slices (VLAN answers 92, crossbar answers 40, control 9, the scan enable and the
+memory-test start). About 800 to 950 nets cross the spine beside slices 1 and 2,
+and routing has closed at about 3.6 such nets a micron, so the spine must be at
+least 268 um wide. About 750 nets run along the strip between the VLAN rows. A
+strip of 68 um routed in a die of 6.08 mm2 but not in one of 5.72 mm2, and 80 um
+routed clean (records r15 and r16).
+
+The outline follows from these three widths. The slices' height (106 rows) is
+chosen so that a 3:2 die holding four stripes, the band with its strip and the
+spine wastes the least area. The die is then grown in steps until its free rows
+hold the top's cells at 62 %, but the strip's minimum sets it first.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 Utilization is standard-cell area over the core area less the footprints of the
 macros and partitions with their halos, measured after scan insertion at the
-floorplan. The areas below are those of the RTL with a 32-entry window and its
-layouts (runs r05 and r06). With 16 entries and two-entry bank queues, synthesis
-gives 16,055 slice cells (4,771 registers) against 23,757 (7,376), and 19,055 top
-cells against 20,212.
+floorplan. The areas below are those of the current RTL and layouts.
 
 ================ ======= ========== ========== ========================= ===========
 Level            Cells   Cell area  Macro area Region                    Utilization
 ================ ======= ========== ========== ========================= ===========
-``fe_slice``     23,753  0.63 mm2   0.37 mm2   1.42 mm2                  63 %
-``maduraite_fe`` 20,212  0.56 mm2   0.42 mm2   band and spine, 1.79 mm2  44 %
-die              115,224            1.91 mm2   7.46 mm2
+``fe_slice``     15,800  0.41 mm2   0.37 mm2   1.07 mm2                  63.0 %
+``maduraite_fe`` 19,055  0.55 mm2   0.43 mm2   column, band and spine,   53.7 %
+                                               1.02 mm2 of free rows
+die              82,255             1.91 mm2   5.81 mm2
 ================ ======= ========== ========== ========================= ===========
 
-The die misses the specification's 7 mm2 by 0.46 mm2. At 62 % the top's cells
-would need about 0.91 mm2 of free rows, but the band and spine that routing needs
-leave 1.27 mm2, so the top starts at 44 %. The smallest die that routed was
-7.23 mm2 with slices of 122 rows. A die within 7 mm2 needs fewer nets between
-the halves of the die, for example VLAN answers or crossbar requests sent over
-two cycles, or smaller slices.
+Cells are those of synthesis, before the scan swap, the clock trees and repair.
+The die is 1.19 mm2 inside the specification's 7 mm2. The top starts at 53.7 %
+against 62 %: its cells need 0.88 mm2 of free rows, but the spine and the strip
+that routing needs leave 1.02 mm2 in any 3:2 die round these slices, so the
+top's region is sized by its wires and not by its cells.
 
 Power
 -----
