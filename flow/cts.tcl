@@ -18,7 +18,8 @@ proc add_clock_buffer {name input_net point {cell ""}} {
   set y [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block $name]
+  # a netlist keeps nets and cells in one name space
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output_net

@@ -27,7 +27,7 @@ set slice_far [snap [expr {2 * $slice_height + $macro_halo}] $row_height]
 set sram_far [expr {2 * $slice_height + 2 * $macro_halo + $vlan_height}]
 set slice_pairs [expr {2 * ($slice_width + $macro_halo) * $slice_far}]
 set sram_rows [expr {2 * ($step + $vlan_width + $macro_halo) * [kept_rows $slice_far $sram_far]}]
-set mep_area [expr {($mep_width + $macro_halo) * [kept_rows [expr {$sram_far - 2 * $macro_halo - $mep_height}] $sram_far]}]
+set mep_area [expr {($mep_width + $macro_halo) * [kept_rows $slice_far [expr {2 * $slice_height + 2 * $macro_halo + $mep_height}]]}]
 set kept_out [expr {$slice_pairs + $sram_rows + $mep_area}]
 
 # The die is 3:2. It is at least as wide as the slices and the spine that their traffic needs, and at least
@@ -91,8 +91,9 @@ set band_north [expr {$core_north - 2 * $slice_height}]
 
 # VLAN and MEP SRAMs
 # The upper row (VLAN 0, VLAN 1, MEP) faces south and the lower row (VLAN 2, VLAN 3) north, across the strip
-# that holds the VLAN read-data capture and lane select. The MEP SRAM lines up its pin edge with the upper
-# row's.
+# that holds the VLAN read-data capture and lane select. The MEP SRAM lines up its north edge with the upper
+# row's. Lined up by its pin edge, it left a pocket of rows above it that wires reached only round its ends
+# (a 0.35 pF net with 1.27 ns of slew, run r17), and now the strip widens beneath it instead.
 set upper [expr {$band_north - $macro_halo - $vlan_height}]
 set lower [expr {$band_south + $macro_halo}]
 foreach inst $vlan_srams x [list $core_west [expr {$core_west + $step}] $core_west [expr {$core_west + $step}]] \
@@ -100,7 +101,8 @@ foreach inst $vlan_srams x [list $core_west [expr {$core_west + $step}] $core_we
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
-place_macro -macro_name [$mep_sram getName] -location [list [expr {$core_west + 2 * $step}] $upper] -orientation R0 -exact
+set mep_south [expr {$upper + $vlan_height - $mep_height}]
+place_macro -macro_name [$mep_sram getName] -location [list [expr {$core_west + 2 * $step}] $mep_south] -orientation R0 -exact
 $mep_sram setPlacementStatus FIRM
 
 # Metal1 keep-out round the SRAMs
