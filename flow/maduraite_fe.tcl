@@ -95,7 +95,6 @@ set routing_adjustment 0.15
 # on the global routes at 70% of them.
 set antenna_margin 30
 # Where routed repair finds a net over the slew limit, it buffers it to a tenth under the limit, as the slice's
-# does. Long nets still read low in the flow, since the platform's wire values give a via 2 ohm where sign-off
-# takes the kit's 20 ohm.
-set routed_repair_options {-design_args {-slew_margin 10}}
+# does. Hold aims 50 ps up, as in the slice, because repair extracts with the slow corner's capacitance.
+set routed_repair_options {-hold_margin 0.05 -design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
