@@ -218,6 +218,33 @@ detailed_placement
 clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_cluster_size -buf_list $cts_buffer_cells \
   -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew -latency_as_skew -no_inverters -no_tree_balance
 
+# sharper edges inside the local trees
+# The builder aims only at the register pins, and some of its inner buffers drive several leaves at close to
+# the limit, which routing then passes. Where a level names cts_sharpen_slew, every clock buffer whose loads
+# see more than that at the slow corner takes the next size up.
+if {[info exists cts_sharpen_slew]} {
+  estimate_parasitics -placement
+  set sharpened 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $cts_buffer_cells $master]
+    if {$size < 0 || $size == [llength $cts_buffer_cells] - 1 || [$inst isDoNotTouch]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+      }
+    }
+    if {$worst > $cts_sharpen_slew} {
+      replace_cell [get_cells [$inst getName]] [lindex $cts_buffer_cells [expr {$size + 1}]]
+      incr sharpened
+    }
+  }
+  puts "clock buffers sized up for their edges: $sharpened"
+}
+
 # taps evened out
 # The regions' trees differ in depth and load, so each tap's registers are timed at the slow corner, and
 # every tap that comes earlier than the latest gets delay buffers at its root, one at a time.

@@ -77,7 +77,7 @@ foreach sink $core_sinks {
 }
 
 # The top's registers are raised to the slices' own: each slice's pin arrival at the slow corner plus the
-# middle of the view's earliest and latest clock-tree path, which lies close to its registers' mean.
+# slice's insertion as its view gives it.
 proc clock_target {clock} {
   if {$clock ne "clk"} {
     return 0.0

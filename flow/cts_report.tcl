@@ -14,8 +14,8 @@ proc sram_capture_flops {} {
   return $flops
 }
 
-# A block's own insertion delay at one corner, as its timing view gives it: the middle of the earliest and
-# latest clock-tree path at the pin's slew.
+# A block's own insertion delay at one corner, as its timing view gives it: the point clock_view_share of the
+# way from the earliest to the latest clock-tree path at the pin's slew.
 proc view_insertion {pin corner} {
   set block [get_property [$pin instance] ref_name]
   set file [open $::env(BUILD_DIR)/$block/${block}_$corner.lib]
@@ -41,7 +41,7 @@ proc view_insertion {pin corner} {
     }
     lappend paths $value
   }
-  expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+  expr {[lindex $paths 0] + $::clock_view_share * ([lindex $paths 1] - [lindex $paths 0])}
 }
 
 # clock arrivals by corner

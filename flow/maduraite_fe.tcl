@@ -64,14 +64,20 @@ set clock_pin_offset 6.0
 set sram_clock_advance 0.25
 set cts_cluster_size 8
 set cts_gated_root_cell sg13g2_buf_4
-# buf_1 is left out: as a balancing cell it drove whole leaves at 0.24 ns of slew
-set cts_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# buf_1 and buf_2 are left out: as balancing cells they drove whole leaves at 0.24 to 0.25 ns of slew
+set cts_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_sink_slew 0.2
+# Routing added up to 0.03 ns to the slew of the local trees' inner nets, so they are built to 0.2 ns.
+set cts_sharpen_slew 0.2
 set cts_max_skew 0.15
 set cts_tap_delay_cell sg13g2_buf_16
 set cts_tap_delay_limit 8
 set cts_tap_tolerance 0.05
 set cts_shared_delay_step 0.12
+# A slice's latest clock-tree path holds its deliberately late registers and the late derate, so its other
+# registers lie about a quarter of the way from its earliest to its latest path (1.75 ns between 1.60 and
+# 2.05 ns at slow, routed).
+set clock_view_share 0.25
 set sram_hold_margin 0.1
 
 # routing
