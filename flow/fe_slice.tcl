@@ -81,6 +81,6 @@ set clock_layers Metal2-Metal5
 set routing_adjustment 0.3
 # Port budgets count from a reference register that suits both corners, which at the slow corner can be
 # 0.12 ns off sign-off's, so repair aims that much further. Routed repair extracts with the slow corner's
-# capacitance, which reads hold at the fast corner about 30 ps better than sign-off, so hold aims 50 ps up.
-set routed_repair_options {-setup_margin 0.15 -hold_margin 0.05 -all_gains -design_args {-slew_margin 10}}
+# capacitance, which reads hold at the fast corner up to 70 ps better than sign-off, so hold aims 120 ps up.
+set routed_repair_options {-setup_margin 0.15 -hold_margin 0.12 -all_gains -design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

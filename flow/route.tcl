@@ -66,6 +66,14 @@ if {[info exists routed_repair_options]} {
 }
 repair_routed_timing {*}$routed_repair
 
+# antennas that the detailed routes still break
+# Detours round the band's SRAMs can lengthen a net well past its global route, so the routed wires are
+# checked again and given diodes, a few rounds at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer
+}
+
 # fill, then a check of the whole route
 filler_placement $fill_cells
 global_connect
