@@ -342,15 +342,82 @@ mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
 Clock structure
 ~~~~~~~~~~~~~~~
 
-Both clocks enter in the east part of the north band. The ``clk`` tree feeds the
-top and one branch per slice, entering each slice on its east edge. Inside a
-slice, each SRAM has its own branch, balanced about 0.25 ns ahead of its
-read-data capture flops, and the capture flops sit on leaves of at most eight
-sinks. The top's VLAN and MEP SRAMs are clocked the same way. ``pclk`` reaches
-only the APB slave and the pclk side of the crossing in the north band. Clock
-gates are ``sg13g2_slgcp_1`` cells behind the ``fe_clock_gate`` wrapper, with
-``scan_en`` as the test enable. They gate register arrays with a common enable
-(window entries, queue entries, counters, MEP state).
+Both clocks enter on the north edge above the spine. Each level's clock is built
+from a trunk of its own, whose buffers the flow places by query on the
+floorplan, on Metal4 and Metal5 at twice the width and spacing. The trunk ends in
+taps, and below each tap the tree builder makes a local tree whose leaves drive
+at most eight sinks, the library's fanout limit. Clock gates are
+``sg13g2_slgcp_1`` cells behind the ``fe_clock_gate`` wrapper, with ``scan_en``
+as the test enable. They gate register arrays with a common enable (window
+entries, queue entries, counters, MEP state). A gate whose registers spread over
+more than 400 um is copied once for each 400 um, and each gate or copy stands
+beside the first buffer of its own tree, at the centre of its registers.
+
+Inside a slice the ``clk`` pin is at the middle of the east edge. The trunk runs
+west along the stripe's centre line to the middle of the stripe, and from there
+a binary tree along the same line splits it into 2\ :sup:`n` taps, where n is
+log2 of the stripe's width over its height, rounded. Every tap is the same
+length of trunk from the pin and feeds a region about as wide as the stripe is
+tall (eight regions of 384 x 454 um today, and also eight on a stripe of 110
+rows). Trunk buffers stand at most 1,600 um apart. Each register, gate and SRAM
+clock pin goes to the nearest tap. The gated trees are built first and the taps'
+trees balance against them. The taps are then evened out at the slow corner by
+delay buffers at their roots, to within 50 ps of the latest. Each SRAM's
+read-data capture flops are clocked 0.25 ns after the SRAM
+(``sram_clock_advance``), and the capture flops sit on leaves of at most eight
+sinks. Requests from the spine cross the whole stripe to the bank, so a register
+whose worst setup path starts at an input and misses after the tree is clocked
+two ``sg13g2_buf_2`` cells later (about 0.25 ns at the slow corner), where its
+own paths onward keep 0.6 ns of slack. About 230 registers take this offset.
+
+At the top the ``clk`` trunk runs down the spine to the level of the band's
+middle and splits there into two branches. The slices' branch is a binary tree
+over the four slice ``clk`` pins, which lie in pairs about the band, so each pin
+is the same length of trunk from the split, with one buffer beside each pin.
+The registers' branch feeds two split trees, along the band's centre line and
+along the spine, with eight taps each, and takes the delay that brings the top's
+registers level with the slices' own. A slice's own insertion delay is read
+from its timing view at the pin's slew, a quarter of the way from the earliest to
+the latest clock-tree path. The latest path holds the slice's deliberately late
+registers and the late derate, and the other registers lie about there (1.75 ns
+between 1.60 and 2.05 ns at the slow corner).
+Inner buffers of the top's local trees whose loads see more than 0.2 ns of slew
+are sized up, since routing adds up to 0.03 ns there. The VLAN and MEP SRAMs are
+clocked like the slice's SRAMs. ``pclk`` reaches only
+the APB slave and the pclk side of the crossing in the band's east part. Its
+trunk runs from its pin to the centre of those registers, where one tap feeds
+them.
+
+The insertion delay is set by the trunk. The far taps of a slice lie about
+2,900 um of trunk from the pin, in five buffer stages (entry, feed and three
+split levels) of 0.12 to 0.28 ns each at the slow corner, about 0.9 ns in all.
+A tap's tree of two levels, a clock gate and a gated tree of two to three levels
+add about 0.8 ns. Evening out the taps adds up to 0.3 ns to the earliest
+regions. The stock tree of the builder, with buffers every 160 um along the
+stripe, reached 2.85 ns with 0.53 ns of skew. The derived tree is about 60% of
+that, because the trunk alone takes 0.9 ns over the stripe's length. At the top
+the slice pins are four stages from the clock pin, and the top's registers must
+arrive at the pin's arrival plus the slice's own insertion.
+
+====================================================== ========== ==========
+Target                                                 Slow       Fast
+====================================================== ========== ==========
+slice: latest register clock arrival                   1.9 ns     0.85 ns
+slice: spread of register clock arrivals               0.2 ns     0.1 ns
+slice: SRAM clock ahead of its capture flops, at least 0.25 ns    0.1 ns
+top: slice ``clk`` pins, spread                        0.02 ns    0.02 ns
+top: register mean against a slice's, either way       0.1 ns     0.1 ns
+top: spread of register clock arrivals                 0.25 ns    0.15 ns
+slew at every clock-tree pin, both levels              0.25 ns    0.25 ns
+====================================================== ========== ==========
+
+Arrivals are the mean of the early and late arrival of the rising edge at a
+register's clock pin, so the 5% derate is left out. A slice's own arrival is
+its pin's arrival plus the insertion read from its view. The capture flops and
+the registers behind late inputs are left out of the spreads, since their
+offsets are deliberate. The clock-path slew limit is in each level's
+constraints. The tree builder aims at 0.2 ns at register and macro clock pins,
+and the limit leaves 0.05 ns for routing and the trunk's longer runs.
 
 Resets
 ~~~~~~
