@@ -3,20 +3,20 @@ fe_slice,bench_flush_cycles,945
 fe_slice,bench_flush_stalls,0
 fe_slice,bench_hot_flush_cycles,1180
 fe_slice,bench_hot_flush_stalls,0
-fe_slice,bench_latency_cycles,10
-fe_slice,bench_mbist_cycles,5126
-fe_slice,cell_area_um2,752833
-fe_slice,core_area_um2,1.3915e+06
-fe_slice,die_area_um2,1.41558e+06
+fe_slice,bench_latency_cycles,11
+fe_slice,bench_mbist_cycles,5127
+fe_slice,cell_area_um2,527399
+fe_slice,core_area_um2,1.04606e+06
+fe_slice,die_area_um2,1.06658e+06
 fe_slice,excepted_endpoints,0
 fe_slice,exceptions,4
-fe_slice,hold_slack_ns,0.006441
+fe_slice,hold_slack_ns,0.035194
 fe_slice,period_ns,6.4
-fe_slice,power_mw,29.7875
-fe_slice,setup_slack_ns,0.022677
-fe_slice,synth_cells,23753
-fe_slice,timed_endpoints,69272
-fe_slice,wire_length_um,2.88981e+06
+fe_slice,power_mw,25.8531
+fe_slice,setup_slack_ns,0.101094
+fe_slice,synth_cells,15796
+fe_slice,timed_endpoints,45695
+fe_slice,wire_length_um,1.99743e+06
 maduraite_fe,bench_flush_cycles,945
 maduraite_fe,bench_flush_stalls,0
 maduraite_fe,bench_hot_flush_cycles,1180
