@@ -21,18 +21,18 @@ maduraite_fe,bench_flush_cycles,945
 maduraite_fe,bench_flush_stalls,0
 maduraite_fe,bench_hot_flush_cycles,1180
 maduraite_fe,bench_hot_flush_stalls,0
-maduraite_fe,bench_latency_cycles,10
-maduraite_fe,bench_mbist_cycles,5126
-maduraite_fe,cell_area_um2,712767
-maduraite_fe,core_area_um2,7.42753e+06
-maduraite_fe,die_area_um2,7.45708e+06
-maduraite_fe,excepted_endpoints,14060
+maduraite_fe,bench_latency_cycles,11
+maduraite_fe,bench_mbist_cycles,5127
+maduraite_fe,cell_area_um2,712627
+maduraite_fe,core_area_um2,5.78093e+06
+maduraite_fe,die_area_um2,5.80699e+06
+maduraite_fe,excepted_endpoints,13896
 maduraite_fe,exceptions,13
-maduraite_fe,hold_slack_ns,0.061409
+maduraite_fe,hold_slack_ns,0.078573
 maduraite_fe,max_delays_ns,46.4
 maduraite_fe,period_ns,6.4
-maduraite_fe,power_mw,37.8896
-maduraite_fe,setup_slack_ns,-0.175488
-maduraite_fe,synth_cells,20203
-maduraite_fe,timed_endpoints,70076
-maduraite_fe,wire_length_um,4.01286e+06
+maduraite_fe,power_mw,145.972
+maduraite_fe,setup_slack_ns,0.054347
+maduraite_fe,synth_cells,19046
+maduraite_fe,timed_endpoints,69305
+maduraite_fe,wire_length_um,3.51108e+06
