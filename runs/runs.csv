@@ -17,3 +17,8 @@ r15,both,4ce89df with a 16-entry window,detailed route (scratch build),-0.042,-0
 r16,maduraite_fe,27018d2 (strip 68 um),detailed route stopped,,,,968 edges over; 17 short of free tracks,33542,,die 2926.08 x 1954.26 um (5.718 mm2); 58.8 %
 r16,maduraite_fe,27018d2 (MEP at the spine),global route failed,,,,GRT-0116: 714 nets against 388 tracks at the strip's west end,,,die 5.719 mm2
 r16,maduraite_fe,27018d2 (strip 80 um),detailed route (scratch build),,,,1660 edges over with free tracks,0,,die 2948.64 x 1969.38 um (5.807 mm2); 53.7 %
+r11,maduraite_fe,4009696,GDS merge and kit DRC deck on the r07 layout,,,,,0,,off-grid Metal1 pin markers 16384 to 0 and M1.e 28 to 0 with the kit's deck
+r12,both,81d033e,detailed route with designed clock trees (own build folder),0.244,0.000,0.055,,0,783000,slice; top +0.387 ns setup and +0.031 ns hold; slice latency 1.75 ns mean at slow
+r14,maduraite_fe,be60cf3,detailed route with the port buffer column (own build folder),,,,0,0,,electrical passes: worst slew 0.919 ns and no port without a buffer
+r17,fe_slice,8a428fd,whole sign-off,0.101,0.000,0.035,0,0,527399,SIGNOFF PASS; 28 checks; die 2612.64 x 408.24 um
+r17,maduraite_fe,59ae27c,whole sign-off,0.054,0.000,0.079,0,1,712627,SIGNOFF FAIL: 28 checks pass; drc 2 TM1.b markers; routing and antenna open; die 5.81 mm2
