@@ -155,7 +155,7 @@ handoff_files = $(1).gds $(1).lef $(1).v $(1)_power.v $(foreach corner,$(HANDOFF
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(BUILD_DIR)/$(level)/handoff/manifest.txt)
 
-# abstract, timing models and parasitics, one corner a session
+# abstract, timing models, parasitics and the netlists that name their nets, one corner a session
 $(BUILD_DIR)/%/handoff/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl $(TYPICAL_SRAM_LIBS) $$(LEVEL_INPUTS_$$*)
 	@mkdir -p $(@D)
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -164,11 +164,9 @@ $(BUILD_DIR)/%/handoff/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl $(TYP
 	done
 	@touch $@
 
-# netlists and the merged layout as the flow wrote them
+# the merged layout as the flow wrote it
 $(BUILD_DIR)/%/handoff/layout.done: $(BUILD_DIR)/%/final.def
 	@mkdir -p $(@D)
-	cp $(<D)/final.v $(@D)/$*.v
-	cp $(<D)/final_power.v $(@D)/$*_power.v
 	cp $(<D)/$*.gds $(@D)/$*.gds
 	@touch $@
 

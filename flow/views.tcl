@@ -23,6 +23,27 @@ if {$handoff} {
   }
   set views $::env(HANDOFF_DIR)
   file mkdir $views
+
+  # A net named like an instance, as the clock trunk's nets are, takes a suffix, because a SPEF reader takes
+  # NAME:INDEX for a pin of that instance and drops the net's node with its coupling.
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set suffix _net
+    while {[$block findNet $name$suffix] ne "NULL"} {
+      append suffix _net
+    }
+    $net rename $name$suffix
+    incr renamed
+  }
+  puts "views: $renamed nets named like instances renamed"
+  if {$corner eq "slow"} {
+    write_verilog -remove_cells $fill_cells $views/$level.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/${level}_power.v
+  }
+
   extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
   write_spef $views/${level}_$corner.spef
   read_spef $views/${level}_$corner.spef
