@@ -56,10 +56,10 @@ handoff-abstract-%: $(BUILD_DIR)/%/handoff/manifest.txt
 MBIST_NETLISTS = $(BUILD_DIR)/fe_slice/handoff/fe_slice.v $(BUILD_DIR)/maduraite_fe/handoff/maduraite_fe.v
 MBIST_FILES = $(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(KIT_MODELS)) $(wildcard tb/models/*.sv) rtl/fe_pkg.sv \
   $(MBIST_NETLISTS) tb/fe_ref_model.sv tb/fe_tb.sv
-MBIST_RUNS := pass fault
-MBIST_PLUSARGS_pass := +test=mbist +period_ns=6.4
-MBIST_PLUSARGS_fault := +test=mbist_fault +sram_fault=u_slice2/u_protection +sram_fault_bit=4 +sram_fault_value=0 \
-  +sram_bridge=u_slice1 +period_ns=6.4
+MBIST_RUNS := mbist mbist_fault
+MBIST_PERIOD_NS := 6.4
+# the bench's own plusargs for a test, as its sign-off runs take them
+bench_plusargs = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]))' designs/maduraite_fe.json $(1))
 MBIST_OUT := $(BUILD_DIR)/checks/mbist
 
 .PHONY: mbist-sim
@@ -69,7 +69,8 @@ mbist-sim:
 mbist-sim-%: $(BUILD_DIR)/fe_slice/handoff/manifest.txt $(BUILD_DIR)/maduraite_fe/handoff/manifest.txt
 	$(call need_tool,simulate)
 	@mkdir -p $(MBIST_OUT)
-	printf '%s\n' $(MBIST_FILES) $(MBIST_PLUSARGS_$*) > $(MBIST_OUT)/$*.f
+	@test -n "$(call bench_plusargs,$*)" || { echo "the bench has no run +test=$*"; exit 1; }
+	printf '%s\n' $(MBIST_FILES) $(or $(MBIST_PLUSARGS),$(call bench_plusargs,$*)) +period_ns=$(MBIST_PERIOD_NS) > $(MBIST_OUT)/$*.f
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(MBIST_OUT)/$*.f,fe_tb) > $(MBIST_OUT)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|BENCH|stuck|bridged|ERROR|FAIL)|rror' $(MBIST_OUT)/$*.log | head -30; \
 	  grep -q '^BENCH PASS' $(MBIST_OUT)/$*.log && exit $$status; echo "memory test $* on the final netlists failed"; exit 1
