@@ -143,6 +143,50 @@ the one the bench records. The slice agrees with sign-off within 0.5 %, while th
 below it with the same activity; the cause was not found, and with sign-off's own SPEF the top read
 34.76 mW, so the parasitics are not it.
 
+Rebuilt layouts
+---------------
+
+The layouts were then rebuilt with the 16-entry window, the clock trunks and the port buffer column
+(slice 2,627.04 x 408.24 um, die 2,948.64 x 1,969.38 um, both of 17:51). The hand-off ran on them
+without change to the flow's stages, and the abstracts passed, but the model comparison failed on
+every input setup and output hold group of both levels, by up to 0.46 ns at slow in the slice and
+0.79 ns at the top, always with more slack in the model::
+
+  FAIL slow: ctl input setup slack is 3.064 ns in the model against 2.642 ns in the block
+  Warning 1652: build/fe_slice/handoff/fe_slice_slow.spef line 1755310, pin clock_split3_7_1_delay1:10 not found.
+
+The clock trunks name their nets after the buffers that drive them (24 such nets in the slice, 106 at
+the top). A SPEF node ``clock_split3_7_1_delay1:10`` is then read by the static timer as pin 10 of
+that buffer, not found, and dropped with its coupling: 3,959 entries in the slice and 9,041 at the
+top. The timer read the slice's clock 0.42 ns early at slow (a mean insertion of 1.31 ns against
+1.73 ns), while the router's own timer, which had written the models, read the trunk whole and agreed
+with them to the picosecond on the path above. The hand-off views now give such nets a ``_net``
+suffix before extraction and write the hand-off netlists from the same session, so the SPEF reads
+without a warning:
+
+============ ======= ============================= =============================
+Level        Corner  Largest setup delta (ns)      Largest hold delta (ns)
+============ ======= ============================= =============================
+maduraite_fe slow    -0.154 (APB inputs)           -0.066 (scan outputs)
+maduraite_fe typical -0.120 (APB inputs)           -0.039 (scan outputs)
+maduraite_fe fast    -0.089 (APB inputs)           -0.027 (scan outputs)
+fe_slice     slow    -0.003 (``breq`` outputs)     +0.003 (``breq`` inputs)
+fe_slice     typical -0.002 (``breq`` outputs)     -0.010 (``vreq`` inputs)
+fe_slice     fast    -0.001 (``breq`` outputs)     +0.004 (scan inputs)
+============ ======= ============================= =============================
+
+The same collision reaches every reader of the flow's own parasitics. Sign-off's slack run on the
+rebuilt slice read its SPEF with 1,001 such warnings at slow in the functional mode
+(``[WARNING STA-1652] ... slow_1p08V_125C.spef line 100293, pin clock_split3_...``), so its figures
+there (setup +0.172 ns, hold +0.003 ns at fast) leave parts of the trunk's load out, and the flat
+timing check reads the same files. The cure is in the trunk script, whose nets need names of their
+own; the hand-off's renaming covers only its own views.
+
+On the rebuilt netlists the memory test of both levels together takes 5,127 cycles and finds the
+planted cells, the stuck cell alone fails the plain test (``BENCH FAIL 34973 ns cycle 5465:
+mbist_fail = 10000, expected 00000``), and scan shift passes 8 chains of 596 flops in the slice and
+44 chains at the top (32 of 596, 11 of 602 or 603 and one of 101).
+
 Not run
 -------
 
@@ -151,5 +195,6 @@ Not run
 - The models were read back with the functional constraints only; the shift and memory-test SDCs
   were written and read into the netlist, not compared on the models.
 - The hand-off GDS files are copies of the flow's; no DRC or LVS was run on them here.
-- Power at the fast corner, and power of slices 1 to 3 from their own activity.
+- Power at the fast corner, power of slices 1 to 3 from their own activity, and power of the rebuilt
+  layouts, for which no sign-off run has recorded the workload's activity yet.
 - The integration table generator was not run on a faulty netlist.
