@@ -32,7 +32,9 @@ File                          Content
 
 The parasitics of each corner are extracted with the kit's rules and the
 capacitance factor that sign-off applies (1.12 at slow, 1.0 at typical, 0.88 at
-fast). The SDC of each mode is the committed constraint set as sign-off reads it,
+fast). A net that shares its name with an instance, as the clock trunk's nets do,
+carries the suffix ``_net`` in the hand-off netlists and SPEF, because a SPEF
+reader takes such a net's node for a pin of the instance and drops it. The SDC of each mode is the committed constraint set as sign-off reads it,
 written out after the layout has resolved it, so it needs no helper script. Its
 port budgets name a reference register inside the block (``-reference_pin``),
 which is valid with the netlist and the parasitics and must be removed where
