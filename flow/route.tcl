@@ -74,6 +74,29 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer
 }
 
+# nets that the router leaves with violations
+# A net that the router can't mend in its own passes is unrouted and routed again alone, once, with the
+# wires of every other net in place.
+detailed_route -check_only -output_drc $build/route_drc_left.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer
+set left_nets {}
+set report [open $build/route_drc_left.rpt]
+foreach line [split [read $report] \n] {
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set name [string range $source 4 end]
+    if {$name ni $left_nets} {
+      lappend left_nets $name
+    }
+  }
+}
+close $report
+if {[llength $left_nets] > 0} {
+  puts "nets routed again: [join $left_nets {, }]"
+  foreach name $left_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer
+}
+
 # fill, then a check of the whole route
 filler_placement $fill_cells
 global_connect
