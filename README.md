@@ -10,46 +10,47 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 
 ![Layout of maduraite_fe](doc/layout.png)
 
-The design is **not signed off**. Closed: the partition `fe_slice` is signed off, with SIGNOFF PASS
-in its whole run (record r10: 28 checks, among them DRC, LVS, timing in every mode and corner, gate
-simulation, equivalence, crossings, IR, coverage and mutants). At the top the bench, coverage and
-mutants pass, and so do 25 of its checks. Open: the top's slack (-0.175 ns), slew and port buffers,
-DRC and LVS evidence, flat timing across the levels (setup -0.639 ns, hold -0.299 ns), and the
-outline, 7.46 mm2 against the specification's 7 mm2 with the top at 43.8 % utilization. Every open
-item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Closed: the partition `fe_slice` gives SIGNOFF PASS in its whole run
+(28 checks, among them DRC, LVS, timing in every mode and corner, gate simulation, equivalence,
+crossings, IR, coverage and mutants), and the outline is 5.81 mm2, inside the specification's 7 mm2.
+At the top 28 checks pass, LVS, crossings, electrical and slack among them. Open: one TopMetal1 notch
+(DRC and routing) and four nets over the antenna ratio at the top, setup across both levels in flat
+timing (-0.102 ns inside the slices at slow), and the top's starting utilization (52.7 % against 62 %).
+Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured figures
 
-Figures come from the sign-off runs of records r06 (slice, commit 6c7953d) and r07 (top, commit
-cf9dc44's flow on the RTL of d97afcf) and from the project's own checks of record r09, unless a row
-says otherwise. "Miss" rows are open and listed in `signoff/pending`.
+Figures come from the whole sign-off runs of record r17 (slice at commit 8a428fd, top at 59ae27c) and
+from the project's own checks of record r18 on the same layouts, unless a row says otherwise. "Miss"
+rows are open and listed in `signoff/pending`.
 
 | Target (specification) | Measured | Status | Run |
 |---|---|---|---|
-| core clock 156.25 MHz at slow, setup slack, slice | +0.023 ns (func, mbist) | met | r06 |
-| core clock 156.25 MHz at slow, setup slack, top (slice by its Liberty) | -0.175 ns, 9 crossbar request paths | miss | r07 |
-| flat timing across both levels, extracted | setup -0.639 ns at slow, hold -0.299 ns at slow and -0.199 ns at fast | miss | r09 |
-| hold at slow and fast, slice / top | +0.006 ns / +0.061 ns | met | r06, r07 |
-| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r06, r07 |
-| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slack at the top as above | met in constraints | r07 |
-| latency within 13 cycles | 10 cycles | met | r07 bench |
-| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r07 bench |
-| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,126 cycles; gate simulation of both final netlists passes | met | r06, r07 |
-| every SRAM path 0.2 ns setup slack in every mode | at least 1.05 ns across both levels, flat, in func, shift and mbist at slow; hold met at slow and fast | met | r09 |
-| scan chains at most 1,000 flops | 922 (slice), 609 to 610 and 101 (top) | met | r06, r07 |
-| scan shift through every chain of the final netlists | pass at both levels | met | r09 |
-| static IR drop 1.5 % a level | 0.10 % (slice), 0.09 % (top, slices by Liberty) | met | r06, r07 |
-| outline within 7 mm2, 3:2 | 3,343.68 x 2,230.20 um, 7.46 mm2 | miss | r05, r07 |
-| starting utilization 63 % slice, 62 % top | 62.6 % slice, 43.8 % top | miss (top) | r04, r07 |
-| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r09 |
-| DRC and LVS, slice | clean | met | r06 |
-| DRC and LVS, top | 28 M1.e markers, off-grid Metal1 pin markers; LVS lacked the slice's evidence | miss | r07 |
-| about 126,000 cells | 115,224 synthesized (23,753 a slice, 20,212 top) | estimate | r06, r07 |
-| coverage 90 %, mutants | slice 100 % lines and branches; top 99.6 % and 99.0 %; mutants pass at the top (90 %, 90 %) | met | r06, r07 |
+| core clock 156.25 MHz at slow, setup slack, slice | +0.101 ns (func, mbist) | met | r17 |
+| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.054 ns | met | r17 |
+| flat timing across both levels, extracted | setup -0.102 ns at slow inside the slices (u_bank shared-read copy), hold +0.017 ns at fast | miss | r18 |
+| hold at slow and fast, slice / top | +0.035 ns / +0.079 ns | met | r17 |
+| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r17 |
+| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r17 |
+| latency within 13 cycles | 11 cycles | met | r17 bench |
+| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r17 bench |
+| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles; gate simulation of both final netlists passes | met | r17 |
+| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r18 |
+| scan chains at most 1,000 flops | 8 chains a slice of at most 597 flops, 12 at the top of at most 603 | met | r17 |
+| static IR drop 1.5 % a level | 0.080 % (slice), 0.098 % (top) | met | r17 |
+| outline within 7 mm2, 3:2 | 2,948.64 x 1,969.38 um, 5.81 mm2 | met | r17 |
+| starting utilization 63 % slice, 62 % top | 62.4 % slice, 52.7 % top | miss (top) | r17, r18 |
+| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r18 |
+| DRC and LVS, slice | clean | met | r17 |
+| DRC and LVS, top | LVS clean; DRC 2 TM1.b markers at one notch | miss | r17 |
+| about 126,000 cells | 82,230 synthesized (15,796 a slice, 19,046 top); the 16-entry window is in the specification's range of 8 to 40 | estimate | r17 |
+| coverage 90 %, mutants | slice 100 % lines and branches, mutants 90 % and 95 %; top 99.6 % and 99.0 %, mutants 93 % and 95 % | met | r17 |
+| power | 25.9 mW a slice, 146.0 mW for the top with its slices by their views | reported | r17 |
 
-RTL freeze is declared at commit d97afcf (record r09), with the outline that the layouts give: a die of
-3,343.68 x 2,230.20 um (7.46 mm2), slices of 3,069.6 x 461.16 um. Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit d97afcf and changed since for the outline, with records r05 and r15 as
+the reason: the reorder window went from 32 to 16 entries, the bank queues from 4 to 2 entries a
+source, and the crossbar registers every request before it arbitrates it (latency 11 cycles). The
+change was reviewed as the plan was (doc/design_review.rst).
 
 ## Building and testing
 
