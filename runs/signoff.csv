@@ -32,7 +32,7 @@ maduraite_fe,hold_slack_ns,0.078573
 maduraite_fe,max_delays_ns,46.4
 maduraite_fe,period_ns,6.4
 maduraite_fe,power_mw,145.972
-maduraite_fe,setup_slack_ns,0.054347
+maduraite_fe,setup_slack_ns,0.054404
 maduraite_fe,synth_cells,19046
 maduraite_fe,timed_endpoints,69305
-maduraite_fe,wire_length_um,3.51108e+06
+maduraite_fe,wire_length_um,3.51114e+06
