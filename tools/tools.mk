@@ -15,11 +15,15 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version | head -1; $(PNR) -version | head -1)
 # equivalence of a flow netlist to the RTL: $(call equivalence,LEVEL,NETLIST)
 # The checker runs in the real folder with its inputs one folder below, since it refuses links and inputs
 # in its working folder. Scan outputs are taken off both sides and the scan enable is held at 0. The top
-# has two clocks, so there glitches and crossings are left to other checks (control_rule off).
+# has two clocks, so there glitches and crossings are left to other checks (control_rule off). The clock tree
+# copies a clock gate whose registers spread far, so registers may take a copy of their gate, and the copies
+# only match from a reset, which both sides take for four cycles.
 EQUIVALENCE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)
 EQUIVALENCE_BOXES_maduraite_fe := --blackbox fe_slice
 EQUIVALENCE_CLOCKS_fe_slice := [clk]
 EQUIVALENCE_CLOCKS_maduraite_fe := [clk, pclk]
+EQUIVALENCE_RESET_fe_slice := {rst_n: 0}
+EQUIVALENCE_RESET_maduraite_fe := {rst_n: 0, presetn: 0}
 EQUIVALENCE_CONTROL_fe_slice := on
 EQUIVALENCE_CONTROL_maduraite_fe := off
 define equivalence
@@ -43,6 +47,9 @@ define equivalence
 	  "clock: $(EQUIVALENCE_CLOCKS_$(1))" \
 	  "constants: {scan_en: 0}" \
 	  "control_rule: $(EQUIVALENCE_CONTROL_$(1))" \
+	  "cloned_gates: allow" \
+	  "reset: $(EQUIVALENCE_RESET_$(1))" \
+	  "reset_cycles: 4" \
 	  "hints: ['in/stages']" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" \
