@@ -19,6 +19,8 @@ COMMON_FLOW := flow/load.tcl flow/$$*.tcl
 SLICE_VIEWS := $(addprefix $(BUILD_DIR)/fe_slice/,fe_slice.lef fe_slice_slow.lib fe_slice_typ.lib fe_slice_fast.lib)
 LEVEL_INPUTS_fe_slice :=
 LEVEL_INPUTS_maduraite_fe := $(SLICE_VIEWS)
+PLACE_INPUTS_fe_slice :=
+PLACE_INPUTS_maduraite_fe := flow/port_buffers.tcl
 LEVEL_LAYOUTS_fe_slice :=
 LEVEL_LAYOUTS_maduraite_fe := $(BUILD_DIR)/fe_slice/fe_slice.gds
 
@@ -95,7 +97,7 @@ $(BUILD_DIR)/%/scan.stamp: $(BUILD_DIR)/%/1_floorplan.odb flow/scan.tcl $(COMMON
 $(BUILD_DIR)/%/pdn.stamp: $(BUILD_DIR)/%/2_scan.odb flow/pdn.tcl $(COMMON_FLOW) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl $(COMMON_FLOW) FORCE
+$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl $(COMMON_FLOW) $$(PLACE_INPUTS_$$*) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl flow/cts_$$*.tcl flow/cts_report.tcl $(COMMON_FLOW) FORCE

@@ -158,6 +158,38 @@ foreach port $other_ports {
   $buffer setPlacementStatus PLACED
 }
 
+# slice inputs shared by several slices
+# An answer that all four slices take runs the height of the die, and the wire that reaches one slice's pin
+# gathered more charge than that pin's gates allow (antenna ratios up to 426 on Metal5 at the VLAN answer
+# pins, run r18). Each such pin gets a buffer of its own beside it, so its wire is only the last few microns.
+set shared_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set block_pins {}
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $block_masters
+        && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      lappend block_pins $iterm
+    }
+  }
+  set clocked [llength [lmap port [$net getBTerms] { if {[$port getName] in $clock_ports} { set port } else continue }]]
+  if {!$tied && !$clocked && [llength $block_pins] > 1} {
+    lappend shared_pins {*}$block_pins
+  }
+}
+foreach iterm $shared_pins {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  regsub -all {[^A-Za-z0-9_]} $pin_name _ base
+  set box [$iterm getBBox]
+  insert_buffer -buffer_cell $port_buffer_master -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name slice_input_$base -net_name slice_input_net_$base
+}
+
 # The buffers stay as placed, and repair neither resizes them nor puts other cells on the port nets.
 detailed_placement
 set port_buffers {}
@@ -166,7 +198,7 @@ foreach port $ports_to_buffer {
   lappend port_nets [[$port getNet] getName]
 }
 foreach inst [$block getInsts] {
-  if {[string match port_buffer_* [$inst getName]]} {
+  if {[string match port_buffer_* [$inst getName]] || [string match slice_input_* [$inst getName]]} {
     lappend port_buffers [$inst getName]
     $inst setPlacementStatus FIRM
   }
@@ -190,4 +222,4 @@ if {[llength $held_ports] > 0} {
   repair_design
   read_constraints
 }
-puts "port buffers: [llength $port_buffers], $column_buffers of them in the descriptor column, [llength $other_ports] beside other ports, [llength $held_ports] on ports under case analysis"
+puts "port buffers: [llength $port_buffers], $column_buffers of them in the descriptor column, [llength $other_ports] beside other ports, [llength $shared_pins] beside slice inputs that several slices share, [llength $held_ports] on ports under case analysis"
