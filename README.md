@@ -12,11 +12,11 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 
 The design is **not signed off**. Closed: the partition `fe_slice` gives SIGNOFF PASS in its whole run
 (28 checks, among them DRC, LVS, timing in every mode and corner, gate simulation, equivalence,
-crossings, IR, coverage and mutants), and the outline is 5.81 mm2, inside the specification's 7 mm2.
-At the top 28 checks pass, LVS, crossings, electrical and slack among them. Open: one TopMetal1 notch
-(DRC and routing) and four nets over the antenna ratio at the top, setup across both levels in flat
-timing (-0.102 ns inside the slices at slow), and the top's starting utilization (52.7 % against 62 %).
-Every open item stands in `signoff/pending` with its figure and cause.
+crossings, IR, coverage and mutants). The outline is 5.81 mm2, inside the specification's 7 mm2. At
+the top every check but one passes in the whole run, DRC, LVS, routing, crossings, electrical and
+slack among them, and flat timing across both levels passes in every mode at slow and fast. Open:
+three nets at the top over the antenna ratio (sign-off's antenna check), and the top's starting
+utilization (52.7 % against 62 %). Both stand in `signoff/pending` with their figures and causes.
 
 ## Targets and measured figures
 
