@@ -561,7 +561,11 @@ Each slice input is driven by ``sg13g2_buf_4``. For the descriptors this is the
 top's port buffer. On the spine it stands for the top's last cell before the pin,
 which in run r07 ranged from ``sg13g2_buf_1`` and a register's own output to
 ``sg13g2_inv_8``. The top times the real cells, so the weaker ones are covered
-there. The slice's ``clk`` is driven by ``sg13g2_buf_8``, the size of the last
+there. An input that several slices share (the VLAN and crossbar answers, the
+shared control, the scan enable and the memory-test start) gets a
+``sg13g2_buf_4`` of its own beside each slice's pin, because a wire that ran the
+height of the die to the pin broke the antenna ratio there (426 against 200 in
+run r18). The slice's ``clk`` is driven by ``sg13g2_buf_8``, the size of the last
 stages of the top's tree.
 
 The top's inputs are driven by ``sg13g2_buf_4`` and its clocks by

@@ -10,42 +10,41 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 
 ![Layout of maduraite_fe](doc/layout.png)
 
-The design is **not signed off**. Closed: the partition `fe_slice` gives SIGNOFF PASS in its whole run
-(28 checks, among them DRC, LVS, timing in every mode and corner, gate simulation, equivalence,
-crossings, IR, coverage and mutants). The outline is 5.81 mm2, inside the specification's 7 mm2. At
-the top every check but one passes in the whole run, DRC, LVS, routing, crossings, electrical and
-slack among them, and flat timing across both levels passes in every mode at slow and fast. Open:
-three nets at the top over the antenna ratio (sign-off's antenna check), and the top's starting
-utilization (52.7 % against 62 %). Both stand in `signoff/pending` with their figures and causes.
+Both levels give SIGNOFF PASS in their whole runs: the partition `fe_slice` with 28 checks (record
+r17) and the top `maduraite_fe` with 31 (record r18), among them DRC, LVS, antennas, timing in every
+mode and corner, gate simulation, equivalence, crossings, IR, coverage and mutants. Flat timing across
+both levels passes in every mode at slow and fast, and the outline is 5.81 mm2, inside the
+specification's 7 mm2. The design is **not signed off** as a whole, because one of the project's own
+checks fails: the top starts at 52.7 % utilization against the specification's 62 % (the floorplan
+and scan check). That miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured figures
 
-Figures come from the whole sign-off runs of record r17 (slice at commit 8a428fd, top at 59ae27c) and
-from the project's own checks of record r18 on the same layouts, unless a row says otherwise. "Miss"
-rows are open and listed in `signoff/pending`.
+Figures come from the whole sign-off runs of record r17 (slice, commit 8a428fd) and record r18 (top,
+commit 5a017b8, on the same slice layout) and from the project's own checks of record r18, unless a
+row says otherwise. The "miss" row is open and listed in `signoff/pending`.
 
 | Target (specification) | Measured | Status | Run |
 |---|---|---|---|
 | core clock 156.25 MHz at slow, setup slack, slice | +0.101 ns (func, mbist) | met | r17 |
-| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.054 ns | met | r17 |
-| flat timing across both levels, extracted | setup -0.102 ns at slow inside the slices (u_bank shared-read copy), hold +0.017 ns at fast | miss | r18 |
-| hold at slow and fast, slice / top | +0.035 ns / +0.079 ns | met | r17 |
-| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r17 |
-| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r17 |
-| latency within 13 cycles | 11 cycles | met | r17 bench |
-| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r17 bench |
-| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles; gate simulation of both final netlists passes | met | r17 |
+| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.080 ns | met | r18 |
+| flat timing across both levels, extracted | setup and hold met in func, shift and mbist at slow and fast | met | r18 |
+| hold at slow and fast, slice / top | +0.035 ns / +0.006 ns | met | r17, r18 |
+| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r17, r18 |
+| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r17, r18 |
+| latency within 13 cycles | 11 cycles | met | r18 bench |
+| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r18 bench |
+| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists; the planted stuck cell is found | met | r18, r13 |
 | every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r18 |
-| scan chains at most 1,000 flops | 8 chains a slice of at most 597 flops, 12 at the top of at most 603 | met | r17 |
-| static IR drop 1.5 % a level | 0.080 % (slice), 0.098 % (top) | met | r17 |
-| outline within 7 mm2, 3:2 | 2,948.64 x 1,969.38 um, 5.81 mm2 | met | r17 |
-| starting utilization 63 % slice, 62 % top | 62.4 % slice, 52.7 % top | miss (top) | r17, r18 |
+| scan chains at most 1,000 flops | 8 chains a slice of at most 597 flops, 12 at the top of at most 603; shift passes through every chain | met | r18 |
+| static IR drop 1.5 % a level | 0.080 % (slice), 0.110 % (top) | met | r17, r18 |
+| outline within 7 mm2, 3:2 | 2,948.64 x 1,969.38 um, 5.81 mm2 | met | r18 |
+| starting utilization 63 % slice, 62 % top | 62.4 % slice, 52.7 % top | miss (top) | r18 |
 | layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r18 |
-| DRC and LVS, slice | clean | met | r17 |
-| DRC and LVS, top | LVS clean; DRC 2 TM1.b markers at one notch | miss | r17 |
-| about 126,000 cells | 82,230 synthesized (15,796 a slice, 19,046 top); the 16-entry window is in the specification's range of 8 to 40 | estimate | r17 |
-| coverage 90 %, mutants | slice 100 % lines and branches, mutants 90 % and 95 %; top 99.6 % and 99.0 %, mutants 93 % and 95 % | met | r17 |
-| power | 25.9 mW a slice, 146.0 mW for the top with its slices by their views | reported | r17 |
+| DRC and LVS, both levels | clean | met | r17, r18 |
+| about 126,000 cells | 82,230 synthesized (15,796 a slice, 19,046 top); the 16-entry window is in the specification's range of 8 to 40 | estimate | r17, r18 |
+| coverage 90 %, mutants | slice 100 % lines and branches, mutants 90 % and 95 %; top 99.6 % and 99.0 %, mutants 93 % and 95 % | met | r17, r18 |
+| power on the sustained workload | 25.9 mW a slice, 146.8 mW for the top with its slices by their views (typical, sign-off); die 118.8 mW at slow and 144.1 mW at typical, an estimate | reported | r17, r18, r13 |
 
 The RTL was frozen at commit d97afcf and changed since for the outline, with records r05 and r15 as
 the reason: the reorder window went from 32 to 16 entries, the bank queues from 4 to 2 entries a
@@ -66,6 +65,15 @@ the whole sign-off at each level and then the project's own checks (scan shift t
 four-state outputs after reset, flat timing, SRAM path margin, clock slew, TopMetal2 spacing, IR
 share). `make model` runs the protocol models (outside CI).
 
+Chip integration takes the design from `make handoff`, which writes the hand-off views of both levels
+into `build/LEVEL/handoff/` from the final layouts: GDS (the top's merged with its slices and SRAMs),
+the block abstract, timing models at slow, typical and fast, the netlists, SPEF at each corner and
+the constraints of each mode, with a manifest of their sums. `make handoff-check` reads them back
+(the abstract into a floorplan, each timing model against its own block at every corner),
+`make mbist-sim` runs the memory test on both final netlists, `make power-corners` reports power at
+slow and typical from the sustained workload, and `make integration-tables` writes the scan and BIST
+port tables of [doc/integration.rst](doc/integration.rst) from the final netlists.
+
 The project needs, beside make, Tcl and Python:
 
 - `signoff`, the machine's sign-off command, which is the project's sign-off; only SIGNOFF PASS at
@@ -75,6 +83,21 @@ The project needs, beside make, Tcl and Python:
 - OpenROAD and OpenSTA for pictures and the project's timing checks, KLayout for the GDS merge;
 - the IHP SG13G2 PDK with its SRAM macros, as set up for OpenROAD-flow-scripts;
 - rumur (Debian package) for `make model`.
+
+## Known limits
+
+- The top starts at 52.7 % utilization against the specification's 62 %, because its region is
+  sized by the spine and the strip that routing needs (records r16, r17).
+- The slices' timing views that the top's layout and its own sign-off read are extracted with the
+  kit's nominal rules at every corner. On the final slice they read up to 0.30 ns optimistic in setup
+  at slow and 0.10 ns in hold at fast (record r13). Flat timing across both levels, with each corner's
+  own extraction, passes and covers those paths.
+- The timing models of the hand-off carry no on-chip derate, so chip timing must apply its 5 %; the
+  resets `rst_n` and `presetn` are not represented in them and are timed by their one-period bound.
+- The cell count is 82,230 after synthesis against the requirements' estimate of about 126,000, because
+  the reorder window is 16 entries (the specification's range is 8 to 40).
+- Power figures for the die count all four slices with slice 0's activity, and rest on the kit's SRAM
+  models, so they are estimates.
 
 ## Documents
 
