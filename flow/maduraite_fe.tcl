@@ -64,10 +64,12 @@ set port_buffers_per_row 5
 
 # clock tree
 # The trunk buffers stand at most clock_trunk_reach apart on doubled Metal4 and Metal5. Below the taps the
-# builder makes leaves of at most eight sinks, the library's fanout limit.
+# builder makes leaves of at most eight sinks, the library's fanout limit. The band's trunk runs through the
+# crowded strip between the VLAN rows, where runs of 1,600 um left 0.30 to 0.32 ns of slew at its buffers
+# (run r18, limit 0.25 ns), and runs of 800 um still 0.26 ns, so the top's runs are at most 500 um.
 set clock_gate_cells {sg13g2_slgcp_1}
 set clock_trunk_cell sg13g2_buf_16
-set clock_trunk_reach 1600
+set clock_trunk_reach 500
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_width {Metal4:Metal5 *2}
 set clock_trunk_spacing {Metal4:Metal5 *2}
