@@ -376,7 +376,10 @@ over the four slice ``clk`` pins, which lie in pairs about the band, so each pin
 is the same length of trunk from the split, with one buffer beside each pin.
 The registers' branch feeds two split trees, along the band's centre line and
 along the spine, with eight taps each, and takes the delay that brings the top's
-registers level with the slices' own. A slice's own insertion delay is read
+registers level with the slices' own. Its trunk buffers stand at most 500 um
+apart, because the band's trunk runs through the crowded strip between the VLAN
+rows, where longer runs detour and left up to 0.32 ns of slew at the slow corner
+against the limit of 0.25 ns. A slice's own insertion delay is read
 from its timing view at the pin's slew, a quarter of the way from the earliest to
 the latest clock-tree path. The latest path holds the slice's deliberately late
 registers and the late derate, and the other registers lie about there (1.75 ns
