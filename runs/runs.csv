@@ -24,3 +24,4 @@ r17,fe_slice,8a428fd,whole sign-off,0.101,0.000,0.035,0,0,527399,SIGNOFF PASS; 2
 r17,maduraite_fe,59ae27c,whole sign-off,0.054,0.000,0.079,0,1,712627,SIGNOFF FAIL: 28 checks pass; drc 2 TM1.b markers; routing and antenna open; die 5.81 mm2
 r18,maduraite_fe,5a017b8,whole sign-off,0.080,0.000,0.006,0,0,721204,SIGNOFF PASS; 31 checks; 539 buffers at shared slice inputs; net1870 routed again
 r18,both,5a017b8,project checks on the signed-off layouts,0.054,,0.035,,,,flat timing met in every mode with sign-off's cell views (was -0.102 ns with the PDK's); floorplan check fails the top's utilization only (52.7 %)
+r19,maduraite_fe,b2e5f16,whole sign-off,0.257,0.000,0.077,0,0,718981,SIGNOFF PASS; 31 checks; top clock trunk runs of at most 500 um; worst clock-tree slew 0.228 ns

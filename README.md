@@ -11,40 +11,42 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 ![Layout of maduraite_fe](doc/layout.png)
 
 Both levels give SIGNOFF PASS in their whole runs: the partition `fe_slice` with 28 checks (record
-r17) and the top `maduraite_fe` with 31 (record r18), among them DRC, LVS, antennas, timing in every
-mode and corner, gate simulation, equivalence, crossings, IR, coverage and mutants. Flat timing across
-both levels passes in every mode at slow and fast, and the outline is 5.81 mm2, inside the
-specification's 7 mm2. The design is **not signed off** as a whole, because one of the project's own
+r17, and 29 with `--release`) and the top `maduraite_fe` with 31 (record r19), among them DRC, LVS,
+antennas, timing in every mode and corner, gate simulation, equivalence, crossings, IR, coverage and
+mutants. Flat timing across both levels passes in every mode at slow and fast, and the outline is
+5.81 mm2, inside the specification's 7 mm2. The design is **not signed off** as a whole, because one of the project's own
 checks fails: the top starts at 52.7 % utilization against the specification's 62 % (the floorplan
 and scan check). That miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured figures
 
-Figures come from the whole sign-off runs of record r17 (slice, commit 8a428fd) and record r18 (top,
-commit 5a017b8, on the same slice layout) and from the project's own checks of record r18, unless a
-row says otherwise. The "miss" row is open and listed in `signoff/pending`.
+Figures come from the whole sign-off runs of record r17 (slice, commit 8a428fd) and record r19 (top,
+commit b2e5f16, on the same slice layout, which later changes to the flow left byte for byte the
+same) and from the project's own checks on those layouts (runs.csv, r19), unless a row says
+otherwise. The "miss" row is open and listed in `signoff/pending`.
 
 | Target (specification) | Measured | Status | Run |
 |---|---|---|---|
 | core clock 156.25 MHz at slow, setup slack, slice | +0.101 ns (func, mbist) | met | r17 |
-| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.080 ns | met | r18 |
-| flat timing across both levels, extracted | setup and hold met in func, shift and mbist at slow and fast | met | r18 |
-| hold at slow and fast, slice / top | +0.035 ns / +0.006 ns | met | r17, r18 |
-| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r17, r18 |
-| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r17, r18 |
-| latency within 13 cycles | 11 cycles | met | r18 bench |
-| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r18 bench |
-| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists; the planted stuck cell is found | met | r18, r13 |
-| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r18 |
-| scan chains at most 1,000 flops | 8 chains a slice of at most 597 flops, 12 at the top of at most 603; shift passes through every chain | met | r18 |
-| static IR drop 1.5 % a level | 0.080 % (slice), 0.110 % (top) | met | r17, r18 |
-| outline within 7 mm2, 3:2 | 2,948.64 x 1,969.38 um, 5.81 mm2 | met | r18 |
-| starting utilization 63 % slice, 62 % top | 62.4 % slice, 52.7 % top | miss (top) | r18 |
-| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r18 |
-| DRC and LVS, both levels | clean | met | r17, r18 |
-| about 126,000 cells | 82,230 synthesized (15,796 a slice, 19,046 top); the 16-entry window is in the specification's range of 8 to 40 | estimate | r17, r18 |
-| coverage 90 %, mutants | slice 100 % lines and branches, mutants 90 % and 95 %; top 99.6 % and 99.0 %, mutants 93 % and 95 % | met | r17, r18 |
-| power on the sustained workload | 25.9 mW a slice, 146.8 mW for the top with its slices by their views (typical, sign-off); die 118.8 mW at slow and 144.1 mW at typical, an estimate | reported | r17, r18, r13 |
+| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.257 ns | met | r19 |
+| flat timing across both levels, extracted | setup and hold met in func, shift and mbist at slow and fast | met | r19 |
+| hold at slow and fast, slice / top | +0.035 ns / +0.077 ns | met | r17, r19 |
+| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r17, r19 |
+| clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.228 ns at slow | met | r19 |
+| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r17, r19 |
+| latency within 13 cycles | 11 cycles | met | r19 bench |
+| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r19 bench |
+| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists together (`make mbist-sim`); the planted stuck and bridged cells are found | met | r19 |
+| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r19 |
+| scan chains at most 1,000 flops | 8 chains a slice of at most 597 flops, 12 at the top of at most 603; shift passes through every chain | met | r19 |
+| static IR drop 1.5 % a level | 0.080 % (slice), 0.100 % (top) | met | r17, r19 |
+| outline within 7 mm2, 3:2 | 2,948.64 x 1,969.38 um, 5.81 mm2 | met | r19 |
+| starting utilization 63 % slice, 62 % top | 62.4 % slice, 52.7 % top | miss (top) | r19 |
+| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r19 |
+| DRC, LVS and antennas, both levels | clean | met | r17, r19 |
+| about 126,000 cells | 82,230 synthesized (15,796 a slice, 19,046 top); the 16-entry window is in the specification's range of 8 to 40 | estimate | r17, r19 |
+| coverage 90 %, mutants | slice 100 % lines and branches, mutants 90 % and 95 %; top 99.6 % and 99.0 %, mutants 93 % and 95 % | met | r17, r19 |
+| power on the sustained workload (bench run workload) | 25.9 mW a slice, 147.0 mW for the top with its slices by their views (sign-off, typical); die 118.8 mW at slow and 144.1 mW at typical on the layouts of record r13, an estimate | reported | r17, r19, r13 |
 
 The RTL was frozen at commit d97afcf and changed since for the outline, with records r05 and r15 as
 the reason: the reorder window went from 32 to 16 entries, the bank queues from 4 to 2 entries a
