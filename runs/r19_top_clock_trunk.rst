@@ -38,4 +38,17 @@ again (``signoff run signoff/maduraite_fe.toml --record`` at commit b2e5f16).
      - SIGNOFF PASS, 31 checks
 
 The figures of the middle column come from a partial run (``--only antenna,routing,slack,electrical,
-parasitics``). The project's checks on this layout are in runs.csv under r19.
+parasitics``).
+
+On this layout every project check passes but the floorplan and scan check, which fails only the
+top's utilization (52.7 % against 62 %): flat timing in every mode (setup +0.101 ns at slow, hold
++0.035 ns at fast), SRAM path margin, clock slew (worst 0.228 ns, inside a slice), scan shift through
+every chain of both final netlists, the four-state reset runs, IR share and TopMetal2 spacing. Both
+levels pass ``signoff run --release`` (slice 29 checks, top 32). ``make ci`` in a clean clone with an
+empty home folder passed its nine steps, with the floorplan check open, and rebuilt the final DEF and
+netlists of both levels byte for byte as signed off. ``make handoff``, ``make handoff-check`` and
+``make mbist-sim`` pass on these layouts (memory test 5,127 cycles on both final netlists, the planted
+faults found).
+
+Not run: ``make signoff`` itself from a clean checkout; the whole runs were made on the build folder
+that the same commits had built step by step.

@@ -25,3 +25,6 @@ r17,maduraite_fe,59ae27c,whole sign-off,0.054,0.000,0.079,0,1,712627,SIGNOFF FAI
 r18,maduraite_fe,5a017b8,whole sign-off,0.080,0.000,0.006,0,0,721204,SIGNOFF PASS; 31 checks; 539 buffers at shared slice inputs; net1870 routed again
 r18,both,5a017b8,project checks on the signed-off layouts,0.054,,0.035,,,,flat timing met in every mode with sign-off's cell views (was -0.102 ns with the PDK's); floorplan check fails the top's utilization only (52.7 %)
 r19,maduraite_fe,b2e5f16,whole sign-off,0.257,0.000,0.077,0,0,718981,SIGNOFF PASS; 31 checks; top clock trunk runs of at most 500 um; worst clock-tree slew 0.228 ns
+r19,both,b2e5f16,project checks on the signed-off layouts,0.101,,0.035,,,,flat timing met in every mode; clock slew 0.228 ns worst; scan shift and four-state runs pass; floorplan check fails the top's utilization only (52.7 %)
+r19,both,b2e5f16,signoff --release,0.257,0.000,0.077,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks, top 32 checks
+r19,both,b2e5f16,clean clone (CI),,,,,0,,make ci 9 passed 0 failed; final DEF and netlists of both levels byte for byte those signed off

@@ -86,10 +86,20 @@ The project needs, beside make, Tcl and Python:
 - the IHP SG13G2 PDK with its SRAM macros, as set up for OpenROAD-flow-scripts;
 - rumur (Debian package) for `make model`.
 
+## Release
+
+Release 1.0 is built from commit b2e5f16; later commits change only documents, records and the
+generated integration tables. Both levels pass `signoff run --release` there (slice 29 checks, top
+32), `make ci` passes in a clean clone and rebuilds both levels' final layouts byte for byte, and
+`make handoff` writes the views that chip integration takes. The release is not signed off, because
+the top's starting utilization misses the specification (below). The whole sign-off runs were made on
+a build folder built step by step from the same commits, not by one `make signoff` from a clean
+checkout.
+
 ## Known limits
 
 - The top starts at 52.7 % utilization against the specification's 62 %, because its region is
-  sized by the spine and the strip that routing needs (records r16, r17).
+  sized by the spine and the strip that routing needs (records r16 to r19).
 - The slices' timing views that the top's layout and its own sign-off read are extracted with the
   kit's nominal rules at every corner. On the final slice they read up to 0.30 ns optimistic in setup
   at slow and 0.10 ns in hold at fast (record r13). Flat timing across both levels, with each corner's
