@@ -139,7 +139,7 @@ proc write_clock_report {path capture_flops} {
 }
 
 # A stage's own clock report, with each corner's extracted parasitics once routed:
-# LEVEL=fe_slice CLOCK_REPORT_STAGE=6_route.odb laypnr ... flow/cts_report.tcl
+# LEVEL=fe_slice CLOCK_REPORT_STAGE=6_route.odb $(PNR_RUN) flow/cts_report.tcl
 if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
   set stage_input $::env(CLOCK_REPORT_STAGE)
   source flow/load.tcl

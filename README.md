@@ -88,8 +88,9 @@ The project needs, beside make, Tcl and Python:
 
 ## Release
 
-Release 1.0 is built from commit b2e5f16; later commits change only documents, records and the
-generated integration tables. Both levels pass `signoff run --release` there (slice 29 checks, top
+Release 1.0 is built from commit b2e5f16; later commits change only documents, records, the
+generated integration tables and one comment of the clock report script, with which both levels
+rebuild byte for byte the same layouts. Both levels pass `signoff run --release` there (slice 29 checks, top
 32), `make ci` passes in a clean clone and rebuilds both levels' final layouts byte for byte, and
 `make handoff` writes the views that chip integration takes. The release is not signed off, because
 the top's starting utilization misses the specification (below). The whole sign-off runs were made on
