@@ -14,9 +14,9 @@ Both levels give SIGNOFF PASS in their whole runs: the partition `fe_slice` with
 r17, and 29 with `--release`) and the top `maduraite_fe` with 31 (record r19), among them DRC, LVS,
 antennas, timing in every mode and corner, gate simulation, equivalence, crossings, IR, coverage and
 mutants. Flat timing across both levels passes in every mode at slow and fast, and the outline is
-5.81 mm2, inside the specification's 7 mm2. The design is **not signed off** as a whole, because one of the project's own
-checks fails: the top starts at 52.7 % utilization against the specification's 62 % (the floorplan
-and scan check). That miss stands in `signoff/pending` with its figure and cause.
+5.81 mm2, inside the specification's 7 mm2. The design is **not signed off** as a whole, because one
+of the project's own checks fails: the top starts at 52.7 % utilization against the specification's
+62 % (the floorplan and scan check). That miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured figures
 
@@ -90,8 +90,8 @@ The project needs, beside make, Tcl and Python:
 
 Release 1.0 is built from commit b2e5f16; later commits change only documents, records, the
 generated integration tables and one comment of the clock report script, with which both levels
-rebuild byte for byte the same layouts. Both levels pass `signoff run --release` there (slice 29 checks, top
-32), `make ci` passes in a clean clone and rebuilds both levels' final layouts byte for byte, and
+rebuild byte for byte the same layouts. Both levels pass `signoff run --release` there (slice 29
+checks, top 32), `make ci` passes in a clean clone and rebuilds both levels' final layouts byte for byte, and
 `make handoff` writes the views that chip integration takes. The release is not signed off, because
 the top's starting utilization misses the specification (below). The whole sign-off runs were made on
 a build folder built step by step from the same commits, not by one `make signoff` from a clean
