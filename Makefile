@@ -16,6 +16,8 @@ TOP_RTL := rtl/maduraite_fe.sv rtl/fe_mgmt_sender.sv $(wildcard rtl/fe_crossbar*
 RTL_fe_slice := $(filter-out $(TOP_RTL),$(RTL_FILES))
 RTL_maduraite_fe := $(RTL_FILES)
 COMMON_FLOW := flow/load.tcl flow/$$*.tcl
+# what every stage reads besides its database: the cell and macro views and the constraints
+STAGE_READS = $(SRAM_LIBS) constraints/$$*_func.sdc constraints/$$*.sdc $$(LEVEL_INPUTS_$$*)
 SLICE_VIEWS := $(addprefix $(BUILD_DIR)/fe_slice/,fe_slice.lef fe_slice_slow.lib fe_slice_typ.lib fe_slice_fast.lib)
 LEVEL_INPUTS_fe_slice :=
 LEVEL_INPUTS_maduraite_fe := $(SLICE_VIEWS)
@@ -91,25 +93,25 @@ $(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.stamp
 $(BUILD_DIR)/%/floorplan.stamp: $(BUILD_DIR)/%/synth.v $(SRAM_LIBS) flow/floorplan.tcl flow/floorplan_$$*.tcl $(COMMON_FLOW) constraints/$$*_func.sdc constraints/$$*.sdc $$(LEVEL_INPUTS_$$*) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/scan.stamp: $(BUILD_DIR)/%/1_floorplan.odb flow/scan.tcl $(COMMON_FLOW) FORCE
+$(BUILD_DIR)/%/scan.stamp: $(BUILD_DIR)/%/1_floorplan.odb flow/scan.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/pdn.stamp: $(BUILD_DIR)/%/2_scan.odb flow/pdn.tcl $(COMMON_FLOW) FORCE
+$(BUILD_DIR)/%/pdn.stamp: $(BUILD_DIR)/%/2_scan.odb flow/pdn.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl $(COMMON_FLOW) $$(PLACE_INPUTS_$$*) FORCE
+$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl $(COMMON_FLOW) $(STAGE_READS) $$(PLACE_INPUTS_$$*) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl flow/cts_$$*.tcl flow/cts_report.tcl $(COMMON_FLOW) FORCE
+$(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl flow/cts_$$*.tcl flow/cts_report.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/5_cts.odb flow/route.tcl $(COMMON_FLOW) FORCE
+$(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/5_cts.odb flow/route.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/final.stamp: $(BUILD_DIR)/%/6_route.odb flow/final.tcl flow/gds.py $(COMMON_FLOW) $$(LEVEL_LAYOUTS_$$*) FORCE
+$(BUILD_DIR)/%/final.stamp: $(BUILD_DIR)/%/6_route.odb flow/final.tcl flow/gds.py $(COMMON_FLOW) $(STAGE_READS) $$(LEVEL_LAYOUTS_$$*) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/6_route.odb flow/eco.tcl $(COMMON_FLOW) FORCE
+$(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/6_route.odb flow/eco.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/%/1_floorplan.odb: $(BUILD_DIR)/%/floorplan.stamp

@@ -55,5 +55,8 @@ if empty:
     sys.exit(f"gds: cells without layout: {', '.join(sorted(empty)[:10])}")
 
 top.name = level
-layout.write(f"{build}/{level}.gds")
+# without time stamps, so that the same layout gives the same bytes and a rebuild keeps the levels' links
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(f"{build}/{level}.gds", options)
 print(f"gds: {build}/{level}.gds, top cell {top.name}")

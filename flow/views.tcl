@@ -6,51 +6,50 @@ set timing_views 1
 set ::clock_tree_built 1
 set stage_input final.odb
 
-# hand-off views
-# Where HANDOFF_DIR is given, the views go there, with the corner's SPEF, and each corner is extracted with
-# the level's factor on the kit's capacitance, as sign-off extracts. Port drivers are dropped from any SDC,
-# since a driver on the clock port would count into every arc of the model.
+# Every view, the build's and the hand-off's, extracts its corner with the level's factor on the kit's
+# capacitance, as sign-off extracts, so that the top's flow and sign-off read the block's delays at each
+# corner as the block's own sign-off gives them. Port drivers are dropped from any SDC, since a driver on
+# the clock port would count into every arc of the model.
+# Where HANDOFF_DIR is given, the views go there, with the corner's SPEF.
 set handoff [info exists ::env(HANDOFF_DIR)]
-if {$handoff} {
-  proc set_driving_cell {args} {}
-}
+proc set_driving_cell {args} {}
 
 source flow/load.tcl
 
+if {![info exists capacitance_scale]} {
+  error "views: $level sets no capacitance_scale, so its views' parasitics would be nominal"
+}
 if {$handoff} {
-  if {![info exists capacitance_scale]} {
-    error "views: $level sets no capacitance_scale, so its hand-off parasitics would be nominal"
-  }
   set views $::env(HANDOFF_DIR)
   file mkdir $views
-
-  # A net named like an instance, as the clock trunk's nets are, takes a suffix, because a SPEF reader takes
-  # NAME:INDEX for a pin of that instance and drops the net's node with its coupling.
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    set suffix _net
-    while {[$block findNet $name$suffix] ne "NULL"} {
-      append suffix _net
-    }
-    $net rename $name$suffix
-    incr renamed
-  }
-  puts "views: $renamed nets named like instances renamed"
-  if {$corner eq "slow"} {
-    write_verilog -remove_cells $fill_cells $views/$level.v
-    write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/${level}_power.v
-  }
-
-  extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-  write_spef $views/${level}_$corner.spef
-  read_spef $views/${level}_$corner.spef
 } else {
   set views $build
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
+
+# A net named like an instance, as the clock trunk's nets are, takes a suffix, because a SPEF reader takes
+# NAME:INDEX for a pin of that instance and drops the net's node with its coupling.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set suffix _net
+  while {[$block findNet $name$suffix] ne "NULL"} {
+    append suffix _net
+  }
+  $net rename $name$suffix
+  incr renamed
+}
+puts "views: $renamed nets named like instances renamed"
+if {$handoff && $corner eq "slow"} {
+  write_verilog -remove_cells $fill_cells $views/$level.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/${level}_power.v
+}
+
+# The corner's parasitics go through a SPEF, which timing then reads, as sign-off reads them.
+extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+write_spef $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
 # The abstract's supply pin layer holds only the supply straps, which are its pins, so its blanket
