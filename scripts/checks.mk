@@ -258,14 +258,16 @@ flow-gate-%:
 	LEVEL=$* BUILD=$(BUILD_DIR)/$* SDC=$(call mode_sdc,$*,func) LEFS='$(FLOW_GATE_LEFS_$*)' LIBS='$(FLOW_GATE_LIBS_$*)' \
 	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit scripts/flow_gate.tcl
 
-# every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks
+# every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks;
+# SIGNOFF_FLAGS adds the command's options, such as --record to write the figures into runs/signoff.csv
+SIGNOFF_FLAGS ?= -j $(THREADS)
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=fe_slice final views
 	$(MAKE) LEVEL=maduraite_fe final
 	@status=0; \
-	signoff run signoff/fe_slice.toml --out $(SIGNOFF_OUT_fe_slice) || status=1; \
-	signoff run signoff/maduraite_fe.toml --out $(SIGNOFF_OUT_maduraite_fe) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fe_slice.toml --out $(SIGNOFF_OUT_fe_slice) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/maduraite_fe.toml --out $(SIGNOFF_OUT_maduraite_fe) || status=1; \
 	for target in check-floorplan scan-sim xprop flat-timing sram-slack clock-slew tm2-spacing ir-share; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
