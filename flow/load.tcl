@@ -42,14 +42,15 @@ if {$stage_input eq "synth.v"} {
 # constraints
 # Layout leaves the scan enable free, unlike the functional mode, so that shift paths get hold repair, as
 # well as any port that the level lists in layout_free_ports. It keeps sram_hold_margin more hold at the
-# SRAMs' inputs, as margin for their models. Timing views take the functional mode as it stands.
+# SRAMs' inputs, as margin for their models. Timing views take the functional mode with only the listed
+# ports freed, so that a view has the arcs of the memory test start and the level above times its part.
 proc read_constraints {} {
   read_sdc constraints/${::level}_func.sdc
-  if {[info exists ::timing_views]} return
-  unset_case_analysis [get_ports scan_en]
   if {[info exists ::layout_free_ports]} {
     unset_case_analysis [get_ports $::layout_free_ports]
   }
+  if {[info exists ::timing_views]} return
+  unset_case_analysis [get_ports scan_en]
   set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ A*CLK"]
   set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $sram_clocks
 }

@@ -61,6 +61,9 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set place_density 0.66
 set port_buffer_master sg13g2_buf_4
 set port_buffers_per_row 5
+# The memory test start runs from the spine's foot to every controller, slices 2 and 3 farthest, and its
+# functional mode holds it at 0, so layout frees it to time and buffer its wire as the slice's flow does.
+set layout_free_ports {mbist_en}
 
 # clock tree
 # The trunk buffers stand at most clock_trunk_reach apart on doubled Metal4 and Metal5. Below the taps the
