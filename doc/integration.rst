@@ -58,7 +58,8 @@ the model's arcs as to any cell. The worst slack of every port group then agrees
 with the block's own timing within 0.02 ns at each corner, or is lower in the
 model (by up to 0.14 ns on the APB inputs). The models
 contain no port drivers, so the chip's own drivers, clock buffer included, drive
-the pins.
+the pins. They are written in the functional mode with ``mbist_en`` freed, so
+they keep the arcs of the memory test start, which that mode holds at 0.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 synchronizers inside the block, where sign-off bounds them to one core period

@@ -336,8 +336,15 @@ Mode     Held by case analysis
 ======== ================================================
 func     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
 shift    ``test_mode`` 1, ``scan_en`` 1
-mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+mbist    ``test_mode`` 0, ``scan_en`` 0
 ======== ================================================
+
+In mbist mode the start level ``mbist_en`` is left free and timed into every
+controller's synchronizer, since held at 1 it would hide those crossings. Layout
+at both levels frees ``scan_en`` and ``mbist_en`` from the functional mode, so
+that shift paths get hold repair and the start's wire from the spine's foot to
+slices 2 and 3 is timed and buffered. The slices' timing views keep the arcs of
+``mbist_en`` for the same reason (record r21).
 
 Clock structure
 ~~~~~~~~~~~~~~~

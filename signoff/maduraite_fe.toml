@@ -66,7 +66,14 @@ reason = "loss, restore and core-reset events cross to the interrupt status by t
 [[crossing]]
 scheme = "synchroniser"
 from = ["mbist_en"]
-reason = "the memory test start is asynchronous and passes a two-flop synchronizer in each controller"
+to = ["u_mbist.u_enable_sync.stage1"]
+reason = "the memory test start is asynchronous and passes a two-flop synchronizer in the top's controller"
+
+[[crossing]]
+scheme = "other"
+from = ["mbist_en"]
+to = ["u_slice0.mbist_en", "u_slice1.mbist_en", "u_slice2.mbist_en", "u_slice3.mbist_en"]
+reason = "each slice's controller synchronizes the memory test start behind its pin, which the slice's own sign-off verifies"
 
 [[crossing]]
 scheme = "qualified"
