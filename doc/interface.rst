@@ -182,8 +182,9 @@ Bits      Field
 15:13     spare, written and read back without effect
 ========= =================================================
 
-VID[3:2] selects the VLAN SRAM, VID[11:4] the word and VID[1:0] the 16-bit lane
-(lane k at bits 16k+15:16k).
+VID[3:2] selects the VLAN SRAM, VID[11:4] the word and VID[1:0] the record k
+in the word. The four records of a word are interleaved bit by bit, so bit i of
+record k is word bit 4i+k.
 
 MEP word
 ~~~~~~~~

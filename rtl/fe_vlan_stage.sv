@@ -185,7 +185,17 @@ module fe_vlan_stage
       end
     end
 
+    // records interleaved bit by bit
+    // Bit i of record k is word bit 4i+k. The four candidates of a record bit are then neighbours on the pin
+    // edge, so the lane select and the write data stay beside the pins instead of running along the strip.
+    logic [63:0] word_data;
+    logic [63:0] word_mask;
     logic [63:0] read_data;
+
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_word_bit
+      assign word_data[4 * bit_index +: 4] = {4{write_data[bit_index]}};
+      assign word_mask[4 * bit_index +: 4] = write_lanes;
+    end
 
     fe_sram_256x64 u_sram (
       .clk(clk),
@@ -193,8 +203,8 @@ module fe_vlan_stage
       .write_enable(write_enable),
       .read_enable(read_enable),
       .address(address),
-      .write_data({4{write_data}}),
-      .write_mask({{16{write_lanes[3]}}, {16{write_lanes[2]}}, {16{write_lanes[1]}}, {16{write_lanes[0]}}}),
+      .write_data(word_data),
+      .write_mask(word_mask),
       .read_data(read_data),
       .bist_enable(bist_enable[memory]),
       .bist_mem_enable(bist_mem_enable[memory]),
@@ -272,7 +282,10 @@ module fe_vlan_stage
     logic        answer_valid;
     logic        answer_clk;
 
-    assign lane = read_capture[memory][16 * data_lane +: 16];
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_lane_bit
+      assign lane[bit_index] = read_capture[memory][4 * bit_index + data_lane];
+    end
+
     assign instance_number = lane[VREC_INST_LSB +: 4];
     assign answer_valid = data_valid && !data_mgmt;
     assign answer_mgmt[memory] = data_valid && data_mgmt;
