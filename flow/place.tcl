@@ -41,7 +41,26 @@ foreach sram [$block getInsts] {
 }
 puts "read-data capture flops fixed: $captured"
 
+# port column kept for the port buffers
+# Global placement filled the rows between the west edge and the slices with VLAN and memory-test cells from
+# the band (about 10,000 um2 beside a 72 um strip), whose wires then ran the height of the column and left
+# the global route short of tracks there. The column is blocked while the cells are spread, and the port
+# buffers take it afterwards.
+set column_blockages {}
+if {[info exists port_buffer_column]} {
+  set core [$block getCoreArea]
+  set column_east [expr {[$core xMin] + [ord::microns_to_dbu $port_buffer_column]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend column_blockages [odb::dbBlockage_create $block [$core xMin] [$box yMin] $column_east [$box yMax]]
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $column_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # port buffers
 if {[info exists port_buffers_per_row]} {
