@@ -112,6 +112,14 @@ valid flag. The age is a single activity bit, set by a learn or refresh and
 cleared by the aging sweep. The sweep removes a non-static entry whose bit is
 already clear. ``A_DLY`` of every macro is tied to 1.
 
+A VLAN word holds four records, interleaved bit by bit, so bit i of record k is
+word bit 4i+k. The macro's data pins follow the bit order along its pin edge,
+about 11.2 um apart, so the four candidates of a record bit lie within 34 um of
+each other and the lane select and the write data stay beside the capture flops.
+With each record in a 16-bit lane, every record bit was gathered from four
+points up to 590 um apart, and the lane select ran along the strip between the
+SRAM rows.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -591,7 +599,10 @@ most about 16 nets then turn past one row edge, against about 17 tracks that the
 global router offers across a gcell edge there. The column is 26.4 um wide: the
 slices' keep-out of 4 um, five buffers of 3.84 um and two antenna diodes of
 1.44 um, which routing adds beside the slice pins. The buffers of the other ports
-stand beside their pins.
+stand beside their pins. The column is blocked while global placement spreads the
+cells, because it otherwise took about 10,000 um2 of the band's VLAN and
+memory-test cells beside a narrow strip, whose wires then ran the height of the
+column.
 
 Floorplan
 ---------
@@ -599,17 +610,17 @@ Floorplan
 ================ ============================ ===================================
 Region           Size (um)                    Contents
 ================ ============================ ===================================
-die              2,948.64 x 1,969.38          landscape 3:2
-                 (5.81 mm2)
+die              2,911.68 x 1,942.92          landscape 3:2
+                 (5.66 mm2)
 slices           four stripes of              west part of the die, slice 0 at
                  2,612.64 x 408.24 (106       the south, slices 0 and 1 below
                  rows), abutting in pairs     the band, 2 and 3 above it
 port column      26.4 wide, west of the       descriptor port buffers
                  slices
-band             328.86 tall, full width      two VLAN SRAM rows across an 83 um
+band             302.40 tall, full width      two VLAN SRAM rows across a 57 um
                                               strip, the MEP SRAM, VLAN stage,
                                               control, top MBIST
-spine            about 300 wide               crossbar at the band's level,
+spine            about 267 wide               crossbar at the band's level,
                                               output stages beside their slices,
                                               scan and MBIST pins at its foot
 ================ ============================ ===================================
@@ -636,16 +647,43 @@ test pins are at the spine's foot on the south edge.
 
 Every slice has about 384 nets on its east edge, 143 of them shared by all four
 slices (VLAN answers 92, crossbar answers 40, control 9, the scan enable and the
-memory-test start). About 800 to 950 nets cross the spine beside slices 1 and 2,
-and routing has closed at about 3.6 such nets a micron, so the spine must be at
-least 268 um wide. About 750 nets run along the strip between the VLAN rows. A
-strip of 68 um routed in a die of 6.08 mm2 but not in one of 5.72 mm2, and 80 um
-routed clean (records r15 and r16).
+memory-test start). The nets of the routed top that cross the spine at the edges
+of the band, and the strip at the most crowded of four cuts along it, are given
+below with the units that they serve. The crossbar's requests are its request
+ports and the wires between its queues and request registers.
 
-The outline follows from these three widths. The slices' height (106 rows) is
-chosen so that a 3:2 die holding four stripes, the band with its strip and the
-spine wastes the least area. The die is then grown in steps until its free rows
-hold the top's cells at 62 %, but the strip's minimum sets it first.
+============================= ====== =========== ========================================
+Cut                           Lanes  Interleaved Largest groups, interleaved
+============================= ====== =========== ========================================
+spine, north edge of slice 1  846    786         crossbar requests 460, VLAN 167, test 49
+spine, south edge of slice 2  752    827         crossbar requests 486, VLAN 121,
+                                                 control 102
+strip between the VLAN rows   255    165         VLAN stage 148, control 10, memory
+                                                 test 7
+============================= ====== =========== ========================================
+
+The lanes column is the layout with 16-bit lanes, a spine of 303.7 um and a
+strip of 83.3 um, and the interleaved column the present one. Routing has closed at about 3.6 nets a micron of
+spine, so the spine needs at least 236 um. With the records in 16-bit lanes, 80
+um was the narrowest strip that routed, with 255 nets across it. The interleaved
+records (see Memories) keep the lane select beside the pins, so in proportion
+the strip needs 56.5 um.
+
+The outline follows from these widths. The slices' height (106 rows) is chosen
+so that a 3:2 die holding four stripes, the band with its strip and the spine
+wastes the least area. Because the die is 3:2, its width follows its height, and
+one micron off the strip takes 1.5 um off the spine and about 5,900 um2 off the
+free rows. The die is grown in steps until its free rows hold the top's cells at
+62 %, and at that size the strip (56.8 um) and the spine (266.7 um) are both
+wider than their minimums. A narrower spine alone would therefore gain nothing.
+
+Two narrower links were considered for the spine and not used. The crossbar's
+requests in two beats of 38 bits would take about 150 nets off each spine cut,
+and the VLAN answers in two beats about 46. The spine that the die gives at 62 %
+already carries its nets at about 3.1 a micron. The request beats would also
+cost latency, because the SA lookup follows the DA lookup's two beats on the same
+port, so its answer, on which the result waits, reaches the window two cycles
+later and the uncontended latency becomes 13 cycles, the bound.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -658,16 +696,14 @@ floorplan. The areas below are those of the current RTL and layouts.
 Level            Cells   Cell area  Macro area Region                    Utilization
 ================ ======= ========== ========== ========================= ===========
 ``fe_slice``     15,800  0.41 mm2   0.37 mm2   1.07 mm2                  63.0 %
-``maduraite_fe`` 19,055  0.55 mm2   0.43 mm2   column, band and spine,   53.7 %
-                                               1.02 mm2 of free rows
-die              82,255             1.91 mm2   5.81 mm2
+``maduraite_fe`` 19,032  0.55 mm2   0.43 mm2   column, band and spine,   61.5 %
+                                               0.89 mm2 of free rows
+die              82,232             1.91 mm2   5.66 mm2
 ================ ======= ========== ========== ========================= ===========
 
 Cells are those of synthesis, before the scan swap, the clock trees and repair.
-The die is 1.19 mm2 inside the specification's 7 mm2. The top starts at 53.7 %
-against 62 %: its cells need 0.88 mm2 of free rows, but the spine and the strip
-that routing needs leave 1.02 mm2 in any 3:2 die round these slices, so the
-top's region is sized by its wires and not by its cells.
+The die is 1.34 mm2 inside the specification's 7 mm2. The top starts at 61.5 %,
+within the floorplan check's tolerance of one point round 62 %.
 
 Power
 -----
