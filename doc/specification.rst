@@ -610,7 +610,7 @@ Floorplan
 ================ ============================ ===================================
 Region           Size (um)                    Contents
 ================ ============================ ===================================
-die              2,911.68 x 1,942.92          landscape 3:2
+die              2,911.20 x 1,942.92          landscape 3:2
                  (5.66 mm2)
 slices           four stripes of              west part of the die, slice 0 at
                  2,612.64 x 408.24 (106       the south, slices 0 and 1 below
@@ -620,7 +620,7 @@ port column      26.4 wide, west of the       descriptor port buffers
 band             302.40 tall, full width      two VLAN SRAM rows across a 57 um
                                               strip, the MEP SRAM, VLAN stage,
                                               control, top MBIST
-spine            about 267 wide               crossbar at the band's level,
+spine            about 266 wide               crossbar at the band's level,
                                               output stages beside their slices,
                                               scan and MBIST pins at its foot
 ================ ============================ ===================================
@@ -655,32 +655,32 @@ ports and the wires between its queues and request registers.
 ============================= ====== =========== ========================================
 Cut                           Lanes  Interleaved Largest groups, interleaved
 ============================= ====== =========== ========================================
-spine, north edge of slice 1  846    786         crossbar requests 460, VLAN 167, test 49
-spine, south edge of slice 2  752    827         crossbar requests 486, VLAN 121,
-                                                 control 102
-strip between the VLAN rows   255    165         VLAN stage 148, control 10, memory
-                                                 test 7
+spine, north edge of slice 1  846    790         crossbar requests 456, VLAN 189, test 51
+spine, south edge of slice 2  752    795         crossbar requests 410, VLAN 137,
+                                                 control 109
+strip between the VLAN rows   255    180         VLAN stage 175, memory test 3
 ============================= ====== =========== ========================================
 
 The lanes column is the layout with 16-bit lanes, a spine of 303.7 um and a
-strip of 83.3 um, and the interleaved column the present one. Routing has closed at about 3.6 nets a micron of
-spine, so the spine needs at least 236 um. With the records in 16-bit lanes, 80
-um was the narrowest strip that routed, with 255 nets across it. The interleaved
-records (see Memories) keep the lane select beside the pins, so in proportion
-the strip needs 56.5 um.
+strip of 83.3 um, and the interleaved column the present one. Routing has closed
+at about 3.6 nets a micron of spine, so the spine needs at least 236 um. With the
+records in 16-bit lanes, 80 um was the narrowest strip that routed, with 255 nets
+across it. The interleaved records (see Memories) keep the lane select beside the
+pins, so in proportion the strip needs 56.5 um.
 
 The outline follows from these widths. The slices' height (106 rows) is chosen
 so that a 3:2 die holding four stripes, the band with its strip and the spine
 wastes the least area. Because the die is 3:2, its width follows its height, and
-one micron off the strip takes 1.5 um off the spine and about 5,900 um2 off the
-free rows. The die is grown in steps until its free rows hold the top's cells at
-62 %, and at that size the strip (56.8 um) and the spine (266.7 um) are both
-wider than their minimums. A narrower spine alone would therefore gain nothing.
+one micron off the strip takes 1.5 um off the spine and about 5,700 um2 off the
+free rows. The die is grown a site at a time until its free rows hold the top's
+cells at 62 %, and at that size the strip (56.8 um) and the spine (266.2 um) are
+both wider than their minimums. A narrower spine alone would therefore gain
+nothing.
 
 Two narrower links were considered for the spine and not used. The crossbar's
 requests in two beats of 38 bits would take about 150 nets off each spine cut,
 and the VLAN answers in two beats about 46. The spine that the die gives at 62 %
-already carries its nets at about 3.1 a micron. The request beats would also
+already carries its nets at about 3.0 a micron. The request beats would also
 cost latency, because the SA lookup follows the DA lookup's two beats on the same
 port, so its answer, on which the result waits, reaches the window two cycles
 later and the uncontended latency becomes 13 cycles, the bound.
@@ -696,13 +696,13 @@ floorplan. The areas below are those of the current RTL and layouts.
 Level            Cells   Cell area  Macro area Region                    Utilization
 ================ ======= ========== ========== ========================= ===========
 ``fe_slice``     15,800  0.41 mm2   0.37 mm2   1.07 mm2                  63.0 %
-``maduraite_fe`` 19,032  0.55 mm2   0.43 mm2   column, band and spine,   61.5 %
+``maduraite_fe`` 19,032  0.55 mm2   0.43 mm2   column, band and spine,   61.6 %
                                                0.89 mm2 of free rows
 die              82,232             1.91 mm2   5.66 mm2
 ================ ======= ========== ========== ========================= ===========
 
 Cells are those of synthesis, before the scan swap, the clock trees and repair.
-The die is 1.34 mm2 inside the specification's 7 mm2. The top starts at 61.5 %,
+The die is 1.34 mm2 inside the specification's 7 mm2. The top starts at 61.6 %,
 within the floorplan check's tolerance of one point round 62 %.
 
 Power

@@ -31,11 +31,11 @@ set mep_area [expr {($mep_width + $macro_halo) * [kept_rows $slice_far [expr {2 
 set kept_out [expr {$slice_pairs + $sram_rows + $mep_area}]
 
 # The die is 3:2. It is at least as wide as the slices and the spine that their traffic needs, and at least
-# as tall as the slices and the band with its narrowest strip. It then grows until the rows left hold the
-# top's cells at the target utilization, but not past the specification's outline (max_die_area). The spine
-# takes any growth in width and the strip between the SRAM rows any growth in height. Room for routing
-# comes first, so where the spine and the strip alone need more than the outline, the die follows them and
-# the floorplan says so.
+# as tall as the slices and the band with its narrowest strip. It then grows a site at a time until the rows
+# left hold the top's cells at the target utilization, but not past the specification's outline
+# (max_die_area). The spine takes any growth in width and the strip between the SRAM rows any growth in
+# height. Room for routing comes first, so where the spine and the strip alone need more than the outline,
+# the die follows them and the floorplan says so.
 proc die_height_of {die_width} {
   snap [expr {$die_width / $::aspect}] $::row_height
 }
@@ -51,8 +51,8 @@ proc within_outline {die_width} {
 set buffer_column [snap $port_buffer_column $site_width]
 set die_width [snap [expr {$buffer_column + $slice_width + $macro_halo + $spine_width + 2 * $core_margin_x}] $site_width]
 while {[strip_of $die_width] < $min_strip || ([free_of $die_width] < $cell_area / $utilization
-    && [within_outline [expr {$die_width + 2 * $site_width}]])} {
-  set die_width [expr {$die_width + 2 * $site_width}]
+    && [within_outline [expr {$die_width + $site_width}]])} {
+  set die_width [expr {$die_width + $site_width}]
 }
 set die_height [die_height_of $die_width]
 set spine [expr {$die_width - 2 * $core_margin_x - $buffer_column - $slice_width - $macro_halo}]
