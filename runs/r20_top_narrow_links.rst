@@ -158,11 +158,14 @@ left ten spacing violations that the router could not mend.
      - fail: 9 pins over the 1 ns slew limit at slow, worst ``u_core_reset.stage1$_DFF_PN0_/D`` 1.621 ns
        and ``u_apb_reset.stage1$_DFF_PN0_/D`` 1.611 ns
 
-All nine pins are on one net: a buffered tie-high net that holds the first stages of both reset
-synchronizers and the resets of six APB request registers, and now runs about 1,000 um between the two
-synchronizers. The flow's routed repair reported no pin over its limit, so it left the net as it was. On
-the die one site wider, seven pins on the reset and tied ``slice_id`` nets missed by up to 0.05 ns, and
-a slew margin of 20 % instead of 10 % in routed repair gave the same layout.
+All nine pins are on one net: a constant high, driven by a tie cell through a chain of ``sg13g2_buf_1``
+that placement repair put behind it, holds the first stages of both reset synchronizers and the resets of
+six APB request registers, and now runs about 850 um from the APB corner down to the core reset
+synchronizer. The flow's routed repair reported no pin over its limit and left the net as it was. A tie
+cell for every constant load after global placement was tried and not kept: placement repair buffered
+the ties again, and the worst slew only fell to 1.165 ns on the same nine pins. On the die one site
+wider, seven pins on the reset and tied ``slice_id`` nets missed by up to 0.05 ns, and a slew margin of
+20 % instead of 10 % in routed repair gave the same layout.
 
 The testbench passes through the sign-off command's bench group on both configurations (15 and 16
 items, all twelve runs): flush 945 cycles, hot flush 1,180 cycles, no stalls, latency 11 cycles, MBIST
