@@ -158,10 +158,10 @@ left ten spacing violations that the router could not mend.
      - fail: 9 pins over the 1 ns slew limit at slow, worst ``u_core_reset.stage1$_DFF_PN0_/D`` 1.621 ns
        and ``u_apb_reset.stage1$_DFF_PN0_/D`` 1.611 ns
 
-All nine pins are on one net: a constant high, driven by a tie cell through a chain of ``sg13g2_buf_1``
-that placement repair put behind it, holds the first stages of both reset synchronizers and the resets of
-six APB request registers, and now runs about 850 um from the APB corner down to the core reset
-synchronizer. The flow's routed repair reported no pin over its limit and left the net as it was. A tie
+All nine pins are on one net, the last of about twenty buffers and inverters that placement repair put
+behind one tie-high cell in the strip. The net holds the first stages of both reset synchronizers and the
+resets of six APB request registers, and ends in an ``sg13g2_buf_1`` that now drives about 850 um from the
+APB corner down to the core reset synchronizer. The flow's routed repair reported no pin over its limit and left the net as it was. A tie
 cell for every constant load after global placement was tried and not kept: placement repair buffered
 the ties again, and the worst slew only fell to 1.165 ns on the same nine pins. On the die one site
 wider, seven pins on the reset and tied ``slice_id`` nets missed by up to 0.05 ns, and a slew margin of
