@@ -173,6 +173,9 @@ items, all twelve runs): flush 945 cycles, hot flush 1,180 cycles, no stalls, la
 do its early sign-off checks, its flow gate, its floorplan check and the equivalence of its final netlist
 to the RTL.
 
-Not run: the whole sign-off of either level, DRC and LVS, flat timing, the clock-slew, scan-shift and
-four-state checks, and gate simulation. The electrical miss above is open. The slice is unchanged and
-was rebuilt to the same final DEF.
+On the sign-off command's extraction of this layout and of the signed-off slice, the project's flat
+timing (worst setup +0.101 ns, hold +0.035 ns), SRAM slack and clock-slew (0.228 ns) checks pass in every
+mode and corner, and so do the scan-shift, four-state and TopMetal2 spacing checks.
+
+Not run: the whole sign-off of either level, DRC and LVS, static IR drop and gate simulation. The
+electrical miss above is open. The slice is unchanged and was rebuilt to the same final DEF.
