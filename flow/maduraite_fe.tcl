@@ -59,6 +59,10 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # placement
 set place_density 0.66
+# Repair had merged the constant loads into one tie cell each, and the tie-high net came to reach both reset
+# synchronizers and six APB registers through about thirty repeaters and 850 um of wire (1.6 ns of slew at
+# sign-off, where the flow's repair reported none). Every constant load gets a tie cell of its own beside it.
+set tie_per_load 1
 set port_buffer_master sg13g2_buf_4
 set port_buffers_per_row 5
 # The memory test start runs from the spine's foot to every controller, slices 2 and 3 farthest, and its

@@ -74,6 +74,9 @@ if {[info exists port_buffer_cell]} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+if {[info exists tie_per_load] && $tie_per_load} {
+  source flow/tie_cells.tcl
+}
 detailed_placement
 improve_placement
 check_placement

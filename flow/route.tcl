@@ -5,7 +5,7 @@ source flow/load.tcl
 # antenna diodes at the blocks
 # A block's abstract carries no antenna values, so a diode goes beside each of its inputs and beside each
 # gate that one of its outputs drives. Nets that run straight to a port of the die are left out, since they
-# only span the gap to the edge.
+# only span the gap to the edge, and so are the tie cells' nets, which only span the gap to their tie.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} continue
+    if {[string match tie_net_* [$net getName]]} continue
     if {[$iterm isInputSignal]} {
       set pins [list $iterm]
     } else {
