@@ -169,12 +169,13 @@ core_reset and mbist). The faults below remain.
        the 110 rows were sized, so the slice starts at about 57 % against 63 %.
        check-floorplan fails at both levels.
      - serious
-     - Partly fixed. The stripes are 106 rows (2,612.64 x 408.24 um) and
-       start at 63.0 %. A die of 5.72 mm2 with a 68 um strip did not route, so
-       the strip is 80 um and the die 2,948.64 x 1,969.38 um (5.81 mm2), which
-       routes clean. The top then starts at 53.7 %, because its region is set
-       by the spine and the strip. That miss stays open in signoff/pending.
-     - check-floorplan at both levels, runs r16 and r17
+     - Fixed. The stripes are 106 rows (2,612.64 x 408.24 um) and start at
+       63.0 %. A die of 5.72 mm2 with a 68 um strip did not route with the
+       VLAN records in 16-bit lanes. With the records interleaved bit by bit
+       and the port column kept free during placement, the strip needs 57 um,
+       and the die of 2,911.20 x 1,942.92 um (5.66 mm2) routes clean with the
+       top at 61.6 %.
+     - check-floorplan at both levels, runs r16, r20 and r21
    * - The specification's floorplan and area tables still give the 7.46 mm2
        die, stripes of 120 rows and a spine of 272 um, and say that the die
        misses 7 mm2. Its count of 396 nets a slice, 151 of them shared, is

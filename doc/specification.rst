@@ -611,6 +611,11 @@ cells, because it otherwise took about 10,000 um2 of the band's VLAN and
 memory-test cells beside a narrow strip, whose wires then ran the height of the
 column.
 
+Every constant load at the top has a tie cell of its own beside it. Repair
+otherwise merges the constant loads into one tie cell and repeats its net like a
+signal, and one such net once reached both reset synchronizers from the strip
+with 1.6 ns of slew (record r20).
+
 Floorplan
 ---------
 

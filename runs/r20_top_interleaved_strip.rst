@@ -177,5 +177,20 @@ On the sign-off command's extraction of this layout and of the signed-off slice,
 timing (worst setup +0.101 ns, hold +0.035 ns), SRAM slack and clock-slew (0.228 ns) checks pass in every
 mode and corner, and so do the scan-shift, four-state and TopMetal2 spacing checks.
 
-Not run: the whole sign-off of either level, DRC and LVS, static IR drop and gate simulation. The
-electrical miss above is open. The slice is unchanged and was rebuilt to the same final DEF.
+Not run here: the whole sign-off of either level, DRC and LVS, static IR drop and gate simulation. The
+slice is unchanged and was rebuilt to the same final DEF.
+
+The electrical miss was then mended at its cause (commit 8e2ccfe). Placement's repair had merged the
+top's constant loads into one tie cell each and repeated the tie-high net as a signal, with 30
+repeaters in the end. After that repair, a placement step now takes the repeaters off every constant
+net and gives each constant load a tie cell of its own beside it (444 loads), and later repair leaves
+those nets alone. The router adds no block diode on them. On that layout the sign-off command's
+electrical, slack, routing, antenna, placement and structure checks pass::
+
+  PASS  electrical   28 of 28 items passed
+  slew/func/slow_1p08V_125C: 0 pins over; worst rebuffer3295/A 0.9297 ns (at most 1)
+  setup/func/slow_1p08V_125C: 0.075535 ns, u_vlan.g_memory[2].answer_record[12]$_DFF_PP0_/Q to u_slice3/vrsp_record[38]
+  hold/func/fast_1p32V_m40C: 0.058198 ns
+
+The floorplan check reads 61.58 % on it. The whole sign-off of both levels on this design is in record
+r21.
