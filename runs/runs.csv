@@ -32,6 +32,6 @@ r20,maduraite_fe,7b2f2ac,global route at 62 % (16-bit lanes; interleaved records
 r20,maduraite_fe,6ca835b,detailed route with the port column blocked during placement,,,,101 tracks over all with free tracks,0,,die 5.697 mm2; 59.3 %
 r20,maduraite_fe,38c10c6,detailed route,0.276,0.000,0.067,453 tracks over all with free tracks,0,,die 2911.20 x 1942.92 um (5.656 mm2); top 61.58 %; sign-off electrical fails 9 pins on one tie-high net (1.62 ns)
 r20,maduraite_fe,8e2ccfe,detailed route with a tie cell for every constant load,0.273,0.000,0.036,0,0,724916,sign-off electrical slack routing antenna pass; setup +0.076 ns hold +0.058 ns
-r21,both,d678066,make signoff from a clean clone,0.377,0.000,0.035,0,0,,SIGNOFF PASS at both levels (27 and 30 checks; lock not compared outside the project folder); flat timing mbist slow -0.050 ns on mbist_en; top utilization 52.7 %
+r21,both,d678066,make signoff from a clean clone,0.101,0.000,0.035,0,0,,SIGNOFF PASS at both levels (27 and 30 checks; lock not compared outside the project folder); flat timing mbist slow -0.050 ns on mbist_en; top utilization 52.7 %
 r21,both,5e16a43,make signoff from a clean clone,0.097,0.000,0.035,0,0,,slice SIGNOFF PASS (28); top SIGNOFF FAIL on crossings at the slice pins of mbist_en; flat timing met; top utilization 52.7 %
 r21,both,1a4f24f,make signoff from a clean clone,0.097,0.000,0.035,0,0,,SIGNOFF PASS at both levels (28 and 31 checks); every project check passes but the top's utilization (52.7 %); 45.6 min
