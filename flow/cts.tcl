@@ -133,12 +133,44 @@ foreach inst [$block getInsts] {
   set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set span [expr {max($x_span, $y_span)}]
-  set loads [lsort -real -index [expr {$x_span >= $y_span ? 1 : 2}] $loads]
+  set axis [expr {$x_span >= $y_span ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
   set parts [expr {max(1, int(ceil($span / $clock_gate_span)))}]
   set share [expr {int(ceil(double([llength $loads]) / $parts))}]
-  for {set part 1} {$part < $parts} {incr part} {
+  set groups {}
+  for {set part 0} {$part < $parts} {incr part} {
     set group [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
-    if {[llength $group] == 0} continue
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+  }
+
+  # A share of the registers can still straddle a gap, such as the top's memory test between the band and
+  # the test pins at the spine's foot (one 950 um gated net with 0.256 ns of clock slew, run r21). Such a
+  # share is cut at its widest gap until it spans no more than clock_gate_span.
+  set spans_kept {}
+  while {[llength $groups] > 0} {
+    set groups [lassign $groups group]
+    set positions [lmap load $group { lindex $load $axis }]
+    if {[lindex $positions end] - [lindex $positions 0] <= $clock_gate_span} {
+      lappend spans_kept $group
+      continue
+    }
+    set widest 0
+    set cut 0
+    for {set index 1} {$index < [llength $positions]} {incr index} {
+      set gap [expr {[lindex $positions $index] - [lindex $positions [expr {$index - 1}]]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    lappend groups [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]
+  }
+  set groups $spans_kept
+
+  for {set part 1} {$part < [llength $groups]} {incr part} {
+    set group [lindex $groups $part]
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$part"]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -155,7 +187,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [$copy_net getName]
     incr gate_copies
   }
-  place_clock_gate $inst [lrange $loads 0 [expr {$share - 1}]]
+  place_clock_gate $inst [lindex $groups 0]
   lappend gated_nets [$gated getName]
 }
 puts "clock gates beside their loads: [llength $gated_nets], of which copies: $gate_copies"
