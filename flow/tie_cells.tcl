@@ -67,6 +67,7 @@ foreach net [lsort -unique $constant_nets] {
 # a tie beside each load
 set core [$block getCoreArea]
 set index 0
+set new_ties {}
 foreach load $loads {
   lassign $load term value
   set master [dict get $tie_masters $value]
@@ -79,9 +80,14 @@ foreach load $loads {
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
-  $net setDoNotTouch 1
+  lappend new_ties $tie $net
   incr index
 }
+
+# supplies first, since global connection skips cells under dont_touch
 global_connect
+foreach {tie net} $new_ties {
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
+}
 puts "tie cells: $index loads, [llength $constant_repeaters] repeaters and [llength $ties] ties taken out"
