@@ -22,7 +22,7 @@ SLICE_VIEWS := $(addprefix $(BUILD_DIR)/fe_slice/,fe_slice.lef fe_slice_slow.lib
 LEVEL_INPUTS_fe_slice :=
 LEVEL_INPUTS_maduraite_fe := $(SLICE_VIEWS)
 PLACE_INPUTS_fe_slice :=
-PLACE_INPUTS_maduraite_fe := flow/port_buffers.tcl
+PLACE_INPUTS_maduraite_fe := flow/port_buffers.tcl flow/tie_cells.tcl
 LEVEL_LAYOUTS_fe_slice :=
 LEVEL_LAYOUTS_maduraite_fe := $(BUILD_DIR)/fe_slice/fe_slice.gds
 
