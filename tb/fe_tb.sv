@@ -854,6 +854,10 @@ module fe_tb;
     wait_quiet();
     full_buckets();
     check_counters();
+
+    // bench runs are limited to twelve, so this run also covers the records of one VLAN word
+    records_of_one_word();
+    check_counters();
   endtask
 
   // A group DA leaves the SA lookup alone on the way to the result. It meets a learn write of
@@ -1860,6 +1864,85 @@ module fe_tb;
     check_counters();
   endtask
 
+  // The four records of one VLAN word share a memory word, bit i of record k at word bit 4i+k,
+  // so a write must change its own record alone and a read must pick its own lane.
+  localparam logic [11:0] WORD_VID = 12'hA5C;
+
+  task automatic check_word_records(input logic [15:0] expected[4]);
+    logic [15:0] record;
+    for (int k = 0; k < 4; k++) begin
+      vlan_read(WORD_VID + 12'(k), record);
+      if (record != expected[k])
+        fail($sformatf("VLAN %0d (record %0d of its word) reads %h, expected %h", WORD_VID + 12'(k), k, record, expected[k]));
+    end
+  endtask
+
+  // sources learned on every port, then unicast to the neighbouring port's station
+  task automatic word_traffic(input logic [47:0] station[4][4]);
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, station[k][p], WORD_VID + 12'(k)), 0);
+    wait_quiet();
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < 4; p++) begin
+        offer(p, make_desc(station[k][(p + 1) % 4], random_unicast(), WORD_VID + 12'(k)), 0);
+        offer(p, make_desc(station[k][(p + 3) % 4], station[k][p], WORD_VID + 12'(k)), 0);
+      end
+    wait_quiet();
+  endtask
+
+  task automatic run_vlan_word();
+    power_on();
+    configure();
+    records_of_one_word();
+    check_counters();
+  endtask
+
+  task automatic records_of_one_word();
+    logic [15:0] first[4] = '{16'h3_1_3_5, 16'hC_4_A_E, 16'h0_0_0_0, 16'hF_3_9_B};
+    logic [15:0] second[4] = '{16'h8_5_6_3, 16'h7_2_1_D, 16'h5_2_C_F, 16'h2_1_F_6};
+    int order[4] = '{2, 0, 3, 1};
+    logic [15:0] expected[4];
+    logic [47:0] station[4][4];
+
+    // record 2 stays as the clear left it
+    check_word_records('{16'h0, 16'h0, 16'h0, 16'h0});
+    for (int k = 0; k < 4; k++) begin
+      if (k != 2) vlan_write(WORD_VID + 12'(k), first[k]);
+      expected[k] = first[k];
+      check_word_records(expected);
+    end
+    foreach (station[k, p]) station[k][p] = random_unicast();
+    word_traffic(station);
+
+    // Each record is rewritten while lookups of its three neighbours reach the same memory every
+    // second cycle. The write takes one of the idle cycles, so a lookup is issued right after it.
+    // Group addresses on both sides keep the banks out of the way, which keeps the spacing even.
+    for (int n = 0; n < 4; n++) begin
+      int k;
+      longint start;
+      k = order[n];
+      start = cycle + 4;
+      for (int i = 0; i < 200; i++)
+        offer(n, make_desc(BROADCAST, BROADCAST, WORD_VID + 12'((k + 1 + i % 3) % 4)), start + 2 * longint'(i));
+      cycles(6);
+      vlan_write(WORD_VID + 12'(k), second[k]);
+      wait_quiet();
+      expected[k] = second[k];
+      check_word_records(expected);
+    end
+    word_traffic(station);
+    check_word_records(expected);
+
+    // the word of VLAN 10 in another memory is untouched
+    begin
+      logic [15:0] record;
+      for (int v = 8; v < 12; v++) begin
+        vlan_read(12'(v), record);
+        if (record != model.vlan[v]) fail($sformatf("VLAN %0d reads %h, expected %h", v, record, model.vlan[v]));
+      end
+    end
+  endtask
+
   // the queue manager stops, queues and window fill, then release
   task automatic run_stall();
     longint baseline[4];
@@ -2001,6 +2084,7 @@ module fe_tb;
       "flush_join": run_flush_join();
       "table_clear": run_table_clear();
       "stall": run_stall();
+      "vlan_word": run_vlan_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d descriptors, %0d results", test_name, cycle,
