@@ -1905,7 +1905,8 @@ module fe_tb;
     logic [47:0] station[4][4];
 
     // record 2 stays as the clear left it
-    check_word_records('{16'h0, 16'h0, 16'h0, 16'h0});
+    expected = '{16'h0, 16'h0, 16'h0, 16'h0};
+    check_word_records(expected);
     for (int k = 0; k < 4; k++) begin
       if (k != 2) vlan_write(WORD_VID + 12'(k), first[k]);
       expected[k] = first[k];
