@@ -89,6 +89,11 @@ fails = "bench"
 patch = "tests/faults/crc_polynomial.patch"
 fails = "bench"
 
+# a VLAN write that fills every record of its word must show in the records read back and in the traffic
+[[fault]]
+patch = "tests/faults/vlan_write_fills_word.patch"
+fails = "bench"
+
 # the ready back to the parsers has the descriptors' budget
 [[timing.port]]
 name = ["desc0_ready", "desc1_ready", "desc2_ready", "desc3_ready"]
