@@ -146,9 +146,14 @@ foreach inst [$block getInsts] {
   }
 
   # A share of the registers can still straddle a gap, such as the top's memory test between the band and
-  # the test pins at the spine's foot (one 950 um gated net with 0.256 ns of clock slew, run r21). Such a
-  # share is cut at its widest gap until it spans no more than clock_gate_span.
+  # the test pins at the spine's foot (one 950 um gated net with 0.256 ns of clock slew, run r21). Where the
+  # level sets clock_gate_gap_cut, such a share is cut at its widest gap until it spans no more than
+  # clock_gate_span.
   set spans_kept {}
+  if {![info exists clock_gate_gap_cut] || !$clock_gate_gap_cut} {
+    set spans_kept $groups
+    set groups {}
+  }
   while {[llength $groups] > 0} {
     set groups [lassign $groups group]
     set positions [lmap load $group { lindex $load $axis }]

@@ -81,6 +81,10 @@ set clock_trunk_layers Metal4-Metal5
 set clock_trunk_width {Metal4:Metal5 *2}
 set clock_trunk_spacing {Metal4:Metal5 *2}
 set clock_gate_span 400
+# The top's gated registers lie in the band, the spine and at its foot, with wide gaps between. The slice's
+# lie along its stripe and keep their equal shares: cut at gaps, its layout moved and its trunk's first
+# buffer saw 0.272 ns of clock slew at slow (run r21).
+set clock_gate_gap_cut 1
 set clock_pin_offset 6.0
 set sram_clock_advance 0.25
 set cts_cluster_size 8
