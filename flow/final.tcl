@@ -7,10 +7,13 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build/final_power.v
-# The report is taken at the slow corner with its own capacitance, as sign-off reads it.
-extract_parasitics -ext_model_file [dict get $extraction_rules slow]
-write_spef $build/final.spef
-read_spef $build/final.spef
+# The report takes each corner with its own extraction, as sign-off reads them. With the slow corner's
+# parasitics at both corners, the top's fast hold read 0.012 ns short on ports that sign-off passed.
+foreach corner $corners {
+  extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+  write_spef $build/final_$corner.spef
+  read_spef -corner $corner $build/final_$corner.spef
+}
 write_sdc $build/final.sdc
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/final_timing.rpt
