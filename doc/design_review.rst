@@ -217,3 +217,37 @@ core_reset and mbist). The faults below remain.
        so the VLAN answers get 2.5 ns of the top and the test ports T/4 + 2.3
        ns in and T/4 + 2.5 ns out.
      - flat-timing on the routed top with the new budgets
+
+Interleaved VLAN records and tie cells
+--------------------------------------
+
+The interleaved VLAN word and the tie cell beside each constant load at the top
+were reviewed after the utilization work (record r20) by a reader who had no part
+in them, who worked the cases through the RTL, a block-level testbench of the VLAN
+stage and the placed and final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A VLAN write that writes all four records of its word (the write mask
+       held at all ones) passes every testbench run, because the bench's VIDs
+       lie in different words and record 1 of a word is never used.
+     - serious (test gap)
+     - Fixed in the testbench. The latency run now writes three records of one
+       word and leaves the fourth clear, reads all four back after each write,
+       rewrites each while its neighbours are looked up in the next cycle, and
+       sends traffic on all four VIDs. The same case runs alone as
+       ``+test=vlan_word``.
+     - bench (latency run), and a sign-off fault that plants the all-ones mask
+       and must fail the bench
+   * - The tie step connects supplies after it holds the new ties from repair,
+       and the open router skips cells under dont_touch in global connection,
+       so the new ties would have no supplies there. The layout's router
+       connected them.
+     - minor
+     - Fixed. The supplies are connected before the ties are held.
+     - LVS of the top (record r21)
