@@ -23,16 +23,16 @@ maduraite_fe,bench_hot_flush_cycles,1180
 maduraite_fe,bench_hot_flush_stalls,0
 maduraite_fe,bench_latency_cycles,11
 maduraite_fe,bench_mbist_cycles,5127
-maduraite_fe,cell_area_um2,718981
-maduraite_fe,core_area_um2,5.78093e+06
-maduraite_fe,die_area_um2,5.80699e+06
+maduraite_fe,cell_area_um2,719869
+maduraite_fe,core_area_um2,5.6305e+06
+maduraite_fe,die_area_um2,5.65623e+06
 maduraite_fe,excepted_endpoints,13896
 maduraite_fe,exceptions,13
-maduraite_fe,hold_slack_ns,0.076514
+maduraite_fe,hold_slack_ns,0.055799
 maduraite_fe,max_delays_ns,46.4
 maduraite_fe,period_ns,6.4
-maduraite_fe,power_mw,147.016
-maduraite_fe,setup_slack_ns,0.257466
-maduraite_fe,synth_cells,19046
-maduraite_fe,timed_endpoints,69311
-maduraite_fe,wire_length_um,3.51578e+06
+maduraite_fe,power_mw,148.542
+maduraite_fe,setup_slack_ns,0.054227
+maduraite_fe,synth_cells,19023
+maduraite_fe,timed_endpoints,69451
+maduraite_fe,wire_length_um,3.32479e+06
