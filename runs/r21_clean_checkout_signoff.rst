@@ -1,9 +1,11 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run three times, each from a fresh clone with an empty build folder and eight
-threads, with ``SIGNOFF_FLAGS="-j 8 --record"``. Both levels rebuilt byte for byte from the same
-commit in every clone, GDS included, once the merge stopped writing time stamps.
+``make signoff`` was run five times, each from a fresh clone with an empty build folder and eight
+threads, with ``SIGNOFF_FLAGS="-j 8 --record"``. The sign-off command refuses the release bars in a
+run that records, so the whole runs with them were made afterwards on the fifth run's build. Each clone rebuilt
+both levels byte for byte as the step-by-step build of the same commit had, GDS included, once the
+merge stopped writing time stamps.
 
 Before the first run the slices' timing views, which the top's layout and sign-off read, were
 extracted with the kit's nominal rules at every corner and without going through a SPEF. They are now
@@ -77,4 +79,80 @@ but the top's utilization.
 
 The top's worst setup path in the second run's sign-off is a VLAN answer to slice 3
 (``u_vlan.g_memory[0].answer_record[0]`` to ``u_slice3/vrsp_record[0]``, +0.097 ns in func and mbist
-at slow), the same in both modes. The slice's layout is the same in all three runs.
+at slow). The slice's layout is the same in all five runs.
+
+The third run (commit 1a4f24f) gave SIGNOFF PASS at both levels (28 and 31 checks), and every project
+check passed but the top's utilization (52.7 %). That state stood as the fallback while the
+interleaved top of record r20 was taken on.
+
+The fourth run (commit 2b52c2c) was the first on the interleaved top at 61.6 %. Both levels gave
+SIGNOFF PASS and the floorplan check passed, but the clock-slew check failed at the top::
+
+  FAIL func/slow_1p08V_125C: clock slew 0.256 ns at clkbuf_leaf_2__01160__copy2/A, limit 0.25
+
+One copy of a memory-test clock gate fed registers in the band and at the spine's foot through a
+single 950 um net. The gate copies take equal shares of their registers in order along the longer
+axis, and one share straddled that gap. At the top a share that still spans more than the gate span
+(400 um) is now cut at its widest gap. Applied to the slice as well, the same cut moved the slice's
+layout and its trunk's first buffer saw 0.272 ns, so the slice keeps its equal shares and its layout.
+The flow's final report then read a fast-corner hold of -0.012 ns on result ports that sign-off
+passed, because it read the slow corner's parasitics at both corners, and the flow gate failed on it.
+The final report now extracts and reads each corner (+0.003 ns).
+
+The fifth run (commit 8483384) gave SIGNOFF PASS at both levels, and every project check passed. Its
+figures went into runs/signoff.csv. The whole runs with the release bars were then made on the same
+build, and the hand-off views, their read-back, the memory test on both final netlists and the power
+at two corners were made from its layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - third run (1a4f24f)
+     - fourth run (2b52c2c)
+     - fifth run (8483384)
+   * - slice verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - top verdict
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - top setup / hold, sign-off
+     - +0.097 / +0.066 ns
+     - +0.076 / +0.058 ns
+     - +0.054 / +0.056 ns
+   * - flat timing, worst setup / hold
+     - +0.101 / +0.035 ns
+     - +0.101 / +0.035 ns
+     - +0.101 / +0.035 ns
+   * - worst clock-tree slew at slow
+     - 0.228 ns
+     - 0.256 ns, 2 pins over
+     - 0.228 ns
+   * - die, top utilization
+     - 5.81 mm2, 52.7 %
+     - 5.66 mm2, 61.58 %
+     - 5.66 mm2, 61.58 %
+   * - top IR drop (IR-share check)
+     - 0.142 %
+     - 0.107 %
+     - 0.124 %
+   * - project checks failed
+     - floorplan (utilization)
+     - clock slew
+     - none
+   * - time for ``make signoff``
+     - 45.6 min
+     - 48.5 min
+     - 50.9 min
+
+The top's worst setup path in the fifth run is a crossbar answer to slice 3
+(``u_crossbar.g_answer[2].answer[7]`` to ``u_slice3/xrsp_tag[10]``, +0.054 ns at slow). The hand-off
+check found each timing model within 0.004 ns (slice) and 0.008 ns (top) of its own block at every
+corner. The memory test took 5,127 cycles on both final netlists and found the planted stuck and
+bridged cells. Power on the workload is 21.6 mW a slice and 34.4 mW for the top's own cells at slow,
+26.0 and 42.7 mW at typical, so about 120.8 and 146.6 mW for the die, an estimate.
+
+RELEASE_PARAGRAPH
