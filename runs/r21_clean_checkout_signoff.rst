@@ -155,4 +155,7 @@ corner. The memory test took 5,127 cycles on both final netlists and found the p
 bridged cells. Power on the workload is 21.6 mW a slice and 34.4 mW for the top's own cells at slow,
 26.0 and 42.7 mW at typical, so about 120.8 and 146.6 mW for the die, an estimate.
 
-RELEASE_PARAGRAPH
+With the release bars, on the fifth run's build with its recorded figures committed (commit c348851),
+both levels give SIGNOFF PASS, the slice with 29 checks and the top with 32. ``make ci`` in a clean
+clone of that commit with an empty home folder passed its nine steps in 16.5 minutes and rebuilt both
+levels' final DEF and netlists byte for byte as the fifth run had.

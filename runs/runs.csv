@@ -37,3 +37,5 @@ r21,both,5e16a43,make signoff from a clean clone,0.097,0.000,0.035,0,0,,slice SI
 r21,both,1a4f24f,make signoff from a clean clone,0.097,0.000,0.035,0,0,,SIGNOFF PASS at both levels (28 and 31 checks); every project check passes but the top's utilization (52.7 %); 45.6 min
 r21,both,2b52c2c,make signoff from a clean clone,0.076,0.000,0.035,0,0,,SIGNOFF PASS at both levels (28 and 31 checks) on the interleaved top; floorplan check passes (top 61.58 %); clock slew 0.256 ns at a gate copy's leaf buffers fails; 48.5 min
 r21,both,8483384,make signoff from a clean clone,0.054,0.000,0.035,0,0,719869,SIGNOFF PASS at both levels (28 and 31 checks) and every project check passes; top 61.58 % in 5.66 mm2; flat timing +0.101 / +0.035 ns; clock slew 0.228 ns; 50.9 min
+r21,both,c348851,signoff --release on the fifth run's build,0.054,0.000,0.035,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks and top 32
+r21,both,c348851,clean clone (CI),,,,,0,,make ci 9 passed 0 failed in 16.5 min; final DEF and netlists of both levels byte for byte those of the fifth run

@@ -10,48 +10,48 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 
 ![Layout of maduraite_fe](doc/layout.png)
 
-Both levels give SIGNOFF PASS in their whole runs: the partition `fe_slice` with 28 checks (record
-r17, and 29 with `--release`) and the top `maduraite_fe` with 31 (record r19), among them DRC, LVS,
-antennas, timing in every mode and corner, gate simulation, equivalence, crossings, IR, coverage and
-mutants. Flat timing across both levels passes in every mode at slow and fast, and the outline is
-5.81 mm2, inside the specification's 7 mm2. The design is **not signed off** as a whole, because one
-of the project's own checks fails: the top starts at 52.7 % utilization against the specification's
-62 % (the floorplan and scan check). That miss stands in `signoff/pending` with its figure and cause.
+One `make signoff` from a clean checkout of commit 8483384 (record r21) gives SIGNOFF PASS at both
+levels, the partition `fe_slice` with 28 checks and the top `maduraite_fe` with 31, among them DRC,
+LVS, antennas, timing in every mode and corner, gate simulation, equivalence, crossings, IR, coverage
+and mutants, and every one of the project's own checks passes: flat timing across both levels in every
+mode at slow and fast, scan shift through every chain, the four-state reset runs, the SRAM path margin,
+clock slew, TopMetal2 spacing, IR share and the floorplan and scan check. The die is 5.66 mm2, inside
+the specification's 7 mm2, and the top starts at 61.6 % utilization. `signoff/pending` is empty. The
+design is signed off.
 
 ## Targets and measured figures
 
-Figures come from the whole sign-off runs of record r17 (slice, commit 8a428fd) and record r19 (top,
-commit b2e5f16, on the same slice layout, which later changes to the flow left byte for byte the
-same) and from the project's own checks on those layouts (runs.csv, r19), unless a row says
-otherwise. The "miss" row is open and listed in `signoff/pending`.
+Figures come from the `make signoff` run of record r21 at commit 8483384 and from `make mbist-sim` and
+`make power-corners` on its layouts, unless a row says otherwise.
 
 | Target (specification) | Measured | Status | Run |
 |---|---|---|---|
-| core clock 156.25 MHz at slow, setup slack, slice | +0.101 ns (func, mbist) | met | r17 |
-| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.257 ns | met | r19 |
-| flat timing across both levels, extracted | setup and hold met in func, shift and mbist at slow and fast | met | r19 |
-| hold at slow and fast, slice / top | +0.035 ns / +0.077 ns | met | r17, r19 |
-| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r17, r19 |
-| clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.228 ns at slow | met | r19 |
-| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r17, r19 |
-| latency within 13 cycles | 11 cycles | met | r19 bench |
-| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r19 bench |
-| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists together (`make mbist-sim`); the planted stuck and bridged cells are found | met | r19 |
-| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r19 |
-| scan chains at most 1,000 flops | 8 chains a slice of at most 597 flops, 12 at the top of at most 603; shift passes through every chain | met | r19 |
-| static IR drop 1.5 % a level | 0.080 % (slice), 0.100 % (top) | met | r17, r19 |
-| outline within 7 mm2, 3:2 | 2,948.64 x 1,969.38 um, 5.81 mm2 | met | r19 |
-| starting utilization 63 % slice, 62 % top | 62.4 % slice, 52.7 % top | miss (top) | r19 |
-| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r19 |
-| DRC, LVS and antennas, both levels | clean | met | r17, r19 |
-| about 126,000 cells | 82,230 synthesized (15,796 a slice, 19,046 top); the 16-entry window is in the specification's range of 8 to 40 | estimate | r17, r19 |
-| coverage 90 %, mutants | slice 100 % lines and branches, mutants 90 % and 95 %; top 99.6 % and 99.0 %, mutants 93 % and 95 % | met | r17, r19 |
-| power on the sustained workload (bench run workload) | 25.9 mW a slice, 147.0 mW for the top with its slices by their views (sign-off, typical); die 118.8 mW at slow and 144.1 mW at typical on the layouts of record r13, an estimate | reported | r17, r19, r13 |
+| core clock 156.25 MHz at slow, setup slack, slice | +0.101 ns (func, mbist) | met | r21 |
+| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.054 ns | met | r21 |
+| flat timing across both levels, extracted | setup +0.101 ns and hold +0.035 ns at worst, in func, shift and mbist at slow and fast | met | r21 |
+| hold at slow and fast, slice / top | +0.035 ns / +0.056 ns | met | r21 |
+| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r21 |
+| clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.228 ns at slow (inside a slice) | met | r21 |
+| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r21 |
+| latency within 13 cycles | 11 cycles | met | r21 bench |
+| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r21 bench |
+| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists together (`make mbist-sim`); the planted stuck and bridged cells are found | met | r21 |
+| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r21 |
+| scan chains at most 1,000 flops | 8 chains a slice of at most 597 flops, 12 at the top of at most 603; shift passes through every chain | met | r21 |
+| static IR drop 1.5 % a level | 0.080 % (slice), 0.124 % (top) | met | r21 |
+| outline within 7 mm2, 3:2 | 2,911.20 x 1,942.92 um, 5.66 mm2 | met | r21 |
+| starting utilization 63 % slice, 62 % top, within one point | 62.4 % slice, 61.6 % top | met | r21 |
+| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r21 |
+| DRC, LVS and antennas, both levels | clean | met | r21 |
+| about 126,000 cells | 82,207 synthesized (15,796 a slice, 19,023 top); the 16-entry window is in the specification's range of 8 to 40 | estimate | r21 |
+| coverage 90 %, mutants | slice 100 % lines and branches, mutants 90 % and 95 %; top 99.6 % and 99.0 %, mutants 93 % and 95 % | met | r21 |
+| power on the sustained workload (bench run workload) | 25.9 mW a slice, 148.5 mW for the top with its slices by their views (sign-off, typical); die 120.8 mW at slow and 146.6 mW at typical, an estimate | reported | r21 |
 
-The RTL was frozen at commit d97afcf and changed since for the outline, with records r05 and r15 as
-the reason: the reorder window went from 32 to 16 entries, the bank queues from 4 to 2 entries a
-source, and the crossbar registers every request before it arbitrates it (latency 11 cycles). The
-change was reviewed as the plan was (doc/design_review.rst).
+The RTL was frozen at commit d97afcf and changed since, with records r05, r15 and r20 as the reason:
+the reorder window went from 32 to 16 entries, the bank queues from 4 to 2 entries a source, and the
+crossbar registers every request before it arbitrates it (latency 11 cycles), for the outline; and
+the VLAN table's four records are interleaved bit by bit in each word, for the top's utilization. Both
+changes were reviewed as the plan was (doc/design_review.rst).
 
 ## Building and testing
 
@@ -88,29 +88,29 @@ The project needs, beside make, Tcl and Python:
 
 ## Release
 
-Release 1.0 is built from commit b2e5f16; later commits change only documents, records, the
-generated integration tables and one comment of the clock report script, with which both levels
-rebuild byte for byte the same layouts. Both levels pass `signoff run --release` there (slice 29
-checks, top 32), `make ci` passes in a clean clone and rebuilds both levels' final layouts byte for byte, and
-`make handoff` writes the views that chip integration takes. The release is not signed off, because
-the top's starting utilization misses the specification (below). The whole sign-off runs were made on
-a build folder built step by step from the same commits, not by one `make signoff` from a clean
-checkout.
+Release 1.0 is built from commit 8483384. One `make signoff` from a clean clone of that commit, with
+its own empty build folder, passed at both levels and in every project check in 51 minutes on eight
+threads (record r21). On that build both levels pass `signoff run --release` (slice 29 checks, top
+32), `make handoff` writes the views that chip integration takes and `make handoff-check`
+reads them back (each timing model within 0.01 ns of its block). `make ci` passed its nine steps in a
+clean clone with an empty home folder in 16 minutes and rebuilt both levels' final DEF and netlists
+byte for byte. Later commits change only documents and records.
 
 ## Known limits
 
-- The top starts at 52.7 % utilization against the specification's 62 %, because its region is
-  sized by the spine and the strip that routing needs (records r16 to r19).
-- The slices' timing views that the top's layout and its own sign-off read are extracted with the
-  kit's nominal rules at every corner. On the final slice they read up to 0.30 ns optimistic in setup
-  at slow and 0.10 ns in hold at fast (record r13). Flat timing across both levels, with each corner's
-  own extraction, passes and covers those paths.
+- The top's worst setup path in sign-off, a crossbar answer to slice 3, keeps +0.054 ns at slow. A
+  change of die size by one site moved the global route's overflow fourfold (record r20), so the
+  floorplan at 62 % has little margin.
+- The top's crossing check takes the memory test start at the slices' pins on the reason that each
+  slice's own sign-off verifies its synchronizer there, and prints it as not verified at the top.
 - The timing models of the hand-off carry no on-chip derate, so chip timing must apply its 5 %; the
   resets `rst_n` and `presetn` are not represented in them and are timed by their one-period bound.
-- The cell count is 82,230 after synthesis against the requirements' estimate of about 126,000, because
-  the reorder window is 16 entries (the specification's range is 8 to 40).
+- The cell count is 82,207 after synthesis against the requirements' estimate of about 126,000,
+  because the reorder window is 16 entries (the specification's range is 8 to 40).
 - Power figures for the die count all four slices with slice 0's activity, and rest on the kit's SRAM
   models, so they are estimates.
+- In a four-state simulation a comparison with an unknown expected value cannot fail. One such case,
+  in the VLAN word test, was found and fixed; the testbench's other comparisons were not audited for it.
 
 ## Documents
 
