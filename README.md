@@ -51,7 +51,7 @@ The RTL was frozen at commit d97afcf and changed since, with records r05, r15 an
 the reorder window went from 32 to 16 entries, the bank queues from 4 to 2 entries a source, and the
 crossbar registers every request before it arbitrates it (latency 11 cycles), for the outline; and
 the VLAN table's four records are interleaved bit by bit in each word, for the top's utilization. Both
-changes were reviewed as the plan was (doc/design_review.rst).
+changes were reviewed, and the findings are in doc/design_review.rst.
 
 ## Building and testing
 
