@@ -27,6 +27,16 @@ package fe_ref_model;
 
   localparam station_t ABSENT = '0;
 
+  // An unknown bit on either side fails a comparison whichever way it was asked, so that a
+  // four-state run never passes a value it could not judge.
+  function automatic bit unknown(logic [127:0] value);
+    return $isunknown(value);
+  endfunction
+
+  function automatic bit differs(logic [127:0] actual, logic [127:0] expected);
+    return unknown(actual) || unknown(expected) || actual != expected;
+  endfunction
+
   // hash and entry format of the specification
   class fe_keys;
     static function logic [15:0] crc_byte(logic [15:0] crc, logic [7:0] data);
@@ -216,7 +226,7 @@ package fe_ref_model;
     endfunction
 
     function bit holds(station_t state);
-      foreach (states[i]) if (states[i] == state) return 1;
+      foreach (states[i]) if (!differs(states[i], state)) return 1;
       return 0;
     endfunction
 
@@ -477,7 +487,7 @@ package fe_ref_model;
       first = predict(s, entry, record, block_list[0], da_list[0], sa_list[0]);
       foreach (block_list[b]) foreach (da_list[d]) foreach (sa_list[a]) begin
         expected = predict(s, entry, record, block_list[b], da_list[d], sa_list[a]);
-        if (expected == actual) matched = 1;
+        if (!differs(actual, expected)) matched = 1;
       end
 
       // counters follow the result that left
@@ -639,6 +649,11 @@ package fe_ref_model;
       entry.retire(previous, span);
     endfunction
 
+    function bit allowed(station_t state, station_t seen[$]);
+      foreach (seen[i]) if (!differs(state, seen[i])) return 1;
+      return 0;
+    endfunction
+
     // bucket read back through the management port: every way against the model
     function string check_bucket(logic [9:0] slot, logic [63:0] ways[4], longint from);
       logic [59:0] key;
@@ -649,7 +664,9 @@ package fe_ref_model;
       string message;
       message = "";
       for (int w = 0; w < 4; w++) begin
-        if (ways[w][56]) begin
+        if (unknown(ways[w])) begin
+          message = {message, $sformatf(" way %0d holds unknown bits (%h);", w, ways[w])};
+        end else if (ways[w][56]) begin
           key = {ways[w][15:4], ways[w][63:16]};
           key[40] = 1'b0;
           state = '{present: 1'b1, port: ways[w][3:2], fixed: ways[w][1], age: ways[w][0]};
@@ -658,12 +675,12 @@ package fe_ref_model;
           if (found.exists(key)) message = {message, $sformatf(" key %h in two ways;", key)};
           found[key] = w;
           visible(key, from, seen);
-          if (!(state inside {seen})) begin
+          if (!allowed(state, seen)) begin
             message = {message, $sformatf(" way %0d key %h reads %s, model allows", w, key, show_station(state))};
             foreach (seen[i]) message = {message, " ", show_station(seen[i])};
             message = {message, ";"};
           end
-        end else if (ways[w] != '0) begin
+        end else if (differs(ways[w], '0)) begin
           message = {message, $sformatf(" way %0d invalid but not zero (%h);", w, ways[w])};
         end
       end
@@ -671,7 +688,7 @@ package fe_ref_model;
         entry = slot_members[slot][i];
         if (entry.surely_present() && !found.exists(entry.key)) begin
           visible(entry.key, from, seen);
-          if (!(ABSENT inside {seen})) message = {message, $sformatf(" key %h (%s) missing;", entry.key, show_station(entry.states[0]))};
+          if (!allowed(ABSENT, seen)) message = {message, $sformatf(" key %h (%s) missing;", entry.key, show_station(entry.states[0]))};
         end
       end
       if (message != "") return $sformatf("bucket %0d of bank %0d:%s", slot[7:0], slot[9:8], message);
