@@ -242,6 +242,21 @@ module fe_tb;
     -> cycle_done;
   end
 
+  // In cycle plant_unknown_at the bench sees res0_valid and bit 0 of res0_data unknown, which
+  // a four-state run must report. Two-state simulators see some known value instead.
+  longint plant_unknown_at = -1;
+
+  initial void'($value$plusargs("plant_unknown=%d", plant_unknown_at));
+
+  function automatic void see_results(output logic [3:0] valid, output logic [63:0] data[4]);
+    valid = res_valid;
+    foreach (data[p]) data[p] = res_data[p];
+    if (cycle == plant_unknown_at) begin
+      valid[0] = 1'bx;
+      data[0][0] = 1'bx;
+    end
+  endfunction
+
   // the design state is undefined until the first reset
   bit reset_applied = 0;
 
@@ -249,11 +264,17 @@ module fe_tb;
     string message;
     longint edge_cycle;
     bit live;
+    logic [3:0] valid_seen;
+    logic [63:0] data_seen[4];
     edge_cycle = cycle + 1;
     if (!rst_n) reset_applied = 1;
     live = rst_n && reset_applied;
+    see_results(valid_seen, data_seen);
+    if (live && unknown({desc_ready, valid_seen})) fail($sformatf("unknown handshake: desc_ready %b res_valid %b", desc_ready, valid_seen));
+    if (live && (unknown(oam_raps_valid) || oam_raps_valid && unknown({oam_raps_inst, oam_raps_port})))
+      fail($sformatf("unknown R-APS request: valid %b instance %b port %b", oam_raps_valid, oam_raps_inst, oam_raps_port));
     for (int p = 0; p < 4; p++) begin
-      if (!rst_n && res_valid[p]) fail($sformatf("res%0d_valid high during core reset", p));
+      if (!rst_n && reset_applied && differs(valid_seen[p], 1'b0)) fail($sformatf("res%0d_valid high during core reset", p));
       if (desc_valid[p] && desc_ready[p]) begin
         if (!ready_allowed) fail($sformatf("desc%0d accepted before forwarding was enabled", p));
         if (offers[p].size() == 0) begin
@@ -265,11 +286,11 @@ module fe_tb;
         accepted_count[p]++;
       end
       if (measure_stalls && desc_valid[p] && !desc_ready[p]) stalls++;
-      if (live && res_valid[p] && first_visible[p] < 0) first_visible[p] = cycle;
-      if (live && res_valid[p] && res_ready[p]) begin
+      if (live && valid_seen[p] && first_visible[p] < 0) first_visible[p] = cycle;
+      if (live && valid_seen[p] && res_ready[p]) begin
         if (model.pending[p].size() > 0 && res_ready_percent == 100 && first_visible[p] - model.pending[p][0].accepted > worst_latency)
           worst_latency = first_visible[p] - model.pending[p][0].accepted;
-        message = model.check_result(p, res_data[p], edge_cycle);
+        message = model.check_result(p, data_seen[p], edge_cycle);
         if (message != "") fail(message);
         result_count[p]++;
         result_at[p].push_back(edge_cycle);
@@ -393,6 +414,7 @@ module fe_tb;
       end
       apb_reply_data = apb_prdata;
       apb_reply_error = apb_pslverr;
+      if (!apb_reply_aborted && unknown(apb_pslverr)) fail($sformatf("apb access to %h: PSLVERR unknown", request.address));
       void'(apb_requests.pop_front());
       apb_served++;
       chained = 0;
@@ -431,7 +453,7 @@ module fe_tb;
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
     logic [31:0] rdata;
     apb_read(address, rdata);
-    if ((rdata & mask) != (expected & mask))
+    if (differs(rdata & mask, expected & mask))
       fail($sformatf("apb read %h = %h, expected %h (mask %h)", address, rdata, expected, mask));
   endtask
 
@@ -536,7 +558,7 @@ module fe_tb;
     idle_at = -1;
     while (cycle < limit) begin
       status(value);
-      if (!value[2]) begin
+      if (!differs(value[2], 1'b0)) begin
         idle_at = cycle;
         return;
       end
@@ -553,7 +575,7 @@ module fe_tb;
     if (idle_at < joined + 256) fail($sformatf("flush requested at cycle %0d reported idle at %0d, before a sweep of 256 buckets", joined, idle_at));
     for (int n = 0; n < 3; n++) begin
       status(value);
-      if (value[2]) fail($sformatf("flush_busy rose again at cycle %0d with no new request, STATUS %h", cycle, value));
+      if (differs(value[2], 1'b0)) fail($sformatf("flush_busy rose again at cycle %0d with no new request, STATUS %h", cycle, value));
     end
   endtask
 
@@ -562,7 +584,7 @@ module fe_tb;
     logic [31:0] value;
     while (cycle < end_cycle) begin
       status(value);
-      if (value[3:2] != 2'b00) fail($sformatf("STATUS %h shows a sweep under traffic with no flush or aging", value));
+      if (differs(value[3:2], 2'b00)) fail($sformatf("STATUS %h shows a sweep under traffic with no flush or aging", value));
     end
   endtask
 
@@ -574,7 +596,7 @@ module fe_tb;
     limit = cycle + 2000;
     forever begin
       apb_access(0, REG_STATUS, 0, value, error, aborted);
-      if (!error && !value[0] && !value[1]) return;
+      if (!error && !differs(value[1:0], 2'b00)) return;
       if (cycle > limit) begin
         fail("table clear never ended");
         return;
@@ -601,11 +623,11 @@ module fe_tb;
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 5; k++) begin
         apb_read(REG_CNT + 12'h20 * p + 12'h4 * k, value);
-        if (value != model.counter[p][k][31:0])
+        if (differs(value, model.counter[p][k][31:0]))
           fail($sformatf("CNT port %0d counter %0d = %0d, expected %0d", p, k, value, model.counter[p][k]));
       end
       apb_read(REG_CNT + 12'h20 * p + 12'h14, value);
-      if (value > model.learns_to_bank[p])
+      if (unknown(value) || value > model.learns_to_bank[p])
         fail($sformatf("CNT bank %0d discarded %0d learns of %0d sent to it", p, value, model.learns_to_bank[p]));
     end
   endtask
@@ -790,10 +812,10 @@ module fe_tb;
     apb_expect(REG_BLOCKED_LO, 32'h0, '1);
     apb_expect(REG_MEP_LOST_HI, 32'h0, '1);
     apb_expect(REG_IRQ_STATUS, 32'h1, 32'h7);
-    if (!apb_irq) begin
+    if (differs(apb_irq, 1'b1)) begin
       apb_write(REG_IRQ_ENABLE, 32'h1);
       cycles(8);
-      if (!apb_irq) fail("core-reset interrupt enabled but apb_irq low");
+      if (differs(apb_irq, 1'b1)) fail("core-reset interrupt enabled but apb_irq low");
     end
     apb_access(0, 12'h04C, 0, rdata, error, aborted);
     if (!error) fail("read of unmapped address 0x04C did not get PSLVERR");
@@ -817,7 +839,7 @@ module fe_tb;
     for (int i = 0; i < 6; i++) begin
       logic [15:0] record;
       vlan_read(vids[i], record);
-      if (record != records[i]) fail($sformatf("VLAN %0d reads %h, written %h", vids[i], record, records[i]));
+      if (differs(record, records[i])) fail($sformatf("VLAN %0d reads %h, written %h", vids[i], record, records[i]));
     end
 
     // static and learned stations on every bank
@@ -911,7 +933,7 @@ module fe_tb;
     logic [31:0] value;
     for (int b = 0; b < 4; b++) begin
       apb_read(REG_CNT + 12'h20 * b + 12'h14, value);
-      if (value != expected[b]) fail($sformatf("CNT bank %0d discarded %0d learns, expected exactly %0d", b, value, expected[b]));
+      if (differs(value, expected[b])) fail($sformatf("CNT bank %0d discarded %0d learns, expected exactly %0d", b, value, expected[b]));
     end
   endtask
 
@@ -955,7 +977,7 @@ module fe_tb;
       station_t entry;
       entry = '{present: 1'b1, port: 2'd1, fixed: 1'b0, age: 1'b1};
       fdb_read(slot[2], w[1:0], word);
-      if (word != fe_keys::word(fe_keys::key(12'd10, mac[2][w]), entry))
+      if (differs(word, fe_keys::word(fe_keys::key(12'd10, mac[2][w]), entry)))
         fail($sformatf("FDB read of bucket %0d way %0d under traffic: %h", slot[2][7:0], w, word));
     end
     wait_quiet();
@@ -1020,7 +1042,7 @@ module fe_tb;
     done_at = -1;
     while (cycle < start + 12000) begin
       cycles(1);
-      if (mbist_done) begin
+      if (!differs(mbist_done, 1'b1)) begin
         done_at = cycle;
         break;
       end
@@ -1032,7 +1054,7 @@ module fe_tb;
     $display("FIGURE mbist_cycles %0d", done_at - start);
     if (done_at - start > 6000) fail($sformatf("MBIST took %0d cycles", done_at - start));
     cycles(4);
-    if (mbist_fail != expected) fail($sformatf("mbist_fail = %b, expected %b", mbist_fail, expected));
+    if (differs(mbist_fail, expected)) fail($sformatf("mbist_fail = %b, expected %b", mbist_fail, expected));
     if (faulty) begin
       coupled_cell_in_each_way(expected);
       return;
@@ -1045,16 +1067,16 @@ module fe_tb;
     core_reset_pulse();
     cycles(4);
     wait_clear_done();
-    if (mbist_done || mbist_fail != '0) fail($sformatf("MBIST outputs not cleared by reset: done %b fail %b", mbist_done, mbist_fail));
+    if (differs({mbist_done, mbist_fail}, '0)) fail($sformatf("MBIST outputs not cleared by reset: done %b fail %b", mbist_done, mbist_fail));
     for (int i = 4; i < 6; i++) begin
       logic [15:0] record;
       vlan_read(vids[i], record);
-      if (record != '0) fail($sformatf("VLAN %0d reads %h after reset", vids[i], record));
+      if (differs(record, '0)) fail($sformatf("VLAN %0d reads %h after reset", vids[i], record));
     end
     for (int m = 63; m < 64; m++) begin
       logic [63:0] word;
       mep_read(m, word);
-      if (word[0] || word[39]) fail($sformatf("MEP %0d reads %h after reset", m, word));
+      if (differs({word[39], word[0]}, 2'b00)) fail($sformatf("MEP %0d reads %h after reset", m, word));
     end
     check_bucket(10'h3FF);
     configure();
@@ -1076,14 +1098,14 @@ module fe_tb;
       core_reset_pulse();
       cycles(4);
       wait_clear_done();
-      if (mbist_done || mbist_fail != '0) fail($sformatf("MBIST outputs not cleared by reset: done %b fail %b", mbist_done, mbist_fail));
+      if (differs({mbist_done, mbist_fail}, '0)) fail($sformatf("MBIST outputs not cleared by reset: done %b fail %b", mbist_done, mbist_fail));
       fe_sram_faults::coupled_ways = 4'b0001 << way;
       mbist_en = 1'b1;
       start = cycle;
-      while (!mbist_done && cycle < start + 12000) cycles(1);
-      if (!mbist_done) fail($sformatf("mbist_done never rose with coupled cells in way %0d", way));
+      while (differs(mbist_done, 1'b1) && cycle < start + 12000) cycles(1);
+      if (differs(mbist_done, 1'b1)) fail($sformatf("mbist_done never rose with coupled cells in way %0d", way));
       cycles(4);
-      if (mbist_fail != (faulty | 5'b01111)) fail($sformatf("mbist_fail = %b with a coupled cell in way %0d of every slice", mbist_fail, way));
+      if (differs(mbist_fail, faulty | 5'b01111)) fail($sformatf("mbist_fail = %b with a coupled cell in way %0d of every slice", mbist_fail, way));
     end
     fe_sram_faults::coupled_ways = '0;
   endtask
@@ -1137,7 +1159,7 @@ module fe_tb;
 
     // in the first pclk cycle after the release the core may still be in reset as pclk sees it
     apb_access(0, REG_CTRL, 0, rdata, error, aborted);
-    if (!error && rdata[1:0] != 2'b00) fail($sformatf("CTRL reads %h right after core reset", rdata));
+    if (!error && differs(rdata[1:0], 2'b00)) fail($sformatf("CTRL reads %h right after core reset", rdata));
     apb_expect(REG_ID, ID_VALUE, '1);
     apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
   endtask
@@ -1157,13 +1179,13 @@ module fe_tb;
     apb_write(REG_VLAN_CMD, 32'd2);
     model.vlan[4095] = 16'h1A5F;
     vlan_read(12'd4095, record);
-    if (record != 16'h1A5F) fail($sformatf("VLAN 4095 written right after reset reads %h", record));
-    if (desc_ready != '0) fail($sformatf("descriptors accepted again before enable: ready %b", desc_ready));
+    if (differs(record, 16'h1A5F)) fail($sformatf("VLAN 4095 written right after reset reads %h", record));
+    if (differs(desc_ready, '0)) fail($sformatf("descriptors accepted again before enable: ready %b", desc_ready));
     apb_expect(REG_STATUS, 32'h0, 32'h3);
     apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
     apb_write(REG_IRQ_ENABLE, 32'h7);
     cycles(8);
-    if (!apb_irq) fail("apb_irq low with IRQ_STATUS.core_reset set and enabled");
+    if (differs(apb_irq, 1'b1)) fail("apb_irq low with IRQ_STATUS.core_reset set and enabled");
     apb_write(REG_IRQ_STATUS, 32'h1);
     apb_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
     apb_expect(REG_CTRL, 32'h0, 32'h3);
@@ -1174,14 +1196,14 @@ module fe_tb;
     // tables are empty again
     for (int i = 0; i < 2; i++) begin
       vlan_read(vids[i], record);
-      if (record != '0) fail($sformatf("VLAN %0d reads %h after core reset", vids[i], record));
+      if (differs(record, '0)) fail($sformatf("VLAN %0d reads %h after core reset", vids[i], record));
     end
     if (traffic.pool.size() > 0) for (int i = 0; i < 1; i++) begin
       station_key = traffic.pool[random_below(traffic.pool.size())];
       check_bucket(fe_keys::slot(station_key.vid, station_key.mac));
     end
     mep_read(3, word);
-    if (word[0]) fail($sformatf("MEP 3 enabled after core reset: %h", word));
+    if (differs(word[0], 1'b0)) fail($sformatf("MEP 3 enabled after core reset: %h", word));
 
     // a station written right after the clear is found by traffic
     station_key.mac = random_unicast();
@@ -1234,7 +1256,7 @@ module fe_tb;
     apb_access(0, REG_CTRL, 0, rdata, error, aborted);
     if (!error) fail("CTRL read during core reset did not get PSLVERR");
     apb_access(0, REG_ID, 0, rdata, error, aborted);
-    if (error || rdata != ID_VALUE) fail($sformatf("ID during core reset: %h error %0d", rdata, error));
+    if (error || differs(rdata, ID_VALUE)) fail($sformatf("ID during core reset: %h error %0d", rdata, error));
   endtask
 
   // an apb reset alone, then in every cycle of one crossing transfer
@@ -1294,10 +1316,10 @@ module fe_tb;
       join
       apb_read(REG_AGE_PERIOD, rdata);
       apb_read(REG_AGE_PERIOD, second);
-      if (rdata != second) fail($sformatf("AGE_PERIOD reads %h then %h after apb reset at offset %0d", rdata, second, offset));
-      if (rdata != previous && rdata != written)
+      if (differs(rdata, second)) fail($sformatf("AGE_PERIOD reads %h then %h after apb reset at offset %0d", rdata, second, offset));
+      if (differs(rdata, previous) && differs(rdata, written))
         fail($sformatf("AGE_PERIOD reads %h after apb reset at offset %0d, expected %h or %h", rdata, offset, previous, written));
-      if (offset >= transfer_cycles - 1 && rdata != written)
+      if (offset >= transfer_cycles - 1 && differs(rdata, written))
         fail($sformatf("write acknowledged towards pclk was lost by the apb reset at offset %0d", offset));
       previous = rdata;
     end
@@ -1325,6 +1347,7 @@ module fe_tb;
       cycles(100);
       status(status_after);
       step = (status_after[5:4] - status_before[5:4]) & 3;
+      if (unknown({status_before[5:4], status_after[5:4]})) fail($sformatf("epoch unknown around the apb reset at offset %0d", offset));
       if (step > 1) fail($sformatf("flush request repeated by the apb reset at offset %0d: epoch %0d to %0d", offset, status_before[5:4], status_after[5:4]));
       if (offset >= transfer_cycles - 1 && step != 1)
         fail($sformatf("acknowledged flush request lost by the apb reset at offset %0d", offset));
@@ -1358,7 +1381,7 @@ module fe_tb;
         #(apb_reset_ns);
         presetn = 1'b1;
         apb_access(0, REG_ID, 0, rdata, error, aborted);
-        if (error || rdata != ID_VALUE) fail($sformatf("ID after apb reset with the core in reset: %h", rdata));
+        if (error || differs(rdata, ID_VALUE)) fail($sformatf("ID after apb reset with the core in reset: %h", rdata));
         apb_access(0, REG_CTRL, 0, rdata, error, aborted);
         if (!error) fail("CTRL read with the core in reset did not get PSLVERR");
       end
@@ -1472,7 +1495,7 @@ module fe_tb;
     expect_loss(port, last_ccm, block_span, flush_span, most, seen_at);
     apb_expect(REG_LOSS, 32'b1 << port, 32'b1 << port);
     apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
-    if (!apb_irq) fail("apb_irq low after a MEP loss");
+    if (differs(apb_irq, 1'b1)) fail("apb_irq low after a MEP loss");
     apb_write(REG_IRQ_STATUS, 32'h2);
     check_blocked();
     wait_flush_idle(seen_at + FLUSH_BOUND + 400, idle_at);
@@ -1504,7 +1527,7 @@ module fe_tb;
     mep_write(9, 2'd3, 16'd1, 1);
     mep_write(12, 2'd3, 16'd1, 0);
     mep_read(5, word);
-    if (word[18:0] != {16'd1, 2'd0, 1'b1} || word[39]) fail($sformatf("MEP 5 reads %h", word));
+    if (differs({word[39], word[18:0]}, {1'b0, 16'd1, 2'd0, 1'b1})) fail($sformatf("MEP 5 reads %h", word));
     foreach (ccm_active[m]) ccm_active[m] = 0;
     foreach (ccm_last[m]) ccm_last[m] = 0;
     ccm_active[0] = 1;
@@ -1680,7 +1703,7 @@ module fe_tb;
     start = cycle;
     forever begin
       status(value);
-      if (value[3]) break;
+      if (!differs(value[3], 1'b1)) break;
       if (cycle > start + 3000) begin
         fail("aging sweep never started");
         break;
@@ -1709,6 +1732,7 @@ module fe_tb;
     start = cycle;
     while (sweeps < 3 && cycle < start + 8000) begin
       status(value);
+      if (unknown(value[3])) fail($sformatf("STATUS %h during aging", value));
       if (was_busy && !value[3]) sweeps++;
       was_busy = value[3];
     end
@@ -1753,7 +1777,7 @@ module fe_tb;
     end
     wait_quiet();
     apb_read(REG_CNT + 12'h20 + 12'h14, discarded[1]);
-    if (discarded[1] != discarded[0]) fail($sformatf("%0d learns sent right after flush requests were discarded", discarded[1] - discarded[0]));
+    if (differs(discarded[1], discarded[0])) fail($sformatf("%0d learns sent right after flush requests were discarded", discarded[1] - discarded[0]));
   endtask
 
   // A learn read before three flushes of its port is held in the window by the queue manager.
@@ -1788,7 +1812,7 @@ module fe_tb;
     for (int w = 0; w < 4; w++) begin
       logic [63:0] word;
       fdb_read(slot, w[1:0], word);
-      if (word[63:4] == expected[63:4])
+      if (differs(word[63:4] == expected[63:4], 1'b0))
         fail($sformatf("station %h learned from a lookup made before three flushes of its port", station));
     end
   endtask
@@ -1813,7 +1837,7 @@ module fe_tb;
       bit error;
       bit aborted;
       apb_access(0, REG_STATUS, 0, value, error, aborted);
-      if (!error && !value[1] && !value[0]) fail($sformatf("STATUS %h shows no clear right after reset", value));
+      if (!error && differs(value[1:0] == 2'b00, 1'b0)) fail($sformatf("STATUS %h shows no clear right after reset", value));
     end
     wait_clear_done();
 
@@ -1822,7 +1846,7 @@ module fe_tb;
     model.flushes.delete();
     cycles(40);
     status(value);
-    if (value[5:4] != 2'd0 || value[2]) fail($sformatf("flush request before enable was acted on: STATUS %h", value));
+    if (differs({value[5:4], value[2]}, 3'b000)) fail($sformatf("flush request before enable was acted on: STATUS %h", value));
     foreach (offers[p]) offers[p].delete();
     configure();
 
@@ -1859,7 +1883,7 @@ module fe_tb;
     check_bucket(10'h155);
     for (int slot = 0; slot < 1024; slot += 700) check_bucket(slot[9:0]);
     mep_read(3, word);
-    if (word[18:0] != '0 || word[39]) fail($sformatf("MEP 3 reads %h after the clear", word));
+    if (differs({word[39], word[18:0]}, '0)) fail($sformatf("MEP 3 reads %h after the clear", word));
     wait_quiet();
     check_counters();
   endtask
@@ -1872,7 +1896,7 @@ module fe_tb;
     logic [15:0] record;
     for (int k = 0; k < 4; k++) begin
       vlan_read(WORD_VID + 12'(k), record);
-      if (record != expected[k])
+      if (differs(record, expected[k]))
         fail($sformatf("VLAN %0d (record %0d of its word) reads %h, expected %h", WORD_VID + 12'(k), k, record, expected[k]));
     end
   endtask
@@ -1939,7 +1963,7 @@ module fe_tb;
       logic [15:0] record;
       for (int v = 8; v < 12; v++) begin
         vlan_read(12'(v), record);
-        if (record != model.vlan[v]) fail($sformatf("VLAN %0d reads %h, expected %h", v, record, model.vlan[v]));
+        if (differs(record, model.vlan[v])) fail($sformatf("VLAN %0d reads %h, expected %h", v, record, model.vlan[v]));
       end
     end
   endtask
@@ -2069,7 +2093,7 @@ module fe_tb;
       logic [15:0] crc;
       crc = '0;
       foreach (check_text[i]) crc = fe_keys::crc_byte(crc, check_text[i]);
-      if (crc != 16'h2189) fail($sformatf("bench CRC-16 of the check string is %h", crc));
+      if (differs(crc, 16'h2189)) fail($sformatf("bench CRC-16 of the check string is %h", crc));
     end
     repeat (4) @(posedge pclk);
     case (test_name)
