@@ -35,7 +35,11 @@ module fe_tb;
   localparam logic [11:0] REG_CNT = 12'h100;
 
   localparam logic [31:0] ID_VALUE = 32'h4D46_0001;
-  localparam int WINDOW_BOUND = 48;
+
+  // results a stopped queue manager leaves outside the window: output register, skid entry and
+  // the slice's result register
+  localparam int HELD_BEYOND_WINDOW = 3;
+  localparam int WINDOW_BOUND = fe_pkg::REORDER_DEPTH + HELD_BEYOND_WINDOW;
 
   // ports
   logic clk;
@@ -2035,8 +2039,98 @@ module fe_tb;
     for (int p = 0; p < 4; p++)
       if (result_at[p].size() < 4 || result_at[p][$] - result_at[p][$ - 3] != 3)
         fail($sformatf("port %0d: four held results did not leave in consecutive cycles", p));
+    absorbed_stall();
+    tags_wrap_in_a_flush();
     sample_buckets(4);
     check_counters();
+  endtask
+
+  // A source learned on its own port and a learned destination, so that no learn write
+  // changes the latency from one trial to the next
+  function automatic desc_t settled_desc(int port);
+    int source;
+    source = 4 * random_below(16) + port;
+    return make_desc(traffic.pool[random_below(64)].mac, traffic.pool[source].mac, traffic.pool[source].vid);
+  endfunction
+
+  // One descriptor per 10 cycles on every port while res0_ready is held low for hold cycles,
+  // starting 5 cycles after an arrival. Reports whether desc0_ready fell with a descriptor waiting.
+  task automatic stall_trial(input int hold, output bit pressed);
+    longint start;
+    longint count;
+    start = cycle + 10;
+    count = 8 + hold / 10 + 12;
+    for (int n = 0; n < count; n++)
+      for (int p = 0; p < 4; p++) offer(p, settled_desc(p), start + 10 * longint'(n));
+    while (cycle < start + 80 + 5) cycles(1);
+    stalls = 0;
+    measure_stalls = 1;
+    res_hold[0] = 1'b1;
+    cycles(hold);
+    res_hold[0] = 1'b0;
+    while (offers[0].size() > 0) cycles(1);
+    measure_stalls = 0;
+    pressed = stalls > 0;
+    wait_quiet_short();
+  endtask
+
+  // The window and the three registers behind it hold REORDER_DEPTH + 3 results. The stall
+  // starts 5 cycles after an arrival whose result takes one of those places, and a result let go
+  // by res0_ready raises desc0_ready 4 cycles later, so the last absorbed stall is
+  // 10 x (REORDER_DEPTH + 3) - 9 cycles. One entry more or less moves it by 10.
+  localparam int STALL_TOLERANCE = 3;
+
+  task automatic absorbed_stall();
+    int absorbed;
+    int pressed_at;
+    int implied;
+    bit pressed;
+    for (int i = 0; i < 64; i++) offer(i % 4, make_desc(BROADCAST, traffic.pool[i].mac, traffic.pool[i].vid), 0);
+    wait_quiet();
+    absorbed = 0;
+    pressed_at = 20 * (fe_pkg::REORDER_DEPTH + 8);
+    stall_trial(pressed_at, pressed);
+    if (!pressed) fail($sformatf("res0_ready low for %0d cycles did not back-pressure the parser", pressed_at));
+    while (pressed_at - absorbed > 1) begin
+      int hold;
+      hold = (absorbed + pressed_at) / 2;
+      stall_trial(hold, pressed);
+      if (pressed) pressed_at = hold;
+      else absorbed = hold;
+    end
+    implied = 10 * (fe_pkg::REORDER_DEPTH + HELD_BEYOND_WINDOW) - 9;
+    $display("FIGURE absorbed_stall_cycles %0d", absorbed);
+    $display("absorbed stall of slice 0 at depth %0d: res0_ready low for %0d cycles back-pressures desc0, %0d do not, %0d implied",
+             fe_pkg::REORDER_DEPTH, pressed_at, absorbed, implied);
+    if (absorbed < implied - STALL_TOLERANCE || absorbed > implied + STALL_TOLERANCE)
+      fail($sformatf("absorbed stall of %0d cycles, the depth of %0d implies %0d +- %0d", absorbed, fe_pkg::REORDER_DEPTH, implied, STALL_TOLERANCE));
+  endtask
+
+  // During a flush every tag of port 0's window is taken at once, then each is reused twice
+  // while the sweep still runs, so tags wrap with answers delayed behind it.
+  task automatic tags_wrap_in_a_flush();
+    longint limit;
+    longint held;
+    logic [31:0] value;
+    res_hold[0] = 1'b1;
+    flush_request = 4'hF;
+    cycles(2);
+    for (int n = 0; n < 3 * fe_pkg::REORDER_DEPTH; n++) begin
+      offer(0, random_desc(n % 4 == 0), 0);
+      if (n % 10 == 0) for (int p = 1; p < 4; p++) offer(p, random_desc(0), 0);
+    end
+    limit = cycle + 20 * fe_pkg::REORDER_DEPTH;
+    while (model.pending[0].size() < fe_pkg::REORDER_DEPTH + HELD_BEYOND_WINDOW && cycle < limit) cycles(1);
+    cycles(20);
+    held = model.pending[0].size();
+    $display("port 0 holds %0d descriptors in a flush with its results stopped", held);
+    if (held != fe_pkg::REORDER_DEPTH + HELD_BEYOND_WINDOW)
+      fail($sformatf("port 0 held %0d descriptors with its results stopped, expected %0d", held, fe_pkg::REORDER_DEPTH + HELD_BEYOND_WINDOW));
+    res_hold[0] = 1'b0;
+    while (offers[0].size() + model.pending[0].size() > 0 && cycle < limit + 2000) cycles(1);
+    status(value);
+    if (differs(value[2], 1'b1)) fail($sformatf("flush ended before port 0 had reused its tags: STATUS %h", value));
+    wait_quiet();
   endtask
 
   logic [7:0] check_text[9] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
