@@ -123,6 +123,35 @@ xprop-%:
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS_OUT)/xprop/$*/files.f,xprop_tb) > $(CHECKS_OUT)/xprop/$*/sim.log 2>&1 || { tail -40 $(CHECKS_OUT)/xprop/$*/sim.log; exit 1; }
 	grep '^XPROP PASS' $(CHECKS_OUT)/xprop/$*/sim.log && ! grep -q '^FAIL' $(CHECKS_OUT)/xprop/$*/sim.log
 
+# the bench's runs in the four-state simulator, with an occupancy probe on every queue and window
+BENCH_OUT := $(CHECKS_OUT)/bench
+BENCH_DESIGN := designs/maduraite_fe.json
+BENCH_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
+BENCH_PERIOD_NS := 6.4
+bench_json = $(PYTHON_EXE) -c 'import json, sys; bench = json.load(open(sys.argv[1])); print("\n".join($(1)))' $(BENCH_DESIGN)
+bench_verdict = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+$(BENCH_OUT)/files.f: $(BENCH_DESIGN)
+	mkdir -p $(BENCH_OUT)
+	{ printf '%s\n' $(BENCH_MODELS); $(call bench_json,bench["files"] + bench["bench"]["files"]); echo tb/fe_occupancy.sv; } > $@
+
+.PHONY: bench-four-state
+bench-four-state: $(BENCH_OUT)/files.f
+	$(call need_tool,simulate)
+	$(call bench_json,bench["bench"]["plusargs"]) > $(BENCH_OUT)/runs.txt
+	@status=0; rm -f $(BENCH_OUT)/run_*.log; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed 's/^+test=//; s/ .*//'); \
+	  start=$$(date +%s); \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,$(BENCH_OUT)/files.f,fe_tb) $$arguments +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/run_$$name.log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if $(call bench_verdict,$(BENCH_OUT)/run_$$name.log); then echo "run $$name: pass, $$seconds s"; \
+	  else echo "run $$name: FAIL, $$seconds s"; grep 'BENCH FAIL' $(BENCH_OUT)/run_$$name.log | head -5; status=1; fi; \
+	done < $(BENCH_OUT)/runs.txt; \
+	$(PYTHON_EXE) scripts/bench_peaks.py $(BENCH_OUT)/run_*.log || status=1; \
+	exit $$status
+
 # flat timing of both levels with their parasitics, one session a mode and corner
 TIMING_RUNS := $(foreach mode,$(MODES),$(mode)-slow $(mode)-fast)
 SLICE_PATHS := u_slice0 u_slice1 u_slice2 u_slice3
