@@ -243,6 +243,9 @@ check-cases:
 	printf '%s\n' $(CASES)/xprop_bad.sv $(CASES_OUT)/xprop_tb.sv > $(CASES_OUT)/xprop_bad.f
 	$(call simulate,$(CASES_OUT)/xprop_good.f,xprop_tb) | grep '^XPROP PASS'
 	@$(call expect_failure,$(call simulate,$(CASES_OUT)/xprop_bad.f,xprop_tb),xprop)
+	$(MAKE) --no-print-directory $(BENCH_OUT)/files.f
+	@$(call expect_failure,{ $(call simulate,$(BENCH_OUT)/files.f,fe_tb) +test=latency +plant_unknown=2000 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(CASES_OUT)/bench_unknown_run.log 2>&1; cat $(CASES_OUT)/bench_unknown_run.log; $(call bench_verdict,$(CASES_OUT)/bench_unknown_run.log); },bench-unknown)
 
 # continuous integration
 CI_OUT := $(BUILD_DIR)/ci
