@@ -242,29 +242,51 @@ queues are rings with power-of-two depths, so 2 is their smallest depth.
 The reorder window holds an entry from acceptance until its result leaves. At one
 descriptor per 10 cycles, a window of D entries back-pressures the parser only
 when a descriptor stays longer than about 10 x D cycles. Without contention an
-entry is freed within the 11 cycles of the latency. During a flush, lookups that miss the shared-read copy
-wait in the bank queues while the sweep is behind its pace, and their entries
-wait with them. The longest stay measured in the flush runs is 34 cycles (hot
-destination), so 16 entries leave a margin of almost five, and 8 entries, which
-allow 80 cycles, a margin of about two. A window fills at any depth when the
-queue manager holds ``resN_ready`` low or the parser sends faster than the rated
-load, and the parser is then back-pressured as intended.
+entry is freed within the 11 cycles of the latency. During a flush, lookups that
+miss the shared-read copy wait in the bank queues while the sweep is behind its
+pace, and their entries wait with them. The longest stay measured in the flush
+runs is 34 cycles (hot destination). It was measured with 16 entries, which never
+filled in those runs, so the depth does not change it. The 32 entries allow 320
+cycles of stay, a margin of more than nine, where 16 entries left almost five and
+8 entries, which allow 80 cycles, about two. At 32 entries the window holds at
+most 4 entries during a flush at the rated load.
+
+A window fills at any depth when the queue manager holds ``resN_ready`` low or the
+parser sends faster than the rated load, and the parser is then back-pressured as
+intended. The window and the three registers behind it (the slice's result
+register and the output stage's skid entry and output register) hold D + 3
+results. One of them is taken by the descriptor in flight when the stall begins,
+so at the rated load a stall of ``resN_ready`` is absorbed while D + 2 further
+descriptors can arrive, about 10 x (D + 2) cycles. The stall run starts the stall
+5 cycles after an arrival, and a result released by ``resN_ready`` raises
+``descN_ready`` 4 cycles later, so the longest absorbed stall is 10 x (D + 3) - 9
+cycles.
+
+========= ====================== =========================================
+Entries   Longest absorbed stall One cycle more
+========= ====================== =========================================
+32        341 cycles             back-pressures the parser (stall run)
+16        181 cycles             back-pressures the parser (stall run,
+                                 with ``REORDER_DEPTH`` set to 16)
+========= ====================== =========================================
 
 The peaks below are the largest occupancies over all testbench runs at the chosen
-sizes, with the run that reached them. Only the window and the bank queues were
-made smaller. The peak in a flush is given where it differs.
+sizes, with the run that reached them, read by an occupancy probe in the
+four-state runs of the testbench. The window went back from 16 to the planned 32
+entries, and the bank queues were halved from their first depth of 4. The peak in
+a flush at the rated load (workload and hot runs) is given where it differs.
 
 ================= ====== ====== =============================================== ========= ===================
 Structure         Before Depth  Reason                                          Peak      Run
 ================= ====== ====== =============================================== ========= ===================
-reorder window    32     16     160 cycles of stay at the rated load against    16, 4 in  stall, hot
+reorder window    16     32     320 cycles of stay at the rated load against    32, 4 in  stall, hot
                                 the 34 measured in a flush                      a flush
 ingress skid      2      2      ``descN_ready`` is registered, so a second      2, 1 in   workload
                                 entry takes the descriptor of the cycle in      a flush
                                 which it falls
-crossbar queue,   2      2      0.5 requests a cycle against 0.3, and the DA    2         hot (full 72 cycles
-per source and                  and SA lookups of one descriptor can leave                behind the hot
-bank                            back to back for one bank                                 bank's credits)
+crossbar queue,   2      2      0.5 requests a cycle against 0.3, and the DA    2         hot, workload
+per source and                  and SA lookups of one descriptor can leave
+bank                            back to back for one bank
 bank queue,       4      2      0.5 requests a cycle against 0.3; the bank      2         hot, workload
 per source                      port serves one request a cycle for all four
                                 sources
@@ -277,7 +299,10 @@ output stage      2      2      ``resN_ready`` arrives late, so the stage's     
 
 With two bank-queue entries one source alone can use at most half of a bank's
 port cycles, which is above the rated load. ``TAG_W`` follows from
-``REORDER_DEPTH`` in the package, so every tag port is 4 bits wide.
+``REORDER_DEPTH`` in the package, so every tag port is 5 bits wide. Tags are
+given in arrival order and wrap after 32, and the stall run takes all 32 of one
+slice at once during a flush and then reuses each of them twice before the sweep
+ends.
 
 Protection
 ----------
