@@ -2,15 +2,16 @@ import re
 import sys
 
 STRUCTURES = [
-    ("reorder window", r"\.u_window\."),
+    ("reorder window", r"\.u_window\.u_occupancy$"),
     ("ingress skid", r"\.u_ingress\."),
     ("crossbar queue", r"\.u_crossbar\."),
     ("bank queue", r"\.u_bank\.g_queue"),
     ("VLAN queue", r"\.u_vlan\."),
     ("output stage", r"\.u_out\d\."),
+    ("window stay, cycles", r"\.u_window\.u_stay$"),
 ]
 
-line_pattern = re.compile(r"^PEAK (\S+) (\d+) in a flush (\d+) test (\S+)$")
+line_pattern = re.compile(r"^(PEAK|STAY) (\S+) (\d+) in a flush (\d+) test (\S+)$")
 peaks = {name: {} for name, _ in STRUCTURES}
 by_run = {name: {} for name, _ in STRUCTURES}
 flush_peaks = {name: {} for name, _ in STRUCTURES}
@@ -21,14 +22,14 @@ for path in sys.argv[1:]:
     seen = 0
     with open(path) as log:
         for line in log:
-            if not line.startswith("PEAK "):
+            if not line.startswith(("PEAK ", "STAY ")):
                 continue
             match = line_pattern.match(line.strip())
             if not match:
                 print(f"FAIL {path}: unparsed line {line.strip()}")
                 failures += 1
                 continue
-            instance, peak, flush_peak, test = match.groups()
+            instance, peak, flush_peak, test = match.groups()[1:]
             kinds = [name for name, pattern in STRUCTURES if re.search(pattern, instance)]
             if len(kinds) != 1:
                 print(f"FAIL {path}: {instance} matches {len(kinds)} structures")

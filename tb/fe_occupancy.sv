@@ -19,7 +19,44 @@ module fe_occupancy (
 
 endmodule
 
+// cycles from acceptance to the window's pop, since entries leave in acceptance order
+module fe_stay (
+  input logic clk,
+  input logic rst_n,
+  input logic allocate,
+  input logic head_pop,
+  input logic flushing
+);
+
+  longint cycle = 0;
+  longint accepted[$];
+  longint longest = 0;
+  longint flush_longest = 0;
+  string test_name = "workload";
+
+  initial void'($value$plusargs("test=%s", test_name));
+
+  always @(posedge clk) begin
+    longint stay;
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      accepted.delete();
+    end else begin
+      if (head_pop === 1'b1 && accepted.size() > 0) begin
+        stay = cycle - accepted.pop_front();
+        if (stay > longest) longest = stay;
+        if (flushing === 1'b1 && stay > flush_longest) flush_longest = stay;
+      end
+      if (allocate === 1'b1) accepted.push_back(cycle);
+    end
+  end
+
+  final $display("STAY %m %0d in a flush %0d test %s", longest, flush_longest, test_name);
+
+endmodule
+
 // occupancy of every queue, skid buffer and window, read in the four-state runs only
+bind fe_window fe_stay u_stay (.clk(clk), .rst_n(rst_n), .allocate(allocate), .head_pop(head_pop), .flushing(fe_tb.dut.slice_flush_busy != '0));
 bind fe_window fe_occupancy u_occupancy (.clk(clk), .level(int'(count)), .flushing(fe_tb.dut.slice_flush_busy != '0));
 bind fe_ingress fe_occupancy u_occupancy (.clk(clk), .level(int'(count)), .flushing(fe_tb.dut.slice_flush_busy != '0));
 bind fe_bank_queue fe_occupancy u_occupancy (.clk(clk), .level(int'(count)), .flushing(fe_tb.dut.slice_flush_busy != '0));
