@@ -245,11 +245,11 @@ when a descriptor stays longer than about 10 x D cycles. Without contention an
 entry is freed within the 11 cycles of the latency. During a flush, lookups that
 miss the shared-read copy wait in the bank queues while the sweep is behind its
 pace, and their entries wait with them. The longest stay measured in the flush
-runs is 34 cycles (hot destination). It was measured with 16 entries, which never
-filled in those runs, so the depth does not change it. The 32 entries allow 320
-cycles of stay, a margin of more than nine, where 16 entries left almost five and
-8 entries, which allow 80 cycles, about two. At 32 entries the window holds at
-most 4 entries during a flush at the rated load.
+runs is 33 cycles (hot destination, 17 with random addresses), so 32 entries,
+which allow 320 cycles, leave a margin of almost ten. With 16 entries the longest
+stay was 34 cycles, a margin of almost five, and 8 entries, which allow 80 cycles,
+leave about two. At 32 entries the window holds at most 4 entries during a flush
+at the rated load.
 
 A window fills at any depth when the queue manager holds ``resN_ready`` low or the
 parser sends faster than the rated load, and the parser is then back-pressured as
@@ -280,7 +280,7 @@ a flush at the rated load (workload and hot runs) is given where it differs.
 Structure         Before Depth  Reason                                          Peak      Run
 ================= ====== ====== =============================================== ========= ===================
 reorder window    16     32     320 cycles of stay at the rated load against    32, 4 in  stall, hot
-                                the 34 measured in a flush                      a flush
+                                the 33 measured in a flush                      a flush
 ingress skid      2      2      ``descN_ready`` is registered, so a second      2, 1 in   workload
                                 entry takes the descriptor of the cycle in      a flush
                                 which it falls
