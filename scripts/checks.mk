@@ -244,6 +244,8 @@ check-cases:
 	$(call simulate,$(CASES_OUT)/xprop_good.f,xprop_tb) | grep '^XPROP PASS'
 	@$(call expect_failure,$(call simulate,$(CASES_OUT)/xprop_bad.f,xprop_tb),xprop)
 	$(MAKE) --no-print-directory $(BENCH_OUT)/files.f
+	$(call simulate,$(BENCH_OUT)/files.f,fe_tb) +test=latency +period_ns=$(BENCH_PERIOD_NS) > $(CASES_OUT)/bench_known_run.log 2>&1; \
+	  grep -E '^BENCH' $(CASES_OUT)/bench_known_run.log; $(call bench_verdict,$(CASES_OUT)/bench_known_run.log)
 	@$(call expect_failure,{ $(call simulate,$(BENCH_OUT)/files.f,fe_tb) +test=latency +plant_unknown=2000 +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(CASES_OUT)/bench_unknown_run.log 2>&1; cat $(CASES_OUT)/bench_unknown_run.log; $(call bench_verdict,$(CASES_OUT)/bench_unknown_run.log); },bench-unknown)
 
