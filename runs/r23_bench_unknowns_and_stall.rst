@@ -74,8 +74,8 @@ the rated load is 33 cycles in the hot run and 17 in the workload run (34 was me
 entries). Runs that hold results back or send above the rated load stay longer (113 cycles in the
 stall run's flush, 93 in the protection run's).
 
-Coverage of the twelve runs (``--only coverage``) passes with 99.6 % of lines and 99.0 % of
-branches.
+Coverage of the twelve runs (``--only coverage``) passes at both levels: 99.6 % of lines and 99.0 %
+of branches at the top, 100 % of both in the slice.
 
 Run times
 ---------
@@ -89,10 +89,12 @@ build::
   PASS  bench        16 of 16 items passed, 45 s
   figures: ... bench_latency_cycles=11 bench_mbist_cycles=5127 bench_absorbed_stall_cycles=341
 
+The slice's sign-off bench check, which runs the same bench, passed 15 of 15 items.
+
 Not checked
 -----------
 
 The hot run's
 flush took 1,158 cycles in the four-state simulator and 1,180 in Verilator with the same seed,
-which was not traced. The interface description and the unit table of the specification still give
+which was not traced. Mutants were not run on this bench. The interface description and the unit table of the specification still give
 16 entries and 4-bit tags.
