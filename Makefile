@@ -48,15 +48,40 @@ views: $(OUT)/views.done
 eco: $(OUT)/7_eco.odb
 all: final views
 
-# a picture of a stage's layout
+# a picture of a stage's layout, with power, fill and routing hidden (PICTURE_VIEW layout, placement or clock)
 STAGE ?= 4_place
+PICTURE_VIEW ?= layout
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 picture: $(OUT)/$(STAGE).def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(OUT)/$(STAGE).png WIDTH=2400 openroad -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
+	VIEW=$(PICTURE_VIEW) DEF=$< IMAGE=$(OUT)/$(STAGE).png WIDTH=2400 $(PICTURE) > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
 	@echo $(OUT)/$(STAGE).png
 
-# the README's small picture of the routed top, committed with this rule as its generator
-doc/layout.png: $(BUILD_DIR)/maduraite_fe/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=900 openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/maduraite_fe/layout_picture.log 2>&1
+# The pictures in doc/ are committed with these rules as their generator. Those of the top draw the slices'
+# SRAMs from the slice's own layout, since the slice's abstract has none.
+PICTURES := doc/layout.png doc/fe_slice_placement.png doc/maduraite_fe_placement.png doc/fe_slice_clock.png \
+  doc/maduraite_fe_clock.png
+.PHONY: pictures
+pictures: $(PICTURES)
+
+doc/layout.png: $(BUILD_DIR)/maduraite_fe/final.def $(BUILD_DIR)/fe_slice/final.def $(BUILD_DIR)/fe_slice/fe_slice.lef flow/picture.tcl
+	VIEW=layout DEF=$< SLICE_DEF=$(word 2,$^) IMAGE=$@ WIDTH=900 $(PICTURE) > $(BUILD_DIR)/maduraite_fe/layout_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/maduraite_fe/layout_picture.log; exit 1; }
+
+doc/fe_slice_placement.png: $(BUILD_DIR)/fe_slice/4_place.def flow/picture.tcl
+	VIEW=placement DEF=$< IMAGE=$@ WIDTH=3000 $(PICTURE) > $(BUILD_DIR)/fe_slice/placement_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/fe_slice/placement_picture.log; exit 1; }
+
+doc/maduraite_fe_placement.png: $(BUILD_DIR)/maduraite_fe/4_place.def $(BUILD_DIR)/fe_slice/4_place.def $(BUILD_DIR)/fe_slice/fe_slice.lef flow/picture.tcl
+	VIEW=placement DEF=$< SLICE_DEF=$(word 2,$^) IMAGE=$@ WIDTH=1800 $(PICTURE) > $(BUILD_DIR)/maduraite_fe/placement_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/maduraite_fe/placement_picture.log; exit 1; }
+
+doc/fe_slice_clock.png: $(BUILD_DIR)/fe_slice/final.def flow/picture.tcl
+	VIEW=clock DEF=$< IMAGE=$@ WIDTH=3000 $(PICTURE) > $(BUILD_DIR)/fe_slice/clock_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/fe_slice/clock_picture.log; exit 1; }
+
+doc/maduraite_fe_clock.png: $(BUILD_DIR)/maduraite_fe/final.def $(BUILD_DIR)/fe_slice/final.def $(BUILD_DIR)/fe_slice/fe_slice.lef flow/picture.tcl
+	VIEW=clock DEF=$< SLICE_DEF=$(word 2,$^) IMAGE=$@ WIDTH=2400 $(PICTURE) > $(BUILD_DIR)/maduraite_fe/clock_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/maduraite_fe/clock_picture.log; exit 1; }
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the sums
 # of its inputs and is rewritten only when they differ.
@@ -125,6 +150,9 @@ $(BUILD_DIR)/%/3_pdn.odb: $(BUILD_DIR)/%/pdn.stamp
 
 $(BUILD_DIR)/%/4_place.odb: $(BUILD_DIR)/%/place.stamp
 	$(call layout,place)
+
+$(BUILD_DIR)/%/4_place.def: $(BUILD_DIR)/%/4_place.odb
+	@test -s $@
 
 $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/cts.stamp
 	$(call layout,cts)
