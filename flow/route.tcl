@@ -39,12 +39,26 @@ if {$diodes > 0} {
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $build/congestion.rpt
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+  global_route -congestion_report_file $build/congestion.rpt -allow_congestion
+} else {
+  global_route -congestion_report_file $build/congestion.rpt
+}
 
 estimate_parasitics -global_routing
 read_constraints
 estimate_parasitics -global_routing
 repair_timing -setup -hold
+
+# A floorplan is judged at global route: there the run can stop, with its guides and database.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+  report_worst_slack -max
+  report_worst_slack -min
+  write_guides $build/6_global_route.guide
+  write_db $build/6_global_route.odb
+  write_def $build/6_global_route.def
+  exit
+}
 
 # antenna diodes on the global routes
 if {[info exists antenna_margin]} {
