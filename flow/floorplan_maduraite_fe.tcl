@@ -146,7 +146,67 @@ foreach inst $slices {
   set_io_pin_constraint -pin_names [port_names res${index}_*] \
     -region right:[format %.2f [ord::dbu_to_microns [$box yMin]]]-[format %.2f [ord::dbu_to_microns [$box yMax]]]
 }
-set_io_pin_constraint -pin_names [port_names {apb_* oam_* clk pclk rst_n presetn}] \
+set_io_pin_constraint -pin_names [port_names {clk pclk rst_n presetn}] \
   -region top:[format %.2f $spine_west]-[format %.2f $core_east]
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out* mbist_*}] \
-  -region bottom:[format %.2f $spine_west]-[format %.2f $core_east]
+
+# Software and OAM ports stand on the north edge above the east end of slice 3, and the test ports of the
+# top's own chains and of slices 2 and 3 on the south edge below the east end of slice 0. Their wires run
+# to the band on TopMetal1 between the slices' straps, so that they stay out of the spine.
+set foot_ports [port_names {test_mode scan_en mbist_en}]
+set corridor_ports [port_names {mbist_done mbist_fail*}]
+foreach port [port_names {scan_in* scan_out*}] {
+  regexp {\[([0-9]+)\]} $port -> chain
+  if {$chain < 2 * $slice_chains} {
+    lappend foot_ports $port
+  } else {
+    lappend corridor_ports $port
+  }
+}
+set_io_pin_constraint -pin_names $foot_ports -region bottom:[format %.2f $spine_west]-[format %.2f $core_east]
+
+# The corridor ports stand on TopMetal1, each in a gap between the slice's straps, one track apart and one
+# spacing clear of the straps, so that their wires run straight down or up between the straps.
+set tm1 [[$db getTech] findLayer TopMetal1]
+set tm1_width [ord::dbu_to_microns [$tm1 getWidth]]
+set tm1_space [ord::dbu_to_microns [$tm1 getSpacing]]
+set tm1_pitch [expr {$tm1_width + $tm1_space}]
+proc gap_slots {slice west east} {
+  set straps {}
+  set origin [ord::dbu_to_microns [lindex [$slice getLocation] 0]]
+  foreach mterm [[$slice getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+        lappend straps [list [expr {$origin + [ord::dbu_to_microns [$box xMin]]}] [expr {$origin + [ord::dbu_to_microns [$box xMax]]}]]
+      }
+    }
+  }
+  set straps [lsort -real -index 0 [lsort -unique $straps]]
+  set slots {}
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    set x [expr {[lindex $left 1] + $::tm1_space + $::tm1_width / 2}]
+    while {$x + $::tm1_width / 2 + $::tm1_space <= [lindex $right 0]} {
+      if {$x >= $west && $x <= $east} {
+        lappend slots $x
+      }
+      set x [expr {$x + $::tm1_pitch}]
+    }
+  }
+  return $slots
+}
+proc place_corridor_pins {ports slice edge} {
+  set east [expr {$::spine_west - $::macro_halo}]
+  set slots [gap_slots $slice [expr {$east - $::pin_corridor_width}] $east]
+  if {[llength $slots] < [llength $ports]} {
+    error "floorplan: [llength $ports] ports on the $edge corridor, but its gaps hold [llength $slots]"
+  }
+  set y [expr {$edge eq "north" ? [ord::dbu_to_microns [[$::block getDieArea] yMax]] - $::tm1_width : $::tm1_width}]
+  # spread evenly over the corridor, since the global router gives each gap only a few wires
+  set step [expr {double([llength $slots]) / [llength $ports]}]
+  set chosen [lmap index [lsearch -all $ports *] { lindex $slots [expr {int($index * $step)}] }]
+  foreach port [lsort -dictionary $ports] x $chosen {
+    place_pin -pin_name $port -layer TopMetal1 -location [list $x $y] -pin_size [list $::tm1_width [expr {2 * $::tm1_width}]]
+  }
+}
+place_corridor_pins [port_names {apb_* oam_*}] [lindex $slices 3] north
+place_corridor_pins $corridor_ports [lindex $slices 0] south
