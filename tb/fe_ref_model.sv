@@ -654,8 +654,8 @@ package fe_ref_model;
       return 0;
     endfunction
 
-    // bucket read back through the management port: every way against the model
-    function string check_bucket(logic [9:0] slot, logic [63:0] ways[4], longint from);
+    // bucket read back through the management port: every way against the model from its own read
+    function string check_bucket(logic [9:0] slot, logic [63:0] ways[4], longint from[4]);
       logic [59:0] key;
       station_t state;
       station_t seen[$];
@@ -674,7 +674,7 @@ package fe_ref_model;
             message = {message, $sformatf(" way %0d holds key %h of slot %h;", w, key, fe_keys::key_slot(key))};
           if (found.exists(key)) message = {message, $sformatf(" key %h in two ways;", key)};
           found[key] = w;
-          visible(key, from, seen);
+          visible(key, from[w], seen);
           if (!allowed(state, seen)) begin
             message = {message, $sformatf(" way %0d key %h reads %s, model allows", w, key, show_station(state))};
             foreach (seen[i]) message = {message, " ", show_station(seen[i])};
@@ -687,7 +687,7 @@ package fe_ref_model;
       foreach (slot_members[slot][i]) begin
         entry = slot_members[slot][i];
         if (entry.surely_present() && !found.exists(entry.key)) begin
-          visible(entry.key, from, seen);
+          visible(entry.key, from[0], seen);
           if (!allowed(ABSENT, seen)) message = {message, $sformatf(" key %h (%s) missing;", entry.key, show_station(entry.states[0]))};
         end
       end

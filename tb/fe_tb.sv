@@ -228,6 +228,9 @@ module fe_tb;
   longint flush_request_cycle = 0;
   int raps_ready_percent = 100;
 
+  // states retired during a bucket read stay visible to it
+  longint bucket_read_start = -1;
+
   typedef struct {
     longint at;
     logic [3:0] instance_id;
@@ -309,7 +312,7 @@ module fe_tb;
       flush_span_out = model.flush(oam_flush_ports, edge_cycle);
       flush_request_cycle = edge_cycle;
     end
-    if (cycle % 256 == 0) model.prune(cycle);
+    if (cycle % 256 == 0) model.prune(bucket_read_start >= 0 ? bucket_read_start : cycle);
   endfunction
 
   function automatic void drive_cycle();
@@ -506,11 +509,19 @@ module fe_tb;
     apb_write(REG_FDB_CMD, 32'd2);
   endtask
 
+  // The ways are read one at a time over some hundreds of cycles, and a flush may sweep the
+  // bucket between two of them, so each way is checked from the cycle its read began.
   task automatic check_bucket(input logic [9:0] slot);
     logic [63:0] ways[4];
+    longint read_from[4];
     string message;
-    for (int w = 0; w < 4; w++) fdb_read(slot, w[1:0], ways[w]);
-    message = model.check_bucket(slot, ways, cycle);
+    bucket_read_start = cycle;
+    for (int w = 0; w < 4; w++) begin
+      read_from[w] = cycle;
+      fdb_read(slot, w[1:0], ways[w]);
+    end
+    message = model.check_bucket(slot, ways, read_from);
+    bucket_read_start = -1;
     if (message != "") fail(message);
   endtask
 
