@@ -1727,6 +1727,7 @@ module fe_tb;
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
     late_learn_across_four_flushes();
     learns_right_after_flush_requests();
+    flush_among_stale_learns();
     check_counters();
   endtask
 
@@ -1754,6 +1755,70 @@ module fe_tb;
     wait_quiet();
     apb_read(REG_CNT + 12'h20 + 12'h14, discarded[1]);
     if (discarded[1] != discarded[0]) fail($sformatf("%0d learns sent right after flush requests were discarded", discarded[1] - discarded[0]));
+  endtask
+
+  // A learn is stale at a bank whose epoch has moved on, and the bank drops it. A learn of the
+  // epoch before the current one never holds back the next issue, so a flush request that meets
+  // a stream of them at bank 0 is issued as it would be alone. Stations sent to banks 1 to 3
+  // around the request are kept or dropped by the epoch of their VLAN read, so every round must
+  // discard as many of them as the round without the stream. The request meets the stream at
+  // eight offsets, so that it finds bank 0 in each phase of its read and write slots.
+  task automatic flush_among_stale_learns();
+    int alone;
+    int among;
+    stale_learn_round(0, 0, alone);
+    if (alone == 0) fail("no station sent just before a flush request was discarded, so the rounds below miss the issue");
+    for (int offset = 0; offset < 8; offset++) begin
+      stale_learn_round(1, offset, among);
+      if (among != alone)
+        fail($sformatf("%0d learns discarded around a flush request among stale learns (offset %0d), %0d without them", among, offset, alone));
+    end
+  endtask
+
+  task automatic stale_learn_round(input bit stale, input int offset, output int discarded);
+    logic [31:0] start_count[4];
+    logic [31:0] end_count;
+    logic [47:0] station;
+    logic [11:0] probe_vid[4] = '{12'd10, 12'd20, 12'd30, 12'd50};
+    logic [9:0] slot[4];
+    int bank;
+
+    // learns of the current epoch held in two windows, or sources that learn nothing
+    for (int b = 1; b < 4; b++) apb_read(REG_CNT + 12'h20 * b + 12'h14, start_count[b]);
+    for (int p = 2; p < 4; p++) begin
+      res_hold[p] = 1'b1;
+      for (int n = 0; n < 3; n++) offer(p, make_desc(BROADCAST, BROADCAST, 12'd10), 0);
+      for (int n = 0; n < 24; n++) begin
+        station = BROADCAST;
+        if (stale) begin
+          station = random_unicast();
+          while (fe_keys::slot(12'd10, station) >> 8 != 0) station = random_unicast();
+        end
+        offer(p, make_desc(BROADCAST, station, 12'd10), 0);
+      end
+    end
+    cycles(80);
+    flush_request = 4'b1000;
+    cycles(40);
+    foreach (res_hold[p]) res_hold[p] = 1'b0;
+    cycles(12 + offset);
+
+    // new stations of banks 1 to 3 from ports 0 and 1, read on both sides of the issue
+    for (int b = 1; b < 4; b++) slot[b] = {b[1:0], 8'h00};
+    for (int k = 0; k < 24; k++) begin
+      bank = 1 + k % 3;
+      while (!slot_empty(slot[bank])) slot[bank] = slot[bank] + 10'd1;
+      offer(k % 2, make_desc(BROADCAST, mac_in_slot(probe_vid[k % 4], slot[bank]), probe_vid[k % 4]), cycle + 1);
+      slot[bank] = slot[bank] + 10'd1;
+    end
+    cycles(6);
+    flush_request = 4'b1000;
+    wait_quiet();
+    discarded = 0;
+    for (int b = 1; b < 4; b++) begin
+      apb_read(REG_CNT + 12'h20 * b + 12'h14, end_count);
+      discarded += end_count - start_count[b];
+    end
   endtask
 
   // A learn read before three flushes of its port is held in the window by the queue manager.
