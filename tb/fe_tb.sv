@@ -1783,9 +1783,9 @@ module fe_tb;
     logic [9:0] slot[4];
     int bank;
 
-    // learns of the current epoch held in two windows, or sources that learn nothing
+    // learns of the current epoch held in three windows, more than bank 0 takes, or sources that learn nothing
     for (int b = 1; b < 4; b++) apb_read(REG_CNT + 12'h20 * b + 12'h14, start_count[b]);
-    for (int p = 2; p < 4; p++) begin
+    for (int p = 1; p < 4; p++) begin
       res_hold[p] = 1'b1;
       for (int n = 0; n < 3; n++) offer(p, make_desc(BROADCAST, BROADCAST, 12'd10), 0);
       for (int n = 0; n < 24; n++) begin
@@ -1803,12 +1803,12 @@ module fe_tb;
     foreach (res_hold[p]) res_hold[p] = 1'b0;
     cycles(12 + offset);
 
-    // new stations of banks 1 to 3 from ports 0 and 1, read on both sides of the issue
+    // new stations of banks 1 to 3 from port 0, read on both sides of the issue
     for (int b = 1; b < 4; b++) slot[b] = {b[1:0], 8'h00};
     for (int k = 0; k < 24; k++) begin
       bank = 1 + k % 3;
       while (!slot_empty(slot[bank])) slot[bank] = slot[bank] + 10'd1;
-      offer(k % 2, make_desc(BROADCAST, mac_in_slot(probe_vid[k % 4], slot[bank]), probe_vid[k % 4]), cycle + 1);
+      offer(0, make_desc(BROADCAST, mac_in_slot(probe_vid[k % 4], slot[bank]), probe_vid[k % 4]), cycle + 1);
       slot[bank] = slot[bank] + 10'd1;
     end
     cycles(6);
