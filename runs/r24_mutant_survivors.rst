@@ -29,30 +29,34 @@ Epoch of a learn in the capture stage
 Each bank reports the epochs of the learns in its queues and its three pipeline stages, and the top
 issues a flush only when no learn carries the next epoch. Mutant 17 reports a learn in the capture
 stage under epoch e+2 instead of e. The missing report of e cannot matter, because that learn is
-compared in the next cycle, before an epoch issued on the report can reach the bank. The false report
-of e+2 does matter: when e is the epoch before the current one, e+2 is the next
-one, and the issue is held back for as long as such learns pass the capture stage. The bench never
-had learns of the previous epoch at a bank when a request arrived.
+compared in the next cycle, before an epoch issued on the report can reach the bank. The false
+report of e+2 does matter: when e is the epoch before the current one, e+2 is the next one, and the
+issue is held back for as long as such learns pass the capture stage. No run of the bench showed
+such a delay before.
 
-The new check ``flush_among_stale_learns`` (with ``stale_learn_round``) in the flush_join run holds learns of the current epoch in
-the windows of ports 2 and 3 and issues a flush, so that these learns become stale. When the windows
-are released they stream into bank 0, which drops each of them, and a second flush request arrives
-among them while ports 0 and 1 send new stations to banks 1 to 3, from six cycles before the request
-on. The interface description (Where requests meet) says that a pending mask is issued in the cycle
-after its request when no learn carries the next epoch and no issue was made in the previous 8 cycles,
-so the stream must not move the issue, and each round must discard as many of the new stations as a round without the
-stream (stations read before the issue carry the old epoch and reach their bank after it has moved
-on). The round without the stream discards 6 of them, which shows that the stations straddle the
-issue. The request meets the stream at eight offsets, because every learn holds the bank's write
-slot three cycles after its read, so bank 0 takes learns in bursts with gaps between them, and a
-request that falls in a gap is not delayed.
+The new check ``flush_among_stale_learns`` (with ``stale_learn_round``) in the flush_join run holds
+learns of the current epoch in the windows of ports 1 to 3 and issues a flush, so that these learns
+become stale. When the windows are released they stream into bank 0 faster than it can take them,
+the bank drops each of them, and a second flush request arrives among them while port 0 sends new
+stations to banks 1 to 3, from six cycles before the request on. The interface description (Where
+requests meet) says that a pending mask is issued in the cycle after its request when no learn
+carries the next epoch and no issue was made in the previous 8 cycles, so the stream must not move
+the issue, and each round must discard as many of the new stations as a round without the stream
+(stations read before the issue carry the old epoch and reach their bank after it has moved on). The
+round without the stream discards 3 of them, which shows that the stations straddle the issue. The
+request meets the stream at eight offsets, because every learn holds the bank's write slot three
+cycles after its read, so bank 0 takes learns in bursts with gaps between them, and a request that
+falls in a gap is not delayed.
 
-With mutant 17 the bench now fails in the flush_join run, in six of the eight rounds with seed 1::
+With mutant 17 the bench now fails in the flush_join run, in five of the eight rounds with seed 1::
 
-  BENCH FAIL 113547 ns cycle 17742: 12 learns discarded around a flush request among stale learns
-    (offset 0), 6 without them
+  BENCH FAIL 114167 ns cycle 17839: 6 learns discarded around a flush request among stale learns
+    (offset 0), 3 without them
 
-Seeds 2 to 4 pass without the mutant and fail with it in one, four and four rounds.
+Seeds 2 to 4 pass without the mutant and fail with it in four, five and six rounds. A first version
+of the check (commit 5d256c4) held learns in two windows and sent the new stations from two ports.
+Bank 0 then often kept up with the stream and took a learn every second cycle, so that a request
+falling between two of them was not delayed, and seed 2 caught the mutant in one round only.
 
 Survivors that no output shows
 ------------------------------
@@ -91,12 +95,13 @@ of this project drives a slice alone.
 Results
 -------
 
-Both levels were run again with the new check (commit 5d256c4). The draws were the same mutants as
+Both levels were run again with the new check (commit b85e0b5). The draws were the same mutants as
 before, and only mutant 17 changed its verdict::
 
-  fe_slice      PASS  mutants      2 of 2 items passed, 164 s
+  fe_slice      PASS  mutants      2 of 2 items passed, 185 s
     survivor 25 (all): rtl/fe_bank.sv:468: u_bank.compare_vid is never reset
-  maduraite_fe  PASS  mutants      2 of 2 items passed, 726 s
+  maduraite_fe  PASS  mutants      2 of 2 items passed, 714 s
+    survivors 7, 27 and 99 as before
 
 .. list-table::
    :header-rows: 1
@@ -161,12 +166,12 @@ before, and only mutant 17 changed its verdict::
      - 19
      - 19
 
-The new check adds about 4,000 cycles to the flush_join run (115 to 141 us of simulated time), which
+The new check adds about 4,000 cycles to the flush_join run (115 to 145 us of simulated time), which
 now takes about 2 s. ``signoff run signoff/maduraite_fe.toml --only bench,coverage`` passed with the twelve runs
-taking 19.2 s together in Verilator, and coverage at 99.6 % of lines and 99.0 % of branches::
+taking 16.5 s together in Verilator, and coverage at 99.6 % of lines and 99.0 % of branches::
 
-  PASS  bench        16 of 16 items passed, 86 s
-  PASS  coverage     3 of 3 items passed, 88 s
+  PASS  bench        16 of 16 items passed, 75 s
+  PASS  coverage     3 of 3 items passed, 79 s
 
 Not checked: the new check sends its stale learns to bank 0 alone, so the same mutant in another
 slice's bank would not be caught; the top's draw contained none. Gate-level simulation of the new
