@@ -24,16 +24,12 @@ set core_margin_x 0.96
 set macro_halo 4.0
 set macro_gap 4.0
 set min_strip 56.5
-set spine_width 150.0
+set spine_width 236.0
 # The descriptor port buffers stand between the west edge and the slices, five to a row: the slices' keep-out
 # (4 um), five sg13g2_buf_4 (19.2 um) and two antenna diodes (2.88 um) that routing adds at the slice pins.
 set port_buffer_column 26.4
 
 # pins
-# software, OAM and most test ports run over the slices' east ends on TopMetal1, about six wires to a gap
-# between the slices' straps
-set pin_corridor_width 700.0
-set slice_chains 8
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
 
@@ -63,8 +59,6 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # placement
 set place_density 0.66
-set band_units {u_control.u_apb. u_control.u_loss_event. u_control.u_restore_event. u_control.u_core_reset_event. u_control.u_ccm_sync u_control.u_flush_request}
-set band_unit_box {200.0 100.0}
 # Repair had merged the constant loads into one tie cell each, and the tie-high net came to reach both reset
 # synchronizers and six APB registers through about thirty repeaters and 850 um of wire (1.6 ns of slew at
 # sign-off, where the flow's repair reported none). Every constant load gets a tie cell of its own beside it.

@@ -57,45 +57,9 @@ if {[info exists port_buffer_column]} {
   }
 }
 
-# units kept in the band
-# The software and OAM ports reach the band over the slices, and global placement otherwise pulled their
-# interface logic to the spine's north end, next to the clock pins, whence the register traffic ran down the
-# spine. A region closes its rows to all other cells, so it is kept small, at the band's east end.
-set band_groups {}
-if {[info exists band_units]} {
-  set slice_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] in $block_masters} { $inst getBBox } else continue }]
-  set band_south [lindex [lsort -integer [lmap box $slice_boxes { $box yMax }]] 1]
-  set band_north [lindex [lsort -integer [lmap box $slice_boxes { $box yMin }]] 2]
-  set spine_west [expr {[lindex [lsort -integer [lmap box $slice_boxes { $box xMax }]] end] + [ord::microns_to_dbu $macro_halo]}]
-  lassign $band_unit_box width height
-  set middle [expr {($band_south + $band_north) / 2}]
-  set region [odb::dbRegion_create $block band]
-  odb::dbBox_create $region [expr {$spine_west - [ord::microns_to_dbu $width]}] [expr {$middle - [ord::microns_to_dbu $height] / 2}] \
-    $spine_west [expr {$middle + [ord::microns_to_dbu $height] / 2}]
-  set group [odb::dbGroup_create $region band]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach unit $band_units {
-      if {[string match "$unit*" [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts "cells kept in the band: $count"
-  lappend band_groups $group $region
-}
-
 global_placement -timing_driven -routability_driven -density $place_density
 foreach blockage $column_blockages {
   odb::dbBlockage_destroy $blockage
-}
-# The regions guide global placement only: legalization, the clock tree and repair keep cells near where
-# they were spread, and clock gates must be free to move beside their trees' roots.
-foreach {group region} $band_groups {
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
 }
 
 # port buffers

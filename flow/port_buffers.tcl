@@ -150,20 +150,8 @@ dict for {slice_name ports} $column_ports {
 
 # other ports
 # Their buffers stand inside the core, level with the port, and are legalized into the nearest free sites.
-# A port on the north or south edge above a slice is wired over the slices on TopMetal1, so its buffer
-# stands at the near edge of the band instead.
-set slice_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] in $block_masters} { $inst getBBox } else continue }]
-set slices_east [lindex [lsort -integer [lmap box $slice_boxes { $box xMax }]] end]
-if {[llength $slice_boxes] == 4} {
-  set band_south [lindex [lsort -integer [lmap box $slice_boxes { $box yMax }]] 1]
-  set band_north [lindex [lsort -integer [lmap box $slice_boxes { $box yMin }]] 2]
-}
 foreach port $other_ports {
   lassign [port_center $port] x y
-  set edge [ord::microns_to_dbu 10.0]
-  if {[info exists band_south] && $x < $slices_east && ($y - [$die yMin] < $edge || [$die yMax] - $y < $edge)} {
-    set y [expr {$y - [$die yMin] < $edge ? $band_south : $band_north - [$buffer_master getHeight]}]
-  }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - $buffer_width)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   set buffer [insert_port_buffer $port [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
