@@ -13,7 +13,7 @@ set dont_use {
 # The stripe holds 106 rows, with one row height free above and below for the rails' ends. Its width
 # follows from the cell area at 63% utilization. At this height four stripes, a spine of 266 um and a band
 # with a 57 um strip make a 3:2 die whose free rows hold the top's cells at 62%.
-set core_rows 106
+set core_rows 108
 set core_margin_x 0.96
 set utilization 0.63
 set macro_halo 4.0
