@@ -2153,8 +2153,8 @@ module fe_tb;
   // The window and the three registers behind it hold REORDER_DEPTH + 3 results. The stall
   // starts 5 cycles after an arrival whose result takes one of those places, and a result let go
   // by res0_ready raises desc0_ready 4 cycles later, so the last absorbed stall is
-  // 10 x (REORDER_DEPTH + 3) - 9 cycles. One entry more or less moves it by 10.
-  localparam int STALL_TOLERANCE = 3;
+  // 10 x (REORDER_DEPTH + 3) - 9 cycles. One entry more or less moves it by 10, and a cycle
+  // gained or lost between res0_ready and desc0_ready moves it by one, so it must match exactly.
 
   task automatic absorbed_stall();
     int absorbed;
@@ -2178,8 +2178,8 @@ module fe_tb;
     $display("FIGURE absorbed_stall_cycles %0d", absorbed);
     $display("absorbed stall of slice 0 at depth %0d: res0_ready low for %0d cycles back-pressures desc0, %0d do not, %0d implied",
              fe_pkg::REORDER_DEPTH, pressed_at, absorbed, implied);
-    if (absorbed < implied - STALL_TOLERANCE || absorbed > implied + STALL_TOLERANCE)
-      fail($sformatf("absorbed stall of %0d cycles, the depth of %0d implies %0d +- %0d", absorbed, fe_pkg::REORDER_DEPTH, implied, STALL_TOLERANCE));
+    if (absorbed != implied)
+      fail($sformatf("absorbed stall of %0d cycles, the depth of %0d implies %0d", absorbed, fe_pkg::REORDER_DEPTH, implied));
   endtask
 
   // During a flush every tag of port 0's window is taken at once, then each is reused twice
