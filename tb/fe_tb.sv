@@ -2317,7 +2317,7 @@ module fe_tag_check
   bit reset_seen = 0;
 
   function automatic bit known_tag(logic [TAG_W-1:0] tag, string what);
-    if ($isunknown(tag) || tag >= TAG_W'(REORDER_DEPTH)) begin
+    if ($isunknown(tag) || int'(tag) >= REORDER_DEPTH) begin
       fe_tb.fail($sformatf("%m: %s with tag %0d, outside the window of %0d", what, tag, REORDER_DEPTH));
       return 0;
     end
