@@ -251,3 +251,102 @@ stage and the placed and final netlists.
      - minor
      - Fixed. The supplies are connected before the ties are held.
      - LVS of the top (record r21)
+
+Window of 18 entries
+--------------------
+
+The reorder window was reviewed again when ``REORDER_DEPTH`` went from 16 to 18
+entries, so that ``TAG_W`` is 5 bits and the window no longer has a
+power-of-two depth. The cases were worked through the RTL and the testbench at
+18 entries. These hold as derived:
+
+* A stall of ``res0_ready`` is absorbed for 201 cycles, 10 x (18 + 3) - 9. The
+  output register, the skid entry, the result register and the 18 entries hold
+  21 results, one of them from the descriptor in flight when the stall begins.
+  The window fills with the twentieth arrival after it, ``room`` falls in that
+  cycle and ``desc0_ready`` in the next. When ``res0_ready`` returns, the skid
+  entry moves to the output register at that edge, the head pops in the next
+  cycle, ``room`` rises one cycle later and ``desc0_ready`` one after that, in
+  time for the next arrival. One cycle more delays that arrival by one cycle.
+  The stall run gives exactly 201 over seeds 1 to 4 in both simulators, and 181
+  and 341 with the depth set to 16 and 32.
+* Tags and the head pointer both wrap from 17 to 0. The window counts entries
+  from acceptance, so at most 18 tags are between issue and pop, and a tag is
+  issued again only after its entry has popped, which needs its DA, SA and
+  VLAN answers. Learn writes get no answer. Tags 18 to 31 are never issued, and
+  would match no entry. The crossbar, the banks and the VLAN stage only carry
+  the tag, and the window's decoders compare it with each entry number below
+  18, so nothing assumes a power-of-two depth.
+* In a flush with one hot destination the longest stay is 33 cycles and the
+  window holds at most 4 entries (hot run, seeds 1 to 5), against the 180
+  cycles that 18 entries allow at the rated load. The hot flush ends in 1,158
+  to 1,183 cycles and the random one in 945 to 989, with no stall of the
+  parsers.
+* A flush joining a sweep, and a flush during aging, end within 1,250 cycles
+  and leave no stale entry (flush_join, seeds 1 to 4).
+* The uncontended latency stays 11 cycles (latency run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The stall run accepted an absorbed stall within three cycles of the
+       derived figure. A window that counts an entry freed in the same cycle,
+       which puts ``resN_ready`` into the ``descN_ready`` path, absorbs 202
+       cycles and passed every run.
+     - minor (test gap)
+     - Fixed in the testbench. The absorbed stall must equal
+       10 x (``REORDER_DEPTH`` + 3) - 9.
+     - stall (FIGURE absorbed_stall_cycles 201)
+   * - The testbench checks tags only through the results. A stray answer that
+       the right answer overwrites before its entry reaches the head is missed.
+       A bank that answers its learn writes as DA lookups of tag 0 passed the
+       workload, latency and table_clear runs.
+     - minor (test gap)
+     - Fixed in the testbench. Every window is followed from issue to pop. An
+       answer for a tag that waits for none, a tag of 18 or more, and a pop or
+       a new issue with answers outstanding fail the run.
+     - every bench run, and the stall run's tag wrap in a flush (21 results
+       held, tags wrapping from 17 to 0)
+   * - The stale-learn check of flush_join holds 18 learns a window where it
+       held 24 at 32 entries. It still catches a bank that reports a learn in
+       its capture stage under the wrong epoch, but in 1 to 3 of its 8 rounds
+       over seeds 1 to 4, against 4 to 6 at 32 entries.
+     - note
+     - None. The case fails at every seed tried.
+     - flush_join
+   * - At the band's edges the spine (271.7 um) has 565 Metal2, 565 Metal4 and
+       119 TopMetal1 tracks by the technology LEF's pitches, 1,249 in all. The
+       11 TopMetal1 straps (2.2 um every 25.2 um) and their via stacks down to
+       the rails take about 60 Metal2, 60 Metal4 and 33 TopMetal1 tracks, and
+       TopMetal1 wires need every second track (width and spacing 1.64 um at a
+       pitch of 2.28 um), which leaves 1,053. The routed top has 893 nets
+       across the band's north edge (headroom 160 tracks, Metal4 using 489 of
+       its 505) and 774 across its south edge (headroom 279).
+     - note
+     - None while the top routes clean. The band's north edge keeps about
+       15 % of its tracks, so more nets across the spine need a wider spine.
+     - cut_nets.py on the routed top
+   * - The specification and the interface description still give figures of
+       32 or 16 entries. The unit table gives 16 entries, the window sizes
+       give 32 entries, 320 cycles of stay, a margin of almost ten and tags
+       wrapping after 32, the stall table has no row for 18, the peak table
+       gives a depth of 32 and a peak of 32, and the interface gives
+       ``TAG_W`` = 4 for 16 entries. The random flush is given as 924 to 946
+       cycles and the hot one as 1,161 to 1,183. The floorplan still gives
+       106-row stripes, a 5.66 mm2 die, a 266 um spine, 384 nets a slice with
+       143 shared (those of 4-bit tags) and 790 and 795 nets across the spine,
+       and the slice's flow settings describe 106 rows beside ``core_rows`` of
+       108.
+     - minor
+     - Rewrite the figures for 18 entries: 180 cycles of stay against 33, a
+       peak of 18 (4 in a flush), tags wrapping after 18, 201 cycles absorbed,
+       ``TAG_W`` = 5, 945 to 989 flush cycles with random addresses and 1,158
+       to 1,183 with one hot destination, and the
+       routed outline of 2,954.40 x 1,973.16 um with 774 and 893 nets across
+       the spine.
+     - stall, hot, workload, bench-four-state, cut_nets.py on the routed top
