@@ -262,7 +262,7 @@ ci:
 	  signoff-fe_slice signoff-maduraite_fe \
 	  flow-fe_slice early-fe_slice equivalence-fe_slice \
 	  flow-maduraite_fe early-maduraite_fe equivalence-maduraite_fe \
-	  check-floorplan
+	  check-floorplan check-cases
 
 ci-signoff-%:
 	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$*
@@ -280,6 +280,8 @@ ci-equivalence-%:
 	$(call equivalence,$*,$(lastword $(wildcard $(FLOW_NETLISTS_$*))))
 
 ci-check-floorplan: check-floorplan
+
+ci-check-cases: check-cases
 
 # the routed layout of each level: slack, router markers, macros, supplies, unrouted nets and unconstrained endpoints
 FLOW_GATE_LIBS_fe_slice := $(KIT_LIBS_slow)
@@ -302,7 +304,7 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/fe_slice.toml --out $(SIGNOFF_OUT_fe_slice) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/maduraite_fe.toml --out $(SIGNOFF_OUT_maduraite_fe) || status=1; \
-	for target in check-floorplan scan-sim xprop flat-timing sram-slack clock-slew tm2-spacing ir-share; do \
+	for target in check-floorplan scan-sim xprop bench-four-state flat-timing sram-slack clock-slew tm2-spacing ir-share; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
