@@ -286,6 +286,16 @@ power-of-two depth. The cases were worked through the RTL and the testbench at
   and leave no stale entry (flush_join, seeds 1 to 4).
 * The uncontended latency stays 11 cycles (latency run).
 
+After the review the depth went to 20 entries, the largest whose top passes
+sign-off (record r22). The cases above were not worked again at 20 by the
+reviewer. The testbench checks them at 20 in every run: the stall run requires
+221 cycles, 10 x (20 + 3) - 9, and the tag check follows tags wrapping from 19
+to 0 with 20 to 31 never issued. The stay margin at 20 is 200 cycles against the
+33 measured, and the routed top at 20 entries has 752 and 782 nets across the
+band's south and north edges over a 243.4 um spine, against about 940 tracks
+counted as in the last row but one (about 452 on Metal2 and on Metal4 and 38 on
+TopMetal1 once the ten straps are taken off), so the north edge keeps about 160.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 8 32 28
@@ -343,10 +353,10 @@ power-of-two depth. The cases were worked through the RTL and the testbench at
        and the slice's flow settings describe 106 rows beside ``core_rows`` of
        108.
      - minor
-     - Rewrite the figures for 18 entries: 180 cycles of stay against 33, a
-       peak of 18 (4 in a flush), tags wrapping after 18, 201 cycles absorbed,
-       ``TAG_W`` = 5, 945 to 989 flush cycles with random addresses and 1,158
-       to 1,183 with one hot destination, and the
-       routed outline of 2,954.40 x 1,973.16 um with 774 and 893 nets across
-       the spine.
+     - The figures were rewritten for the final 20 entries: 200 cycles of
+       stay against 33, a peak of 20 (4 in a flush), tags wrapping after 20,
+       221 cycles absorbed, ``TAG_W`` = 5, 945 to 989 flush cycles with random
+       addresses and 1,158 to 1,183 with one hot destination, and the routed
+       outline of 2,991.36 x 1,995.84 um with 752 and 782 nets across the
+       spine.
      - stall, hot, workload, bench-four-state, cut_nets.py on the routed top

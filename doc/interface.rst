@@ -3,8 +3,8 @@ Maduraite-FE interface
 
 This description covers what is seen at the ports of ``maduraite_fe`` and
 ``fe_slice`` and at the software registers. The testbench checks the design
-against it. Sizes are those of the package (``TAG_W`` = 4 for a reorder window of
-16 entries).
+against it. Sizes are those of the package (``TAG_W`` = 5 for a reorder window of
+20 entries).
 
 Normal operation
 ----------------

@@ -74,7 +74,7 @@ ingress        slice   valid/ready input with a two-entry skid buffer
 hash           slice   two CRC-16 units, request formatting, credit counters
 bank           slice   four per-source queues, arbiter, read-modify-write
                        pipeline, background engine, four way SRAMs
-reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (16)
+reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (20)
 result         slice   64-bit result, learn-write issue
 slice MBIST    slice   March C- controller for the four way SRAMs
 FDB link       slice   receiving end of the serial FDB management link
@@ -211,12 +211,12 @@ refill, so none of them reads the SRAM once the copy holds the gateway bucket.
 The table's 120 DA reads are therefore a bound that the hot case does not reach.
 A copy hit still takes the bank's issue slot in its cycle, so with one hot
 destination the sweep falls behind and then ends on its pace rather than ahead
-of it. The hot run ends in 1,161 to 1,183 cycles over five seeds (924 to 946
-with random addresses), which leaves about 70 cycles to the bound of 1,250, not
-the 208 idle port cycles that the table alone would suggest. Without
-the copy the hot bank would need 840 port cycles for requests and 1,352 in all,
-more than the 1,200 available, and every parser would be back-pressured during a
-flush.
+of it. The hot run ends in 1,158 to 1,183 cycles over five seeds in the four-state
+simulator (945 to 989 with random addresses), which leaves about 70 cycles to the
+bound of 1,250, not the 208 idle port cycles that the table alone would suggest.
+Without the copy the hot bank would need 840 port cycles for requests and 1,352
+in all, more than the 1,200 available, and every parser would be back-pressured
+during a flush.
 
 The descriptor rate is guaranteed while the traffic asks no bank for more than
 0.57 port cycles a cycle on average over the sweep, counting lookups not
@@ -245,10 +245,10 @@ when a descriptor stays longer than about 10 x D cycles. Without contention an
 entry is freed within the 11 cycles of the latency. During a flush, lookups that
 miss the shared-read copy wait in the bank queues while the sweep is behind its
 pace, and their entries wait with them. The longest stay measured in the flush
-runs is 33 cycles (hot destination, 17 with random addresses), so 32 entries,
-which allow 320 cycles, leave a margin of almost ten. With 16 entries the longest
+runs is 33 cycles (hot destination, 17 with random addresses), so 20 entries,
+which allow 200 cycles, leave a margin of about six. With 16 entries the longest
 stay was 34 cycles, a margin of almost five, and 8 entries, which allow 80 cycles,
-leave about two. At 32 entries the window holds at most 4 entries during a flush
+leave about two. At 20 entries the window holds at most 4 entries during a flush
 at the rated load.
 
 A window fills at any depth when the queue manager holds ``resN_ready`` low or the
@@ -265,21 +265,24 @@ cycles.
 ========= ====================== =========================================
 Entries   Longest absorbed stall One cycle more
 ========= ====================== =========================================
-32        341 cycles             back-pressures the parser (stall run)
+20        221 cycles             back-pressures the parser (stall run)
 16        181 cycles             back-pressures the parser (stall run,
                                  with ``REORDER_DEPTH`` set to 16)
+32        341 cycles             back-pressures the parser (stall run,
+                                 with ``REORDER_DEPTH`` set to 32)
 ========= ====================== =========================================
 
 The peaks below are the largest occupancies over all testbench runs at the chosen
 sizes, with the run that reached them, read by an occupancy probe in the
-four-state runs of the testbench. The window went back from 16 to the planned 32
-entries, and the bank queues were halved from their first depth of 4. The peak in
-a flush at the rated load (workload and hot runs) is given where it differs.
+four-state runs of the testbench. The window went from 16 to 20 entries, the
+largest depth whose top routes within the outline (see Floorplan), and the bank
+queues were halved from their first depth of 4. The peak in a flush at the rated
+load (workload and hot runs) is given where it differs.
 
 ================= ====== ====== =============================================== ========= ===================
 Structure         Before Depth  Reason                                          Peak      Run
 ================= ====== ====== =============================================== ========= ===================
-reorder window    16     32     320 cycles of stay at the rated load against    32, 4 in  stall, hot
+reorder window    16     20     200 cycles of stay at the rated load against    20, 4 in  stall, hot
                                 the 33 measured in a flush                      a flush
 ingress skid      2      2      ``descN_ready`` is registered, so a second      2, 1 in   workload
                                 entry takes the descriptor of the cycle in      a flush
@@ -300,9 +303,9 @@ output stage      2      2      ``resN_ready`` arrives late, so the stage's     
 With two bank-queue entries one source alone can use at most half of a bank's
 port cycles, which is above the rated load. ``TAG_W`` follows from
 ``REORDER_DEPTH`` in the package, so every tag port is 5 bits wide. Tags are
-given in arrival order and wrap after 32, and the stall run takes all 32 of one
-slice at once during a flush and then reuses each of them twice before the sweep
-ends.
+given in arrival order and wrap after 20, so the values 20 to 31 are never issued,
+and the stall run takes all 20 of one slice at once during a flush and then
+reuses each of them before the sweep ends.
 
 Protection
 ----------
@@ -647,17 +650,17 @@ Floorplan
 ================ ============================ ===================================
 Region           Size (um)                    Contents
 ================ ============================ ===================================
-die              2,911.20 x 1,942.92          landscape 3:2
-                 (5.66 mm2)
+die              2,991.36 x 1,995.84          landscape 3:2
+                 (5.97 mm2)
 slices           four stripes of              west part of the die, slice 0 at
-                 2,612.64 x 408.24 (106       the south, slices 0 and 1 below
+                 2,720.64 x 419.58 (109       the south, slices 0 and 1 below
                  rows), abutting in pairs     the band, 2 and 3 above it
 port column      26.4 wide, west of the       descriptor port buffers
                  slices
-band             302.40 tall, full width      two VLAN SRAM rows across a 57 um
+band             310.0 tall, full width       two VLAN SRAM rows across a 64 um
                                               strip, the MEP SRAM, VLAN stage,
                                               control, top MBIST
-spine            about 266 wide               crossbar at the band's level,
+spine            about 238 wide               crossbar at the band's level,
                                               output stages beside their slices,
                                               scan and MBIST pins at its foot
 ================ ============================ ===================================
@@ -665,9 +668,10 @@ spine            about 266 wide               crossbar at the band's level,
 A slice stripe carries its data from west to east. Its four SRAMs form a 2x2
 cluster at the west end. The north row is placed at R0 with pins facing south and
 the south row at MX with pins facing north. Between the rows lies the bank band
-(155 um) with the read-data capture flops, the way compare and the MBIST
-controller along the pins, and the ingress and hash at its west end beside the
-descriptor pins. The east region holds the bank queues, the reorder window and
+(166 um) with the read-data capture flops, the way compare and the MBIST
+controller along the pins. The descriptors enter the bank band at its west end
+and run along it to the ingress and the hash, which placement puts just east of
+the SRAM cluster. The east region holds the bank queues, the reorder window and
 the result stage. Every other slice pin is on the east edge, facing the spine.
 Wires cross the SRAM rows only from east to west on Metal5, which the macros
 leave free.
@@ -682,45 +686,70 @@ the spine, descriptors enter from the west edge through a column of port buffers
 beside the slices, results leave from the east edge beside their slice, and the
 test pins are at the spine's foot on the south edge.
 
-Every slice has about 384 nets on its east edge, 143 of them shared by all four
-slices (VLAN answers 92, crossbar answers 40, control 9, the scan enable and the
+Every slice has about 400 nets on its east edge, 151 of them shared by all four
+slices (VLAN answers 96, crossbar answers 44, control 9, the scan enable and the
 memory-test start). The nets of the routed top that cross the spine at the edges
-of the band, and the strip at the most crowded of four cuts along it, are given
-below with the units that they serve. The crossbar's requests are its request
-ports and the wires between its queues and request registers.
+of the band, and the strip at the most crowded of three cuts along it, are
+counted from the routed wires by ``scripts/cut_nets.py`` and given below against
+the vertical tracks across the same width: Metal2 and Metal4 at a pitch of
+0.48 um, and TopMetal1 at 3.28 um, less two tracks for each of the top's
+TopMetal1 straps, one every 25.2 um.
 
-============================= ====== =========== ========================================
-Cut                           Lanes  Interleaved Largest groups, interleaved
-============================= ====== =========== ========================================
-spine, north edge of slice 1  846    790         crossbar requests 456, VLAN 189, test 51
-spine, south edge of slice 2  752    795         crossbar requests 410, VLAN 137,
-                                                 control 109
-strip between the VLAN rows   255    180         VLAN stage 175, memory test 3
-============================= ====== =========== ========================================
+============================= ======== ===== ====================== ========
+Cut                           Width    Nets  Tracks (Metal2, Metal4, Headroom
+                              (um)           TopMetal1)
+============================= ======== ===== ====================== ========
+spine, north edge of slice 1  243.4    752   942 (452, 452, 38)     190
+spine, south edge of slice 2  243.4    782   942 (452, 452, 38)     160
+strip between the VLAN rows,  64.4     234   306 (Metal3 and        72
+beside VLAN 1 and 3                          Metal5, 153 each)
+============================= ======== ===== ====================== ========
 
-The lanes column is the layout with 16-bit lanes, a spine of 303.7 um and a
-strip of 83.3 um, and the interleaved column the present one. Routing has closed
-at about 3.6 nets a micron of spine, so the spine needs at least 236 um. With the
-records in 16-bit lanes, 80 um was the narrowest strip that routed, with 255 nets
-across it. The interleaved records (see Memories) keep the lane select beside the
-pins, so in proportion the strip needs 56.5 um.
+Metal2 and Metal4 have a track every 0.48 um and TopMetal1 every 2.28 um, of
+which a wire of its least width and spacing takes every second one. The top's
+ten TopMetal1 straps across the spine, 2.2 um wide every 25.2 um, and their via
+stacks down to the rails take about 55 tracks of Metal2 and of Metal4 and 30 of
+TopMetal1. The strip's horizontal tracks are those of Metal3 and Metal5 at
+0.42 um. The routed top uses 3.1 and 3.2 nets a micron of spine. Of the nets
+across the spine, the crossbar's requests are the largest group (298 and 244 that
+the script can name by their ends), and about half run between unnamed cells.
+The counts come from the routed layout of record r25.
 
-The outline follows from these widths. The slices' height (106 rows) is chosen
+The window's depth sets the slices' width and so the spine's. In a 3:2 die whose
+size follows from the slices at 63 % and the top at 62 %, the spine is what is
+left of the die's width once the slices are laid, and it narrows as the slices
+grow. At 32 entries, the planned depth, the stripes are 2,966.88 x 453.60 um and
+the die 3,192.00 x 2,128.14 um (6.79 mm2, inside the outline), but the spine is
+only 197.8 um wide. About 800 nets cross it at each band edge, most of them the
+crossbar's requests, since timing-driven placement puts each request queue
+between the slice that writes it and the arbiter that reads it. That is about
+4.1 nets a micron against the 3.1 a micron at which the top has routed clean.
+Ports routed over the slices on TopMetal1, a crossbar kept beside its banks or
+split about the band, and requests without the bucket did not bring the global
+route within its tracks (record r22). At 21 entries the top routes clean but
+misses sign-off's setup by 0.111 ns on answers into the far slices, and at 22 the
+global route stays congested, so the window has 20 entries, the largest depth
+that fits.
+
+The outline follows from these widths. The slices' height (109 rows) is chosen
 so that a 3:2 die holding four stripes, the band with its strip and the spine
 wastes the least area. Because the die is 3:2, its width follows its height, and
-one micron off the strip takes 1.5 um off the spine and about 5,700 um2 off the
-free rows. The die is grown a site at a time until its free rows hold the top's
-cells at 62 %, and at that size the strip (56.8 um) and the spine (266.2 um) are
-both wider than their minimums. A narrower spine alone would therefore gain
-nothing.
+one micron off the strip takes 1.5 um off the spine. The die is grown a site at
+a time until its free rows hold the top's cells at 62 %, and at that size the
+strip (64.4 um) and the spine (238.4 um) are both wider than their minimums of
+56.5 and 236 um. With the records in 16-bit lanes, 80 um was the narrowest strip
+that routed, with 255 nets across it, and the interleaved records (see Memories)
+keep the lane select beside the pins, so in proportion the strip needs 56.5 um.
 
-Two narrower links were considered for the spine and not used. The crossbar's
+Two narrower links were considered for the spine and not built. The crossbar's
 requests in two beats of 38 bits would take about 150 nets off each spine cut,
-and the VLAN answers in two beats about 46. The spine that the die gives at 62 %
-already carries its nets at about 3.0 a micron. The request beats would also
-cost latency, because the SA lookup follows the DA lookup's two beats on the same
-port, so its answer, on which the result waits, reaches the window two cycles
-later and the uncontended latency becomes 13 cycles, the bound.
+and the VLAN answers in two beats about 48, which together would bring the
+32-entry spine to about 3.0 nets a micron, where the top has routed clean. The
+request beats would cost latency, because the SA lookup follows the DA lookup's
+two beats on the same port, so its answer, on which the result waits, reaches the
+window two cycles later and the uncontended latency becomes 13 cycles, the bound.
+Both links change the crossbar and VLAN protocols, whose models and flush budget
+would have to be derived again.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -732,15 +761,17 @@ floorplan. The areas below are those of the current RTL and layouts.
 ================ ======= ========== ========== ========================= ===========
 Level            Cells   Cell area  Macro area Region                    Utilization
 ================ ======= ========== ========== ========================= ===========
-``fe_slice``     15,800  0.41 mm2   0.37 mm2   1.07 mm2                  63.0 %
-``maduraite_fe`` 19,032  0.55 mm2   0.43 mm2   column, band and spine,   61.6 %
+``fe_slice``     17,887  0.46 mm2   0.37 mm2   1.14 mm2                  63.0 %
+``maduraite_fe`` 19,262  0.55 mm2   0.43 mm2   column, band and spine,   61.5 %
                                                0.89 mm2 of free rows
-die              82,232             1.91 mm2   5.66 mm2
+die              90,810             1.91 mm2   5.97 mm2
 ================ ======= ========== ========== ========================= ===========
 
 Cells are those of synthesis, before the scan swap, the clock trees and repair.
-The die is 1.34 mm2 inside the specification's 7 mm2. The top starts at 61.6 %,
-within the floorplan check's tolerance of one point round 62 %.
+The die is 1.03 mm2 inside the specification's 7 mm2. The top starts at 61.5 %,
+within the floorplan check's tolerance of one point round 62 %. The requirements'
+estimate of about 126,000 cells assumed the planned window of 32 entries, at which
+a slice is 22,817 cells.
 
 Power
 -----
