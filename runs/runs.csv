@@ -39,3 +39,17 @@ r21,both,2b52c2c,make signoff from a clean clone,0.076,0.000,0.035,0,0,,SIGNOFF 
 r21,both,8483384,make signoff from a clean clone,0.054,0.000,0.035,0,0,719869,SIGNOFF PASS at both levels (28 and 31 checks) and every project check passes; top 61.58 % in 5.66 mm2; flat timing +0.101 / +0.035 ns; clock slew 0.228 ns; 50.9 min
 r21,both,c348851,signoff --release on the fifth run's build,0.054,0.000,0.035,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks and top 32
 r21,both,c348851,clean clone (CI),,,,,0,,make ci 9 passed 0 failed in 16.5 min; final DEF and netlists of both levels byte for byte those of the fifth run
+r22,maduraite_fe,36a0deb,global route at 32 entries (A: present topology),,,,17837,,,10769 gcell edges over the adjusted capacity by 17837 tracks; 805 and 853 nets across the band's edges over a 197.8 um spine
+r22,maduraite_fe,36a0deb,global route at 32 entries (B: crossbar banks in regions beside their slices; uncommitted),,,,,,,failed: 46089 edges short of free tracks
+r22,maduraite_fe,36a0deb,global route at 32 entries (C: ports over the slices and VLAN requests through the column; uncommitted),,,,,,,failed: 1991 edges short; 1023 nets across the strip against 634 tracks
+r22,maduraite_fe,f48fc6f,global route at 32 entries (D: ports on TopMetal1 over the slices),,,,11445,,,8 edges short; 769 and 828 nets across the band's edges
+r22,maduraite_fe,f48fc6f,global route at 32 entries (E: crossbar banks in regions at the spine's east side; uncommitted),,,,,,,failed: 31701 edges short
+r22,maduraite_fe,f48fc6f,global route at 32 entries (F: crossbar halves about the band; uncommitted),,,,37844,,,5364 edges short; 801 and 874 nets across the band's edges
+r22,maduraite_fe,3ee3661,global route at 32 entries (G: requests without the bucket; branch not merged),,,,10787,,,82 edges short; slice setup -0.381 ns routed on the bank's arrival path
+r22,maduraite_fe,e297e02,detailed route at 18 entries (1.0 flow; uncommitted depth),0.059,0.000,0.054,0,0,734591,714 edges over by 829 tracks all free; sign-off +0.096 ns setup
+r22,maduraite_fe,e297e02,detailed route at 20 entries (1.0 flow; uncommitted depth),0.025,0.000,0.057,0,0,740760,sign-off setup -0.062 ns on a crossbar answer into slice 0
+r22,maduraite_fe,e297e02,detailed route at 20 entries with routed repair 0.1 ns up,0.182,0.000,0.057,0,0,,sign-off setup +0.0006 ns on a VLAN answer into slice 3; hold +0.031 ns
+r22,maduraite_fe,7fe48e9,detailed route at 21 entries with routed repair 0.1 ns up,0.133,0.000,0.027,0,0,,sign-off setup -0.111 ns on six VLAN answers into slice 0 and one slice input at 1.006 ns of slew
+r22,maduraite_fe,7fe48e9,global route at 22 entries,,,,,,,finished with congestion (1045 tracks over 115 %)
+r23,maduraite_fe,95b0ee9,bench and four-state bench at 32 entries,,,,,,,every comparison fails on unknown bits; planted unknown fails the bench (check-cases); absorbed stall 341 at 32 and 181 at 16
+r24,both,22b8d92,mutants at 32 entries,,,,,,,slice 29 of 30 and 20 of 20 caught; top 28 of 30 and 19 of 20; survivor 17 caught by a new flush_join check; four survivors left that no port shows
