@@ -288,9 +288,9 @@ power-of-two depth. The cases were worked through the RTL and the testbench at
 
 After the review the depth went to 20 entries, the largest whose top passes
 sign-off (record r22). The cases above were not worked again at 20 by the
-reviewer. The testbench checks them at 20 in every run: the stall run requires
-221 cycles, 10 x (20 + 3) - 9, and the tag check follows tags wrapping from 19
-to 0 with 20 to 31 never issued. The stay margin at 20 is 200 cycles against the
+reviewer. The testbench checks them at 20: the stall run requires 221 cycles,
+10 x (20 + 3) - 9, and the tag check of the four-state runs follows tags wrapping
+from 19 to 0 with 20 to 31 never issued. The stay margin at 20 is 200 cycles against the
 33 measured, and the routed top at 20 entries has 752 and 782 nets across the
 band's south and north edges over a 243.4 um spine, against about 940 tracks
 counted as in the last row but one (about 452 on Metal2 and on Metal4 and 38 on
@@ -320,8 +320,11 @@ TopMetal1 once the ten straps are taken off), so the north edge keeps about 160.
      - Fixed in the testbench. Every window is followed from issue to pop. An
        answer for a tag that waits for none, a tag of 18 or more, and a pop or
        a new issue with answers outstanding fail the run.
-     - every bench run, and the stall run's tag wrap in a flush (21 results
-       held, tags wrapping from 17 to 0)
+     - every run of the bench in the four-state simulator
+       (``make bench-four-state``, among ``make signoff``'s checks), and the
+       stall run's tag wrap in a flush (21 results held, tags wrapping from 17
+       to 0). The sign-off bench may not bind a check inside the design, so the
+       tag check stands beside the occupancy probe.
    * - The stale-learn check of flush_join holds 18 learns a window where it
        held 24 at 32 entries. It still catches a bank that reports a learn in
        its capture stage under the wrong epoch, but in 1 to 3 of its 8 rounds

@@ -123,7 +123,8 @@ xprop-%:
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS_OUT)/xprop/$*/files.f,xprop_tb) > $(CHECKS_OUT)/xprop/$*/sim.log 2>&1 || { tail -40 $(CHECKS_OUT)/xprop/$*/sim.log; exit 1; }
 	grep '^XPROP PASS' $(CHECKS_OUT)/xprop/$*/sim.log && ! grep -q '^FAIL' $(CHECKS_OUT)/xprop/$*/sim.log
 
-# the bench's runs in the four-state simulator, with an occupancy probe on every queue and window
+# the bench's runs in the four-state simulator, with an occupancy probe on every queue and window and the
+# tag check on every window, which the sign-off bench may not bind inside the design
 BENCH_OUT := $(CHECKS_OUT)/bench
 BENCH_DESIGN := designs/maduraite_fe.json
 BENCH_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -134,7 +135,7 @@ bench_verdict = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
 $(BENCH_OUT)/files.f: $(BENCH_DESIGN)
 	mkdir -p $(BENCH_OUT)
-	{ printf '%s\n' $(BENCH_MODELS); $(call bench_json,bench["files"] + bench["bench"]["files"]); echo tb/fe_occupancy.sv; } > $@
+	{ printf '%s\n' $(BENCH_MODELS); $(call bench_json,bench["files"] + bench["bench"]["files"]); echo tb/fe_occupancy.sv; echo tb/fe_tag_check.sv; } > $@
 
 .PHONY: bench-four-state
 bench-four-state: $(BENCH_OUT)/files.f
