@@ -53,3 +53,7 @@ r22,maduraite_fe,7fe48e9,detailed route at 21 entries with routed repair 0.1 ns 
 r22,maduraite_fe,7fe48e9,global route at 22 entries,,,,,,,finished with congestion (1045 tracks over 115 %)
 r23,maduraite_fe,95b0ee9,bench and four-state bench at 32 entries,,,,,,,every comparison fails on unknown bits; planted unknown fails the bench (check-cases); absorbed stall 341 at 32 and 181 at 16
 r24,both,22b8d92,mutants at 32 entries,,,,,,,slice 29 of 30 and 20 of 20 caught; top 28 of 30 and 19 of 20; survivor 17 caught by a new flush_join check; four survivors left that no port shows
+r25,both,0e63def,make signoff from a clean clone,0.0006,0.000,0.031,0,0,,slice 27 of 28 and top 28 of 31: design bench/inside at both levels (tag check bound inside the window) and top gatesim from random starts; every other check passed
+r25,both,ec89c5d,make signoff from a clean clone,0.0006,0.000,0.031,0,0,740760,SIGNOFF PASS at both levels (28 and 31 checks) and every project check passes; window 20 entries; top 61.52 % in 5.97 mm2; flat timing +0.072 / +0.031 ns; clock slew 0.181 ns; 67.8 min
+r25,both,8922b84,signoff --release on the second run's build,0.0006,0.000,0.031,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks and top 32
+r25,both,ec89c5d,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 32.3 min; final DEF of both levels byte for byte those of the second run
