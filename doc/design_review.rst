@@ -287,8 +287,8 @@ power-of-two depth. The cases were worked through the RTL and the testbench at
 * The uncontended latency stays 11 cycles (latency run).
 
 After the review the depth went to 20 entries, the largest whose top passes
-sign-off (record r22). The cases above were not worked again at 20 by the
-reviewer. The testbench checks them at 20: the stall run requires 221 cycles,
+sign-off (record r22). The cases above were not worked through again at 20
+entries. The testbench checks them at 20: the stall run requires 221 cycles,
 10 x (20 + 3) - 9, and the tag check of the four-state runs follows tags wrapping
 from 19 to 0 with 20 to 31 never issued. The stay margin at 20 is 200 cycles against the
 33 measured, and the routed top at 20 entries has 752 and 782 nets across the
