@@ -10,10 +10,10 @@ set dont_use {
 }
 
 # floorplan
-# The stripe holds 109 rows, with one row height free above and below for the rails' ends. Its width
-# follows from the cell area at 63% utilization. At this height four stripes, a spine of 238 um and a band
-# with a 64 um strip make a 3:2 die whose free rows hold the top's cells at 62%.
-set core_rows 109
+# The stripe holds 118 rows, with one row height free above and below for the rails' ends. Its width
+# follows from the cell area at 63% utilization. At this height four stripes, a spine of 227 um and a band
+# with an 87 um strip make a 3:2 die whose free rows hold the top's cells at 62%.
+set core_rows 118
 set core_margin_x 0.96
 set utilization 0.63
 set macro_halo 4.0

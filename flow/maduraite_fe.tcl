@@ -12,11 +12,12 @@ set dont_use {
 # floorplan
 # The records of a VLAN word are interleaved, so the lane select stays beside the SRAM pins and at most about
 # 180 nets cross the strip between the SRAM rows. With 16-bit lanes about 255 crossed it and 80 um was the
-# narrowest strip that routed, so in proportion the strip needs 56.5 um. Beside slices 1 and 2 at most about
-# 850 nets cross the spine: those of two slices, the answers that all four share, the crossbar's requests
-# between the halves and the test chains that run to the foot of the spine. Detailed routing has closed with
-# up to about 3.6 such nets a micron of spine, hence 236 um. The 3:2 die that holds the top's cells at 62 %
-# gives both more than that. The outline is the specification's.
+# narrowest strip that routed, so in proportion the strip needs 56.5 um. The crossbar switches each half
+# of the die on its own side of the band and sends the requests between the halves over one link each way,
+# so about 450 nets cross the spine beside slices 1 and 2: those of two slices, the answers that all four
+# share, the two links and the test chains that run to the foot of the spine. Detailed routing has closed
+# with up to 3.1 such nets a micron of spine, hence at least 150 um. The 3:2 die that holds the top's cells
+# at 62 % gives both more than that. The outline is the specification's.
 set aspect 1.5
 set utilization 0.62
 set max_die_area 7.0e6
@@ -24,7 +25,7 @@ set core_margin_x 0.96
 set macro_halo 4.0
 set macro_gap 4.0
 set min_strip 56.5
-set spine_width 236.0
+set spine_width 150.0
 # The descriptor port buffers stand between the west edge and the slices, five to a row: the slices' keep-out
 # (4 um), five sg13g2_buf_4 (19.2 um) and two antenna diodes (2.88 um) that routing adds at the slice pins.
 set port_buffer_column 26.4

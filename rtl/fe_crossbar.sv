@@ -48,6 +48,15 @@ module fe_crossbar
   localparam int REQUEST_W = 2 + 8 + 48 + 12 + TAG_W + 2;
   localparam int KIND_LSB = REQUEST_W - 2;
   localparam int CREDIT_W = $clog2(BANK_QUEUE_DEPTH + 1);
+  localparam int LINK_CREDIT_W = $clog2(XBAR_QUEUE_DEPTH + 1);
+
+  // The crossbar is built in two halves, slices and banks 0 and 1 south of the band and 2 and 3 north of
+  // it. A request to a bank of its own half waits in a queue at that bank's arbiter. A request to the other
+  // half waits in an outbound queue of its own half, and the half's link arbiter moves one such request a
+  // cycle across the band into an inbound queue at the far bank's arbiter, so only one request bus crosses
+  // each band edge each way.
+  localparam int HALF = SLICES / 2;
+  localparam int LINKS = HALF * HALF;
 
   // request fields
   logic [SLICES-1:0][REQUEST_W-1:0] request;
@@ -56,17 +65,147 @@ module fe_crossbar
     assign request[source] = {xreq_kind[source], xreq_bucket[source], xreq_mac[source], xreq_vid[source], xreq_tag[source], xreq_epoch[source]};
   end
 
-  // queues, arbiter and request register per bank
-  // every request is written into its queue in its arrival cycle and competes
-  // from the next one, so no slice pin reaches an arbiter
+  // queues written by the slices, one per source and bank
+  // a queue of a bank in the source's own half is read by the bank's arbiter, any other by the link arbiter
+  // of the source's half
   logic [SLICES-1:0][SLICES-1:0]                                      grant;
+  logic [SLICES-1:0][SLICES-1:0]                                      queue_pop;
+  logic [SLICES-1:0][SLICES-1:0]                                      queue_head_valid;
+  logic [SLICES-1:0][SLICES-1:0][REQUEST_W-1:0]                       queue_head;
   logic [SLICES-1:0][SLICES-1:0][XBAR_QUEUE_DEPTH-1:0]                entry_valid;
   logic [SLICES-1:0][SLICES-1:0][XBAR_QUEUE_DEPTH-1:0][REQUEST_W-1:0] entry_data;
-  logic [SLICES-1:0][REQUEST_W-1:0]                                   registered;
+
+  for (genvar bank = 0; bank < SLICES; bank++) begin : g_queue_bank
+    for (genvar source = 0; source < SLICES; source++) begin : g_queue_source
+      fe_xbar_queue #(
+        .WIDTH(REQUEST_W),
+        .DEPTH(XBAR_QUEUE_DEPTH)
+      ) u_queue (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .push(xreq_valid[source] && xreq_bank[source] == 2'(bank)),
+        .push_data(request[source]),
+        .pop(queue_pop[bank][source]),
+        .head_valid(queue_head_valid[bank][source]),
+        .head_data(queue_head[bank][source]),
+        .entry_valid(entry_valid[bank][source]),
+        .entry_data(entry_data[bank][source])
+      );
+    end
+  end
+
+  // links across the band
+  // link h carries the requests of the sources of half h to the banks of the other half; requester
+  // index (source % HALF) * HALF + bank % HALF
+  logic [1:0][LINKS-1:0]                  link_grant;
+  logic [1:0][REQUEST_W-1:0]              link_data;
+  logic [SLICES-1:0][SLICES-1:0]          inbound_push;
+  logic [SLICES-1:0][SLICES-1:0]          inbound_head_valid;
+  logic [SLICES-1:0][SLICES-1:0][REQUEST_W-1:0] inbound_head;
+  logic [SLICES-1:0][SLICES-1:0][XBAR_QUEUE_DEPTH-1:0]                inbound_valid;
+  logic [SLICES-1:0][SLICES-1:0][XBAR_QUEUE_DEPTH-1:0][REQUEST_W-1:0] inbound_data;
+
+  for (genvar half = 0; half < 2; half++) begin : g_link
+    logic [LINKS-1:0]                link_eligible;
+    logic [LINKS-1:0][REQUEST_W-1:0] link_candidate;
+    logic [$clog2(LINKS)-1:0]        link_index;
+
+    for (genvar near = 0; near < HALF; near++) begin : g_near
+      for (genvar far = 0; far < HALF; far++) begin : g_far
+        localparam int SOURCE = half * HALF + near;
+        localparam int BANK = (1 - half) * HALF + far;
+        localparam int INDEX = near * HALF + far;
+
+        logic                     credit_returned;
+        logic [LINK_CREDIT_W-1:0] inbound_credit;
+        logic [LINK_CREDIT_W-1:0] credit_next;
+        logic                     credit_available;
+
+        // free entries in the inbound queue at the far bank
+        // the far arbiter's pop is registered on this side before it is counted
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            credit_returned <= 1'b0;
+          end else begin
+            credit_returned <= grant[BANK][SOURCE];
+          end
+        end
+
+        assign credit_next = inbound_credit - LINK_CREDIT_W'(link_grant[half][INDEX]) + LINK_CREDIT_W'(credit_returned);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            inbound_credit <= LINK_CREDIT_W'(XBAR_QUEUE_DEPTH);
+            credit_available <= 1'b1;
+          end else begin
+            inbound_credit <= credit_next;
+            credit_available <= credit_next != '0;
+          end
+        end
+
+        assign link_eligible[INDEX] = queue_head_valid[BANK][SOURCE] && credit_available;
+        assign link_candidate[INDEX] = queue_head[BANK][SOURCE];
+        assign queue_pop[BANK][SOURCE] = link_grant[half][INDEX];
+        assign inbound_push[BANK][SOURCE] = link_grant[half][INDEX];
+      end
+    end
+
+    fe_xbar_arbiter #(
+      .REQUESTERS(LINKS)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(link_eligible),
+      .grant(link_grant[half]),
+      .grant_index(link_index)
+    );
+
+    always_comb begin
+      link_data[half] = '0;
+      for (int index = 0; index < LINKS; index++) begin
+        link_data[half] = link_data[half] | ({REQUEST_W{link_grant[half][index]}} & link_candidate[index]);
+      end
+    end
+  end
+
+  // inbound queues at the far bank, written from the link in the cycle of its grant
+  for (genvar bank = 0; bank < SLICES; bank++) begin : g_inbound_bank
+    for (genvar source = 0; source < SLICES; source++) begin : g_inbound_source
+      if (source / HALF != bank / HALF) begin : g_far
+        fe_xbar_queue #(
+          .WIDTH(REQUEST_W),
+          .DEPTH(XBAR_QUEUE_DEPTH)
+        ) u_queue (
+          .clk(clk),
+          .rst_n(rst_n),
+          .scan_en(scan_en),
+          .push(inbound_push[bank][source]),
+          .push_data(link_data[source / HALF]),
+          .pop(grant[bank][source]),
+          .head_valid(inbound_head_valid[bank][source]),
+          .head_data(inbound_head[bank][source]),
+          .entry_valid(inbound_valid[bank][source]),
+          .entry_data(inbound_data[bank][source])
+        );
+      end else begin : g_near
+        assign queue_pop[bank][source] = grant[bank][source];
+        assign inbound_push[bank][source] = 1'b0;
+        assign inbound_head_valid[bank][source] = 1'b0;
+        assign inbound_head[bank][source] = '0;
+        assign inbound_valid[bank][source] = '0;
+        assign inbound_data[bank][source] = '0;
+      end
+    end
+  end
+
+  // arbiter and request register per bank
+  // every request reaches its arbiter from a queue in the bank's half, so no slice pin and no link reaches
+  // an arbiter
+  logic [SLICES-1:0][REQUEST_W-1:0] registered;
 
   for (genvar bank = 0; bank < SLICES; bank++) begin : g_bank
     logic [SLICES-1:0]                queued;
-    logic [SLICES-1:0]                incoming;
     logic [SLICES-1:0][REQUEST_W-1:0] candidate;
     logic [SLICES-1:0]                eligible;
     logic [1:0]                       grant_index;
@@ -81,23 +220,13 @@ module fe_crossbar
       logic [CREDIT_W-1:0]  credit_next;
       logic                 credit_available;
 
-      assign incoming[source] = xreq_valid[source] && xreq_bank[source] == 2'(bank);
-
-      fe_xbar_queue #(
-        .WIDTH(REQUEST_W),
-        .DEPTH(XBAR_QUEUE_DEPTH)
-      ) u_queue (
-        .clk(clk),
-        .rst_n(rst_n),
-        .scan_en(scan_en),
-        .push(incoming[source]),
-        .push_data(request[source]),
-        .pop(grant[bank][source]),
-        .head_valid(queued[source]),
-        .head_data(candidate[source]),
-        .entry_valid(entry_valid[bank][source]),
-        .entry_data(entry_data[bank][source])
-      );
+      if (source / HALF == bank / HALF) begin : g_near
+        assign queued[source] = queue_head_valid[bank][source];
+        assign candidate[source] = queue_head[bank][source];
+      end else begin : g_far
+        assign queued[source] = inbound_head_valid[bank][source];
+        assign candidate[source] = inbound_head[bank][source];
+      end
 
       // free entries in the bank's queue for this source
       // the returned credit is registered at the top before it is counted
@@ -173,14 +302,14 @@ module fe_crossbar
     assign {breq_kind[bank], breq_bucket[bank], breq_mac[bank], breq_vid[bank], breq_tag[bank], breq_epoch[bank]} = registered[bank];
   end
 
-  // credits back to the sources
+  // credits back to the sources, for the queue that each slice writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xreq_credit <= '0;
     end else begin
       for (int source = 0; source < SLICES; source++) begin
         for (int bank = 0; bank < SLICES; bank++) begin
-          xreq_credit[source][bank] <= grant[bank][source];
+          xreq_credit[source][bank] <= queue_pop[bank][source];
         end
       end
     end
@@ -234,6 +363,9 @@ module fe_crossbar
         for (int i = 0; i < XBAR_QUEUE_DEPTH; i++) begin
           if (entry_valid[bank][source][i] && entry_data[bank][source][i][KIND_LSB +: 2] == KIND_LEARN) begin
             queued_epochs[entry_data[bank][source][i][1:0]] = 1'b1;
+          end
+          if (inbound_valid[bank][source][i] && inbound_data[bank][source][i][KIND_LSB +: 2] == KIND_LEARN) begin
+            queued_epochs[inbound_data[bank][source][i][1:0]] = 1'b1;
           end
         end
       end

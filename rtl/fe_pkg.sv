@@ -2,7 +2,7 @@ package fe_pkg;
 
   // sizes
   localparam int SLICES = 4;
-  localparam int REORDER_DEPTH = 20;
+  localparam int REORDER_DEPTH = 32;
   localparam int TAG_W = $clog2(REORDER_DEPTH);
   localparam int BUCKETS = 256;
   localparam int WAYS = 4;
