@@ -35,34 +35,53 @@ been issued. A window entry, and so its tag, is freed only when its result
 leaves, which is after every answer for it has returned.
 
 Uncontended latency is counted from the cycle in which the descriptor is
-accepted.
+accepted. The table gives a lookup of a bank in the other half of the die
+(slices and banks 0 and 1 form the south half, 2 and 3 the north half). A
+lookup of a bank in the source's own half skips cycle 3 and every later step
+comes one cycle earlier.
 
 ===== ============================ =============================================
 Cycle Place                        Step
 ===== ============================ =============================================
 0     slice, west end              ingress register
 1     slice, west end              CRC of both keys, request registers
-2     top, spine                   crossbar queues and VLAN queues written
-3     top, spine                   crossbar arbitration, request register
-4     owning slice, east region    bank request queue
-5     owning slice, SRAM cluster   SRAM read, address sampled
-6     owning slice, SRAM cluster   read data captured beside the SRAM pins
-7     owning slice, SRAM cluster   way compare, answer register
-8     top, spine                   crossbar answer stage
-9     source slice, east region    reorder window written
-10    source slice, east region    result formed from the head entry
-11    top, east edge               output register, ``resN_valid`` asserted
+2     top, source's half           outbound crossbar queue and VLAN queues
+                                   written
+3     top, across the band         link arbitration, inbound queue of the far
+                                   half written
+4     top, bank's half             crossbar arbitration, request register
+5     owning slice, east region    bank request queue
+6     owning slice, SRAM cluster   SRAM read, address sampled
+7     owning slice, SRAM cluster   read data captured beside the SRAM pins
+8     owning slice, SRAM cluster   way compare, answer register
+9     top, spine                   crossbar answer stage
+10    source slice, east region    reorder window written
+11    source slice, east region    result formed from the head entry
+12    top, east edge               output register, ``resN_valid`` asserted
 ===== ============================ =============================================
 
 The VLAN lookup runs beside the FDB lookup (queue written at 2, arbitration at 3,
 SRAM address sampled at 4, data captured at 5, answer registered at 6, window
-written at 7), two cycles ahead of the DA answer. The result is therefore valid
-at cycle 11, two cycles inside the bound of 13. Every request from a slice pin is written into a
-queue at the top in its arrival cycle and is arbitrated only from the next
-cycle, so the wire from the farthest slice ends in a flop and not in an
-arbiter. The crossbar thus has two register stages on the request side and one
-on the answer side, and no ready signal crosses the die in one cycle. Both
-crossbar hops use credits.
+written at 7), three cycles ahead of a far DA answer. The result is therefore
+valid at cycle 12, one cycle inside the bound of 13, and at cycle 11 when both
+lookups stay in the source's half.
+
+The crossbar is built in two halves, one on each side of the band. Each half
+switches the requests of its own two slices to its own two banks, and a
+request for a bank of the other half waits in an outbound queue of its own
+half. One link arbiter in each half moves one such request a cycle across the
+band into an inbound queue at the far bank's arbiter, so a single request bus
+crosses each edge of the band in each direction, instead of the request buses
+of two slices and the requests of two banks. Every request from a slice pin is
+written into a queue at the top in its arrival cycle and is arbitrated only
+from the next cycle, and a link writes into an inbound queue, so the wire from
+the farthest slice and the wire across the band both end in a flop and not in
+an arbiter. The crossbar thus has two register stages on the request side
+within a half and three between the halves, and one on the answer side, and no
+ready signal crosses the die in one cycle. Every hop uses credits: the slice
+holds one for each queue that it writes, the link arbiter one for each inbound
+queue, and the bank's arbiter one for each per-source queue in the bank. A
+credit is returned through a register and counted in the next cycle.
 
 Units
 -----
@@ -74,12 +93,14 @@ ingress        slice   valid/ready input with a two-entry skid buffer
 hash           slice   two CRC-16 units, request formatting, credit counters
 bank           slice   four per-source queues, arbiter, read-modify-write
                        pipeline, background engine, four way SRAMs
-reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (20)
+reorder window slice   ``REORDER_DEPTH`` entries in flip-flops (32)
 result         slice   64-bit result, learn-write issue
 slice MBIST    slice   March C- controller for the four way SRAMs
 FDB link       slice   receiving end of the serial FDB management link
-crossbar       top     two-entry queue per source and bank, round-robin
-                       arbiter and request register per bank, answer stages
+crossbar       top     two-entry queue per source and bank, a link arbiter
+                       per half with a two-entry inbound queue per far
+                       source and bank, round-robin arbiter and request
+                       register per bank, answer stages
 VLAN stage     top     arbiter per VLAN SRAM, lane select, blocking map, epoch
 control        top     APB slave, clock crossing, registers, counters,
                        interrupt, ring state, protection, flush controller,
@@ -238,6 +259,15 @@ for at most 0.1. All three request loops take 4 cycles from the use of a credit
 to its reuse, because each request is registered at the top before it is
 arbitrated and each returned credit is registered before it is counted. The
 queues are rings with power-of-two depths, so 2 is their smallest depth.
+
+The link between the halves carries one request a cycle. The two slices of a
+half ask the other half's banks for at most 0.6 requests a cycle together, so a
+single link each way is enough. Each inbound queue is written against a credit
+held by the link arbiter, and its loop takes 3 cycles (the link's grant writes
+the queue, the far arbiter pops it in the next cycle, and the pop is registered
+before it is counted), so two entries carry 0.67 requests a cycle against the
+0.3 that one source may ask of one bank. The inbound queues add 1,232 flops to
+the top, and the link takes one cycle on a request between the halves.
 
 The reorder window holds an entry from acceptance until its result leaves. At one
 descriptor per 10 cycles, a window of D entries back-pressures the parser only
