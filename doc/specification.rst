@@ -680,25 +680,26 @@ Floorplan
 ================ ============================ ===================================
 Region           Size (um)                    Contents
 ================ ============================ ===================================
-die              2,991.36 x 1,995.84          landscape 3:2
-                 (5.97 mm2)
+die              3,226.56 x 2,154.60          landscape 3:2
+                 (6.95 mm2)
 slices           four stripes of              west part of the die, slice 0 at
-                 2,720.64 x 419.58 (109       the south, slices 0 and 1 below
+                 2,966.88 x 453.60 (118       the south, slices 0 and 1 below
                  rows), abutting in pairs     the band, 2 and 3 above it
 port column      26.4 wide, west of the       descriptor port buffers
                  slices
-band             310.0 tall, full width       two VLAN SRAM rows across a 64 um
-                                              strip, the MEP SRAM, VLAN stage,
-                                              control, top MBIST
-spine            about 238 wide               crossbar at the band's level,
-                                              output stages beside their slices,
-                                              scan and MBIST pins at its foot
+band             332.6 tall, full width       two VLAN SRAM rows across an
+                                              87 um strip, the MEP SRAM, VLAN
+                                              stage, control, top MBIST
+spine            about 227 wide               crossbar, each half beside its own
+                                              slices, output stages beside their
+                                              slices, scan and MBIST pins at its
+                                              foot
 ================ ============================ ===================================
 
 A slice stripe carries its data from west to east. Its four SRAMs form a 2x2
 cluster at the west end. The north row is placed at R0 with pins facing south and
 the south row at MX with pins facing north. Between the rows lies the bank band
-(166 um) with the read-data capture flops, the way compare and the MBIST
+(about 200 um) with the read-data capture flops, the way compare and the MBIST
 controller along the pins. The descriptors enter the bank band at its west end
 and run along it to the ingress and the hash, which placement puts just east of
 the SRAM cluster. The east region holds the bank queues, the reorder window and
@@ -706,80 +707,67 @@ the result stage. Every other slice pin is on the east edge, facing the spine.
 Wires cross the SRAM rows only from east to west on Metal5, which the macros
 leave free.
 
-The band lies between slices 1 and 2, so each slice's traffic to the VLAN stage,
-the control block and the crossbar only travels from its own stripe to the
-middle of the die. Its upper row (VLAN 0, VLAN 1 and MEP) faces south and its
-lower row (VLAN 2 and VLAN 3) faces north across a strip that holds the VLAN
-read-data capture and the lane select, and the rest of the top's logic fills the
-band east of the rows. The APB, OAM and clock pins are on the north edge above
-the spine, descriptors enter from the west edge through a column of port buffers
-beside the slices, results leave from the east edge beside their slice, and the
-test pins are at the spine's foot on the south edge.
+The band lies between slices 1 and 2, so each slice's traffic to the VLAN stage
+and the control block only travels from its own stripe to the middle of the
+die, and its crossbar traffic stays in its own half unless it is bound for a
+bank of the other half. The band's upper row (VLAN 0, VLAN 1 and MEP) faces
+south and its lower row (VLAN 2 and VLAN 3) faces north across a strip that
+holds the VLAN read-data capture and the lane select, and the rest of the top's
+logic fills the band east of the rows. The APB, OAM and clock pins are on the
+north edge above the spine, descriptors enter from the west edge through a
+column of port buffers beside the slices, results leave from the east edge
+beside their slice, and the test pins are at the spine's foot on the south
+edge.
 
 Every slice has about 400 nets on its east edge, 151 of them shared by all four
 slices (VLAN answers 96, crossbar answers 44, control 9, the scan enable and the
 memory-test start). The nets of the routed top that cross the spine at the edges
 of the band, and the strip at the most crowded of three cuts along it, are
 counted from the routed wires by ``scripts/cut_nets.py`` and given below against
-the vertical tracks across the same width: Metal2 and Metal4 at a pitch of
-0.48 um, and TopMetal1 at 3.28 um, less two tracks for each of the top's
-TopMetal1 straps, one every 25.2 um.
+the tracks across the same width.
 
 ============================= ======== ===== ====================== ========
 Cut                           Width    Nets  Tracks (Metal2, Metal4, Headroom
                               (um)           TopMetal1)
 ============================= ======== ===== ====================== ========
-spine, north edge of slice 1  243.4    752   942 (452, 452, 38)     190
-spine, south edge of slice 2  243.4    782   942 (452, 452, 38)     160
-strip between the VLAN rows,  64.4     234   306 (Metal3 and        72
-beside VLAN 1 and 3                          Metal5, 153 each)
+spine, north edge of slice 1  232.3    634   905 (434, 434, 37)     271
+spine, south edge of slice 2  232.3    689   905 (434, 434, 37)     216
+strip between the VLAN rows,  87.1     314   414 (Metal3 and        100
+beside VLAN 1 and 3                          Metal5, 207 each)
 ============================= ======== ===== ====================== ========
 
 Metal2 and Metal4 have a track every 0.48 um and TopMetal1 every 2.28 um, of
 which a wire of its least width and spacing takes every second one. The top's
-ten TopMetal1 straps across the spine, 2.2 um wide every 25.2 um, and their via
-stacks down to the rails take about 55 tracks of Metal2 and of Metal4 and 30 of
-TopMetal1. The strip's horizontal tracks are those of Metal3 and Metal5 at
-0.42 um. The routed top uses 3.1 and 3.2 nets a micron of spine. Of the nets
-across the spine, the crossbar's requests are the largest group (298 and 244 that
-the script can name by their ends), and about half run between unnamed cells.
-The counts come from the routed layout of record r25.
+nine TopMetal1 straps across the spine, 2.2 um wide every 25.2 um, and their via
+stacks down to the rails take about 5.5 tracks each of Metal2 and of Metal4 and
+1.5 of the usable TopMetal1 tracks. The strip's horizontal tracks are those of
+Metal3 and Metal5 at 0.42 um. The routed top uses 2.7 and 3.0 nets a micron of
+spine. The counts come from the routed layout of record r29.
 
-The window's depth sets the slices' width and so the spine's. In a 3:2 die whose
-size follows from the slices at 63 % and the top at 62 %, the spine is what is
-left of the die's width once the slices are laid, and it narrows as the slices
-grow. At 32 entries, the planned depth, the stripes are 2,966.88 x 453.60 um and
-the die 3,192.00 x 2,128.14 um (6.79 mm2, inside the outline), but the spine is
-only 197.8 um wide. About 800 nets cross it at each band edge, most of them the
-crossbar's requests, since timing-driven placement puts each request queue
-between the slice that writes it and the arbiter that reads it. That is about
-4.1 nets a micron against the 3.1 a micron at which the top has routed clean.
-Ports routed over the slices on TopMetal1, a crossbar kept beside its banks or
-split about the band, and requests without the bucket did not bring the global
-route within its tracks (record r22). At 21 entries the top routes clean but
-misses sign-off's setup by 0.111 ns on answers into the far slices, and at 22 the
-global route stays congested, so the window has 20 entries, the largest depth
-that fits.
+The ports alone need about 440 nets at each band edge: the two links with their
+queue selects (81 each), the inbound queues' returned pops, the crossbar answers,
+the VLAN requests, credits and shared answers, control, and the test chains of
+the two far slices. The routed top has about 200 more, because each half's
+queues fill the spine beside both of its slices and reach into the band, so some
+of the south half's queues stand north of the band's south edge and some of the
+north half's south of its north edge (271 and 288 of the nets belong to the
+crossbar's requests). Before the crossbar was split, each band edge also carried
+the request buses of two slices and the requests of two banks, and at 32 entries
+the global route had about 800 nets at each edge of a 197.8 um spine, 4.1 a
+micron, with 10,769 gcell edges over their capacity (record r22). The window then
+had to stay at 20 entries. Split, the same depth routes clean in a spine of
+232.3 um (record r29).
 
-The outline follows from these widths. The slices' height (109 rows) is chosen
-so that a 3:2 die holding four stripes, the band with its strip and the spine
-wastes the least area. Because the die is 3:2, its width follows its height, and
-one micron off the strip takes 1.5 um off the spine. The die is grown a site at
-a time until its free rows hold the top's cells at 62 %, and at that size the
-strip (64.4 um) and the spine (238.4 um) are both wider than their minimums of
-56.5 and 236 um. With the records in 16-bit lanes, 80 um was the narrowest strip
-that routed, with 255 nets across it, and the interleaved records (see Memories)
-keep the lane select beside the pins, so in proportion the strip needs 56.5 um.
-
-Two narrower links were considered for the spine and not built. The crossbar's
-requests in two beats of 38 bits would take about 150 nets off each spine cut,
-and the VLAN answers in two beats about 48, which together would bring the
-32-entry spine to about 3.0 nets a micron, where the top has routed clean. The
-request beats would cost latency, because the SA lookup follows the DA lookup's
-two beats on the same port, so its answer, on which the result waits, reaches the
-window two cycles later and the uncontended latency becomes 13 cycles, the bound.
-Both links change the crossbar and VLAN protocols, whose models and flush budget
-would have to be derived again.
+The outline follows from these widths. The slices' height (118 rows) follows
+from the window of 32 entries at 63 %. Because the die is 3:2, its width follows
+its height, and one micron off the strip takes 1.5 um off the spine. The die is
+grown a site at a time until its free rows hold the top's cells at 62 %, and at
+that size the strip (87.1 um) and the spine (227.4 um) are both wider than their
+minimums of 56.5 and 150 um. With the records in 16-bit lanes, 80 um was the
+narrowest strip that routed, with 255 nets across it, and the interleaved
+records (see Memories) keep the lane select beside the pins, so in proportion
+the strip needs 56.5 um. The spine's minimum follows from about 450 nets at the
+3.1 nets a micron at which the top has routed clean.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -791,17 +779,17 @@ floorplan. The areas below are those of the current RTL and layouts.
 ================ ======= ========== ========== ========================= ===========
 Level            Cells   Cell area  Macro area Region                    Utilization
 ================ ======= ========== ========== ========================= ===========
-``fe_slice``     17,887  0.46 mm2   0.37 mm2   1.14 mm2                  63.0 %
-``maduraite_fe`` 19,262  0.55 mm2   0.43 mm2   column, band and spine,   61.5 %
-                                               0.89 mm2 of free rows
-die              90,810             1.91 mm2   5.97 mm2
+``fe_slice``     22,817  0.49 mm2   0.37 mm2   1.35 mm2                  63.0 %
+``maduraite_fe`` 21,711  0.53 mm2   0.43 mm2   column, band and spine,   62.2 %
+                                               1.04 mm2 of free rows
+die              112,979            1.91 mm2   6.95 mm2
 ================ ======= ========== ========== ========================= ===========
 
 Cells are those of synthesis, before the scan swap, the clock trees and repair.
-The die is 1.03 mm2 inside the specification's 7 mm2. The top starts at 61.5 %,
-within the floorplan check's tolerance of one point round 62 %. The requirements'
-estimate of about 126,000 cells assumed the planned window of 32 entries, at which
-a slice is 22,817 cells.
+The die is 0.05 mm2 inside the specification's 7 mm2. The top starts at 62.2 %,
+within the floorplan check's tolerance of one point round 62 %. The design has
+112,979 cells against the requirements' estimate of about 126,000, which assumed
+slices of about 24,000 cells and a top of about 30,000.
 
 Power
 -----
