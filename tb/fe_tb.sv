@@ -169,6 +169,7 @@ module fe_tb;
   function void finish_run();
     if (finished) return;
     finished = 1;
+    $display("digests: stimulus %h response %h", stimulus_digest, response_digest);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
     $finish;
@@ -239,13 +240,19 @@ module fe_tb;
 
   raps_t raps_seen[$];
 
+  bit background = 0;
+  int background_period = 4;
+
   // the bench's own view of the core clock domain
+  // Background traffic is drawn here, before cycle_done. As a process of its own it woke with the
+  // test on cycle_done, and the two simulators ran them in either order for the same random draws.
   always begin
     @(clk_sample);
     sample_cycle();
     @(posedge clk);
     #0.05;
     drive_cycle();
+    background_traffic();
     -> cycle_done;
   end
 
@@ -262,6 +269,22 @@ module fe_tb;
       valid[0] = 1'bx;
       data[0][0] = 1'bx;
     end
+  endfunction
+
+  // +trace_ports prints every accepted descriptor, result, flush request and register access with its
+  // cycle, so that the runs of two simulators can be compared line by line. The digests printed at the
+  // end of every run cover the same items on the core clock.
+  bit trace_ports = 0;
+  logic [63:0] stimulus_digest = 64'hCBF2_9CE4_8422_2325;
+  logic [63:0] response_digest = 64'hCBF2_9CE4_8422_2325;
+
+  initial trace_ports = $test$plusargs("trace_ports");
+
+  function automatic logic [63:0] fold(logic [63:0] digest, longint at, int port, logic [127:0] value);
+    logic [191:0] item;
+    item = {at[61:0], port[1:0], value};
+    for (int i = 0; i < 3; i++) digest = (digest ^ item[64*i +: 64]) * 64'h0000_0100_0000_01B3;
+    return digest;
   endfunction
 
   // the design state is undefined until the first reset
@@ -288,6 +311,8 @@ module fe_tb;
           fail($sformatf("desc%0d accepted with nothing offered", p));
         end else begin
           model.accept(p, offers[p][0].desc, edge_cycle);
+          stimulus_digest = fold(stimulus_digest, edge_cycle, p, offers[p][0].desc);
+          if (trace_ports) $display("trace %0d accept %0d %h", edge_cycle, p, offers[p][0].desc);
           void'(offers[p].pop_front());
         end
         accepted_count[p]++;
@@ -297,6 +322,8 @@ module fe_tb;
       if (live && valid_seen[p] && res_ready[p]) begin
         if (model.pending[p].size() > 0 && res_ready_percent == 100 && first_visible[p] - model.pending[p][0].accepted > worst_latency)
           worst_latency = first_visible[p] - model.pending[p][0].accepted;
+        response_digest = fold(response_digest, edge_cycle, p, data_seen[p]);
+        if (trace_ports) $display("trace %0d result %0d %h", edge_cycle, p, data_seen[p]);
         message = model.check_result(p, data_seen[p], edge_cycle);
         if (message != "") fail(message);
         result_count[p]++;
@@ -309,6 +336,7 @@ module fe_tb;
     if (live && oam_ccm_valid) ccm_last[oam_ccm_mep] = edge_cycle;
     if (oam_flush_valid) begin
       $display("cycle %0d: flush request for ports %b", edge_cycle, oam_flush_ports);
+      stimulus_digest = fold(stimulus_digest, edge_cycle, 0, oam_flush_ports);
       flush_span_out = model.flush(oam_flush_ports, edge_cycle);
       flush_request_cycle = edge_cycle;
     end
@@ -322,7 +350,8 @@ module fe_tb;
         desc_data[p] = offers[p][0].desc;
       end else begin
         desc_valid[p] = 1'b0;
-        desc_data[p] = {random32(), random32(), random32(), random32()};
+        // word by word, since the operands of a concatenation have no set order of evaluation
+        for (int word = 0; word < 4; word++) desc_data[p][32*word +: 32] = random32();
       end
       res_ready[p] = random_below(100) < res_ready_percent && !res_hold[p];
     end
@@ -422,6 +451,9 @@ module fe_tb;
       apb_reply_data = apb_prdata;
       apb_reply_error = apb_pslverr;
       if (!apb_reply_aborted && unknown(apb_pslverr)) fail($sformatf("apb access to %h: PSLVERR unknown", request.address));
+      if (trace_ports)
+        $display("trace %0d apb write %0d address %h data %h aborted %0d", cycle, request.write, request.address,
+                 request.write ? request.data : apb_reply_data, apb_reply_aborted);
       void'(apb_requests.pop_front());
       apb_served++;
       chained = 0;
@@ -655,6 +687,14 @@ module fe_tb;
     offers[port].push_back('{desc: desc, not_before: not_before});
   endfunction
 
+  // Arguments of one call are evaluated in no set order, and the two simulators take them in opposite
+  // orders, so the destination is drawn in a statement of its own before the source.
+  function automatic void offer_to_station(int port, int stations, logic [11:0] vid);
+    logic [47:0] destination;
+    destination = traffic.pool[random_below(stations)].mac;
+    offer(port, make_desc(destination, random_unicast(), vid), 0);
+  endfunction
+
   // resets
   real core_reset_ns;
   real apb_reset_ns;
@@ -739,7 +779,6 @@ module fe_tb;
     logic [47:0] hot_mac;
     logic [9:0] hot_slot;
     station_t gateway;
-    desc_t desc;
 
     // the hot destination is a static gateway entry in way 0 of its bucket
     hot_mac = random_unicast();
@@ -754,12 +793,13 @@ module fe_tb;
     check_bucket(hot_slot);
 
     // flush of all ports under one descriptor per 10 cycles on every port
+    // Each arm offers its own descriptor. The two-state simulator turned an if-else that assigned one
+    // 128-bit variable into a select that made the random draws of both arms, so its stimulus drifted.
     start = cycle + 20;
     for (int n = 0; n < 150; n++) begin
       for (int p = 0; p < 4; p++) begin
-        if (hot) desc = make_desc(hot_mac, random_unicast(), 12'd10);
-        else desc = random_desc(1);
-        offer(p, desc, start + longint'(n) * 10);
+        if (hot) offer(p, make_desc(hot_mac, random_unicast(), 12'd10), start + longint'(n) * 10);
+        else offer(p, random_desc(1), start + longint'(n) * 10);
       end
     end
     cycles(40);
@@ -1157,15 +1197,11 @@ module fe_tb;
   endfunction
 
   // steady random traffic running beside a test
-  bit background = 0;
-  int background_period = 4;
-
-  always begin
-    @(cycle_done);
+  function automatic void background_traffic();
     if (background && ready_allowed && cycle % background_period == 0) begin
       for (int p = 0; p < 4; p++) if (offers[p].size() < 4) offer(p, random_desc(random_below(100) < 30), 0);
     end
-  end
+  endfunction
 
   task automatic first_access_after_core_reset();
     logic [31:0] rdata;
@@ -1187,6 +1223,7 @@ module fe_tb;
     logic [63:0] word;
     station_t entry;
     station_key_t station_key;
+    logic [47:0] destination;
 
     // the table write right after reset waits for the clear and survives it
     apb_write_retry(REG_VLAN_ADDR, 32'd4095);
@@ -1229,7 +1266,10 @@ module fe_tb;
     model.vlan[4095] = 16'h1A5F;
     vlan_write(12'd4095, 16'h1A5F);
     for (int p = 0; p < 4; p++) offer(p, make_desc(station_key.mac, random_unicast(), 12'd10), 0);
-    for (int p = 0; p < 4; p++) offer(p, make_desc(random_unicast(), random_unicast(), 12'd4095), 0);
+    for (int p = 0; p < 4; p++) begin
+      destination = random_unicast();
+      offer(p, make_desc(destination, random_unicast(), 12'd4095), 0);
+    end
   endtask
 
   task automatic run_core_reset();
@@ -1668,7 +1708,7 @@ module fe_tb;
 
     // nothing learned on port 0 before the loss may remain, in any VLAN
     foreach (waiting[i]) offer(1 + i % 3, make_desc(waiting[i], random_unicast(), waiting_vid(i)), 0);
-    for (int i = 0; i < 40; i++) offer(1 + i % 3, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd20), 0);
+    for (int i = 0; i < 40; i++) offer_to_station(1 + i % 3, 256, 12'd20);
     wait_quiet();
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(waiting_vid(i), waiting[i]));
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[4 * i].vid, traffic.pool[4 * i].mac));
@@ -1737,7 +1777,7 @@ module fe_tb;
     wait_sweep_end(requested[0], requested[0] + FLUSH_BOUND, idle_at);
     wait_quiet();
     while (cycle < requested[0] + FLUSH_BOUND) cycles(1);
-    for (int i = 0; i < 60; i++) offer(i % 3, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd10), 0);
+    for (int i = 0; i < 60; i++) offer_to_station(i % 3, 256, 12'd10);
     wait_quiet();
 
     // with no traffic, two whole sweeps remove every learned station
@@ -1761,7 +1801,7 @@ module fe_tb;
       if (entry.maybe_present()) model.install(key, ABSENT, cycle);
     end
     cycles(400);
-    for (int i = 0; i < 40; i++) offer(i % 4, make_desc(traffic.pool[random_below(256)].mac, random_unicast(), 12'd10), 0);
+    for (int i = 0; i < 40; i++) offer_to_station(i % 4, 256, 12'd10);
     wait_quiet();
     for (int i = 0; i < 2; i++) check_bucket(fe_keys::slot(traffic.pool[i].vid, traffic.pool[i].mac));
     late_learn_across_four_flushes();
