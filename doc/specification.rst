@@ -211,8 +211,8 @@ refill, so none of them reads the SRAM once the copy holds the gateway bucket.
 The table's 120 DA reads are therefore a bound that the hot case does not reach.
 A copy hit still takes the bank's issue slot in its cycle, so with one hot
 destination the sweep falls behind and then ends on its pace rather than ahead
-of it. The hot run ends in 1,158 to 1,183 cycles over five seeds in the four-state
-simulator (945 to 989 with random addresses), which leaves about 70 cycles to the
+of it. The hot run ends in 1,158 to 1,183 cycles over five seeds in both
+simulators (945 to 989 with random addresses), which leaves about 70 cycles to the
 bound of 1,250, not the 208 idle port cycles that the table alone would suggest.
 Without the copy the hot bank would need 840 port cycles for requests and 1,352
 in all, more than the 1,200 available, and every parser would be back-pressured
@@ -869,3 +869,37 @@ covered by the pipeline model alone, which flushes either source. In the
 pipeline model only the second source reads the SRAM with SA lookups, to keep
 the run within five minutes. Inputs are bounded in both models, so a run ends
 when every input has been used and the design has drained.
+
+Testbench
+---------
+
+The testbench ``fe_tb`` drives the descriptor ports, the OAM events and APB from
+one random generator, seeded by ``+seed`` (1 when absent), and checks every
+result and register read against the reference model. Its runs are named by
+``+test``. The sign-off command runs them in the two-state simulator and
+``make bench-four-state`` in the four-state simulator. A run must give the same
+stimulus, the same results in the same cycles and the same figures in both.
+
+This holds only while the random draws come in one order that the language
+fixes. The bench keeps to these rules:
+
+- Two draws never share one expression. The arguments of a call and the
+  operands of a concatenation are evaluated in no set order, and the two
+  simulators differ there.
+- An if-else that chooses between draws offers the descriptor in each arm. The
+  two-state simulator turned an if-else whose arms assigned one 128-bit variable
+  into a select that made the draws of both arms.
+- Draws of the core clock domain are made in the clock process (the drive of each
+  cycle and the background traffic) or by the test after it resumes, never by a
+  second process that waits on the same event as the test.
+
+Every run ends with a line ``digests: stimulus S response R``. S folds every
+accepted descriptor and flush request with its cycle and port, and R every result
+taken. Equal digests in the two simulators show the same traffic at the ports.
+``+trace_ports`` prints the same items and every APB access as lines that begin
+with ``trace`` and the cycle, and the first line that differs between two runs
+is where they part.
+
+The flush figures count the cycles from the flush request to the end of the
+first STATUS read that shows ``flush_busy`` low. STATUS is read every 19 to 22
+cycles, so a figure can be up to 22 cycles above the end of the sweep.

@@ -57,3 +57,4 @@ r25,both,0e63def,make signoff from a clean clone,0.0006,0.000,0.031,0,0,,slice 2
 r25,both,ec89c5d,make signoff from a clean clone,0.0006,0.000,0.031,0,0,740760,SIGNOFF PASS at both levels (28 and 31 checks) and every project check passes; window 20 entries; top 61.52 % in 5.97 mm2; flat timing +0.072 / +0.031 ns; clock slew 0.181 ns; 67.8 min
 r25,both,8922b84,signoff --release on the second run's build,0.0006,0.000,0.031,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks and top 32
 r25,both,ec89c5d,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 32.3 min; final DEF of both levels byte for byte those of the second run
+r27,both,cd7895c,bench in both simulators,,,,,,,hot flush 1158 cycles in the two-state and four-state runs (1180 in the two-state one before) and workload 945; equal stimulus and response digests in all twelve runs; sign-off bench passes at both levels; no RTL change

@@ -40,7 +40,7 @@ Figures come from the `make signoff` run of record r25 at commit ec89c5d and fro
 | clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.181 ns at slow (inside a slice) | met | r25 |
 | port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r25 |
 | latency within 13 cycles | 11 cycles | met | r25 bench |
-| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r25 bench |
+| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,158 (one hot destination), 0 stalls, equal in both simulators | met | r25, r27 bench |
 | reorder window of 32 entries planned, 8 to 40 accepted | 20 entries; a stall of `resN_ready` of 221 cycles is absorbed at the rated load (181 at 16 entries, 341 at 32) | within range, below plan | r22, r25 bench |
 | MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists together (`make mbist-sim`); the planted stuck and bridged cells are found | met | r25 |
 | every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r25 |
@@ -105,7 +105,8 @@ on eight threads (record r25). On that build both levels pass `signoff run --rel
 (slice 29 checks, top 32), `make handoff` writes the views that chip integration takes and
 `make handoff-check` reads them back. `make ci` passed its ten steps in a clean clone with an empty
 home folder in 32 minutes and rebuilt both levels' final DEF byte for byte. Later commits change
-only documents and records.
+only documents, records and the testbench, whose random draws now come in the same order in both
+simulators (record r27).
 
 What changed since release 1.0, which is built from commit 8483384:
 
@@ -136,8 +137,6 @@ What changed since release 1.0, which is built from commit 8483384:
   lost resets of `capture_paired` and of the APB request synchronizer's second stage, and the
   management read data loaded in every cycle. None shows at a port of `maduraite_fe`; record r24
   gives the reasons from the RTL.
-- The hot flush run ends in 1,180 cycles in the sign-off bench and in 1,158 in the four-state
-  simulator with the same seed; the difference was not traced.
 - The top's crossing check takes the memory test start at the slices' pins on the reason that each
   slice's own sign-off verifies its synchronizer there, and prints it as not verified at the top.
 - The timing models of the hand-off carry no on-chip derate, so chip timing must apply its 5 %; the
