@@ -363,3 +363,193 @@ TopMetal1 once the ten straps are taken off), so the north edge keeps about 160.
        outline of 2,991.36 x 1,995.84 um with 752 and 782 nets across the
        spine.
      - stall, hot, workload, bench-four-state, cut_nets.py on the routed top
+
+Crossbar in two halves and a window of 32 entries
+-------------------------------------------------
+
+The crossbar was reviewed again when it was built in two halves joined by one
+link each way across the band, with inbound queues at the far banks' arbiters,
+and ``REORDER_DEPTH`` went from 20 to 32, so that every value of the 5-bit tag is
+issued. The cases were worked through the specification and the RTL at 32
+entries, and checked by a cycle trace of the latency and stall runs, by a probe
+of the crossbar's queues at every flush issue, and by the testbench in the
+four-state simulator (``make bench-four-state``, and the hot, workload,
+flush_join, stall, latency, core_reset and both_resets runs at seeds 1 to 5).
+The nets across the spine were counted by cut_nets.py on the global router's
+guides and on the routed wires of the top at 32 entries. Sign-off, the
+gate-level runs and the protocol models were not run for this review. Every case
+holds in the RTL, and the faults found are in the documents and in one check of
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A stall of ``res0_ready`` at 32 entries. The output register, the skid
+       entry, the result register and the window hold 35 results. The stall
+       begins 6 cycles after the handshake of one descriptor, which takes one
+       place, and 34 more are accepted during it, the last 334 cycles in. The
+       next is offered 344 cycles in. When ``res0_ready`` returns, the skid
+       entry moves to the output register at that edge, the head pops in the
+       next cycle, ``room`` rises one cycle later and ``desc0_ready`` one after
+       that. A stall of 341 cycles, 10 x (32 + 3) - 9, is absorbed, and with
+       342 the descriptor waits one cycle.
+     - none
+     - None. The case holds as the specification derives it.
+     - stall (absorbed_stall_cycles 341 at seeds 1 to 5, 342 back-pressures),
+       and a trace of its last two trials
+   * - Tag wrap during a flush with all 32 values in use. The hash and the head
+       pointer both wrap from 31 to 0, and the window counts entries from
+       acceptance, so a tag is issued again only after its entry has popped,
+       which needs its DA answer (unless the DA is a group address), its SA
+       answer and its VLAN answer. A request keeps its order per source and
+       bank through the outbound queue, the link, the inbound queue and the bank
+       queue, each bank answers a lookup once and a learn write never, so no
+       answer of an earlier use is left in the crossbar, a bank or the VLAN
+       stage. The link has no register, and the crossbar's learn report covers
+       its outbound and inbound queues and its request registers, so a learn is
+       reported in every cycle from the slice's request register to the bank's
+       compare stage and its epoch cannot come round while it waits.
+     - none
+     - None. The case holds.
+     - stall (35 results held in a flush, every tag reused twice), the tag
+       check of ``make bench-four-state``, and a probe at 105 flush issues of
+       flush_join (seeds 1 to 3) that found no queued learn with the issued
+       epoch
+   * - One hot destination during a flush, with the gateway in bank 0 and every
+       SA new. Link 1 carries the DA lookups of slices 2 and 3 (0.2 a cycle)
+       and the half of their SA lookups and learn writes that go south (0.1
+       each), 0.4 requests a cycle against 1. An inbound queue at bank 0 gets
+       at most 0.15 a cycle against the 0.67 of its 3-cycle credit loop, and
+       each source's bank credits carry 0.5. The link takes no port cycle, so
+       the bank's budget stays at most 480 port cycles for requests and 512 for
+       the sweep in 1,200. While the sweep goes first a source whose bank queue
+       is full fills its inbound queue, then its outbound queue, and then holds
+       its parser, as with one crossbar. Every other pair keeps its own credit,
+       so the link adds no head-of-line wait between pairs.
+     - none
+     - None. The case holds.
+     - hot (1,180 to 1,183 flush cycles and no parser stall at seeds 1 to 5,
+       longest stay 34 cycles and at most 4 entries in the flush, against the
+       320 cycles that 32 entries allow), workload (945 to 990)
+   * - A flush joining a sweep with learns in the inbound queues. The top issues
+       epoch e + 1 only when no learn carries e + 1, queued learns included, and
+       not within 8 cycles of the last issue. A learn of epoch e that waits in an
+       inbound queue at the join reaches its bank after the bank has taken e + 1
+       and is dropped at the compare. A learn at the compare in the cycle of the
+       join is written with e, and its bucket is read again before the wrap
+       ends.
+     - none
+     - None. The case holds.
+     - flush_join (seeds 1 to 5, no stale entry, each request ends within
+       1,250 cycles). At seeds 1 to 3 the probe saw 30 joins a run, with 26 to
+       31 learn entries in the inbound queues and 34 to 38 in the other queues,
+       summed over the joins
+   * - Credits after reset and after scan shift or MBIST. Every credit counter
+       is reset by the same core reset as the queue it counts. The slice's
+       counters and the bank queues follow the slice's ``rst_n``, which the
+       retiming flop clears together with the crossbar's reset and releases
+       one cycle after it, while the slice's request, credit and answer
+       outputs are held at 0. The link's inbound credits, the inbound queues,
+       the bank arbiter's credits and the registered returned credits are all
+       in the crossbar. In functional mode no reset clears one side alone.
+       Shift and MBIST may leave any state, and the core reset that ends them
+       clears every counter, queue entry and returned credit at once. Each
+       grant pushes one entry, and each entry returns one credit (at its pop,
+       or when the bank takes it at once) through registers that the same
+       reset clears, so no credit is lost or doubled.
+     - none
+     - None. The case holds. Note that with ``test_mode`` high ``rst_n`` clears
+       the top but not the slices, so functional mode is entered through a core
+       reset with ``test_mode`` low, as the integration notes' mode entry states.
+     - core_reset and both_resets (reset in mid-traffic, seeds 1 to 5),
+       core_reset, both_resets and latency from a random start (seed 1)
+   * - The latency of a far and a near DA lookup, traced cycle by cycle. A DA
+       lookup of slice 0 to bank 3 is in the request register at cycle 1, the
+       outbound queue at 2, the link and inbound queue at 3, the arbiter and
+       request register at 4, the bank's read stage at 5, the SRAM read at 6,
+       the capture at 7, the compare and answer register at 8, the crossbar's
+       answer stage at 9 and the window at 10. The result register is written
+       at 11 and the output register, which raises ``res0_valid``, at 12. A
+       lookup of bank 1 skips the link cycle, and the output register is
+       written at 11. The SA lookup leaves one cycle after the DA
+       lookup and is taken by the head bypass, so a far SA also gives 12. The
+       VLAN answer reaches the window at 7.
+     - none
+     - None. The RTL matches the specification's latency table, one cycle
+       inside the bound of 13.
+     - latency (12 cycles at seeds 1 to 5)
+   * - Nets across the spine at the band's edges. The usable spine is 227.4 um
+       wide (232.3 um between the slices' east edge and the die edge), which
+       gives 473 tracks of Metal2, 473 of Metal4 and 99 of TopMetal1, of which
+       wires use every second. Nine TopMetal1 straps take about 50 tracks of
+       Metal2 and of Metal4 and 13 usable ones of TopMetal1, which leaves 423,
+       423 and 36, 882 in all. From the slice's pins and the top's RTL, about
+       480 nets must cross the south edge and 560 the north edge: the two links
+       with their grants and credits (170), the crossbar answers (52), the VLAN
+       requests, credits and answers (148), control (39) and test, and at the
+       north edge also APB and OAM (105). The top has 723 and 787 nets there in
+       the global route and 634 and 689 in its routed wires, so the north edge
+       keeps 95 tracks at global route and 193 when routed.
+     - none (note)
+     - None while the top routes clean. Of the routed nets, 271 and 288 are
+       crossbar requests against about 170 that the links need, because
+       placement puts some queues of each half on the far side of the band.
+       Keeping each half's queues on its own side would give back about 100
+       tracks at each edge.
+     - cut_nets.py on the top's guides and routed wires at 32 entries
+   * - The specification's Queue and window sizes section still gives the 20
+       entry figures: a longest stay of 33 cycles against the 200 that 20 entries
+       allow, a peak of 20 in the peak table, and tags that wrap after 20 with 20
+       to 31 never issued. The Flush budget section gives 1,158 to 1,183
+       hot flush cycles and 945 to 989 random ones.
+     - minor
+     - Open. At 32 entries the flush runs at the rated load give a longest stay
+       of 34 cycles (hot, 17 to 20 with random addresses) against the 320 that
+       32 entries allow, and at most 4 entries, over seeds 1 to 5. The window
+       peaks at 32 in the stall run, every tag is issued, the stall run holds
+       35 results, and the flushes take 1,180 to 1,183 and 945 to 990 cycles.
+     - stall, hot, workload, ``make bench-four-state``
+   * - The specification's Floorplan and Area sections still describe the 20
+       entry outline: stripes of 109 rows, a die of 2,991.36 x 1,995.84 um
+       (5.97 mm2), a spine of about 238 um, the nets per cut at 243.4 um (752 and
+       782), the area table of 17,887 cells a slice, and the conclusion that a
+       32 entry spine of 197.8 um does not route, so the window has 20 entries.
+     - minor
+     - Open. The routed top at 32 entries has stripes of 2,966.88 x 453.60 um, a
+       die of 3,226.56 x 2,154.60 um (6.95 mm2) and the cut counts above.
+     - check-floorplan, cut_nets.py on the routed top
+   * - The interface description gives ``TAG_W`` = 5 for a window of 20 entries,
+       and a result 11 cycles after acceptance when nothing contends. A lookup of
+       a bank in the other half gives 12 cycles, so a check written from the
+       interface would expect one cycle too few.
+     - minor
+     - Open. The interface should give 32 entries, and 12 cycles uncontended
+       (11 when both lookups stay in the source's half) within the bound of 13.
+     - latency
+   * - The specification's Protocol models section lists what the models leave
+       out, but not the link. The message model has one crossbar queue between a
+       slice and a bank, so the outbound queue, the link and the inbound queue
+       with its own credits are not modelled.
+     - minor
+     - Open. The section should say so. A chain of queues with a credit on
+       every hop keeps the order per source and bank of one queue, and the learn
+       report covers every hop, which the flush_join runs and the probe above
+       check.
+     - flush_join, ``make bench-four-state``
+   * - From a random start state the tag check of the four-state runs fails
+       before the first core reset. A random 0 in a slice's retiming flop resets
+       that slice alone for one cycle, which arms the check, and the crossbar's
+       and VLAN stage's answer registers still hold random valid bits, so
+       answers for tags that wait for none are reported at cycles 2 to 10
+       (core_reset, both_resets and latency with a random start, seed 2).
+     - minor (test)
+     - Open. The check should arm on the top's core reset, before which no
+       output is judged. The design is not at fault, because its state is
+       undefined until the first core reset.
+     - ``make bench-four-state`` (four-state start, where the case does not
+       arise)
