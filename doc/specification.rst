@@ -801,12 +801,13 @@ the counterexample.
 ================= ============================================ ==================
 Model             Size                                         Result
 ================= ============================================ ==================
-messages          2 slices (one is the ring port), 1 bank,     30,762,051 states
-                  2 buckets, 1 way, 3 keys (key 0 static),     in 175 s, no error
-                  window of 1, queues of 1, 2-bit epoch,
-                  2 and 1 descriptors, 4 flush requests
+messages          2 slices (slice 1, the ring port, across     32,272,899 states
+                  the link from the bank), 1 bank, 2 buckets,  in 192 s, no error
+                  1 way, 3 keys (key 0 static), window of 1,
+                  queues of 1, 2-bit epoch, 2 and 1
+                  descriptors, 4 flush requests
 bank pipeline     2 sources, 2 buckets, 2 ways, 3 keys (key 0  2,140,143 states
-                  static), queues of 1, 3 requests, 2 flush    in 136 s, no error
+                  static), queues of 1, 3 requests, 2 flush    in 143 s, no error
                   requests, 1 aging sweep, cycle by cycle
 ================= ============================================ ==================
 
@@ -819,6 +820,17 @@ deadlocks. The pipeline model also checks every read against a reference copy of
 the table with all decided writes applied, and the shared-read copy against the
 same reference.
 
+The message model follows the crossbar as it is built in two halves. Slice 0 is
+in the bank's half, so its requests wait in the local queue at the bank's
+arbiter. Slice 1 is in the other half. Its requests wait in the outbound queue,
+whose pop returns the slice's credit, and the link moves each one against a
+credit of the inbound queue at the bank's arbiter. The model checks that the link
+credits are conserved and never overflow, and that the requests of one source
+reach the bank in the order in which they were sent. Every state in which no
+rule can fire and the design has not drained is a deadlock. The flush requests
+of a run are bounded like the descriptors, because flushes that could be
+requested again and again would keep such a state from ever being reached.
+
 The pipeline model leaves the pace free, so a flush or aging step can issue in
 any cycle the bank allows it, alone or with a copy hit beside it. Such a copy
 hit is checked at its compare against the copy as it stands in that cycle, ahead
@@ -826,7 +838,7 @@ of the step's own write, as the bank compares it. Only a DA lookup read from the
 SRAM refills the copy. The model chooses at issue whether a lookup read from the
 SRAM is a DA or an SA lookup, because the kind matters to nothing else it checks.
 
-The checks found the following, and each case is a testbench case.
+The checks found the following. Every case but the last is a testbench case.
 
 ================================================ ==============================
 Counterexample                                   Decision
@@ -843,7 +855,15 @@ way to the window while four flush requests are  epochs of the answers it holds,
 issued. The epoch is e again, the learn is       and the top waits for the
 accepted after the sweep has ended, and the      reports to reflect each issue
 flushed port is learned again.                   before the next.
+A learn of slice 1 whose VLAN read gave epoch e  The crossbar reports the
+waits in the inbound queue while four flush      epochs of the learns in its
+requests are issued. The epoch is e again, and   inbound queues as well as in
+the flushed port is learned again as above.      the queues that the slices
+                                                 write.
 ================================================ ==============================
+
+Setting ``REPORT_INBOUND_LEARNS`` false in the message model reproduces the
+inbound case, and ``REPORT_VLAN_ANSWERS`` the VLAN answer case.
 
 The message model reads the learn reports at the moment of an issue, so it
 relies on the wait after each issue. Three more questions were settled without a
@@ -862,10 +882,18 @@ The models leave out the following. DA lookups take the same path as SA lookups
 and are not sent in the message model. Management accesses, resets and MBIST are
 not modelled. The message model treats each bank access as atomic and has no
 aging sweep, and the pipeline model covers both. The queues hold one entry in
-both models, against two in the crossbar and four in the bank, and the message
+both models, against two in the crossbar and in the bank, and the message
 model's window holds one entry, so tags are reused with every descriptor. The
 message model flushes only the ring port, so the OR of two masks at a join is
-covered by the pipeline model alone, which flushes either source. In the
-pipeline model only the second source reads the SRAM with SA lookups, to keep
-the run within five minutes. Inputs are bounded in both models, so a run ends
-when every input has been used and the design has drained.
+covered by the pipeline model alone, which flushes either source. Because the
+ring port is slice 1, learns of a flushed port pass only through the link, and
+the local queue is checked for order, credits and deadlock but not for the epoch
+wrap. The message model has one link source and one bank, so the link's round
+robin over four outbound queues is not modelled, and the bank's arbiter chooses
+freely between its two sources. The bank arbiter's request register and the
+link's register of the returned credit are also left out. A request moves, and
+a credit returns, in one step, which allows every order that the registers
+allow and keeps the run within five minutes. In the pipeline model only the
+second source reads the SRAM with SA lookups, to keep the run within five
+minutes. Inputs are bounded in both models, so a run ends when every input has
+been used and the design has drained.

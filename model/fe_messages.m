@@ -11,6 +11,10 @@ const
   EPOCHS: 4;
   RING_PORT: 1;
 
+  -- the bank and slice 0 share a half of the crossbar, and slice 1 reaches
+  -- the bank over the link
+  FAR_SLICE: 1;
+
   -- inputs in a run: descriptors on the ring port and on the other port,
   -- and flush requests (four issues wrap the epoch)
   RING_DESCRIPTORS: 2;
@@ -20,6 +24,10 @@ const
   -- set false to reproduce the wrap counterexample: a VLAN answer in flight
   -- carries an epoch that no learn report sees
   REPORT_VLAN_ANSWERS: true;
+
+  -- set false to reproduce the wrap counterexample over the link: a learn
+  -- held in the inbound queue carries an epoch that no learn report sees
+  REPORT_INBOUND_LEARNS: true;
 
 type
   slice_t: 0..SLICES-1;
@@ -31,13 +39,17 @@ type
   epoch_t: 0..EPOCHS-1;
   ports_t: array [slice_t] of boolean;
   kind_t: enum { SA_LOOKUP, LEARN };
+  ahead_t: 0..2;
 
+  -- ahead counts the requests of the same source that were sent earlier and
+  -- have not yet reached the bank
   request_t: record
     kind: kind_t;
     tag: tag_t;
     key: key_t;
     epoch: epoch_t;
     stale: boolean;
+    ahead: ahead_t;
   end;
 
   xbar_queue_t: record
@@ -98,6 +110,8 @@ var
   xbar: array [slice_t] of xbar_queue_t;
   bank_credit: array [slice_t] of 0..BANK_QUEUE_DEPTH;
   bank_queue: array [slice_t] of bank_queue_t;
+  inbound: xbar_queue_t;
+  link_credit: 0..XBAR_QUEUE_DEPTH;
   table: array [bucket_t] of array [way_t] of way_entry_t;
   flush_busy: boolean;
   flush_mask: ports_t;
@@ -181,6 +195,35 @@ begin
   q.count := q.count - 1;
 end;
 
+-- requests of a source between the slice and the bank
+function in_flight(s: slice_t): 0..3;
+begin
+  return xbar[s].count + bank_queue[s].count + (s = FAR_SLICE ? inbound.count : 0);
+end;
+
+procedure advance_xbar(var q: xbar_queue_t);
+begin
+  for i: 0..XBAR_QUEUE_DEPTH-1 do
+    if i < q.count then
+      q.slot[i].ahead := q.slot[i].ahead - 1;
+    endif;
+  endfor;
+end;
+
+-- the bank has taken the oldest request of the source
+procedure advance(s: slice_t);
+begin
+  advance_xbar(xbar[s]);
+  if s = FAR_SLICE then
+    advance_xbar(inbound);
+  endif;
+  for i: 0..BANK_QUEUE_DEPTH-1 do
+    if i < bank_queue[s].count then
+      bank_queue[s].slot[i].ahead := bank_queue[s].slot[i].ahead - 1;
+    endif;
+  endfor;
+end;
+
 -- flush request at the top
 -- every lookup whose VLAN read is done carries the old epoch, so its learn
 -- is marked stale. a stale entry left after the flush ends is an error.
@@ -205,6 +248,13 @@ begin
           xbar[p].slot[i].stale := true;
         endif;
       endfor;
+      if p = FAR_SLICE then
+        for i: 0..XBAR_QUEUE_DEPTH-1 do
+          if i < inbound.count & inbound.slot[i].kind = LEARN then
+            inbound.slot[i].stale := true;
+          endif;
+        endfor;
+      endif;
       for i: 0..BANK_QUEUE_DEPTH-1 do
         if i < bank_queue[p].count & bank_queue[p].slot[i].kind = LEARN then
           bank_queue[p].slot[i].stale := true;
@@ -307,6 +357,10 @@ begin
   table[0][0].age := false;
   table[0][0].stale := false;
 
+  undefine inbound.slot;
+  inbound.count := 0;
+  link_credit := XBAR_QUEUE_DEPTH;
+
   flush_busy := false;
   flush_requests := 0;
   unblocked := false;
@@ -355,6 +409,7 @@ ruleset s: slice_t; t: tag_t do
     r.tag := t;
     r.key := slices[s].window[t].sa_key;
     r.stale := false;
+    r.ahead := in_flight(s);
     slices[s].window[t].sa_sent := true;
     slices[s].xbar_credit := slices[s].xbar_credit - 1;
     xbar_push(xbar[s], r);
@@ -377,6 +432,7 @@ ruleset s: slice_t; t: tag_t do
     r.key := slices[s].window[t].sa_key;
     r.epoch := slices[s].window[t].epoch;
     r.stale := slices[s].window[t].stale;
+    r.ahead := in_flight(s);
     slices[s].window[t].learn_sent := true;
     slices[s].xbar_credit := slices[s].xbar_credit - 1;
     xbar_push(xbar[s], r);
@@ -451,10 +507,10 @@ ruleset s: slice_t do
   end;
 end;
 
--- crossbar to bank queue
+-- crossbar to bank queue, near slice
 ruleset s: slice_t do
   rule "crossbar forward"
-    xbar[s].count > 0 & bank_credit[s] > 0
+    s != FAR_SLICE & xbar[s].count > 0 & bank_credit[s] > 0
   ==>
   begin
     bank_credit[s] := bank_credit[s] - 1;
@@ -463,6 +519,34 @@ ruleset s: slice_t do
     assert slices[s].xbar_credit < XBAR_QUEUE_DEPTH "crossbar credit overflow";
     slices[s].xbar_credit := slices[s].xbar_credit + 1;
   end;
+end;
+
+-- link arbiter moves the far slice's request into the inbound queue
+rule "link transfer"
+  xbar[FAR_SLICE].count > 0 & link_credit > 0
+==>
+begin
+  link_credit := link_credit - 1;
+  assert inbound.count < XBAR_QUEUE_DEPTH "inbound queue overflow";
+  inbound.slot[inbound.count] := xbar[FAR_SLICE].slot[0];
+  inbound.count := inbound.count + 1;
+  xbar_pop(xbar[FAR_SLICE]);
+  assert slices[FAR_SLICE].xbar_credit < XBAR_QUEUE_DEPTH "crossbar credit overflow";
+  slices[FAR_SLICE].xbar_credit := slices[FAR_SLICE].xbar_credit + 1;
+end;
+
+-- inbound queue to bank queue
+-- the link side registers this pop before it counts the credit. the credit
+-- is returned here at once, which allows every order that the register does.
+rule "inbound forward"
+  inbound.count > 0 & bank_credit[FAR_SLICE] > 0
+==>
+begin
+  bank_credit[FAR_SLICE] := bank_credit[FAR_SLICE] - 1;
+  bank_push(bank_queue[FAR_SLICE], inbound.slot[0]);
+  xbar_pop(inbound);
+  assert link_credit < XBAR_QUEUE_DEPTH "link credit overflow";
+  link_credit := link_credit + 1;
 end;
 
 -- bank serves one queued request
@@ -477,6 +561,11 @@ ruleset s: slice_t do
     bank_pop(bank_queue[s]);
     assert bank_credit[s] < BANK_QUEUE_DEPTH "bank credit overflow";
     bank_credit[s] := bank_credit[s] + 1;
+
+    if r.ahead != 0 then
+      error "request reached the bank ahead of an earlier one";
+    endif;
+    advance(s);
 
     if r.kind = LEARN then
       bank_learn(s, r);
@@ -548,6 +637,15 @@ begin
       endif;
     endfor;
   endfor;
+  if REPORT_INBOUND_LEARNS then
+    for i: 0..XBAR_QUEUE_DEPTH-1 do
+      if i < inbound.count then
+        if inbound.slot[i].kind = LEARN & inbound.slot[i].epoch = value then
+          return true;
+        endif;
+      endif;
+    endfor;
+  endif;
   return false;
 end;
 
@@ -615,6 +713,13 @@ begin
       endif;
     endfor;
   endfor;
+  for i: 0..XBAR_QUEUE_DEPTH-1 do
+    if i < inbound.count then
+      if inbound.slot[i].kind = LEARN then
+        inbound.slot[i].epoch := older(inbound.slot[i].epoch);
+      endif;
+    endif;
+  endfor;
   if flush_busy then
     for p: slice_t do
       flush_mask[p] := flush_mask[p] | pending[p];
@@ -644,8 +749,7 @@ begin
   sweep_position := (sweep_position + 1) % BUCKETS;
   if sweep_position = sweep_end then
     flush_busy := false;
-  flush_requests := 0;
-  unblocked := false;
+    unblocked := false;
     for p: slice_t do
       flush_mask[p] := false;
     endfor;
@@ -685,6 +789,9 @@ invariant "bank credits conserved"
     bank_credit[s] + bank_queue[s].count = BANK_QUEUE_DEPTH
   endforall;
 
+invariant "link credits conserved"
+  link_credit + inbound.count = XBAR_QUEUE_DEPTH;
+
 -- deadlock
 -- inputs are bounded, so a run ends drained. this rule keeps a drained
 -- state from counting as stuck, and every other stuck state is a deadlock.
@@ -692,7 +799,7 @@ function drained(): boolean;
 begin
   return forall s: slice_t do
     slices[s].count = 0 & xbar[s].count = 0 & bank_queue[s].count = 0
-  endforall & !flush_busy & !any_port(pending);
+  endforall & inbound.count = 0 & !flush_busy & !any_port(pending);
 end;
 
 rule "drained"
