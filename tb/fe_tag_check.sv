@@ -35,7 +35,9 @@ module fe_tag_check
   always @(posedge clk or negedge rst_n) begin
     logic [TAG_W-1:0] tag;
     if (rst_n !== 1'b1) begin
-      if (rst_n === 1'b0) reset_seen = 1;
+      // armed by a slice reset within the top's core reset, since a random start can hold a slice
+      // in reset while the crossbar's answer registers keep random values
+      if (rst_n === 1'b0 && fe_tb.dut.core_rst_n === 1'b0) reset_seen = 1;
       foreach (in_use[t]) begin
         in_use[t] = 0;
         wants_da[t] = 0;
