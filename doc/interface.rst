@@ -4,7 +4,7 @@ Maduraite-FE interface
 This description covers what is seen at the ports of ``maduraite_fe`` and
 ``fe_slice`` and at the software registers. The testbench checks the design
 against it. Sizes are those of the package (``TAG_W`` = 5 for a reorder window of
-20 entries).
+32 entries).
 
 Normal operation
 ----------------
@@ -13,8 +13,10 @@ After reset and the table clear, software loads the VLAN table, the MEP table,
 the ring-port masks and any static FDB entries, then sets ``CTRL.fwd_enable``.
 From then on each port accepts descriptors on ``descN_*`` and returns one result
 per accepted descriptor on ``resN_*``, in the order of acceptance. A result is
-valid at the east edge 11 cycles after its descriptor is accepted when nothing
-contends, and never later than 13 cycles without contention.
+valid at the east edge 12 cycles after its descriptor is accepted when nothing
+contends, or 11 cycles when the DA and SA banks both lie in the port's own half
+of the die (ports 0 and 1, or 2 and 3), and never later than 13 cycles without
+contention.
 
 Both links use valid/ready. A transfer takes place in a cycle in which valid and
 ready are both high. ``descN_ready`` and ``resN_valid`` come from registers.
@@ -488,7 +490,9 @@ port, except ``scan_out``, which is tied in the RTL.
 
 A slice sends a request to the crossbar only while it holds a credit for the
 destination bank, and the bank queue is written only while the crossbar holds a
-credit for it, so no queue can overflow. Answers and VLAN answers are never
+credit for it, so no queue can overflow. A slice's credit for a bank of the other
+half counts the crossbar's outbound queue, which the link drains, and is
+returned when the link takes the request. Answers and VLAN answers are never
 back-pressured, because their window entries are allocated when the descriptor is
 accepted.
 
