@@ -272,14 +272,14 @@ the top, and the link takes one cycle on a request between the halves.
 The reorder window holds an entry from acceptance until its result leaves. At one
 descriptor per 10 cycles, a window of D entries back-pressures the parser only
 when a descriptor stays longer than about 10 x D cycles. Without contention an
-entry is freed within the 11 cycles of the latency. During a flush, lookups that
+entry is freed within the 12 cycles of the latency. During a flush, lookups that
 miss the shared-read copy wait in the bank queues while the sweep is behind its
 pace, and their entries wait with them. The longest stay measured in the flush
-runs is 33 cycles (hot destination, 17 with random addresses), so 20 entries,
-which allow 200 cycles, leave a margin of about six. With 16 entries the longest
-stay was 34 cycles, a margin of almost five, and 8 entries, which allow 80 cycles,
-leave about two. At 20 entries the window holds at most 4 entries during a flush
-at the rated load.
+runs at 32 entries is 24 cycles at the first seed (hot destination, 20 with
+random addresses) and 34 cycles over five seeds, so 32 entries, which allow 320
+cycles, leave a margin of about nine. At 20 entries the longest stay was 33
+cycles, and 8 entries, which allow 80 cycles, leave about two. At 32 entries the
+window holds at most 3 entries during a flush at the rated load.
 
 A window fills at any depth when the queue manager holds ``resN_ready`` low or the
 parser sends faster than the rated load, and the parser is then back-pressured as
@@ -295,25 +295,25 @@ cycles.
 ========= ====================== =========================================
 Entries   Longest absorbed stall One cycle more
 ========= ====================== =========================================
-20        221 cycles             back-pressures the parser (stall run)
+32        341 cycles             back-pressures the parser (stall run)
+20        221 cycles             back-pressures the parser (stall run,
+                                 with ``REORDER_DEPTH`` set to 20)
 16        181 cycles             back-pressures the parser (stall run,
                                  with ``REORDER_DEPTH`` set to 16)
-32        341 cycles             back-pressures the parser (stall run,
-                                 with ``REORDER_DEPTH`` set to 32)
 ========= ====================== =========================================
 
 The peaks below are the largest occupancies over all testbench runs at the chosen
 sizes, with the run that reached them, read by an occupancy probe in the
-four-state runs of the testbench. The window went from 16 to 20 entries, the
-largest depth whose top routes within the outline (see Floorplan), and the bank
-queues were halved from their first depth of 4. The peak in a flush at the rated
-load (workload and hot runs) is given where it differs.
+four-state runs of the testbench. The window went from 16 to 20 entries and then
+to the planned 32, once the crossbar was split in two halves (see Floorplan), and
+the bank queues were halved from their first depth of 4. The peak in a flush at
+the rated load (workload and hot runs) is given where it differs.
 
 ================= ====== ====== =============================================== ========= ===================
 Structure         Before Depth  Reason                                          Peak      Run
 ================= ====== ====== =============================================== ========= ===================
-reorder window    16     20     200 cycles of stay at the rated load against    20, 4 in  stall, hot
-                                the 33 measured in a flush                      a flush
+reorder window    20     32     320 cycles of stay at the rated load against    32, 3 in  stall, hot
+                                the 34 measured in a flush                      a flush
 ingress skid      2      2      ``descN_ready`` is registered, so a second      2, 1 in   workload
                                 entry takes the descriptor of the cycle in      a flush
                                 which it falls
@@ -333,8 +333,8 @@ output stage      2      2      ``resN_ready`` arrives late, so the stage's     
 With two bank-queue entries one source alone can use at most half of a bank's
 port cycles, which is above the rated load. ``TAG_W`` follows from
 ``REORDER_DEPTH`` in the package, so every tag port is 5 bits wide. Tags are
-given in arrival order and wrap after 20, so the values 20 to 31 are never issued,
-and the stall run takes all 20 of one slice at once during a flush and then
+given in arrival order and wrap after 32, so every value is issued, and the
+stall run takes all 32 of one slice at once during a flush and then
 reuses each of them before the sweep ends.
 
 Protection
