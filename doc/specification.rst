@@ -779,14 +779,14 @@ floorplan. The areas below are those of the current RTL and layouts.
 ================ ======= ========== ========== ========================= ===========
 Level            Cells   Cell area  Macro area Region                    Utilization
 ================ ======= ========== ========== ========================= ===========
-``fe_slice``     22,817  0.49 mm2   0.37 mm2   1.35 mm2                  63.0 %
-``maduraite_fe`` 21,711  0.53 mm2   0.43 mm2   column, band and spine,   62.2 %
+``fe_slice``     22,817  0.49 mm2   0.37 mm2   1.35 mm2                  62.6 %
+``maduraite_fe`` 21,711  0.53 mm2   0.43 mm2   column, band and spine,   61.2 %
                                                1.04 mm2 of free rows
 die              112,979            1.91 mm2   6.95 mm2
 ================ ======= ========== ========== ========================= ===========
 
 Cells are those of synthesis, before the scan swap, the clock trees and repair.
-The die is 0.05 mm2 inside the specification's 7 mm2. The top starts at 62.2 %,
+The die is 0.05 mm2 inside the specification's 7 mm2. The top starts at 61.2 %,
 within the floorplan check's tolerance of one point round 62 %. The design has
 112,979 cells against the requirements' estimate of about 126,000, which assumed
 slices of about 24,000 cells and a top of about 30,000.

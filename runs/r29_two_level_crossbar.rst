@@ -30,8 +30,8 @@ Result
 
 The top synthesizes to 21,711 cells (531,731 um2), 2,449 cells and 76,289 um2 more than the old
 crossbar, and the floorplan gives a die of 3,226.56 x 2,154.60 um (6.952 mm2) with a spine of
-227.4 um (232.3 um between the slices' east edges and the die's), a strip of 87.1 um and the top at
-62.2 %. The slices at 32 entries are 2,966.88 x 453.60 um (118 rows) at 63.0 %.
+227.4 um (232.3 um between the slices' east edges and the die's) and a strip of 87.1 um. The floorplan check gives the top
+61.24 % and the slices, 2,966.88 x 453.60 um (118 rows) at 32 entries, 62.57 %.
 
 .. list-table::
    :header-rows: 1
