@@ -14,6 +14,13 @@ foreach corner $corners {
   write_spef $build/final_$corner.spef
   read_spef -corner $corner $build/final_$corner.spef
 }
+# The port budgets count from the mean clock arrival, which the constraints take from the wires that the
+# timer holds when they are read, so they are read again behind the parasitics, as at the routed stage and
+# at sign-off; without, the final report read a port's path up to 0.07 ns better than there (record r26).
+read_constraints
+foreach corner $corners {
+  read_spef -corner $corner $build/final_$corner.spef
+}
 write_sdc $build/final.sdc
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/final_timing.rpt

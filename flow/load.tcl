@@ -58,6 +58,17 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# cut resistance
+# The platform's wire values give the cuts of Metal1 to Metal5 2 ohm, where the technology LEF and sign-off
+# give 20 (TopVia1 4, TopVia2 2.2). Given without a corner, as there, they are written into the technology,
+# whose cuts extraction reads, so routed repair, the reports and the block's views had the vias at a tenth of
+# sign-off's: at the top, answers into the slices read up to 0.44 ns better than at sign-off (record r26).
+# The cuts take the LEF's values here, for extraction, and by corner below, for estimates.
+set lef_cuts {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+foreach {via resistance} $lef_cuts {
+  set_layer_rc -via $via -resistance [expr {$resistance / 1000.0}]
+}
+
 # wire capacitance by corner
 # Where a level sets capacitance_scale, each corner's estimates and extraction rules take its factor on the
 # kit's capacitance, as sign-off does.
@@ -76,9 +87,7 @@ if {[info exists capacitance_scale]} {
         {*}"$head[expr {$value * $scale}]$tail -corner $corner"
       }
     }
-    # The platform's wire values give the cuts of Metal1 to Metal5 2 ohm, where the technology LEF and
-    # sign-off give 20, so the cuts take the LEF's values.
-    foreach {via resistance} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    foreach {via resistance} $lef_cuts {
       set_layer_rc -via $via -resistance [expr {$resistance / 1000.0}] -corner $corner
     }
     set rules_in [open $platform/rcx_patterns.rules]

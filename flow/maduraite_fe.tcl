@@ -115,7 +115,8 @@ set routing_adjustment 0.15
 set antenna_margin 30
 # Where routed repair finds a net over the slew limit, it buffers it to a tenth under the limit, as the slice's
 # does. Hold aims 50 ps up, as in the slice, because repair extracts with the slow corner's capacitance.
-# Setup aims 0.1 ns up: the VLAN and crossbar answers into the farthest slices read up to 0.18 ns worse at
-# sign-off than at routed repair (record r22).
-set routed_repair_options {-setup_margin 0.1 -hold_margin 0.05 -design_args {-slew_margin 10}}
+# Setup aims at no margin: the answers into the far slices had read up to 0.18 ns worse at sign-off than at
+# routed repair (record r22) because extraction took the cuts at a tenth of their resistance, and with the
+# LEF's cuts routed repair reads them as sign-off does or worse (record r26).
+set routed_repair_options {-hold_margin 0.05 -design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
