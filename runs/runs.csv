@@ -57,3 +57,7 @@ r25,both,0e63def,make signoff from a clean clone,0.0006,0.000,0.031,0,0,,slice 2
 r25,both,ec89c5d,make signoff from a clean clone,0.0006,0.000,0.031,0,0,740760,SIGNOFF PASS at both levels (28 and 31 checks) and every project check passes; window 20 entries; top 61.52 % in 5.97 mm2; flat timing +0.072 / +0.031 ns; clock slew 0.181 ns; 67.8 min
 r25,both,8922b84,signoff --release on the second run's build,0.0006,0.000,0.031,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks and top 32
 r25,both,ec89c5d,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 32.3 min; final DEF of both levels byte for byte those of the second run
+r26,maduraite_fe,ec89c5d,final (release's layout timed again in the flow's and sign-off's settings),0.182,0.000,0.060,,0,740783,the top's 20 worst sign-off setup paths 0.004 to 0.443 ns better at the routed stage than at sign-off (+0.0006 ns); the flow extracted the cuts at 2 ohm against sign-off's 20; with the LEF's cuts the same layout reads them 0.022 to 0.131 ns worse
+r26,maduraite_fe,8eaff89,detailed route from the 1.1 clock-tree database and slice views with the LEF's cuts and routed setup margin 0.1 ns (not committed),0.140,0.000,0.034,,0,740135,sign-off timing group passes: setup +0.175 ns and hold +0.069 ns
+r26,maduraite_fe,8eaff89,detailed route from the 1.1 clock-tree database and slice views with the LEF's cuts and no routed setup margin,0.040,0.000,0.028,,0,739932,sign-off timing group passes: setup +0.086 ns and hold +0.073 ns; the 20 worst sign-off paths 0.018 to 0.089 ns worse at the routed stage than at sign-off; the rest is the extraction of the clock trunk and of coupling
+r26,maduraite_fe,8eaff89,detailed route as above on the 1.1 slice's views written again with the LEF's cuts (not kept),0.022,0.000,0.049,,0,740018,sign-off timing group passes: setup +0.049 ns and hold +0.062 ns; the 20 worst sign-off paths 0.003 to 0.072 ns worse at the routed stage than at sign-off
