@@ -94,6 +94,27 @@ fails = "bench"
 patch = "tests/faults/vlan_write_fills_word.patch"
 fails = "bench"
 
+# a request that loses a cycle on its way to a bank of its own half, or across a link, must move the latency
+[[fault]]
+patch = "tests/faults/near_request_waits_a_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/far_request_waits_a_cycle.patch"
+fails = "bench"
+
+# a link credit short of its inbound queue's two entries must move the rate of a source alone
+[[fault]]
+patch = "tests/faults/link_credit_one.patch"
+fails = "bench"
+
+# a link credit beyond the two entries overflows an inbound queue, which the four-state runs name
+[[fault]]
+name = "link_credit_three"
+patch = "tests/faults/link_credit_three.patch"
+command = "make bench-four-state"
+says = "entries held in a queue of 2"
+
 # the ready back to the parsers has the descriptors' budget
 [[timing.port]]
 name = ["desc0_ready", "desc1_ready", "desc2_ready", "desc3_ready"]

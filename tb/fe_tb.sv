@@ -264,6 +264,35 @@ module fe_tb;
     end
   endfunction
 
+  // Without contention a lookup of a bank in the other half answers one cycle later, since its
+  // request crosses a link. The SA lookup leaves one cycle after the DA lookup and so sets the
+  // latency, unless the DA is a group address and the SA lookup leaves alone, a cycle earlier.
+  localparam int NEAR_LATENCY = 11;
+  localparam int FAR_LATENCY = 12;
+
+  bit uncontended = 0;
+  longint latency_range[2][2];
+
+  function automatic bit crosses_link(int port, logic [11:0] vid, logic [47:0] mac);
+    return fe_keys::slot(vid, mac) >> 9 != port >> 1;
+  endfunction
+
+  function automatic void note_latency(int port, desc_t desc, longint latency);
+    bit far;
+    int expected;
+    if (latency > worst_latency) worst_latency = latency;
+    if (!uncontended) return;
+    far = crosses_link(port, desc.vid, desc.sa) || !desc.da[40] && crosses_link(port, desc.vid, desc.da);
+    if (latency_range[far][0] < 0 || latency < latency_range[far][0]) latency_range[far][0] = latency;
+    if (latency > latency_range[far][1]) latency_range[far][1] = latency;
+    expected = crosses_link(port, desc.vid, desc.sa) ? FAR_LATENCY : NEAR_LATENCY;
+    if (desc.da[40]) expected--;
+    if (latency != expected)
+      fail($sformatf("port %0d descriptor with DA %s and SA of bank %0d took %0d cycles without contention, expected %0d", port,
+                     desc.da[40] ? "group" : $sformatf("of bank %0d", fe_keys::slot(desc.vid, desc.da) >> 8),
+                     fe_keys::slot(desc.vid, desc.sa) >> 8, latency, expected));
+  endfunction
+
   // the design state is undefined until the first reset
   bit reset_applied = 0;
 
@@ -275,13 +304,13 @@ module fe_tb;
     logic [63:0] data_seen[4];
     edge_cycle = cycle + 1;
     if (!rst_n) reset_applied = 1;
-    live = rst_n && reset_applied;
+    live = rst_n && reset_applied && !test_mode;
     see_results(valid_seen, data_seen);
     if (live && unknown({desc_ready, valid_seen})) fail($sformatf("unknown handshake: desc_ready %b res_valid %b", desc_ready, valid_seen));
     if (live && (unknown(oam_raps_valid) || oam_raps_valid && unknown({oam_raps_inst, oam_raps_port})))
       fail($sformatf("unknown R-APS request: valid %b instance %b port %b", oam_raps_valid, oam_raps_inst, oam_raps_port));
     for (int p = 0; p < 4; p++) begin
-      if (!rst_n && reset_applied && differs(valid_seen[p], 1'b0)) fail($sformatf("res%0d_valid high during core reset", p));
+      if (!rst_n && reset_applied && !test_mode && differs(valid_seen[p], 1'b0)) fail($sformatf("res%0d_valid high during core reset", p));
       if (desc_valid[p] && desc_ready[p]) begin
         if (!ready_allowed) fail($sformatf("desc%0d accepted before forwarding was enabled", p));
         if (offers[p].size() == 0) begin
@@ -295,8 +324,7 @@ module fe_tb;
       if (measure_stalls && desc_valid[p] && !desc_ready[p]) stalls++;
       if (live && valid_seen[p] && first_visible[p] < 0) first_visible[p] = cycle;
       if (live && valid_seen[p] && res_ready[p]) begin
-        if (model.pending[p].size() > 0 && res_ready_percent == 100 && first_visible[p] - model.pending[p][0].accepted > worst_latency)
-          worst_latency = first_visible[p] - model.pending[p][0].accepted;
+        if (model.pending[p].size() > 0 && res_ready_percent == 100) note_latency(p, model.pending[p][0].desc, first_visible[p] - model.pending[p][0].accepted);
         message = model.check_result(p, data_seen[p], edge_cycle);
         if (message != "") fail(message);
         result_count[p]++;
@@ -870,13 +898,31 @@ module fe_tb;
 
     // one descriptor at a time, uncontended
     worst_latency = 0;
+    latency_range = '{'{-1, -1}, '{-1, -1}};
+    uncontended = 1;
     for (int n = 0; n < 48; n++) begin
       int port;
       port = n % 4;
       offer(port, random_desc(n % 3 == 0), 0);
       wait_quiet_short();
     end
+
+    // every source to every bank, with its DA and SA lookups in either half
+    for (int port = 0; port < 4; port++)
+      for (int da_bank = 0; da_bank < 5; da_bank++)
+        for (int sa_bank = 0; sa_bank < 4; sa_bank++) begin
+          logic [47:0] da;
+          da = BROADCAST;
+          if (da_bank < 4) da = sa_bank % 2 == 0 ? station_in_bank(da_bank) : mac_in_bank(12'd10, da_bank);
+          offer(port, make_desc(da, mac_in_bank(12'd10, sa_bank), 12'd10), 0);
+          wait_quiet_short();
+        end
+    uncontended = 0;
     $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("FIGURE latency_near_cycles %0d", latency_range[0][1]);
+    $display("FIGURE latency_far_cycles %0d", latency_range[1][1]);
+    $display("uncontended latency: %0d to %0d cycles within a half, %0d to %0d across a link",
+             latency_range[0][0], latency_range[0][1], latency_range[1][0], latency_range[1][1]);
     if (worst_latency > 13) fail($sformatf("uncontended latency %0d cycles", worst_latency));
     if (worst_latency < 3) fail($sformatf("latency of %0d cycles is not believable", worst_latency));
     lookups_beside_a_learn();
@@ -929,6 +975,26 @@ module fe_tb;
     mac = random_unicast();
     while (fe_keys::slot(vid, mac) != slot) mac = random_unicast();
     return mac;
+  endfunction
+
+  function automatic logic [47:0] mac_in_bank(logic [11:0] vid, int bank);
+    logic [47:0] mac;
+    mac = random_unicast();
+    while (fe_keys::slot(vid, mac) >> 8 != bank) mac = random_unicast();
+    return mac;
+  endfunction
+
+  // a station of the pool whose bucket is in the bank
+  function automatic logic [47:0] station_in_bank(int bank);
+    int first;
+    first = random_below(traffic.pool.size());
+    for (int i = 0; i < traffic.pool.size(); i++) begin
+      station_key_t station_key;
+      station_key = traffic.pool[(first + i) % traffic.pool.size()];
+      if (fe_keys::slot(station_key.vid, station_key.mac) >> 8 == bank) return station_key.mac;
+    end
+    fail($sformatf("no station of the pool in bank %0d", bank));
+    return BROADCAST;
   endfunction
 
   function automatic bit slot_empty(logic [9:0] slot);
@@ -1033,6 +1099,63 @@ module fe_tb;
     apb_write(REG_AGE_PERIOD, 32'h0);
   endtask
 
+  // Each source sends one request a descriptor (a group DA, and a group SA that learns nothing) to
+  // one bank at the highest rate. Two credits in a loop of four cycles carry one request every second
+  // cycle on every hop, the link's included, so a credit lost or gained at any queue moves the rate.
+  // The sources take a different bank in each round, so that every queue and link is used.
+  localparam int RATE_WINDOW = 200;
+
+  task automatic full_credit_rates(input string after);
+    logic [11:0] lane_vid[4] = '{12'd50, 12'd20, 12'd10, 12'd30};
+    longint start;
+    longint counted[4];
+    for (int round = 0; round < 4; round++) begin
+      start = cycle + 4;
+      for (int p = 0; p < 4; p++)
+        for (int n = 0; n < RATE_WINDOW / 2 + 40; n++) begin
+          logic [47:0] group;
+          group = mac_in_bank(lane_vid[n % 4], (p + round) % 4);
+          group[40] = 1'b1;
+          offer(p, make_desc(BROADCAST, group, lane_vid[n % 4]), start);
+        end
+      while (cycle < start + 40) cycles(1);
+      foreach (counted[p]) counted[p] = accepted_count[p];
+      cycles(RATE_WINDOW);
+      for (int p = 0; p < 4; p++) begin
+        counted[p] = accepted_count[p] - counted[p];
+        if (counted[p] != RATE_WINDOW / 2)
+          fail($sformatf("after %s, port %0d accepted %0d descriptors to bank %0d in %0d cycles, expected %0d",
+                         after, p, counted[p], (p + round) % 4, RATE_WINDOW, RATE_WINDOW / 2));
+      end
+      wait_quiet_short();
+    end
+  endtask
+
+  // Random chain inputs for as many cycles as the longest chain may hold flops leave every flop of a
+  // netlist at random, the credit counters and queue pointers among them, and only the resets bring
+  // the core back. In the RTL, which has no chains, the shift only opens every clock gate. Both resets
+  // are asserted before test_mode falls, since test_mode holds the slices out of reset.
+  localparam int SHIFT_CYCLES = 1000;
+
+  task automatic shift_then_reset();
+    ready_allowed = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int n = 0; n < SHIFT_CYCLES; n++) begin
+      scan_in = {random32(), random32()};
+      cycles(1);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    model.clear();
+    foreach (first_visible[p]) first_visible[p] = -1;
+    cycles(1);
+    test_mode = 1'b0;
+    power_on();
+  endtask
+
   // memory test
   task automatic run_mbist(input bit faulty);
     longint start;
@@ -1095,11 +1218,25 @@ module fe_tb;
     end
     check_bucket(10'h3FF);
     configure();
+    full_credit_rates("memory test");
     make_pool(256, 12'd10, 2, 0, 0);
     learn_pool();
     paced_traffic(cycle, 3, 100, 0);
     wait_quiet();
     sample_buckets(1);
+    check_counters();
+
+    // from scan shift back to traffic
+    shift_then_reset();
+    apb_expect(REG_STATUS, 32'h0, 32'h7F);
+    apb_expect(REG_IRQ_STATUS, 32'h1, 32'h7);
+    if (differs({mbist_done, mbist_fail}, '0)) fail($sformatf("MBIST outputs not cleared after scan shift: done %b fail %b", mbist_done, mbist_fail));
+    configure();
+    full_credit_rates("scan shift");
+    make_pool(64, 12'd10, 1, 0, 0);
+    learn_pool();
+    paced_traffic(cycle, 3, 40, 0);
+    wait_quiet();
     check_counters();
   endtask
 
@@ -1261,6 +1398,7 @@ module fe_tb;
     expect_no_sweep(cycle + 600);
     background = 0;
     wait_quiet();
+    full_credit_rates("a core reset in traffic");
     check_counters();
   endtask
 
@@ -2104,6 +2242,8 @@ module fe_tb;
       wait_quiet();
     end
 
+    links_loaded();
+
     // With the queue manager stopped, the output register, the skid entry and the slice's
     // result register hold one result each and a fourth waits in the window. All four must
     // leave back to back. Group sources are never learned, so no learn write holds them back.
@@ -2119,6 +2259,31 @@ module fe_tb;
     tags_wrap_in_a_flush();
     sample_buckets(4);
     check_counters();
+  endtask
+
+  // Every source sends only to banks of the other half, as fast as its ingress takes descriptors,
+  // with the DA and SA lookups of each descriptor back to back to one far bank. Both links then
+  // carry a request in most cycles. In the first two phases both sources of a half share one far
+  // bank, which also takes the learn writes of the new sources, so its inbound queues fill.
+  task automatic links_loaded();
+    longint start;
+    longint sent;
+    int bank;
+    logic [47:0] da;
+    logic [47:0] sa;
+    start = cycle;
+    sent = accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3];
+    for (int phase = 0; phase < 3; phase++)
+      for (int n = 0; n < 60; n++)
+        for (int p = 0; p < 4; p++) begin
+          bank = 2 * (1 - p / 2) + (phase < 2 ? phase : random_below(2));
+          da = n % 2 == 0 ? station_in_bank(bank) : mac_in_bank(12'd10, bank);
+          sa = n % 3 == 0 ? station_in_bank(bank) : mac_in_bank(12'd10, bank);
+          offer(p, make_desc(da, sa, 12'd10), 0);
+        end
+    wait_quiet();
+    sent = accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3] - sent;
+    $display("both links loaded: %0d descriptors in %0d cycles", sent, cycle - start);
   endtask
 
   // A source learned on its own port and a learned destination, so that no learn write
