@@ -4,7 +4,9 @@ import sys
 STRUCTURES = [
     ("reorder window", r"\.u_window\.u_occupancy$"),
     ("ingress skid", r"\.u_ingress\."),
-    ("crossbar queue", r"\.u_crossbar\."),
+    ("local queue", r"\.u_crossbar\.g_queue_bank\[(?:[01]\]\.g_queue_source\[[01]|[23]\]\.g_queue_source\[[23])\]\."),
+    ("outbound queue", r"\.u_crossbar\.g_queue_bank\[(?:[01]\]\.g_queue_source\[[23]|[23]\]\.g_queue_source\[[01])\]\."),
+    ("inbound queue", r"\.u_crossbar\.g_inbound_bank\["),
     ("bank queue", r"\.u_bank\.g_queue"),
     ("VLAN queue", r"\.u_vlan\."),
     ("output stage", r"\.u_out\d\."),
@@ -15,7 +17,6 @@ line_pattern = re.compile(r"^(PEAK|STAY) (\S+) (\d+) in a flush (\d+) test (\S+)
 peaks = {name: {} for name, _ in STRUCTURES}
 by_run = {name: {} for name, _ in STRUCTURES}
 flush_peaks = {name: {} for name, _ in STRUCTURES}
-by_run = {name: {} for name, _ in STRUCTURES}
 failures = 0
 
 for path in sys.argv[1:]:
