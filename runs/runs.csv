@@ -57,3 +57,7 @@ r25,both,0e63def,make signoff from a clean clone,0.0006,0.000,0.031,0,0,,slice 2
 r25,both,ec89c5d,make signoff from a clean clone,0.0006,0.000,0.031,0,0,740760,SIGNOFF PASS at both levels (28 and 31 checks) and every project check passes; window 20 entries; top 61.52 % in 5.97 mm2; flat timing +0.072 / +0.031 ns; clock slew 0.181 ns; 67.8 min
 r25,both,8922b84,signoff --release on the second run's build,0.0006,0.000,0.031,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks and top 32
 r25,both,ec89c5d,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 32.3 min; final DEF of both levels byte for byte those of the second run
+r28,both,13e4c16,four-state bench and sign-off bench,,,,,,,twelve runs pass in both simulators; latency 12 (11 within a half and 12 across a link); flush 945 and hot 1180; absorbed stall 341; memory test 5127; twelve runs 21.3 s; seven planted faults caught
+r28,maduraite_fe,5443c7d,mutants,,,,,,,28 of 30 and 19 of 20 caught; survivors 7 and 27 and 99 as before
+r28,maduraite_fe,13e4c16,coverage,,,,,,,lines 99.57 % and branches 99.52 %
+r28,fe_slice,5443c7d,mutants,,,,,,,29 of 30 and 20 of 20 caught; survivor 25 as before
