@@ -62,3 +62,7 @@ r26,maduraite_fe,8eaff89,detailed route from the 1.1 clock-tree database and sli
 r26,maduraite_fe,8eaff89,detailed route from the 1.1 clock-tree database and slice views with the LEF's cuts and no routed setup margin,0.040,0.000,0.028,,0,739932,sign-off timing group passes: setup +0.086 ns and hold +0.073 ns; the 20 worst sign-off paths 0.018 to 0.089 ns worse at the routed stage than at sign-off; the rest is the extraction of the clock trunk and of coupling
 r26,maduraite_fe,8eaff89,detailed route as above on the 1.1 slice's views written again with the LEF's cuts (not kept),0.022,0.000,0.049,,0,740018,sign-off timing group passes: setup +0.049 ns and hold +0.062 ns; the 20 worst sign-off paths 0.003 to 0.072 ns worse at the routed stage than at sign-off
 r27,both,cd7895c,bench in both simulators,,,,,,,hot flush 1158 cycles in the two-state and four-state runs (1180 in the two-state one before) and workload 945; equal stimulus and response digests in all twelve runs; sign-off bench passes at both levels; no RTL change
+r28,both,13e4c16,four-state bench and sign-off bench,,,,,,,twelve runs pass in both simulators; latency 12 (11 within a half and 12 across a link); flush 945 and hot 1180; absorbed stall 341; memory test 5127; twelve runs 21.3 s; seven planted faults caught
+r28,maduraite_fe,5443c7d,mutants,,,,,,,28 of 30 and 19 of 20 caught; survivors 7 and 27 and 99 as before
+r28,maduraite_fe,13e4c16,coverage,,,,,,,lines 99.57 % and branches 99.52 %
+r28,fe_slice,5443c7d,mutants,,,,,,,29 of 30 and 20 of 20 caught; survivor 25 as before
