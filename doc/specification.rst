@@ -319,7 +319,11 @@ ingress skid      2      2      ``descN_ready`` is registered, so a second      
                                 which it falls
 crossbar queue,   2      2      0.5 requests a cycle against 0.3, and the DA    2         hot, workload
 per source and                  and SA lookups of one descriptor can leave
-bank                            back to back for one bank
+bank (local and                 back to back for one bank
+outbound)
+inbound queue,    none   2      0.67 requests a cycle against 0.3 over the      2         hot, workload
+per far source                  link's loop of 3 cycles
+and bank
 bank queue,       4      2      0.5 requests a cycle against 0.3; the bank      2         hot, workload
 per source                      port serves one request a cycle for all four
                                 sources
