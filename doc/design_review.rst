@@ -508,7 +508,7 @@ the testbench.
        to 31 never issued. The Flush budget section gives 1,158 to 1,183
        hot flush cycles and 945 to 989 random ones.
      - minor
-     - Open. At 32 entries the flush runs at the rated load give a longest stay
+     - Fixed in the section. At 32 entries the flush runs at the rated load give a longest stay
        of 34 cycles (hot, 17 to 20 with random addresses) against the 320 that
        32 entries allow, and at most 4 entries, over seeds 1 to 5. The window
        peaks at 32 in the stall run, every tag is issued, the stall run holds
@@ -520,26 +520,28 @@ the testbench.
        782), the area table of 17,887 cells a slice, and the conclusion that a
        32 entry spine of 197.8 um does not route, so the window has 20 entries.
      - minor
-     - Open. The routed top at 32 entries has stripes of 2,966.88 x 453.60 um, a
-       die of 3,226.56 x 2,154.60 um (6.95 mm2) and the cut counts above.
+     - Fixed in both sections. The routed top at 32 entries has stripes of
+       2,966.88 x 453.60 um, a die of 3,226.56 x 2,154.60 um (6.95 mm2) and the
+       cut counts above.
      - check-floorplan, cut_nets.py on the routed top
    * - The interface description gives ``TAG_W`` = 5 for a window of 20 entries,
        and a result 11 cycles after acceptance when nothing contends. A lookup of
        a bank in the other half gives 12 cycles, so a check written from the
        interface would expect one cycle too few.
      - minor
-     - Open. The interface should give 32 entries, and 12 cycles uncontended
-       (11 when both lookups stay in the source's half) within the bound of 13.
+     - Fixed. The interface gives 32 entries, and 12 cycles uncontended (11 when
+       both lookups stay in the source's half) within the bound of 13.
      - latency
    * - The specification's Protocol models section lists what the models leave
        out, but not the link. The message model has one crossbar queue between a
        slice and a bank, so the outbound queue, the link and the inbound queue
        with its own credits are not modelled.
      - minor
-     - Open. The section should say so. A chain of queues with a credit on
-       every hop keeps the order per source and bank of one queue, and the learn
-       report covers every hop, which the flush_join runs and the probe above
-       check.
+     - Fixed. The message model now sends the far slice's requests through an
+       outbound queue, the link with its own credits and an inbound queue, checks
+       their order and credits, and covers the inbound queue in the learn report,
+       whose switch gives the epoch-wrap counterexample. The section says what
+       the model still leaves out.
      - flush_join, ``make bench-four-state``
    * - From a random start state the tag check of the four-state runs fails
        before the first core reset. A random 0 in a slice's retiming flop resets
@@ -548,8 +550,8 @@ the testbench.
        answers for tags that wait for none are reported at cycles 2 to 10
        (core_reset, both_resets and latency with a random start, seed 2).
      - minor (test)
-     - Open. The check should arm on the top's core reset, before which no
-       output is judged. The design is not at fault, because its state is
-       undefined until the first core reset.
+     - Fixed. The check arms on a slice reset within the top's core reset. The
+       design is not at fault, because its state is undefined until the first
+       core reset.
      - ``make bench-four-state`` (four-state start, where the case does not
        arise)
