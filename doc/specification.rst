@@ -232,8 +232,9 @@ refill, so none of them reads the SRAM once the copy holds the gateway bucket.
 The table's 120 DA reads are therefore a bound that the hot case does not reach.
 A copy hit still takes the bank's issue slot in its cycle, so with one hot
 destination the sweep falls behind and then ends on its pace rather than ahead
-of it. The hot run ends in 1,158 to 1,183 cycles over five seeds in both
-simulators (945 to 989 with random addresses), which leaves about 70 cycles to the
+of it. With the two-level crossbar and 32 entries the hot run ends in 1,180 to
+1,183 cycles over five seeds (945 to 990 with random addresses), the same in both
+simulators, which leaves about 70 cycles to the
 bound of 1,250, not the 208 idle port cycles that the table alone would suggest.
 Without the copy the hot bank would need 840 port cycles for requests and 1,352
 in all, more than the 1,200 available, and every parser would be back-pressured
