@@ -66,3 +66,9 @@ r28,both,13e4c16,four-state bench and sign-off bench,,,,,,,twelve runs pass in b
 r28,maduraite_fe,5443c7d,mutants,,,,,,,28 of 30 and 19 of 20 caught; survivors 7 and 27 and 99 as before
 r28,maduraite_fe,13e4c16,coverage,,,,,,,lines 99.57 % and branches 99.52 %
 r28,fe_slice,5443c7d,mutants,,,,,,,29 of 30 and 20 of 20 caught; survivor 25 as before
+r29,fe_slice,f603f6d,detailed route (32 entries),0.110,0.000,0.032,0,0,728235,118 rows; 22817 cells; floorplan check 62.57 %
+r29,maduraite_fe,f603f6d,global route (two-level crossbar),0.30,,0.01,1196 gcell edges over the adjusted capacity by 1278 tracks (all with free tracks),,,723 and 787 nets at the band's edges by the guides over a spine of 232.3 um; die 6.952 mm2
+r29,maduraite_fe,f603f6d,detailed route,0.201,0.000,0.015,0,0,848568,clean after 12 passes; 634 and 689 routed nets at the band's edges (2.73 and 2.97 a micron)
+r29,maduraite_fe,f603f6d,sign-off timing group (corners parasitics slack clocks electrical),0.076,0.000,0.008,0,0,,VLAN answer into slice 0; 0.125 ns below the flow's setup
+r29,both,8797e85,detailed route with the LEF's cuts and no routed setup margin,0.006,0.000,0.063,0,0,847457,slice +0.106 / +0.039 ns in its flow; top 604 and 688 routed nets at the band's edges
+r29,both,8797e85,sign-off timing group (corners parasitics slack clocks electrical),0.017,0.000,0.070,0,0,,top setup on a crossbar answer into slice 3; slice +0.188 ns setup and +0.031 ns hold
