@@ -66,7 +66,12 @@ At sign-off timing on this layout (``signoff run --only corners,parasitics,slack
 every mode and corner meets: setup +0.076 ns at the slow corner, on a VLAN answer into slice 0
 (u_vlan.g_memory[1].answer_record[7] into u_slice0), and hold +0.008 ns at the fast corner. The gap of
 0.125 ns between the flow's setup and sign-off's on the answers into the far slices is that of record
-r22, and is traced in its own record.
+r22, and record r26 traced it to the flow's extraction, which took the cuts at a tenth of their
+resistance. Both levels were laid out again with the cuts at the technology LEF's values and without
+the top's 0.1 ns routed setup margin. The slice's flow then read +0.106 ns setup and +0.039 ns hold,
+the top's +0.006 ns and +0.063 ns, with 604 and 688 routed nets at the band's edges, and the sign-off
+timing group gave the slice +0.188 ns and +0.031 ns and the top +0.017 ns (a crossbar answer into
+slice 3) and +0.070 ns.
 
 Since this crossbar fits at 32 entries, the other structures (fewer stored bits at the top, a register
 per source before the fan-out, two-beat links) were not built.
