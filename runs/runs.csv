@@ -66,3 +66,4 @@ r28,both,13e4c16,four-state bench and sign-off bench,,,,,,,twelve runs pass in b
 r28,maduraite_fe,5443c7d,mutants,,,,,,,28 of 30 and 19 of 20 caught; survivors 7 and 27 and 99 as before
 r28,maduraite_fe,13e4c16,coverage,,,,,,,lines 99.57 % and branches 99.52 %
 r28,fe_slice,5443c7d,mutants,,,,,,,29 of 30 and 20 of 20 caught; survivor 25 as before
+r30,maduraite_fe,199068f,sign-off of the release 1.2 build from a clean clone; its 20 worst setup paths timed again at the routed stage,0.006,0.000,0.063,,0,847457,SIGNOFF PASS at both levels; sign-off setup +0.017 ns and hold +0.070 ns; the 20 worst sign-off setup paths (func and slow) 0.080 ns worse to 0.001 ns better at the routed stage than at sign-off and 11 within 0.03 ns; the rest is the extraction of the clock trunk and of coupling
