@@ -72,3 +72,4 @@ r29,maduraite_fe,f603f6d,detailed route,0.201,0.000,0.015,0,0,848568,clean after
 r29,maduraite_fe,f603f6d,sign-off timing group (corners parasitics slack clocks electrical),0.076,0.000,0.008,0,0,,VLAN answer into slice 0; 0.125 ns below the flow's setup
 r29,both,8797e85,detailed route with the LEF's cuts and no routed setup margin,0.006,0.000,0.063,0,0,847457,slice +0.106 / +0.039 ns in its flow; top 604 and 688 routed nets at the band's edges
 r29,both,8797e85,sign-off timing group (corners parasitics slack clocks electrical),0.017,0.000,0.070,0,0,,top setup on a crossbar answer into slice 3; slice +0.188 ns setup and +0.031 ns hold
+r30,maduraite_fe,199068f,sign-off of the release 1.2 build from a clean clone; its 20 worst setup paths timed again at the routed stage,0.006,0.000,0.063,,0,847457,SIGNOFF PASS at both levels; sign-off setup +0.017 ns and hold +0.070 ns; the 20 worst sign-off setup paths (func and slow) 0.080 ns worse to 0.001 ns better at the routed stage than at sign-off and 11 within 0.03 ns; the rest is the extraction of the clock trunk and of coupling
