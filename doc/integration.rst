@@ -5,8 +5,8 @@ Maduraite-FE is delivered as a hard macro, ``maduraite_fe``, in IHP SG13G2 with
 the PDK's standard cells and single-port SRAMs. It contains four placed copies of
 the hardened partition ``fe_slice``, each with four 256x64 SRAMs, and five SRAMs
 of its own (four 256x64 VLAN memories and one 64x64 MEP memory). The outline is
-the one given in the abstract and in the generated tables below. The design is
-not signed off at the top; the README lists what is open.
+the one given in the abstract and in the generated tables below. Both levels
+pass sign-off; the README names the release and lists what is open.
 
 Hand-off views
 --------------
