@@ -165,6 +165,7 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The kit's extra rules over a 7.5 mm2 die take over an hour; a release runs them.
+# The kit's extra rules take about 24 minutes over the top's die. The release bars leave them out of a
+# design of over 10,000 cells, so the whole run without those bars checks them (record r31).
 [decks]
-extra_rules = false
+extra_rules = true
