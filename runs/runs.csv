@@ -73,3 +73,8 @@ r29,maduraite_fe,f603f6d,sign-off timing group (corners parasitics slack clocks 
 r29,both,8797e85,detailed route with the LEF's cuts and no routed setup margin,0.006,0.000,0.063,0,0,847457,slice +0.106 / +0.039 ns in its flow; top 604 and 688 routed nets at the band's edges
 r29,both,8797e85,sign-off timing group (corners parasitics slack clocks electrical),0.017,0.000,0.070,0,0,,top setup on a crossbar answer into slice 3; slice +0.188 ns setup and +0.031 ns hold
 r30,maduraite_fe,199068f,sign-off of the release 1.2 build from a clean clone; its 20 worst setup paths timed again at the routed stage,0.006,0.000,0.063,,0,847457,SIGNOFF PASS at both levels; sign-off setup +0.017 ns and hold +0.070 ns; the 20 worst sign-off setup paths (func and slow) 0.080 ns worse to 0.001 ns better at the routed stage than at sign-off and 11 within 0.03 ns; the rest is the extraction of the clock trunk and of coupling
+r31,both,a452321,make signoff from a clean clone,0.017,0.000,0.031,0,0,847457,SIGNOFF PASS at both levels (28 and 31 checks) and every project check passes; window 32 entries; top 61.24 % in 6.95 mm2; flat timing +0.097 / +0.070 ns; clock slew 0.218 ns; 81.4 min
+r31,both,a452321,signoff --release on the same build,0.017,0.000,0.031,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks (642 s) and top 32 (1178 s)
+r31,maduraite_fe,a452321,drc check alone with the kit's extra rules on (scratch copy of the configuration),,,,,0,,passed in 1429 s; the top's configuration turns them on from cf3c7e5
+r31,both,a452321,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 24.2 min with an empty home folder; final DEF of both levels byte for byte those of the make signoff run
+r31,both,a452321,hand-off and its checks on the same build,,,,,,,handoff handoff-check (models within 0.004 and 0.009 ns) mbist-sim (5127 cycles) power-corners (die 130.8 mW slow 158.3 mW typ) integration-tables all passed in 678 s
