@@ -44,8 +44,8 @@ the timing model stands for the block.
 its own, checks its outline, pins, edges, supply straps and obstructions against
 the netlist and the final DEF, and routes every pin to a port. It then times each
 model against its own block at the three corners with the same constraints and
-compares the worst slack of every port group. The run records r13 and r21 give
-the results.
+compares the worst slack of every port group. The run records r13, r21 and r31
+give the results; r31 is that of release 1.2.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -56,7 +56,7 @@ pins and include the clock tree inside the block, whose insertion is tabled
 below. The models hold no on-chip variation: the chip applies its 5% derate to
 the model's arcs as to any cell. The worst slack of every port group then agrees
 with the block's own timing within 0.01 ns at each corner (0.004 ns for the
-slice and 0.008 ns for the top, record r21). The models
+slice and 0.009 ns for the top at release 1.2, record r31). The models
 contain no port drivers, so the chip's own drivers, clock buffer included, drive
 the pins. They are written in the functional mode with ``mbist_en`` freed, so
 they keep the arcs of the memory test start, which that mode holds at 0.

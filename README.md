@@ -10,55 +10,57 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 
 ![Layout of maduraite_fe](doc/layout.png)
 
-Release 1.1 has a reorder window of 20 entries. The requirements plan 32 and accept 8 to 40; at 32
-the slices are so wide that the spine between them and the east edge cannot carry the crossbar's
-traffic within a 3:2 die at the required utilizations, and 20 is the largest depth whose top routes
-clean and passes sign-off (record r22).
+Release 1.2 has the planned reorder window of 32 entries. Its crossbar is built in two halves, one
+for the slices and banks 0 and 1 and one for 2 and 3, joined by one link each way across the band, so
+that a single request bus crosses each edge of the band (record r29). A request between the halves
+takes one cycle more, and the uncontended latency is 12 cycles across a link and 11 within a half.
 
-One `make signoff` from a clean checkout of commit ec89c5d (record r25) gives SIGNOFF PASS at both
+One `make signoff` from a clean checkout of commit a452321 (record r31) gives SIGNOFF PASS at both
 levels, the partition `fe_slice` with 28 checks and the top `maduraite_fe` with 31, among them DRC,
 LVS, antennas, timing in every mode and corner, gate simulation, equivalence, crossings, IR, coverage
 and mutants, and every one of the project's own checks passes: flat timing across both levels in every
 mode at slow and fast, scan shift through every chain, the four-state reset runs and the four-state
 bench, the SRAM path margin, clock slew, TopMetal2 spacing, IR share and the floorplan and scan check.
-The die is 5.97 mm2, inside the specification's 7 mm2, and the top starts at 61.5 % utilization.
-`signoff/pending` is empty. The design is signed off, with the top's worst setup path at sign-off
-0.0006 ns inside the clock. Open: the planned 32-entry window, and the limits listed below.
+Both levels pass `signoff run --release`. The die is 6.95 mm2, inside the specification's 7 mm2, and
+the top starts at 61.2 % utilization. `signoff/pending` is empty. The design is signed off; the top's
+worst setup path at sign-off keeps +0.017 ns. Open: the limits listed below.
 
 ## Targets and measured figures
 
-Figures come from the `make signoff` run of record r25 at commit ec89c5d and from `make mbist-sim` and
+Figures come from the `make signoff` run of record r31 at commit a452321 and from `make mbist-sim` and
 `make power-corners` on its layouts, unless a row says otherwise.
 
 | Target (specification) | Measured | Status | Run |
 |---|---|---|---|
-| core clock 156.25 MHz at slow, setup slack, slice | +0.034 ns (func, mbist) | met | r25 |
-| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.0006 ns, a VLAN answer into slice 3 | met, no margin | r25 |
-| flat timing across both levels, extracted | setup +0.072 ns and hold +0.031 ns at worst, in func, shift and mbist at slow and fast | met | r25 |
-| hold at slow and fast, slice / top | +0.018 ns / +0.031 ns | met | r25 |
-| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r25 |
-| clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.181 ns at slow (inside a slice) | met | r25 |
-| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r25 |
-| latency within 13 cycles | 11 cycles | met | r25 bench |
-| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,158 (one hot destination), 0 stalls, equal in both simulators | met | r25, r27 bench |
-| reorder window of 32 entries planned, 8 to 40 accepted | 20 entries; a stall of `resN_ready` of 221 cycles is absorbed at the rated load (181 at 16 entries, 341 at 32) | within range, below plan | r22, r25 bench |
-| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists together (`make mbist-sim`); the planted stuck and bridged cells are found | met | r25 |
-| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast | met | r25 |
-| scan chains at most 1,000 flops | 8 chains a slice of at most 661 flops, 12 at the top of at most 611; shift passes through every chain | met | r25 |
-| static IR drop 1.5 % a level | 0.073 % (slice), 0.119 % (top) | met | r25 |
-| outline within 7 mm2, 3:2 | 2,991.36 x 1,995.84 um, 5.97 mm2 | met | r25 |
-| starting utilization 63 % slice, 62 % top, within one point | 62.4 % slice, 61.5 % top | met | r25 |
-| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r25 |
-| DRC, LVS and antennas, both levels | clean | met | r25 |
-| about 126,000 cells | 90,785 synthesized (17,883 a slice, 19,253 top), since the window is 20 entries | estimate | r25 |
-| coverage 90 %, mutants | slice 100 % lines and branches, mutants 96.7 % and 95 %; top 99.6 % and 99.0 %, mutants 93.3 % and 95 % | met | r25 |
-| power on the sustained workload (bench run workload) | 27.2 mW a slice, 155.2 mW for the top with its slices by their views (sign-off, typical); die 126.2 mW at slow and 153.2 mW at typical, an estimate | reported | r25 |
+| core clock 156.25 MHz at slow, setup slack, slice | +0.188 ns (func, mbist) | met | r31 |
+| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.017 ns, a crossbar answer into slice 3 | met, thin margin | r31 |
+| the top's flow against sign-off, its 20 worst sign-off setup paths | the routed stage reads them 0.080 ns worse to 0.001 ns better, 11 within 0.03 ns | open: 9 paths differ by more than 0.03 ns | r30 |
+| flat timing across both levels, extracted | setup +0.097 ns and hold +0.070 ns at worst, in func, shift and mbist at slow and fast | met | r31 |
+| hold at slow and fast, slice / top | +0.031 ns / +0.070 ns | met | r31 |
+| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r31 |
+| clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.218 ns at slow, 0.155 ns at fast (inside slice 0) | met | r31 |
+| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r31 |
+| latency within 13 cycles | 12 cycles across the link, 11 within a half | met | r31 bench |
+| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls, equal in both simulators | met | r31 bench, r27 |
+| reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; a stall of `resN_ready` of 341 cycles is absorbed at the rated load, and one of 342 holds a descriptor for a cycle | met | r31 bench |
+| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists together (`make mbist-sim`); the planted stuck and bridged cells are found | met | r31 |
+| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast; 0.587 ns at worst (read data into slice 1's capture register) | met | r31 |
+| scan chains at most 1,000 flops | 8 chains a slice of at most 845 flops, 12 of the top's own of at most 729; shift passes through every chain | met | r31 |
+| static IR drop 1.5 % a level | 0.079 % (slice), 0.134 % (top) | met | r31 |
+| outline within 7 mm2, 3:2 | 3,226.56 x 2,154.60 um, 6.95 mm2 | met | r31 |
+| starting utilization 63 % slice, 62 % top, within one point | 62.6 % slice, 61.2 % top | met | r31 |
+| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r31 |
+| DRC, LVS and antennas, both levels | clean; the kit's extra DRC rules run on the slice at sign-off and on the top in a run of the drc check alone; density not checked | met | r31 |
+| about 126,000 cells | 112,954 at sign-off (22,813 a slice, 21,702 top) | below the estimate | r31 |
+| coverage 90 %, mutants | slice 100 % lines and branches, mutants 96.7 % and 100 %; top 99.6 % and 99.5 %, mutants 93.3 % and 95 % | met | r31 |
+| power on the sustained workload (bench run workload) | 28.2 mW a slice, 160.1 mW for the top with its slices by their views (sign-off, typical); die 130.8 mW at slow and 158.3 mW at typical, an estimate | reported | r31 |
 
-The RTL was frozen at commit d97afcf and changed since, with records r05, r15, r20 and r22 as the
-reason: the reorder window went from 32 to 16 entries and then to 20, the bank queues from 4 to 2
-entries a source, and the crossbar registers every request before it arbitrates it (latency 11
-cycles), for the outline; and the VLAN table's four records are interleaved bit by bit in each word,
-for the top's utilization. Each change was reviewed, and the findings are in doc/design_review.rst.
+The RTL was frozen at commit d97afcf and changed since, with records r05, r15, r20, r22 and r29 as the
+reason: the reorder window went from 32 to 16 entries, then to 20 and back to 32, the bank queues from
+4 to 2 entries a source, the crossbar registers every request before it arbitrates it, and it is now
+built in two halves joined by a link, for the outline; and the VLAN table's four records are
+interleaved bit by bit in each word, for the top's utilization. Each change was reviewed, and the
+findings are in doc/design_review.rst.
 
 ## Building and testing
 
@@ -99,48 +101,70 @@ The project needs, beside make, Tcl and Python:
 
 ## Release
 
-Release 1.1 is built from commit ec89c5d. One `make signoff` from a clean clone of that commit, with
-its own empty build folder, passed at both levels and in every project check in 68 minutes
-on eight threads (record r25). On that build both levels pass `signoff run --release`
-(slice 29 checks, top 32), `make handoff` writes the views that chip integration takes and
-`make handoff-check` reads them back. `make ci` passed its ten steps in a clean clone with an empty
-home folder in 32 minutes and rebuilt both levels' final DEF byte for byte. Later commits change
-only documents, records and the testbench, whose random draws now come in the same order in both
-simulators (record r27).
+Release 1.2 is built from commit a452321. One `make signoff` from a clean clone of that commit, with
+its own empty build folder, passed at both levels and in every project check in 81
+minutes on eight threads (record r31). On that build both levels pass `signoff run --release`
+(slice 29 checks, top 32), `make handoff` writes the views that chip integration
+takes, `make handoff-check` reads them back, `make mbist-sim` runs the memory test on both final
+netlists, `make power-corners` reports power at slow and typical, and `make integration-tables`
+writes the tables of [doc/integration.rst](doc/integration.rst). `make ci` passed its ten steps in a
+clean clone of a452321 with an empty home folder in 24 minutes and rebuilt both levels' final DEF
+byte for byte. Later commits change only documents, records and the top's sign-off configuration,
+which now turns on the kit's extra DRC rules.
 
-What changed since release 1.0, which is built from commit 8483384:
+Release 1.1 is built from commit ec89c5d and release 1.0 from commit 8483384. What changed since 1.1:
 
-- The reorder window has 20 entries instead of 16, and every tag is 5 bits wide instead of 4.
-- Each slice is 2,720.64 x 419.58 um (109 rows) instead of 2,612.64 x 408.24 um. Chip integration
-  must take the slice's abstract, timing models and GDS again.
-- The die is 2,991.36 x 1,995.84 um (5.97 mm2) instead of 2,911.20 x 1,942.92 um, so the top's
-  abstract, pin positions, power straps and timing models change as well; the tables of
-  [doc/integration.rst](doc/integration.rst) are regenerated from the new layouts.
-- The testbench fails every comparison on unknown bits, measures the longest absorbed result stall
-  and checks tag reuse, and the top's routed repair aims 0.1 ns up for setup.
+- The crossbar protocol. The crossbar is built in two halves. A slice's request for a bank of the
+  other half waits in an outbound queue of its own half, and one link arbiter a half moves one such
+  request a cycle into an inbound queue of two entries at the far bank's arbiter, against a credit
+  for each inbound queue, returned through a register (a loop of 3 cycles). The slice's credits for a
+  bank of the other half count its outbound queue. The uncontended latency is 12 cycles instead of 11
+  (11 within a half). The slice's ports are unchanged
+  ([doc/interface.rst](doc/interface.rst), [doc/specification.rst](doc/specification.rst), data path
+  and crossbar).
+- The reorder window has 32 entries instead of 20, and every value of the 5-bit tag is issued. A stall
+  of `resN_ready` of 341 cycles is absorbed at the rated load, instead of 221.
+- The outline. Each slice is 2,966.88 x 453.60 um (118 rows) instead of 2,720.64 x 419.58 um (109
+  rows), and the die is 3,226.56 x 2,154.60 um (6.95 mm2) instead of 2,991.36 x 1,995.84 um
+  (5.97 mm2), with a spine of 227.4 um. The slice's and the top's pins, abstracts, power straps,
+  timing models, netlists and GDS all change, so chip integration must take both levels' hand-off
+  views again; the tables of [doc/integration.rst](doc/integration.rst) are regenerated from the new
+  layouts.
+- The flow extracts the vias at the technology LEF's resistance (it took a tenth of it before), and the
+  top's routed repair no longer aims 0.1 ns up for setup (record r26).
+- The testbench's random draws come in the same order in both simulators, so the hot flush takes the
+  same 1,180 cycles in each (record r27), and it checks the crossbar's new queues, credits and latency
+  (record r28).
 
 ## Known limits
 
-- The reorder window is 20 entries, not the planned 32 (the requirements accept 8 to 40). At 32
-  entries the slices leave a spine of 198 um, which about 800 nets cross at each edge of the band,
-  where the top routes clean at about 3.1 nets a micron. Six floorplans and one narrower request
-  were tried at 32 entries, and 21 entries missed sign-off's setup by 0.111 ns (record r22). The
-  most promising change not tried is to carry the crossbar's requests and the VLAN answers in two
-  beats, which would take the uncontended latency to the bound of 13 cycles.
-- The top's worst setup path at sign-off, a VLAN answer into slice 3, keeps +0.0006 ns at slow, and
-  the answers into the far slices read up to 0.18 ns worse at sign-off than the flow's repair sees
-  them. Flat timing across both levels keeps +0.072 ns.
-- The cell count is 90,785 after synthesis against the requirements' estimate of about 126,000,
-  which assumed 32 entries.
-- Mutants that survive the bench (the bars are met): at the slice, the lost reset of
-  `compare_vid` and the epoch of a DA lookup request kept from the request before; at the top, the
-  lost resets of `capture_paired` and of the APB request synchronizer's second stage, and the
-  management read data loaded in every cycle. None shows at a port of `maduraite_fe`; record r24
-  gives the reasons from the RTL.
+- The top's worst setup path at sign-off, a crossbar answer into slice 3
+  (`u_crossbar.g_answer[0].answer[7]` to `u_slice3/xrsp_tag[2]`), keeps +0.017 ns at slow; flat
+  timing across both levels keeps +0.097 ns. The flow reads the top's 20 worst sign-off setup
+  paths 0.080 ns worse to 0.001 ns better than sign-off, 11 of them within 0.03 ns (record r30). The
+  rest comes from the extraction of the clock trunk, where the flow reads about 17 % more capacitance
+  and 20 % less resistance, and from coupling, 503 pF in the flow against 375 pF at sign-off. Why
+  sign-off gives the nets with a non-default rule almost no coupling was not looked into.
+- About 200 more nets cross each edge of the band than the estimate of about 440 (604 and 688 routed,
+  record r29), because each half's queues spread into the band beside both of its slices. The top
+  routes clean at 2.6 and 3.0 nets a micron of spine.
+- The cell count is 112,954 at sign-off (22,813 a slice, 21,702 top) against the requirements'
+  estimate of about 126,000, which assumed slices of about 24,000 cells and a top of about 30,000.
+- Mutants that survive the bench (the bars are met): at the slice, the lost reset of `compare_vid`; at
+  the top, the lost resets of `capture_paired` and of the APB request synchronizer's second stage, and
+  the management read data loaded in every cycle. None shows at a port of `maduraite_fe`; records r24
+  and r28 give the reasons from the RTL.
 - The top's crossing check takes the memory test start at the slices' pins on the reason that each
   slice's own sign-off verifies its synchronizer there, and prints it as not verified at the top.
 - The timing models of the hand-off carry no on-chip derate, so chip timing must apply its 5 %; the
   resets `rst_n` and `presetn` are not represented in them and are timed by their one-period bound.
+- No metal fill is drawn, and the kit's density rules are not checked at either level; chip
+  integration fills. The kit's extra DRC rules, which the release bars leave out of designs of over
+  10,000 cells, ran on the slice in the release's `make signoff`; the top's configuration turned them
+  off there, and the drc check alone with them on passed on the same build (record r31). The top's
+  configuration now turns them on.
+- The protocol models are small: two slices, one bank, two buckets, a window of one entry and queues
+  of one, as the specification's protocol model section lists.
 - Power figures for the die count all four slices with slice 0's activity, and rest on the kit's SRAM
   models, so they are estimates.
 
