@@ -13,6 +13,28 @@ sign-off of 199068f had written::
   SIGNOFF PASS fe_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
   SIGNOFF PASS maduraite_fe: 31 passed; not applicable: frozen, rebuilt, record
 
+The top's checks in that run, in the order they ended::
+
+  PASS  slack        69 of 69 items passed, 249 s
+  PASS  bench        16 of 16 items passed, 399 s
+  PASS  lvs          12 of 12 items passed, 624 s
+  PASS  ir           2 of 2 items passed, 711 s
+  PASS  drc          3 of 3 items passed, 828 s
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+  PASS  gatesim      24 of 24 items passed, 867 s
+  PASS  mutants      2 of 2 items passed, 1251 s
+          note: survivor 7 (all): rtl/fe_bank.sv:368: u_slice2.u_bank.capture_paired is never reset
+          note: survivor 27 (all): rtl/fe_sync.sv:14: u_control.u_regs.u_request_sync.stage2 is never reset
+  PASS  faults       7 of 7 items passed, 133 s
+
+and the project's flat timing and IR share::
+
+  func/slow_1p08V_125C: worst setup slack 0.097 ns, worst hold slack 0.187 ns
+  func/fast_1p32V_m40C: worst setup slack 1.315 ns, worst hold slack 0.070 ns
+  ok   fe_slice: static drop 0.079% of the supply, share 1.50%
+  ok   maduraite_fe: static drop 0.134% of the supply, share 1.50%
+  ok   levels together: 0.213%, limit 3.00%
+
 With the release bars, on the same build, both levels give SIGNOFF PASS, the slice with 29 checks in
 642 s and the top with 32 in 1,178 s::
 
