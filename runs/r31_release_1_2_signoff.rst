@@ -44,7 +44,8 @@ With the release bars, on the same build, both levels give SIGNOFF PASS, the sli
 ``make ci`` passed its ten steps in a second clean clone of a452321, run with an empty home folder
 while the first ran, in 24 minutes (1,451 s), and its final DEF of both levels are byte for byte
 those of the ``make signoff`` run (SHA-256 6a84a3ec... for ``fe_slice`` and 1b2a7428... for
-``maduraite_fe``), as were those of record r30's build of 199068f.
+``maduraite_fe``), as were those of record r30's build of 199068f. It passed again in a clean clone
+of 44a1d09, after the changes below, in 24 minutes (1,446 s), with the same DEFs.
 
 Figures
 -------

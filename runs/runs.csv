@@ -78,3 +78,4 @@ r31,both,a452321,signoff --release on the same build,0.017,0.000,0.031,0,0,,SIGN
 r31,maduraite_fe,a452321,drc check alone with the kit's extra rules on (scratch copy of the configuration),,,,,0,,passed in 1429 s; the top's configuration turns them on from cf3c7e5
 r31,both,a452321,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 24.2 min with an empty home folder; final DEF of both levels byte for byte those of the make signoff run
 r31,both,a452321,hand-off and its checks on the same build,,,,,,,handoff handoff-check (models within 0.004 and 0.009 ns) mbist-sim (5127 cycles) power-corners (die 130.8 mW slow 158.3 mW typ) integration-tables all passed in 678 s
+r31,both,44a1d09,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 24.1 min with an empty home folder after the top's extra DRC rules were turned on; final DEF of both levels byte for byte those of the release run
