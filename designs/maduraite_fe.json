@@ -20,6 +20,7 @@
     "rtl/fe_mgmt_receiver.sv",
     "rtl/fe_slice.sv",
     "rtl/fe_crossbar.sv",
+    "rtl/fe_ctl_revision.sv",
     "rtl/fe_ctl_apb.sv",
     "rtl/fe_ctl_counters.sv",
     "rtl/fe_ctl_event_sync.sv",

@@ -24,7 +24,14 @@ module fe_ctl_apb (
   input  logic        response_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4D46_0001;
+  // product code, major release and the metal revision field
+  logic [7:0] revision;
+
+  fe_ctl_revision #(
+    .VALUE(8'h30)
+  ) u_revision (
+    .revision(revision)
+  );
 
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_STATUS = 10'h002;
@@ -87,7 +94,7 @@ module fe_ctl_apb (
 
   always_comb begin
     case (word)
-      WORD_ID: local_rdata = ID_VALUE;
+      WORD_ID: local_rdata = {16'h4D46, 8'h01, revision};
       WORD_IRQ_STATUS: local_rdata = {29'd0, irq_status};
       WORD_IRQ_ENABLE: local_rdata = {29'd0, irq_enable};
       default: local_rdata = 32'd0;
