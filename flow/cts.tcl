@@ -366,6 +366,14 @@ foreach {clock nets} $tap_groups {
 }
 set_dont_touch [lmap inst $trunk_buffers { $inst getName }]
 
+# spare flops
+# The tree is built, so the spare flops can now be held from repair like the rest of their groups.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # constraints behind the tree
 # Port delays count from the mean clock arrival that the constraints find, so the wires are estimated first.
 set ::clock_tree_built 1

@@ -67,6 +67,7 @@ proc make_routing_tracks {} {
 }
 
 source flow/floorplan_$level.tcl
+source flow/revision.tcl
 
 # keep-outs round the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -77,8 +77,15 @@ repair_timing -setup
 if {[info exists tie_per_load] && $tie_per_load} {
   source flow/tie_cells.tcl
 }
+
+# revision field and spare groups
+source flow/revision.tcl
+source flow/spares.tcl
 detailed_placement
 improve_placement
+foreach inst $spare_insts {
+  $inst setPlacementStatus FIRM
+}
 check_placement
 
 estimate_parasitics -placement

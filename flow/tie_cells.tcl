@@ -45,7 +45,7 @@ set ties {}
 set loads {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+  if {$master ni {sg13g2_tiehi sg13g2_tielo} || [string match *u_revision.* [$inst getName]]} continue
   set output [output_of $inst]
   lappend ties $inst
   if {[$output getNet] eq "NULL"} continue
