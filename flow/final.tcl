@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
-set stage_input 6_route.odb
+# the routed database, or a metal-only change of it
+set stage_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "6_route.odb"}]
 source flow/load.tcl
 
 # netlist, layout and parasitics
