@@ -23,6 +23,10 @@ proc is_partition {inst} {
   expr {[[$inst getMaster] isBlock] && ![is_sram $inst]}
 }
 
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
 proc insts_where {test} {
   lmap inst [$::block getInsts] { if {![$test $inst]} continue; set inst }
 }
@@ -333,6 +337,13 @@ proc draw {} {
       set entries {}
       foreach label $labels {
         lappend entries $label [lindex $palette [lsearch $labels $label]]
+      }
+      set spares [insts_where is_spare]
+      foreach inst $spares {
+        gui::highlight_inst [$inst getName] 7
+      }
+      if {[llength $spares]} {
+        lappend entries "spare groups" [lindex $palette 7]
       }
       foreach inst [concat $srams $partition_srams] {
         set box [$inst getBBox]
