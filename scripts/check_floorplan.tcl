@@ -557,9 +557,18 @@ if {"chains" in $checks} {
     incr bad
     fail "chains: $chains scan outputs, $expected_chains expected"
   }
+  # spare flops stay off the chains, every other flop is on one
   set loose 0
+  set spare_flops 0
   foreach inst $cells {
-    if {[is_flop [$inst getMaster]] && ![dict exists $on_chain [$inst getName]]} {
+    if {![is_flop [$inst getMaster]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getName]]} {
+        incr bad
+        fail "chains: spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+      }
+    } elseif {![dict exists $on_chain [$inst getName]]} {
       incr loose
       if {$loose <= 10} {
         fail "chains: [$inst getName] is on no chain"
@@ -570,7 +579,7 @@ if {"chains" in $checks} {
     fail "chains: [expr {$loose - 10}] more flops on no chain"
   }
   if {$bad == 0 && $loose == 0} {
-    pass "chains: $chains chains, [dict size $on_chain] flops, at most $max_flops a chain, one clock each"
+    pass "chains: $chains chains, [dict size $on_chain] flops, at most $max_flops a chain, one clock each; $spare_flops spare flops on none"
   }
 }
 

@@ -196,6 +196,20 @@ ir-share:
 	IR_REPORTS='fe_slice $(SIGNOFF_OUT_fe_slice)/report.json 1.5 maduraite_fe $(SIGNOFF_OUT_maduraite_fe)/report.json 1.5' \
 	  IR_TOTAL_PCT=3.0 tclsh scripts/ir_share.tcl
 
+# spare groups of each final layout, by region, and their positions for the integration notes
+SPARE_LIMIT_UM := 150
+SPARE_LEFS_fe_slice := $(KIT_LEFS)
+SPARE_LEFS_maduraite_fe := $(KIT_LEFS) $(SLICE_LEF)
+
+.PHONY: spares
+spares:
+	$(call each_target,$(addprefix spares-,$(LEVELS)))
+
+spares-%:
+	mkdir -p $(CHECKS_OUT)/spares
+	$(PYTHON_EXE) scripts/spare_report.py $* $(BUILD_DIR)/$*/final.def $(SPARE_LEFS_$*) --limit $(SPARE_LIMIT_UM) \
+	  --groups $(CHECKS_OUT)/spares/$*_groups.csv > $(CHECKS_OUT)/spares/$*.txt; status=$$?; cat $(CHECKS_OUT)/spares/$*.txt; exit $$status
+
 # every own check on its good case, then on its bad case, which must fail
 CASES := tests/cases
 CASES_OUT := $(CHECKS_OUT)/cases
@@ -226,6 +240,8 @@ check-cases:
 	@$(call expect_failure,$(CASE_TIMING) SDC=$(CASES)/timing_bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,timing)
 	@$(call expect_failure,$(CASE_TIMING) CHECKS=slew SDC=$(CASES)/timing_slew_bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,clock-slew)
 	@$(call expect_failure,$(CASE_TIMING) CHECKS=slew SDC=$(CASES)/timing_slew_unset.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,clock-slew-unset)
+	$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/spares_good.def $(KIT_LEFS)
+	@$(call expect_failure,$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/spares_bad.def $(KIT_LEFS),spares)
 	LAYOUT=$(CASES)/tm2_good.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py
 	@$(call expect_failure,LAYOUT=$(CASES)/tm2_bad.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py,tm2-spacing)
 	$(call CASE_IR,good) tclsh scripts/ir_share.tcl
@@ -305,7 +321,7 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/fe_slice.toml --out $(SIGNOFF_OUT_fe_slice) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/maduraite_fe.toml --out $(SIGNOFF_OUT_maduraite_fe) || status=1; \
-	for target in check-floorplan scan-sim xprop bench-four-state flat-timing sram-slack clock-slew tm2-spacing ir-share; do \
+	for target in check-floorplan scan-sim xprop bench-four-state flat-timing sram-slack clock-slew tm2-spacing ir-share spares; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
