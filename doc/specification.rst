@@ -102,9 +102,9 @@ crossbar       top     two-entry queue per source and bank, a link arbiter
                        source and bank, round-robin arbiter and request
                        register per bank, answer stages
 VLAN stage     top     arbiter per VLAN SRAM, lane select, blocking map, epoch
-control        top     APB slave, clock crossing, registers, counters,
-                       interrupt, ring state, protection, flush controller,
-                       aging timer, R-APS queue
+control        top     APB slave, clock crossing, registers with the
+                       revision field, counters, interrupt, ring state,
+                       protection, flush controller, aging timer, R-APS queue
 output stage   top     two-entry skid buffer per port at the east edge
 FDB link       top     sending end of the serial FDB management link, one
                        line each way per slice
@@ -547,7 +547,7 @@ the floorplan, and the chains are stitched by placement. Chains hold at most
 1,000 flops and never mix ``clk`` and ``pclk``. Each slice has eight chains that
 end on its own ports and reach their own top-level pins. The top has eleven
 ``clk`` chains and one ``pclk`` chain. All scan and MBIST pins are on the south
-edge.
+edge. The spare flops are on no chain (see Spare cells and revision field).
 
 Port budgets
 ------------
@@ -677,7 +677,8 @@ column.
 Every constant load at the top has a tie cell of its own beside it. Repair
 otherwise merges the constant loads into one tie cell and repeats its net like a
 signal, and one such net once reached both reset synchronizers from the strip
-with 1.6 ns of slew (record r20).
+with 1.6 ns of slew (record r20). The spare groups and the revision field have
+tie cells of their own, which this rule leaves alone.
 
 Floorplan
 ---------
@@ -779,7 +780,9 @@ Area and utilization
 
 Utilization is standard-cell area over the core area less the footprints of the
 macros and partitions with their halos, measured after scan insertion at the
-floorplan. The areas below are those of the current RTL and layouts.
+floorplan. From release 1.3 the spare groups are counted in it, although they are
+inserted only at placement. The areas below are those of release 1.2, which has
+no spares.
 
 ================ ======= ========== ========== ========================= ===========
 Level            Cells   Cell area  Macro area Region                    Utilization
@@ -795,6 +798,115 @@ The die is 0.05 mm2 inside the specification's 7 mm2. The top starts at 61.2 %,
 within the floorplan check's tolerance of one point round 62 %. The design has
 112,979 cells against the requirements' estimate of about 126,000, which assumed
 slices of about 24,000 cells and a top of about 30,000.
+
+Spare cells and revision field
+------------------------------
+
+From release 1.3 the base layers of both levels carry spare cells, and the top
+carries a revision field in the ID register, so that a later change of the
+function or of the revision number needs new metal masks only. Function, pins
+and outline are those of release 1.2, apart from the ID register.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare cells are placed in groups of 17 cells, with about 279 um2 of cell area a
+group. The gates cover a small logic fix, the two buffers the repair of a weak or
+long net, and the flops a new register bit with the reset and scan pins of the
+design's own flops.
+
+========= ===== ===============================================================
+Kind      Cells Masters
+========= ===== ===============================================================
+gates     9     ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1`` (two),
+                ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+                ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+buffers   2     ``sg13g2_buf_2``, ``sg13g2_buf_8``
+flops     2     ``sg13g2_sdfrbpq_1`` (two)
+tie cells 4     ``sg13g2_tielo`` (three), ``sg13g2_tiehi`` (one)
+========= ===== ===============================================================
+
+Every input of a spare cell is tied to one of its own group's tie cells, and
+every output is left open. The flops' CLK, D, SCD and SCE are tied low and their
+RESET_B high, so a spare flop sees neither a clock edge nor a reset. A tie cell
+drives at most eight inputs, the library's fanout limit, so the group's 31
+inputs take three tie-low cells and one tie-high cell, and the 21 inputs of the
+gates fill the places left on them. Because each group has its own tie cells, a
+change that takes a spare into use cuts only short straps inside its group, and
+no tie net runs between groups.
+
+The groups stand at the points of a rectangular lattice laid over each free
+region of the core. The free regions are the core less the macros and their
+halos, and at the top also less the slices. The pitch is chosen for each region
+so that no point of the region is more than 145 um from a lattice point, and a
+lattice point with no logic cell within 150 um gets no group. A logic cell is
+therefore within 145 um of a lattice point that keeps its group, since the cell
+itself lies within 150 um of that point, and legalization moves the group's cells
+only a few microns from it. No logic cell is thus more than about 150 um from a
+group, which bounds the wire that a spare adds to the logic it joins.
+
+Spares are inserted on the global placement, after the placement's repair and
+after the scan chains are stitched, and before legalization. Inserted after the
+chains, the spare flops are on no scan chain, and inserted after repair, no spare
+is sized or buffered. The global placement has spread the logic by then, so the
+lattice rule sees where the logic cells stand, and the legalizer puts each
+group's cells into free sites beside its point. After legalization the spares are
+fixed in place and set dont_touch with their tie nets, so the clock tree, the
+later repair steps and the detailed placement leave them alone. The spare flops
+are set dont_touch only once the clock tree is built, because the tree builder
+stops on a dont_touch flop. Their clocks are tied low, so they are no sinks of
+the tree. A spare flop that a metal change takes into use stays off the scan
+chains and is not covered by scan test.
+
+The plan is about 1 to 2 % of each level's cells in spares, no logic cell more
+than about 150 um from a group, and utilization within one point of 63 % (slice)
+and 62 % (top) with the spares counted. A slice of release 1.2 has about 22,800
+cells and starts at 62.6 %, so 2 % of its cells is about 27 groups, 7,500 um2, or
+0.6 points of its 1.35 mm2. The top has about 21,700 cells and starts at 61.2 %,
+and 2 % is about 26 groups, 7,300 um2, or 0.7 points of its 1.04 mm2 of free
+rows. Both levels therefore stay within one point of their targets even at the
+upper end of the plan.
+
+The groups of release 1.3 are counted on its final layouts in record r32. A group
+counts in the floorplan region where it stands, and the farthest logic cell of a
+region is measured from each of its logic cells to the centre of the nearest
+group. At the top the band is counted without the strip between the VLAN rows.
+Share and utilization are those of the whole level.
+
+================ ======================== ======= ======= ========= ========== ======= ===========
+Level            Region                   Groups  Spare   Cell area Farthest   Share   Utilization
+                                                  cells   (um2)     logic cell of the
+                                                                    (um)       level's
+                                                                               cells
+================ ======================== ======= ======= ========= ========== ======= ===========
+``fe_slice``     bank band                TBD-r32 TBD-r32 TBD-r32   TBD-r32
+``fe_slice``     east region              TBD-r32 TBD-r32 TBD-r32   TBD-r32
+``fe_slice``     whole level              TBD-r32 TBD-r32 TBD-r32   TBD-r32    TBD-r32 TBD-r32
+``maduraite_fe`` port column              TBD-r32 TBD-r32 TBD-r32   TBD-r32
+``maduraite_fe`` spine                    TBD-r32 TBD-r32 TBD-r32   TBD-r32
+``maduraite_fe`` strip                    TBD-r32 TBD-r32 TBD-r32   TBD-r32
+``maduraite_fe`` band                     TBD-r32 TBD-r32 TBD-r32   TBD-r32
+``maduraite_fe`` whole level              TBD-r32 TBD-r32 TBD-r32   TBD-r32    TBD-r32 TBD-r32
+================ ======================== ======= ======= ========= ========== ======= ===========
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID[7:0] of the ID register is set in metal. Each of its eight bits has a pair of
+tie cells of its own, an ``sg13g2_tiehi`` and an ``sg13g2_tielo``
+(``u_control.u_apb.u_revision.g_bit[i].u_high`` and ``u_low``, from
+``fe_ctl_revision``), and the bit's net is strapped to one of the two. Both cells
+of a pair are kept through synthesis and repair, with the bit's net, and the pair
+stands beside the gate of the APB read multiplexer that the bit drives. A new
+value is therefore a change of short straps on the lower metals. A metal-only
+release raises the metal revision, ID[3:0]. The interface description gives the
+register's fields and the value of each release.
+
+A later change is made in the routed databases of the release, using only the
+spare cells and the revision ties. It changes wires and vias on Metal1 to Metal5
+and keeps the base layers, the pins, the outline and every layer from TopVia1 up,
+which sign-off's frozen check judges. The integration notes describe the
+procedure.
 
 Power
 -----
