@@ -732,15 +732,15 @@ of the band, and the strip at the most crowded of three cuts along it, are
 counted from the routed wires by ``scripts/cut_nets.py`` and given below against
 the tracks across the same width.
 
-============================= ======== ===== ====================== ========
+============================= ======== ===== ======================= ========
 Cut                           Width    Nets  Tracks (Metal2, Metal4, Headroom
                               (um)           TopMetal1)
-============================= ======== ===== ====================== ========
-spine, north edge of slice 1  232.3    634   905 (434, 434, 37)     271
-spine, south edge of slice 2  232.3    689   905 (434, 434, 37)     216
-strip between the VLAN rows,  87.1     314   414 (Metal3 and        100
-beside VLAN 1 and 3                          Metal5, 207 each)
-============================= ======== ===== ====================== ========
+============================= ======== ===== ======================= ========
+spine, north edge of slice 1  232.3    634   905 (434, 434, 37)      271
+spine, south edge of slice 2  232.3    689   905 (434, 434, 37)      216
+strip, beside VLAN 1 and 3    87.1     314   414 (Metal3 and         100
+                                             Metal5, 207 each)
+============================= ======== ===== ======================= ========
 
 Metal2 and Metal4 have a track every 0.48 um and TopMetal1 every 2.28 um, of
 which a wire of its least width and spacing takes every second one. The top's
