@@ -215,7 +215,7 @@ ends with PSLVERR. All registers reset to 0 unless noted.
 ======== ============== ====== ====== ================================================
 Address  Name           Access Domain Fields
 ======== ============== ====== ====== ================================================
-0x000    ID             RO     pclk   0x4D46_0001
+0x000    ID             RO     pclk   0x4D46_0130, fields below
 0x004    CTRL           RW     clk    [0] fwd_enable, [1] age_enable
 0x008    STATUS         RO     both   [0] core_in_reset (pclk view), [1] clear_busy,
                                       [2] flush_busy (any bank or pending),
@@ -251,6 +251,22 @@ Address  Name           Access Domain Fields
 0x07C    MEP_CMD        WO     clk    1 read, 2 write
 0x100    CNT            RO     clk    counter k of port p at 0x100 + 0x20p + 4k
 ======== ============== ====== ====== ================================================
+
+ID identifies the product and the release, and reads 0x4D46_0130 in release 1.3.
+
+====== ============== ===========
+Bits   Field          Release 1.3
+====== ============== ===========
+31:16  product code   0x4D46
+15:8   major release  0x01
+7:4    minor release  3
+3:0    metal revision 0
+====== ============== ===========
+
+ID[7:0] is set in metal, each bit by a strap to a tie-high or a tie-low cell of
+its own, so a release that changes only metal masks raises ID[3:0] and keeps the
+other fields. Releases 1.0 to 1.2 read 0x4D46_0001, before the fields were
+defined.
 
 ``apb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bitwise. The counters of a port
 are: 0 descriptors accepted, 1 results sent, 2 floods, 3 drops, 4 learn writes
