@@ -241,6 +241,51 @@ the clocks. Chains 0 to 31 run through the slices, eight to a slice, and the fou
 slices are copies of one layout. The tables "Scan chains" and "BIST ports" are
 traced through the final netlists.
 
+Releases
+--------
+
+Release 1.3 adds spare cells to both levels and a revision field to the ID
+register, which reads 0x4D46_0130. Function, pins and outline are those of
+release 1.2. The spare cells change the layouts of both levels, so chip
+integration takes their GDS, netlists, SPEF and timing models again. The pins
+and the abstracts are unchanged, and the pin table below is written again from
+the layouts of release 1.3 to show it.
+
+Metal-only changes
+------------------
+
+From release 1.3 a change of the function or of the revision number can be made
+in the metal masks alone. Both levels carry groups of spare cells, spread over
+their free area so that no logic cell is more than about 150 um from a group. A
+group holds nine gates, two buffers, two scan flops with reset and four tie cells
+of its own, to which every spare input is strapped, and its outputs are open. The
+spares are on no scan chain, so a change leaves the chain lengths as they are,
+and a spare flop taken into use is not covered by scan test. The specification
+describes the groups and the rules by which they are spread.
+
+The revision field, ID[7:0], has a tie-high and a tie-low cell for each bit. A
+metal-only release raises ID[3:0] by moving the straps of its bits from one cell
+of a pair to the other.
+
+A change is made in the routed databases of the release that it changes, by a
+scripted stage of the flow that is committed with it. It connects spare cells and
+moves revision straps with wires on Metal1 to Metal5 and the vias between them.
+The base layers, which hold every cell in its place, and the layers from TopVia1
+up (TopVia1, TopMetal1, TopVia2 and TopMetal2) stay as they are. Chip integration
+therefore takes new masks only for the metal and via layers that the change
+touches, and the pins, the abstract and the supply straps stay those of the
+release. Because the four slices are copies of one layout, a change of the slice
+reaches all four in the top's GDS.
+
+The patched layout is signed off like a release, with a sign-off configuration of
+its own that keeps the same limits. Its equivalence checks prove the patched
+netlist equal to the changed RTL. Its frozen check compares the patched layout
+with the routed database of the release, and fails if a base layer, a pin or the
+outline differs, or any shape from TopVia1 up.
+
+The table of spare group positions is generated from the final layouts by
+scripts/integration_tables.py.
+
 Generated tables
 ----------------
 
