@@ -38,6 +38,7 @@
       "rtl/fe_sram_64x64.sv",
       "rtl/fe_reset_sync.sv",
       "rtl/fe_crossbar.sv",
+      "rtl/fe_ctl_revision.sv",
       "rtl/fe_ctl_apb.sv",
       "rtl/fe_ctl_counters.sv",
       "rtl/fe_ctl_event_sync.sv",
