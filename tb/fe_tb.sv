@@ -34,7 +34,12 @@ module fe_tb;
   localparam logic [11:0] REG_MEP_CMD = 12'h07C;
   localparam logic [11:0] REG_CNT = 12'h100;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D46_0001;
+  // ID: product code, major and minor release, metal revision
+  localparam logic [15:0] ID_PRODUCT = 16'h4D46;
+  localparam logic [7:0] ID_MAJOR = 8'h01;
+  localparam logic [3:0] ID_MINOR = 4'd3;
+  localparam logic [3:0] ID_METAL = 4'd0;
+  localparam logic [31:0] ID_VALUE = {ID_PRODUCT, ID_MAJOR, ID_MINOR, ID_METAL};
 
   // results a stopped queue manager leaves outside the window: output register, skid entry and
   // the slice's result register
@@ -524,6 +529,31 @@ module fe_tb;
       fail($sformatf("apb read %h = %h, expected %h (mask %h)", address, rdata, expected, mask));
   endtask
 
+  function automatic string id_fields(logic [31:0] value);
+    return $sformatf("product %h, major %0d, minor %0d, metal revision %0d", value[31:16], value[15:8], value[7:4], value[3:0]);
+  endfunction
+
+  // every field of ID that differs is named
+  task automatic read_id(input string when);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    string fields;
+    apb_access(0, REG_ID, 0, rdata, error, aborted);
+    if (error) begin
+      fail($sformatf("ID read %s got PSLVERR", when));
+      return;
+    end
+    fields = "";
+    if (differs(rdata[31:16], ID_PRODUCT)) fields = {fields, " product code"};
+    if (differs(rdata[15:8], ID_MAJOR)) fields = {fields, " major release"};
+    if (differs(rdata[7:4], ID_MINOR)) fields = {fields, " minor release"};
+    if (differs(rdata[3:0], ID_METAL)) fields = {fields, " metal revision"};
+    if (fields != "")
+      fail($sformatf("ID %s reads %h (%s), expected %h (%s), wrong field:%s", when, rdata, id_fields(rdata), ID_VALUE,
+                     id_fields(ID_VALUE), fields));
+  endtask
+
   // clk-domain registers may refuse while the core is still in reset as pclk sees it
   task automatic apb_write_retry(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] rdata;
@@ -887,7 +917,7 @@ module fe_tb;
     station_t entry;
     logic [47:0] mac;
     power_on();
-    apb_expect(REG_ID, ID_VALUE, '1);
+    read_id("after power-on");
     apb_expect(REG_CTRL, 32'h0, '1);
     apb_expect(REG_TICK, 32'd1024, '1);
     apb_expect(REG_AGE_PERIOD, 32'h0, '1);
@@ -1346,7 +1376,7 @@ module fe_tb;
     // in the first pclk cycle after the release the core may still be in reset as pclk sees it
     apb_access(0, REG_CTRL, 0, rdata, error, aborted);
     if (!error && differs(rdata[1:0], 2'b00)) fail($sformatf("CTRL reads %h right after core reset", rdata));
-    apb_expect(REG_ID, ID_VALUE, '1);
+    read_id("right after core reset");
     apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
   endtask
 
@@ -1446,8 +1476,7 @@ module fe_tb;
     bit aborted;
     apb_access(0, REG_CTRL, 0, rdata, error, aborted);
     if (!error) fail("CTRL read during core reset did not get PSLVERR");
-    apb_access(0, REG_ID, 0, rdata, error, aborted);
-    if (error || differs(rdata, ID_VALUE)) fail($sformatf("ID during core reset: %h error %0d", rdata, error));
+    read_id("during core reset");
   endtask
 
   // an apb reset alone, then in every cycle of one crossing transfer
@@ -1477,7 +1506,7 @@ module fe_tb;
     presetn = 1'b0;
     #(apb_reset_ns);
     presetn = 1'b1;
-    apb_expect(REG_ID, ID_VALUE, '1);
+    read_id("right after apb reset");
     apb_expect(REG_AGE_PERIOD, 32'h0000_0321, '1);
     apb_expect(REG_IRQ_ENABLE, 32'h0, '1);
     apb_expect(REG_IRQ_STATUS, 32'h0, 32'h7);
@@ -1571,8 +1600,7 @@ module fe_tb;
         presetn = 1'b0;
         #(apb_reset_ns);
         presetn = 1'b1;
-        apb_access(0, REG_ID, 0, rdata, error, aborted);
-        if (error || differs(rdata, ID_VALUE)) fail($sformatf("ID after apb reset with the core in reset: %h", rdata));
+        read_id("after apb reset with the core in reset");
         apb_access(0, REG_CTRL, 0, rdata, error, aborted);
         if (!error) fail("CTRL read with the core in reset did not get PSLVERR");
       end
@@ -1591,7 +1619,7 @@ module fe_tb;
     core_reset_pulse();
     presetn = 1'b1;
     foreach (offers[p]) offers[p].delete();
-    apb_expect(REG_ID, ID_VALUE, '1);
+    read_id("after both resets released together");
     apb_write(REG_IRQ_ENABLE, 32'h7);
     wait_clear_done();
     apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
