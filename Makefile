@@ -115,7 +115,7 @@ $(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.stamp
 	@cat $(@D)/synth_counts.rpt
 
 # layout stages, each on the database of the one before
-$(BUILD_DIR)/%/floorplan.stamp: $(BUILD_DIR)/%/synth.v $(SRAM_LIBS) flow/floorplan.tcl flow/floorplan_$$*.tcl $(COMMON_FLOW) constraints/$$*_func.sdc constraints/$$*.sdc $$(LEVEL_INPUTS_$$*) FORCE
+$(BUILD_DIR)/%/floorplan.stamp: $(BUILD_DIR)/%/synth.v $(SRAM_LIBS) flow/floorplan.tcl flow/floorplan_$$*.tcl flow/revision.tcl $(COMMON_FLOW) constraints/$$*_func.sdc constraints/$$*.sdc $$(LEVEL_INPUTS_$$*) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/%/scan.stamp: $(BUILD_DIR)/%/1_floorplan.odb flow/scan.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
@@ -124,7 +124,7 @@ $(BUILD_DIR)/%/scan.stamp: $(BUILD_DIR)/%/1_floorplan.odb flow/scan.tcl $(COMMON
 $(BUILD_DIR)/%/pdn.stamp: $(BUILD_DIR)/%/2_scan.odb flow/pdn.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl $(COMMON_FLOW) $(STAGE_READS) $$(PLACE_INPUTS_$$*) FORCE
+$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl flow/revision.tcl flow/spares.tcl $(COMMON_FLOW) $(STAGE_READS) $$(PLACE_INPUTS_$$*) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl flow/cts_$$*.tcl flow/cts_report.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
