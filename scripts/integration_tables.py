@@ -3,6 +3,7 @@
 clock insertion of the hand-off timing run."""
 
 import argparse
+import os
 import collections
 import re
 import sys
@@ -539,6 +540,23 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def spare_table(paths):
+    rows = []
+    for path in paths:
+        level = os.path.basename(path).rsplit("_groups.csv", 1)[0]
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        if not lines or lines[0] != "group,region,x_um,y_um,cells":
+            fail(f"{path} is not a table of spare groups")
+        for line in lines[1:]:
+            if line:
+                group, region, x, y, cells = line.split(",")
+                rows.append([level, group, region, x, y, cells])
+    if not rows:
+        fail("no spare group was found")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", required=True)
@@ -547,6 +565,7 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--document", required=True)
+    parser.add_argument("--spares", nargs="+", required=True, help="LEVEL_groups.csv of the spare report")
     arguments = parser.parse_args()
 
     directions = lef_directions(arguments.lefs)
@@ -597,6 +616,14 @@ def main():
         "~~~~~~~~~~",
         "",
         table(["Port", "Dir", "Level", "Connects to"], bist_table(top, block)),
+        "",
+        "Spare groups",
+        "~~~~~~~~~~~~",
+        "",
+        "Each group holds the 17 cells of the specification's spare group and stands at the given centre, in um from "
+        "the level's origin. A slice's groups repeat in each of its four places.",
+        "",
+        table(["Level", "Group", "Region", "X", "Y", "Cells"], spare_table(arguments.spares)),
         "",
         END,
     ]

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Spare groups of a placed or routed layout, by region.
-
-usage: spare_report.py LEVEL DEF LEF... [--limit UM] [--groups CSV]
-
-Prints, for each region of the level, its logic cells, spare groups, spare cells and their area, and the
-greatest distance from a logic cell to the centre of its nearest group. Exits 1 when a distance exceeds the
-limit, when the layout has no spare group, or when a spare cell drives a net.
-"""
+"""Spare groups of a layout by region, with the farthest logic cell from a group."""
 import argparse
 import math
 import re
@@ -112,6 +105,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--limit", type=float, default=150.0)
     parser.add_argument("--groups", help="write the groups' centres to this CSV file")
+    parser.add_argument("--in-use", help="a metal change whose spare cells may drive nets")
     args = parser.parse_args()
 
     macros = read_lefs(args.lefs)
@@ -140,10 +134,16 @@ def main():
     if not groups:
         sys.exit("spares: the layout has no spare group")
 
+    in_use = set()
+    if args.in_use:
+        in_use = set(re.findall(r"\b(spare_\d+_\w+)", open(args.in_use).read()))
     failures = []
+    used = 0
     for members in groups.values():
         for name, master, _, _ in members:
-            if name in driven and not master.startswith("sg13g2_tie"):
+            if name in in_use:
+                used += 1
+            elif name in driven and not master.startswith("sg13g2_tie"):
                 failures.append(f"spare cell {name} drives a net")
 
     centres = {}
@@ -178,7 +178,7 @@ def main():
     area = sum(r["area"] for r in regions.values())
     print(f"{'total':<12} {len(logic):>7} {len(groups):>6} {spares:>6} {area:>9.0f} "
           f"{max(r['farthest'] for r in regions.values()):>11.1f}")
-    print(f"spare cells {spares} of {cells} cells ({100.0 * spares / cells:.2f} %)")
+    print(f"spare cells {spares} of {cells} cells ({100.0 * spares / cells:.2f} %), {used} of them in use")
 
     if args.groups:
         with open(args.groups, "w") as out:
