@@ -28,7 +28,8 @@ LEVELS := fe_slice maduraite_fe
 MODES := func shift mbist
 each_target = @status=0; for target in $(1); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 need_tool = @$(if $(value $(1)),true,echo "tools/tools.mk defines no $(1)"; exit 1)
-design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+DESIGN_SUFFIX ?=
+design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(DESIGN_SUFFIX).json)
 
 # products of the flow and of a whole sign-off run
 SYNTH_NETLIST_fe_slice ?= $(BUILD_DIR)/fe_slice/synth.v
@@ -126,7 +127,7 @@ xprop-%:
 # the bench's runs in the four-state simulator, with an occupancy probe on every queue and window and the
 # tag check on every window, which the sign-off bench may not bind inside the design
 BENCH_OUT := $(CHECKS_OUT)/bench
-BENCH_DESIGN := designs/maduraite_fe.json
+BENCH_DESIGN ?= designs/maduraite_fe.json
 BENCH_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
 BENCH_PERIOD_NS := 6.4
@@ -207,7 +208,7 @@ spares:
 
 spares-%:
 	mkdir -p $(CHECKS_OUT)/spares
-	$(PYTHON_EXE) scripts/spare_report.py $* $(BUILD_DIR)/$*/final.def $(SPARE_LEFS_$*) --limit $(SPARE_LIMIT_UM) \
+	$(PYTHON_EXE) scripts/spare_report.py $* $(BUILD_DIR)/$*/final.def $(SPARE_LEFS_$*) --limit $(SPARE_LIMIT_UM) $(SPARE_IN_USE_$*) \
 	  --groups $(CHECKS_OUT)/spares/$*_groups.csv > $(CHECKS_OUT)/spares/$*.txt; status=$$?; cat $(CHECKS_OUT)/spares/$*.txt; exit $$status
 
 # every own check on its good case, then on its bad case, which must fail
@@ -242,6 +243,8 @@ check-cases:
 	@$(call expect_failure,$(CASE_TIMING) CHECKS=slew SDC=$(CASES)/timing_slew_unset.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,clock-slew-unset)
 	$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/spares_good.def $(KIT_LEFS)
 	@$(call expect_failure,$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/spares_bad.def $(KIT_LEFS),spares)
+	$(PYTHON_EXE) scripts/mask_diff.py $(CASES)/masks_base.def $(CASES)/masks_rerouted.def $(KIT_LEFS)
+	@$(call expect_failure,$(PYTHON_EXE) scripts/mask_diff.py $(CASES)/masks_base.def $(CASES)/masks_moved.def $(KIT_LEFS),masks)
 	LAYOUT=$(CASES)/tm2_good.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py
 	@$(call expect_failure,LAYOUT=$(CASES)/tm2_bad.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py,tm2-spacing)
 	$(call CASE_IR,good) tclsh scripts/ir_share.tcl
@@ -279,10 +282,22 @@ ci:
 	  signoff-fe_slice signoff-maduraite_fe \
 	  flow-fe_slice early-fe_slice equivalence-fe_slice \
 	  flow-maduraite_fe early-maduraite_fe equivalence-maduraite_fe \
+	  eco-base eco-fe_slice eco-maduraite_fe \
 	  check-floorplan check-cases
 
 ci-signoff-%:
-	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$*
+	$(MAKE) eco-source
+	signoff run signoff/$*_eco.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$*
+
+# the rebuilt base against release 1.3, then the change on each level: its frozen check and its equivalence
+# with the changed RTL
+ci-eco-base: eco-base-check
+
+ci-eco-%:
+	$(MAKE) $(ECO_BUILD)/$*/final.def $(ECO_BUILD)/$*/synth.v
+	signoff run signoff/$*_eco.toml --only frozen --out $(CI_OUT)/eco/$*
+	$(call need_tool,equivalence)
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_$*='$(ECO_RTL_$*)' LEVEL=$* equivalence
 
 ci-flow-%:
 	$(MAKE) $(FLOW_CI_$*)
@@ -314,14 +329,39 @@ flow-gate-%:
 # every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks;
 # SIGNOFF_FLAGS adds the command's options, such as --record to write the figures into runs/signoff.csv
 SIGNOFF_FLAGS ?= -j $(THREADS)
-.PHONY: signoff
-signoff:
+OWN_CHECKS := check-floorplan scan-sim xprop bench-four-state flat-timing sram-slack clock-slew tm2-spacing ir-share spares
+
+# release 1.3, the base of the metal-only change
+.PHONY: signoff-base
+signoff-base:
 	$(MAKE) LEVEL=fe_slice final views
 	$(MAKE) LEVEL=maduraite_fe final
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/fe_slice.toml --out $(SIGNOFF_OUT_fe_slice) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/maduraite_fe.toml --out $(SIGNOFF_OUT_maduraite_fe) || status=1; \
-	for target in check-floorplan scan-sim xprop bench-four-state flat-timing sram-slack clock-slew tm2-spacing ir-share spares; do \
+	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	exit $$status
+
+# release 1.3.1: the base rebuilt and compared with release 1.3, the change made on it, then sign-off of the
+# changed layouts with their own configurations and the project's checks on them
+ECO_SIGNOFF_OUT_fe_slice := build/signoff/fe_slice_eco
+ECO_SIGNOFF_OUT_maduraite_fe := build/signoff/maduraite_fe_eco
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) DESIGN_SUFFIX=_eco BENCH_DESIGN=designs/maduraite_fe_eco.json \
+  SIGNOFF_OUT_fe_slice=$(ECO_SIGNOFF_OUT_fe_slice) SIGNOFF_OUT_maduraite_fe=$(ECO_SIGNOFF_OUT_maduraite_fe) \
+  $(foreach level,$(LEVELS),FLOORPLAN_DEF_$(level)=$(BUILD_DIR)/$(level)/2_scan.def PLACED_DEF_$(level)=$(BUILD_DIR)/$(level)/4_place.def \
+    SPARE_IN_USE_$(level)='--in-use eco/$(level).tcl')
+
+.PHONY: signoff
+signoff:
+	$(MAKE) eco-base-check
+	$(MAKE) eco-layout $(ECO_BUILD)/fe_slice/synth.v $(ECO_BUILD)/maduraite_fe/synth.v
+	@status=0; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fe_slice_eco.toml --out $(ECO_SIGNOFF_OUT_fe_slice) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/maduraite_fe_eco.toml --out $(ECO_SIGNOFF_OUT_maduraite_fe) || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
 	exit $$status

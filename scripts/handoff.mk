@@ -54,12 +54,13 @@ handoff-abstract-%: $(BUILD_DIR)/%/handoff/manifest.txt
 # memory test of all 21 macros on both final netlists together, with the bench's SRAM models, and once with a
 # stuck cell and a bridged cell planted, which the controllers must report
 MBIST_NETLISTS = $(BUILD_DIR)/fe_slice/handoff/fe_slice.v $(BUILD_DIR)/maduraite_fe/handoff/maduraite_fe.v
+MBIST_BENCH ?= tb/fe_ref_model.sv tb/fe_tb.sv
 MBIST_FILES = $(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(KIT_MODELS)) $(wildcard tb/models/*.sv) rtl/fe_pkg.sv \
-  $(MBIST_NETLISTS) tb/fe_ref_model.sv tb/fe_tb.sv
+  $(MBIST_NETLISTS) $(MBIST_BENCH)
 MBIST_RUNS := mbist mbist_fault
 MBIST_PERIOD_NS := 6.4
 # the bench's own plusargs for a test, as its sign-off runs take them
-bench_plusargs = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]))' designs/maduraite_fe.json $(1))
+bench_plusargs = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]))' $(BENCH_DESIGN) $(1))
 MBIST_OUT := $(BUILD_DIR)/checks/mbist
 
 .PHONY: mbist-sim
@@ -79,11 +80,12 @@ mbist-sim-%: $(BUILD_DIR)/fe_slice/handoff/manifest.txt $(BUILD_DIR)/maduraite_f
 # clock insertion of the hand-off timing run
 .PHONY: integration-tables
 integration-tables: $(BUILD_DIR)/fe_slice/handoff/manifest.txt $(BUILD_DIR)/maduraite_fe/handoff/manifest.txt
+	$(MAKE) --no-print-directory spares
 	$(PYTHON_EXE) scripts/integration_tables.py \
 	  --top-netlist $(BUILD_DIR)/maduraite_fe/handoff/maduraite_fe.v --slice-netlist $(BUILD_DIR)/fe_slice/handoff/fe_slice.v \
 	  --top-def $(BUILD_DIR)/maduraite_fe/final.def --timing $(HANDOFF_CHECKS_OUT)/timing \
 	  --lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-	  --document doc/integration.rst
+	  --spares $(foreach level,$(HANDOFF_LEVELS),$(CHECKS_OUT)/spares/$(level)_groups.csv) --document doc/integration.rst
 
 # power of each level at slow and typical, from the activity of the workload run that sign-off's power check
 # records on the final netlist
