@@ -229,3 +229,5 @@ FORCE:
 EQUIVALENCE_NETLIST ?= $(OUT)/final.v
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call equivalence,$(LEVEL),$(EQUIVALENCE_NETLIST))
+
+include eco/eco.mk
