@@ -106,7 +106,8 @@ Bits     Field        Value
 63:60    dest_map     egress ports, 0 when dropped
 59:56    untag_map    untag map of the VLAN
 55       flood        DA group address, DA miss, or DA hit on a blocked port
-54       drop         see the forwarding decision
+54       drop         dropped by rule 1 or filtered by rule 3 of the forwarding
+                      decision
 53       da_hit       DA found and its port not blocked
 52       sa_hit       SA entry found, on any port
 51:50    src_port     the slice's port number
@@ -131,18 +132,23 @@ the ring instance and the learn enable. The blocked map is that of the instance
 when the VLAN record was read, and s is the source port.
 
 1. The descriptor is dropped when ``r.member[s]`` is 0 or ``blocked[s]`` is 1. A
-   dropped result has dest_map 0, flood 0 and learn 0.
+   result dropped by this rule has dest_map 0, flood 0 and learn 0.
 2. Otherwise, when the DA group bit is set, the result floods with
    dest_map = member & ~blocked & ~(1 << s).
 3. Otherwise, when the DA hits an entry whose port p is not blocked, da_hit is set
-   and dest_map = (1 << p) & member & ~(1 << s). An entry on the source port
-   gives dest_map 0 without drop.
+   and da_port is p. When p is s, the frame is filtered, and the result has drop
+   1, dest_map 0 and flood 0, with da_hit 1 and da_port s. Otherwise
+   dest_map = (1 << p) & member.
 4. Otherwise the result floods with dest_map = member & ~blocked & ~(1 << s).
 
-A learn write is issued when the descriptor is not dropped, ``r.learn_en`` is 1,
-the SA is unicast, the SA entry is not static, and the SA missed, was found on
-another port, or was found with age 0. The write records port s with age 1 at the
-bank that owns the SA bucket.
+A learn write is issued when the descriptor is not dropped by rule 1,
+``r.learn_en`` is 1, the SA is unicast, the SA entry is not static, and the SA
+missed, was found on another port, or was found with age 0. The write records
+port s with age 1 at the bank that owns the SA bucket. A frame filtered by rule 3
+is learned like any other.
+
+Up to release 1.3, a DA hit on the source port gave dest_map 0 without drop, and
+release 1.3.1 added the filter of rule 3.
 
 FDB entry
 ~~~~~~~~~
@@ -215,7 +221,7 @@ ends with PSLVERR. All registers reset to 0 unless noted.
 ======== ============== ====== ====== ================================================
 Address  Name           Access Domain Fields
 ======== ============== ====== ====== ================================================
-0x000    ID             RO     pclk   0x4D46_0130, fields below
+0x000    ID             RO     pclk   0x4D46_0131, fields below
 0x004    CTRL           RW     clk    [0] fwd_enable, [1] age_enable
 0x008    STATUS         RO     both   [0] core_in_reset (pclk view), [1] clear_busy,
                                       [2] flush_busy (any bank or pending),
@@ -252,26 +258,31 @@ Address  Name           Access Domain Fields
 0x100    CNT            RO     clk    counter k of port p at 0x100 + 0x20p + 4k
 ======== ============== ====== ====== ================================================
 
-ID identifies the product and the release, and reads 0x4D46_0130 in release 1.3.
+ID identifies the product and the release, and reads 0x4D46_0131 in release
+1.3.1, the first metal revision of release 1.3.
 
-====== ============== ===========
-Bits   Field          Release 1.3
-====== ============== ===========
-31:16  product code   0x4D46
-15:8   major release  0x01
-7:4    minor release  3
-3:0    metal revision 0
-====== ============== ===========
+====== ============== ============= ===========
+Bits   Field          Release 1.3.1 Release 1.3
+====== ============== ============= ===========
+31:16  product code   0x4D46        0x4D46
+15:8   major release  0x01          0x01
+7:4    minor release  3             3
+3:0    metal revision 1             0
+====== ============== ============= ===========
 
 ID[7:0] is set in metal, each bit by a strap to a tie-high or a tie-low cell of
 its own, so a release that changes only metal masks raises ID[3:0] and keeps the
-other fields. Releases 1.0 to 1.2 read 0x4D46_0001, before the fields were
+other fields. Release 1.3.1 moved the strap of ID[0] from its tie-low to its
+tie-high cell. Releases 1.0 to 1.2 read 0x4D46_0001, before the fields were
 defined.
 
 ``apb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bitwise. The counters of a port
 are: 0 descriptors accepted, 1 results sent, 2 floods, 3 drops, 4 learn writes
 issued, 5 learn writes discarded at bank p (stale epoch, static entry or full
-bucket). They count modulo 2^32.
+bucket). They count modulo 2^32. Counters 2 and 3 count the results sent with
+flood or drop set, so a result filtered under rule 3 of the forwarding decision
+counts as a drop and not as a flood, and its learn write, if any, counts as
+issued.
 
 An access to a ``clk`` register crosses by a four-phase request and acknowledge
 handshake, so it takes several ``pclk`` cycles with PREADY low. A command (FDB,
