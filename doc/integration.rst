@@ -251,6 +251,18 @@ integration takes their GDS, netlists, SPEF and timing models again. The pins
 and the abstracts are unchanged, and the pin table below is written again from
 the layouts of release 1.3 to show it.
 
+Release 1.3.1 is a metal-only change of release 1.3 at both levels (see
+Metal-only changes). In the slice, a DA that hits an entry on its own source port
+now gives a filtered result (rule 3 of the forwarding decision in the interface
+description), and at the top ID reads 0x4D46_0131. Chip integration takes again
+only the masks listed in record r33:
+
+TBD-r33
+
+Every other mask, the pins and the abstracts are those of release 1.3. The
+hand-off views of both levels are written again from the patched databases, so
+that chip timing and LVS use those of release 1.3.1.
+
 Metal-only changes
 ------------------
 
