@@ -555,3 +555,157 @@ the testbench.
        core reset.
      - ``make bench-four-state`` (four-state start, where the case does not
        arise)
+
+Hairpin filter and metal revision of release 1.3.1
+--------------------------------------------------
+
+Release 1.3.1 was reviewed as a metal-only change of release 1.3, against the
+interface description of 1.3.1. Each case was traced through the cone of the
+slice's drop register (``u_result.res_data[54]``) in the patched final netlist.
+Its 563 inputs were set for the case, and its gates were evaluated from the cell
+functions of the Liberty. The top's ID read was traced the same way through the
+cone of ``apb_prdata``. The testbench of 1.3.1 was then run in the simulator with
+the final slice netlist in all four slices and the top's RTL, with the final top
+netlist and the slices' RTL, and with both final netlists. The shift through every
+chain was simulated on the final netlists. The first slice patch had a serious
+fault. The slice's spare list was changed during the review, and the rebuilt
+layout was worked through the same cases, which all hold on it. Its equivalence
+with the changed RTL passes. Sign-off of release 1.3.1 had not been run then;
+record r33 gives it. The memory test on both changed netlists had no target then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A hairpin on each port, with the first slice patch. Slice s has a DA hit
+       on port s, member map 1111 and nothing blocked, and the result is loaded,
+       so ``_12415_`` (drop) is 0 and ``net9793`` is 1. ``net8189`` and
+       ``net8161`` carry port s and ``_03202_`` is the inverse of slice_id[1],
+       as the patch expects, but ``_03200_`` carries slice_id[0] itself. On
+       slice 0 the nets are ``net8189`` 0, ``_03200_`` 0, ``net8161`` 0 and
+       ``_03202_`` 1, which give ``eco_da_port0_equal`` 0,
+       ``eco_da_port0_differs`` 1, ``eco_da_port1_differs`` 0,
+       ``eco_da_port_source`` 0, ``eco_drop_next_n`` 1 and D 0, where the
+       interface gives drop 1. Slices 1 to 3 also give D 0, so no hairpin is
+       filtered. The patch matched p[0] != s[0] and p[1] == s[1] instead, so a
+       DA on port s XOR 1 was dropped with its dest_map kept. Slice 0 with a DA
+       on port 1 gives ``eco_da_port_source`` 1 and D 1, a result with drop 1
+       and dest_map 0010. ``_03200_`` is the inverse of slice_id[0] in the
+       synthesized netlist, but placement's repair put the inverter
+       ``rebuffer8750`` in front of its driver ``_19098_`` and moved the
+       inverted loads to ``net8750``. With that netlist the hairpin run gives 43
+       errors (a hairpin on port 0 with drop 0, a frame from port 1 to port 0
+       with drop 1, drop counters rising by 1 to 3 where 5 and 6 are expected),
+       and 11 of the 12 runs of the bench list fail. All of them pass on the RTL.
+     - serious
+     - Fixed. In the slice's spare list ``spare_14_xor2_1_7`` now drives
+       ``eco_da_port0_differs`` directly, ``spare_14_inv_1_2`` stays on its tie,
+       and the comment gives ``_03200_`` as slice_id[0]. On the rebuilt layout a
+       hairpin gives ``eco_da_port_source`` 1, ``eco_drop_next_n`` 0 and D 1 on
+       every slice, and a DA on port s XOR 1 gives D 0. The hairpin run and the
+       12 runs of the bench list pass with the final netlist in all four slices,
+       and the equivalence with the changed RTL passes.
+     - latency (its hairpin checks) and every run with random traffic, but on
+       the final netlist only, in gatesim, equiv and rtl of the slice's 1.3.1
+       configuration and in the equivalence step of ``ci-eco-fe_slice``. The
+       RTL runs of CI pass with either patch. The hairpin run is not in the
+       bench list.
+   * - A hairpin with rule 1, from a source port blocked in the VLAN's instance
+       and from a port outside the VLAN. Drop is 1, so ``_12415_`` is 1 and the
+       a21oi gives D 1 whatever the comparison holds. On slice 0 with port 0
+       blocked the nets are ``net9793`` 0, ``_12415_`` 1, ``eco_drop_next_n`` 0
+       and D 1, and without membership ``net9793`` is 1 and D is 1. The learn
+       register's cone is untouched, so learn stays 0. For a hairpin the DA port
+       is the source port, so a blocked DA port is this case. A blocked DA port
+       other than s is the case of the fourth row.
+     - none
+     - None. Rule 1 wins on every slice, with either patch.
+     - latency (a hairpin from a blocked port on each port, and from a port
+       outside the VLAN on port 3), in gatesim, and equiv
+   * - A group DA whose head entry still holds the answer of the tag's earlier
+       use, with a hit on the source port, since a group DA sets its DA answer
+       done without a lookup. ``net9793`` is load and da_hit, with da_hit gated
+       by the group bit and by the blocked map. Slice 0 with a stale hit on port
+       0 gives ``eco_da_port_source`` 1 but ``net9793`` 0, so
+       ``eco_drop_next_n`` is 1, D is the drop of rule 1 (0) and the result
+       floods.
+     - none
+     - None. No group DA is filtered on any slice.
+     - No directed check. The reference model checks the case in the random
+       runs, which meet it often (at the result stage of the RTL runs, 173 times
+       in latency, 194 in core_reset and 166 in protection), and gatesim runs
+       them on the final netlist. Otherwise equivalence.
+   * - A DA hit on a blocked port. Slice s has a DA hit on port p, p not s, with
+       blocked[p] 1. da_hit is 0, so ``net9793`` is 0, D is the drop of rule 1
+       (0) and the result floods. Slice 0 with port 1 blocked gives
+       ``eco_da_port_source`` 0 and D 0. The first patch gave
+       ``eco_da_port_source`` 1 there, and ``net9793`` 0 kept D at 0 as well.
+     - none
+     - None. The case holds on every slice and pair of ports.
+     - No directed check. The model checks the 20 such results of the
+       protection run, in gatesim. Otherwise equivalence.
+   * - A hairpin whose SA entry was found on another port, with the SA answer
+       taken by the head bypass. The drop register's cone reads the SA answer
+       only for completion, and the change moves no pin but the D of the drop
+       register, so learn and sa_moved are decided as in release 1.3. With the
+       first patch the drop bit had the fault of the first row, D 0 on every
+       slice where the interface gives 1. On the rebuilt layout slice 0 gives
+       ``net9793`` 1, ``eco_da_port_source`` 1, ``_12415_`` 0 and D 1.
+     - serious
+     - Fixed with the first row.
+     - No directed check, since the hairpin run has no moved SA. The model checks
+       such results in the random runs (4 in latency, 50 in mbist, 294 in
+       protection), in gatesim.
+   * - Scan shift, capture and the memory test. The drop register keeps its SCD
+       and its SCE (``scan_en``), the cells taken are gates that no chain holds,
+       and the cones of the tapped nets reach no test input. In shift the
+       register loads SCD, and in capture and MBIST it loads the new D, which
+       only the result path reads. The shift through the 8 chains of the final
+       slice netlist passes (844 and 845 flops, 6,758 in all, without the 48
+       spare flops), and so does the shift through the 44 chains of both final
+       netlists. The mbist run takes 5,127 cycles with both final netlists, and
+       mbist_fault finds its planted stuck and bridged cells.
+     - none
+     - None. The patch changes no chain, no shift path and no path of the
+       memory test.
+     - scan-sim in the 1.3.1 part of ``make signoff``, and the mbist and
+       mbist_fault runs in gatesim
+   * - ``make mbist-sim`` does not run on the netlists of 1.3.1. It reads the
+       hand-off netlists in build/LEVEL/handoff, which the metal-only change does
+       not write, with the testbench, model and plusargs of release 1.3. That
+       model has no hairpin filter, so the 67 hairpins of the mbist run's traffic
+       would fail on a correct 1.3.1 slice.
+     - minor (test)
+     - Fixed. mbist-sim takes its bench files and design file from variables,
+       as bench-four-state does, and ``make eco-mbist-sim`` runs it on the
+       hand-off netlists of both changed levels with the bench of 1.3.1.
+     - ``make eco-mbist-sim`` (record r33). Each level's own netlist is also
+       covered by the mbist and mbist_fault runs of its gatesim.
+   * - The spare flip-flops left idle. Each of the 48 spare flops of the slice
+       and the 76 of the top has CLK, D, SCD and SCE on a tie-low cell and
+       RESET_B on a tie-high cell of its own group, and Q without a load, in the
+       netlists of 1.3 and 1.3.1. The patch moved no flop pin, and the tie cells
+       of groups 14 and 23 still drive their flops. No clock, reset, scan or test
+       input reaches them, so they never change state in any mode.
+     - none
+     - None.
+     - Structure only, by check-floorplan (spare flops off the chains), the
+       chain lengths of scan-sim, the spares report and the frozen check. No
+       test observes them.
+   * - The ID read of release 1.3.1. The read multiplexer's gate ``_22213_``, an
+       AND of the ID address decode and ID[0], takes ``_15032_`` from
+       ``u_revision.g_bit[0].u_high`` in place of ``_08471_`` from
+       ``g_bit[0].u_low``, and the other seven straps are unchanged (bits 4 and
+       5 high). The cone of ``apb_prdata`` for a read of address 0x000 gives
+       0x4D46_0131, against 0x4D46_0130 on the 1.3 netlist. The slices'
+       ``slice_id`` ties are 0 to 3 as before.
+     - none
+     - None.
+     - The ID reads of the bench's runs, in gatesim of the top's 1.3.1
+       configuration, and equiv. The hairpin, apb_reset and latency runs pass on
+       the final top netlist, and the hairpin run fails on the 1.3 netlist with
+       the metal revision named as the wrong field.
