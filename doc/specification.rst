@@ -839,11 +839,12 @@ The groups stand at the points of a rectangular lattice laid over each free
 region of the core. The free regions are the core less the macros and their
 halos, and at the top also less the slices. The pitch is chosen for each region
 so that no point of the region is more than 145 um from a lattice point, and a
-lattice point with no logic cell within 150 um gets no group. A logic cell is
-therefore within 145 um of a lattice point that keeps its group, since the cell
-itself lies within 150 um of that point, and legalization moves the group's cells
-only a few microns from it. No logic cell is thus more than about 150 um from a
-group, which bounds the wire that a spare adds to the logic it joins.
+lattice point with no logic cell within 150 um gets no group. Of the two ways of
+cutting the free area into rectangles, along x or along y, the one that needs
+fewer groups is taken. Legalization moves a group's cells a few microns from its
+point, so the spare report measures the distance from every logic cell to the
+nearest group's centre on the final layout and fails past 150 um. The bound
+limits the wire that a spare adds to the logic it joins.
 
 Spares are inserted on the global placement, after the placement's repair and
 after the scan chains are stitched, and before legalization. Inserted after the
@@ -864,14 +865,17 @@ and 62 % (top) with the spares counted. A slice of release 1.2 has about 22,800
 cells and starts at 62.6 %, so 2 % of its cells is about 27 groups, 7,500 um2, or
 0.6 points of its 1.35 mm2. The top has about 21,700 cells and starts at 61.2 %,
 and 2 % is about 26 groups, 7,300 um2, or 0.7 points of its 1.04 mm2 of free
-rows. Both levels therefore stay within one point of their targets even at the
-upper end of the plan.
+rows. The top's long, narrow regions (the port column, the strip and the spine)
+need more groups than their cell count asks for, 38 in all, which is 2.9 % of its
+synthesized cells and 1.8 % of its placed ones, and 1.0 point of its free rows.
+Both levels stay within one point of their targets.
 
 The groups of release 1.3 are counted on its final layouts in record r32. A group
 counts in the floorplan region where it stands, and the farthest logic cell of a
 region is measured from each of its logic cells to the centre of the nearest
 group. At the top the band is counted without the strip between the VLAN rows.
-Share and utilization are those of the whole level.
+Share is that of the level's placed cells, repair buffers included, and
+utilization is the floorplan's, with the spares' area added.
 
 ================ ======================== ======= ======= ========= ========== ======= ===========
 Level            Region                   Groups  Spare   Cell area Farthest   Share   Utilization
@@ -879,14 +883,14 @@ Level            Region                   Groups  Spare   Cell area Farthest   S
                                                                     (um)       level's
                                                                                cells
 ================ ======================== ======= ======= ========= ========== ======= ===========
-``fe_slice``     bank band                TBD-r32 TBD-r32 TBD-r32   TBD-r32
-``fe_slice``     east region              TBD-r32 TBD-r32 TBD-r32   TBD-r32
-``fe_slice``     whole level              TBD-r32 TBD-r32 TBD-r32   TBD-r32    TBD-r32 TBD-r32
-``maduraite_fe`` port column              TBD-r32 TBD-r32 TBD-r32   TBD-r32
-``maduraite_fe`` spine                    TBD-r32 TBD-r32 TBD-r32   TBD-r32
-``maduraite_fe`` strip                    TBD-r32 TBD-r32 TBD-r32   TBD-r32
-``maduraite_fe`` band                     TBD-r32 TBD-r32 TBD-r32   TBD-r32
-``maduraite_fe`` whole level              TBD-r32 TBD-r32 TBD-r32   TBD-r32    TBD-r32 TBD-r32
+``fe_slice``     bank band                8       136     2,235     143.5
+``fe_slice``     east region              16      272     4,471     144.2
+``fe_slice``     whole level              24      408     6,706     144.2      1.19 %  63.29 %
+``maduraite_fe`` port column              8       136     2,235     126.5
+``maduraite_fe`` spine                    12      204     3,353     148.2
+``maduraite_fe`` strip                    12      204     3,353     136.9
+``maduraite_fe`` band                     6       102     1,677     142.0
+``maduraite_fe`` whole level              38      646     10,618    148.2      1.82 %  62.36 %
 ================ ======================== ======= ======= ========= ========== ======= ===========
 
 Revision field
