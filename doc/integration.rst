@@ -257,7 +257,17 @@ now gives a filtered result (rule 3 of the forwarding decision in the interface
 description), and at the top ID reads 0x4D46_0131. Chip integration takes again
 only the masks listed in record r33:
 
-TBD-r33
+========== ========================================= ===============================
+Level      Masks that change                          Masks held by the frozen check
+========== ========================================= ===============================
+fe_slice   Metal1 to Metal5, Via1 to Via4             TopVia1, TopMetal1, TopVia2,
+                                                      TopMetal2
+top        Metal1 to Metal3, Via1 and Via2            Via3 and every layer above it
+die        Metal1 to Metal5, Via1 to Via4 (nine)      TopVia1 and every layer above it
+========== ========================================= ===============================
+
+The slice's change reaches Metal4 and Metal5 because the nets that it taps
+already run there and are routed again whole.
 
 Every other mask, the pins and the abstracts are those of release 1.3. The
 hand-off views of both levels are written again from the patched databases, so

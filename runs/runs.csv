@@ -79,3 +79,8 @@ r31,maduraite_fe,a452321,drc check alone with the kit's extra rules on (scratch 
 r31,both,a452321,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 24.2 min with an empty home folder; final DEF of both levels byte for byte those of the make signoff run
 r31,both,a452321,hand-off and its checks on the same build,,,,,,,handoff handoff-check (models within 0.004 and 0.009 ns) mbist-sim (5127 cycles) power-corners (die 130.8 mW slow 158.3 mW typ) integration-tables all passed in 678 s
 r31,both,44a1d09,clean clone (CI),,,,,0,,make ci 10 passed 0 failed in 24.1 min with an empty home folder after the top's extra DRC rules were turned on; final DEF of both levels byte for byte those of the release run
+r32,fe_slice,4dcfc93,make signoff from a clean clone,0.197,0.000,0.040,,0,740482,SIGNOFF PASS 28 checks with spares (24 groups 408 cells) and the kit's extra DRC rules (2051 s); the slice layout of release 1.3
+r32,maduraite_fe,4dcfc93,make signoff from a clean clone,0.049,0.000,0.061,,0,857905,SIGNOFF FAIL on antenna: net706 on Metal3 at u_slice3/res_ready ratio 290 against 200; the layout tool's check found none; 30 other checks pass
+r32,maduraite_fe,19abb16,whole sign-off after the block-pin antenna step,0.049,0.000,0.061,,0,857914,SIGNOFF PASS 31 checks; one buffer at u_slice3/res_ready; drc with extra rules 1782 s; 38 spare groups 646 cells
+r32,both,19abb16,signoff --release on the same build,0.049,0.000,0.040,,0,,SIGNOFF PASS with the release bars: slice 29 checks (868 s) and top 32 (1631 s)
+r32,both,19abb16,project checks and hand-off on the same build,0.109,0.000,0.061,,0,,every project check passes (flat timing +0.109/+0.061 ns; clock slew 0.211 ns; spares within 148.2 um); handoff handoff-check mbist-sim (5127 cycles) power-corners pass; the top's 410 placer-set pins moved from release 1.2
