@@ -291,7 +291,8 @@ ci-signoff-%:
 
 # the rebuilt base against release 1.3, then the change on each level: its frozen check and its equivalence
 # with the changed RTL
-ci-eco-base: eco-base-check
+ci-eco-base:
+	$(MAKE) eco-base-check
 
 ci-eco-%:
 	$(MAKE) $(ECO_BUILD)/$*/final.def $(ECO_BUILD)/$*/synth.v
