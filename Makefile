@@ -106,6 +106,10 @@ $(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 	grep -q 'max_capacitance : 0.064' $@
 
+# The flow's stage rules are left out where a build's layouts come from elsewhere, as the hand-off of a
+# metal-only change reads its patched layouts (FLOW_FROZEN=1); make then takes them as they are.
+ifndef FLOW_FROZEN
+
 # synthesis
 $(BUILD_DIR)/%/synth.stamp: $$(RTL_$$*) $(SRAM_LIBS) constraints/$$*_func.sdc constraints/$$*.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -166,6 +170,8 @@ $(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/final.stamp
 
 $(BUILD_DIR)/%/7_eco.odb: $(BUILD_DIR)/%/eco.stamp
 	$(call layout,eco)
+
+endif
 
 # abstract and timing views, one corner a session
 $(BUILD_DIR)/%/views.done: $(BUILD_DIR)/%/final.def flow/views.tcl $(TYPICAL_SRAM_LIBS)

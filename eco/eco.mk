@@ -85,12 +85,13 @@ eco-masks: $(call eco_each,final.def)
 	  $(PYTHON_EXE) scripts/mask_diff.py $(BUILD_DIR)/$$level/final.def $(ECO_BUILD)/$$level/final.def $(KIT_LEFS) || exit 1; \
 	done
 
-# hand-off of the changed layouts, with the changed bench, as release 1.3's are made
+# hand-off of the changed layouts, with the changed bench, as release 1.3's are made; the flow's stage rules
+# are left out there, or a nested make would build release 1.3 again over the changed layouts
 ECO_HANDOFF_TARGETS := handoff handoff-check mbist-sim power-corners integration-tables
 ECO_HANDOFF_VARS = BUILD_DIR=$(ECO_BUILD) BENCH_DESIGN=designs/maduraite_fe_eco.json \
   MBIST_BENCH='$(ECO_SOURCE)/tb/fe_ref_model.sv $(ECO_SOURCE)/tb/fe_tb.sv' \
   SIGNOFF_OUT_fe_slice=build/signoff/fe_slice_eco SIGNOFF_OUT_maduraite_fe=build/signoff/maduraite_fe_eco \
-  $(foreach level,$(ECO_LEVELS),SPARE_IN_USE_$(level)='--in-use eco/$(level).tcl' -o $(ECO_BUILD)/$(level)/final.def)
+  FLOW_FROZEN=1 $(foreach level,$(ECO_LEVELS),SPARE_IN_USE_$(level)='--in-use eco/$(level).tcl')
 
 .PHONY: $(addprefix eco-,$(ECO_HANDOFF_TARGETS))
 $(addprefix eco-,$(ECO_HANDOFF_TARGETS)): eco-%: eco-layout eco-source
