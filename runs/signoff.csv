@@ -42,3 +42,46 @@ maduraite_fe,setup_slack_ns,0.049296
 maduraite_fe,synth_cells,21974
 maduraite_fe,timed_endpoints,82132
 maduraite_fe,wire_length_um,3.95118e+06
+fe_slice_eco,bench_absorbed_stall_cycles,341
+fe_slice_eco,bench_flush_cycles,945
+fe_slice_eco,bench_flush_stalls,0
+fe_slice_eco,bench_hot_flush_cycles,1180
+fe_slice_eco,bench_hot_flush_stalls,0
+fe_slice_eco,bench_latency_cycles,12
+fe_slice_eco,bench_latency_far_cycles,12
+fe_slice_eco,bench_latency_near_cycles,11
+fe_slice_eco,bench_mbist_cycles,5127
+fe_slice_eco,cell_area_um2,740482
+fe_slice_eco,core_area_um2,1.32249e+06
+fe_slice_eco,die_area_um2,1.34578e+06
+fe_slice_eco,excepted_endpoints,0
+fe_slice_eco,exceptions,4
+fe_slice_eco,hold_slack_ns,0.041983
+fe_slice_eco,period_ns,6.4
+fe_slice_eco,power_mw,28.4647
+fe_slice_eco,setup_slack_ns,0.196382
+fe_slice_eco,synth_cells,22542
+fe_slice_eco,timed_endpoints,63941
+fe_slice_eco,wire_length_um,2.66704e+06
+maduraite_fe_eco,bench_absorbed_stall_cycles,341
+maduraite_fe_eco,bench_flush_cycles,945
+maduraite_fe_eco,bench_flush_stalls,0
+maduraite_fe_eco,bench_hot_flush_cycles,1180
+maduraite_fe_eco,bench_hot_flush_stalls,0
+maduraite_fe_eco,bench_latency_cycles,12
+maduraite_fe_eco,bench_latency_far_cycles,12
+maduraite_fe_eco,bench_latency_near_cycles,11
+maduraite_fe_eco,bench_mbist_cycles,5127
+maduraite_fe_eco,cell_area_um2,857914
+maduraite_fe_eco,core_area_um2,6.92343e+06
+maduraite_fe_eco,die_area_um2,6.95195e+06
+maduraite_fe_eco,excepted_endpoints,16672
+maduraite_fe_eco,exceptions,13
+maduraite_fe_eco,hold_slack_ns,0.06076
+maduraite_fe_eco,max_delays_ns,46.4
+maduraite_fe_eco,period_ns,6.4
+maduraite_fe_eco,power_mw,162.682
+maduraite_fe_eco,setup_slack_ns,0.049316
+maduraite_fe_eco,synth_cells,21694
+maduraite_fe_eco,timed_endpoints,82132
+maduraite_fe_eco,wire_length_um,3.95118e+06

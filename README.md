@@ -10,57 +10,60 @@ with 21 SRAMs in all, a March C- controller in every slice and at the top, and f
 
 ![Layout of maduraite_fe](doc/layout.png)
 
-Release 1.2 has the planned reorder window of 32 entries. Its crossbar is built in two halves, one
-for the slices and banks 0 and 1 and one for 2 and 3, joined by one link each way across the band, so
-that a single request bus crosses each edge of the band (record r29). A request between the halves
-takes one cycle more, and the uncontended latency is 12 cycles across a link and 11 within a half.
+Release 1.3.1 is current. It filters hairpin results: a descriptor whose DA hits an entry on its own
+source port now gives a dropped result, and still teaches its SA. It was made as a metal-only change of
+release 1.3, whose base layers carry spare cell groups at both levels and a metal revision field in
+the ID register (ID reads 0x4D46_0131). The change uses five spare gates in each slice and one
+restrapped tie at the top, and keeps every cell, the pins, the outline and every layer from TopVia1 up
+(record r33).
 
-One `make signoff` from a clean checkout of commit a452321 (record r31) gives SIGNOFF PASS at both
-levels, the partition `fe_slice` with 28 checks and the top `maduraite_fe` with 31, among them DRC,
-LVS, antennas, timing in every mode and corner, gate simulation, equivalence, crossings, IR, coverage
-and mutants, and every one of the project's own checks passes: flat timing across both levels in every
-mode at slow and fast, scan shift through every chain, the four-state reset runs and the four-state
-bench, the SRAM path margin, clock slew, TopMetal2 spacing, IR share and the floorplan and scan check.
-Both levels pass `signoff run --release`. The die is 6.95 mm2, inside the specification's 7 mm2, and
-the top starts at 61.2 % utilization. `signoff/pending` is empty. The design is signed off; the top's
-worst setup path at sign-off keeps +0.017 ns. Open: the limits listed below.
+One `make signoff` from a clean checkout of commit f837ada rebuilds release 1.3 from the design's own
+RTL and scripts, checks that its final layouts are byte for byte those of release 1.3, makes the metal
+change, and gives SIGNOFF PASS at both levels with the change's own sign-off configurations (`fe_slice_eco` with
+29 checks, `maduraite_fe_eco` with 32), among them the frozen check against
+release 1.3, equivalence and rtl against the changed RTL, DRC, LVS, antennas, timing in every mode and
+corner, gate simulation, coverage and mutants. Every project check passes on the changed layouts, and the mask report finds the change in metal and via layers alone; the run took 101 minutes on eight threads. The release bars are in record r33. `signoff/pending` lists one
+open item, the top's pins, which moved from release 1.2's places in release 1.3 (record r32).
+
+Release 1.3.1 is built from commit f837ada. The later commits give CI's base step a recipe of its own
+and keep the flow's stage rules out of the `eco-` hand-off targets; they change no layout, and `make ci`
+at 13d298e rebuilt the base and changed DEFs of both levels byte for byte. Release 1.3 (commit 19abb16,
+branch release-1.3) is signed off at both levels, also with the release bars (record r32). Release 1.2 is built from a452321, 1.1 from ec89c5d and 1.0 from 8483384.
 
 ## Targets and measured figures
 
-Figures come from the `make signoff` run of record r31 at commit a452321 and from `make mbist-sim` and
-`make power-corners` on its layouts, unless a row says otherwise.
+Figures come from the `make signoff` run of release 1.3.1 (record r33, commit f837ada) and from the
+`eco-` hand-off targets on its layouts, unless a row names record r32 (release 1.3, the base).
 
 | Target (specification) | Measured | Status | Run |
 |---|---|---|---|
-| core clock 156.25 MHz at slow, setup slack, slice | +0.188 ns (func, mbist) | met | r31 |
-| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.017 ns, a crossbar answer into slice 3 | met, thin margin | r31 |
-| the top's flow against sign-off, its 20 worst sign-off setup paths | the routed stage reads them 0.080 ns worse to 0.001 ns better, 11 within 0.03 ns | open: 9 paths differ by more than 0.03 ns | r30 |
-| flat timing across both levels, extracted | setup +0.097 ns and hold +0.070 ns at worst, in func, shift and mbist at slow and fast | met | r31 |
-| hold at slow and fast, slice / top | +0.031 ns / +0.070 ns | met | r31 |
-| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r31 |
-| clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.218 ns at slow, 0.155 ns at fast (inside slice 0) | met | r31 |
-| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r31 |
-| latency within 13 cycles | 12 cycles across the link, 11 within a half | met | r31 bench |
-| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls, equal in both simulators | met | r31 bench, r27 |
-| reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; a stall of `resN_ready` of 341 cycles is absorbed at the rated load, and one of 342 holds a descriptor for a cycle | met | r31 bench |
-| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both final netlists together (`make mbist-sim`); the planted stuck and bridged cells are found | met | r31 |
-| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast; 0.587 ns at worst (read data into slice 1's capture register) | met | r31 |
-| scan chains at most 1,000 flops | 8 chains a slice of at most 845 flops, 12 of the top's own of at most 729; shift passes through every chain | met | r31 |
-| static IR drop 1.5 % a level | 0.079 % (slice), 0.134 % (top) | met | r31 |
-| outline within 7 mm2, 3:2 | 3,226.56 x 2,154.60 um, 6.95 mm2 | met | r31 |
-| starting utilization 63 % slice, 62 % top, within one point | 62.6 % slice, 61.2 % top | met | r31 |
-| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r31 |
-| DRC, LVS and antennas, both levels | clean; the kit's extra DRC rules run on the slice at sign-off and on the top in a run of the drc check alone; density not checked | met | r31 |
-| about 126,000 cells | 112,954 at sign-off (22,813 a slice, 21,702 top) | below the estimate | r31 |
-| coverage 90 %, mutants | slice 100 % lines and branches, mutants 96.7 % and 100 %; top 99.6 % and 99.5 %, mutants 93.3 % and 95 % | met | r31 |
-| power on the sustained workload (bench run workload) | 28.2 mW a slice, 160.1 mW for the top with its slices by their views (sign-off, typical); die 130.8 mW at slow and 158.3 mW at typical, an estimate | reported | r31 |
-
-The RTL was frozen at commit d97afcf and changed since, with records r05, r15, r20, r22 and r29 as the
-reason: the reorder window went from 32 to 16 entries, then to 20 and back to 32, the bank queues from
-4 to 2 entries a source, the crossbar registers every request before it arbitrates it, and it is now
-built in two halves joined by a link, for the outline; and the VLAN table's four records are
-interleaved bit by bit in each word, for the top's utilization. Each change was reviewed, and the
-findings are in doc/design_review.rst.
+| core clock 156.25 MHz at slow, setup slack, slice | +0.196 ns (func, mbist) | met | r33 |
+| core clock 156.25 MHz at slow, setup slack, top (slices by their timing views) | +0.049 ns, a crossbar answer into slice 3 | met | r33 |
+| the top's flow against sign-off, its 20 worst sign-off setup paths | the routed stage read them 0.080 ns worse to 0.001 ns better at release 1.2, 11 within 0.03 ns | open: 9 paths differed by more than 0.03 ns | r30 |
+| flat timing across both levels, extracted | setup +0.109 ns and hold +0.061 ns at worst, in func, shift and mbist at slow and fast | met | r33 |
+| hold at slow and fast, slice / top | +0.042 ns / +0.061 ns | met | r33 |
+| uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r33 |
+| clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.211 ns at slow, 0.136 ns at fast | met | r33 |
+| port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r33 |
+| latency within 13 cycles | 12 cycles across the link, 11 within a half | met | r33 bench |
+| flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r33 bench |
+| reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; a stall of `resN_ready` of 341 cycles is absorbed at the rated load | met | r33 bench |
+| hairpin filter (forwarding decision, rule 3) | on each port, with learning on and off, from a blocked port and a port outside the VLAN, with the drop and flood counters, in the latency run; proved by equivalence on the changed netlist | met | r33 |
+| ID 0x4D46_0131, ID[7:0] set in metal | read by the bench on RTL and on the final netlist; the revision ties stand within 4.8 um of their read gate | met | r33, r32 |
+| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and on both changed netlists together (`make eco-mbist-sim`); the planted stuck and bridged cells are found | met | r33 |
+| every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast; 0.613 ns at worst (read data into the VLAN stage's capture register) | met | r33 |
+| scan chains at most 1,000 flops | 8 chains a slice of at most 845 flops, 12 of the top's own of at most 729; shift passes through every chain; the 48 spare flops of a slice and 76 of the top are on none | met | r33 |
+| spare cells, about 1 to 2 % of the cells, every logic cell within about 150 um of a group | slice 24 groups, 408 cells (1.8 % of its 22,813 synthesized cells), 144.2 um at most; top 38 groups, 646 cells (2.9 % of 21,974), 148.2 um at most | met at the slice; the top above 2 % | r32 |
+| metal-only change: base layers, pins, outline and TopVia1 up held | frozen check passes at both levels, no cell added, removed, resized or moved, 17 and 7 nets routed again | met | r33 |
+| static IR drop 1.5 % a level | 0.079 % (slice), 0.125 % (top) | met | r33 |
+| outline within 7 mm2, 3:2 | 3,226.56 x 2,154.60 um, 6.95 mm2, as release 1.2 | met | r33 |
+| pins of release 1.2 kept | slice: the same; top: 410 of 987 pins moved along their edges | open | r32 |
+| starting utilization 63 % slice, 62 % top, within one point, spares counted | 63.29 % slice, 62.36 % top (62.57 % and 61.36 % before the spares) | met | r32 |
+| layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r33 |
+| DRC, LVS and antennas, both levels | clean, with the kit's extra DRC rules in both whole runs; density not checked | met | r33 |
+| about 126,000 cells | 113,226 at sign-off of the base (22,813 a slice, 21,974 top), and 2,278 spare cells | below the estimate | r32 |
+| coverage 90 %, mutants | slice 100 % lines and branches, mutants 96.7 % and 100 %; top 99.6 % and 99.5 %, mutants 93.3 % and 95 % | met | r33 |
+| power on the sustained workload (bench run workload) | 28.5 mW a slice, 162.7 mW for the top with its slices by their views (sign-off, typical); die 132.7 mW at slow and 160.9 mW at typical, an estimate | reported | r33 |
 
 ## Building and testing
 
@@ -68,14 +71,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the
-flow at full size through detailed routing at each level with a check of the routed layout, the
-early sign-off checks of each placed layout, the equivalence of the last netlist with the RTL, the
-floorplan and scan check, and `make check-cases`, which shows every project check failing on its bad
-case. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at
-each level and then the project's own checks (scan shift through every chain, four-state outputs
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels on the
+changed design of release 1.3.1, the flow of release 1.3 at full size through detailed routing at
+each level with a check of the routed layout, the early sign-off checks of each placed layout, the
+equivalence of the last netlist with the RTL, the comparison of the rebuilt base with release 1.3's
+layouts, the metal change of each level with its frozen check and its equivalence with the changed
+RTL, the floorplan and scan check, and `make check-cases`, which shows every project check failing on
+its bad case. `make signoff` rebuilds both levels from a clean checkout to GDS, compares them with
+release 1.3, makes the metal change, runs the whole sign-off of each changed level and then the
+project's own checks on the changed layouts (scan shift through every chain, four-state outputs
 after reset, the bench's runs in the four-state simulator with the occupancy probe and the tag check,
-flat timing, SRAM path margin, clock slew, TopMetal2 spacing, IR share). `make model` runs the
+flat timing, SRAM path margin, clock slew, TopMetal2 spacing, IR share, the spare report) and the mask
+report. `make signoff-base` signs off release 1.3 itself. `make model` runs the
 protocol models (outside CI), `make pictures` draws the layout, placement and clock-tree pictures in
 doc/, and `GLOBAL_ROUTE_ONLY=1 make route` stops a layout after global routing, whose crossings of
 the spine `scripts/cut_nets.py` counts.
@@ -86,8 +93,10 @@ the block abstract, timing models at slow, typical and fast, the netlists, SPEF 
 the constraints of each mode, with a manifest of their sums. `make handoff-check` reads them back
 (the abstract into a floorplan, each timing model against its own block at every corner),
 `make mbist-sim` runs the memory test on both final netlists, `make power-corners` reports power at
-slow and typical from the sustained workload, and `make integration-tables` writes the scan and BIST
-port tables of [doc/integration.rst](doc/integration.rst) from the final netlists.
+slow and typical from the sustained workload, and `make integration-tables` writes the pin, scan,
+BIST and spare tables of [doc/integration.rst](doc/integration.rst) from the final layouts. Each
+target has an `eco-` twin (`make eco-handoff` and so on) that works on the changed layouts of release
+1.3.1 with its bench.
 
 The project needs, beside make, Tcl and Python:
 
@@ -99,73 +108,77 @@ The project needs, beside make, Tcl and Python:
 - the IHP SG13G2 PDK with its SRAM macros, as set up for OpenROAD-flow-scripts;
 - rumur (Debian package) for `make model`.
 
-## Release
+## Releases
 
-Release 1.2 is built from commit a452321. One `make signoff` from a clean clone of that commit, with
-its own empty build folder, passed at both levels and in every project check in 81
-minutes on eight threads (record r31). On that build both levels pass `signoff run --release`
-(slice 29 checks, top 32), `make handoff` writes the views that chip integration
-takes, `make handoff-check` reads them back, `make mbist-sim` runs the memory test on both final
-netlists, `make power-corners` reports power at slow and typical, and `make integration-tables`
-writes the tables of [doc/integration.rst](doc/integration.rst). `make ci` passed its ten steps in a
-clean clone of a452321 with an empty home folder in 24 minutes and rebuilt both levels' final DEF
-byte for byte. Later commits change only documents, records and the top's sign-off configuration,
-which now turns on the kit's extra DRC rules.
+| Figure | 1.2 (r31, a452321) | 1.3 (r32, 19abb16) | 1.3.1 (r33, f837ada) |
+|---|---|---|---|
+| sign-off, slice / top | PASS 28 / 31 | PASS 28 / 31 | PASS 29 / 32 |
+| release bars, slice / top | PASS 29 / 32 | PASS 29 / 32 | see record r33 |
+| cells at sign-off, slice / top, synthesized | 22,813 / 21,702 | 22,813 / 21,974 | as 1.3 (the changed RTL synthesizes to 22,542 / 21,694) |
+| spare cells, slice / top (groups) | none | 408 (24) / 646 (38) | 408 / 646, of which 5 / 0 in use |
+| setup slack at sign-off, slice / top | +0.188 / +0.017 ns | +0.197 / +0.049 ns | +0.196 / +0.049 ns |
+| hold slack at sign-off, slice / top | +0.031 / +0.070 ns | +0.040 / +0.061 ns | +0.042 / +0.061 ns |
+| flat timing, setup / hold | +0.097 / +0.070 ns | +0.109 / +0.061 ns | +0.109 / +0.061 ns |
+| utilization at the floorplan, slice / top | 62.57 / 61.24 % | 62.57 / 61.36 %, with spares 63.29 / 62.36 % | as 1.3 |
+| masks that change | all | all | Metal1 to Metal5 and Via1 to Via4 (the slices'; the top's own Metal1 to Metal3, Via1 and Via2) |
+| nets routed again (frozen check), slice / top | | | 17 / 7, no cell added, removed, resized or moved |
+| ID register | 0x4D46_0001 | 0x4D46_0130 | 0x4D46_0131 |
 
-Release 1.1 is built from commit ec89c5d and release 1.0 from commit 8483384. What changed since 1.1:
+Chip integration takes again for release 1.3 the GDS, netlists, SPEF and timing models of both levels,
+and the top's pin table and abstract (its placer-set pins moved); the slice's pins are those of 1.2. For
+release 1.3.1 it takes the nine masks above and the hand-off views written from the changed layouts;
+the pins, the abstracts and every other mask are those of release 1.3
+([doc/integration.rst](doc/integration.rst)).
 
-- The crossbar protocol. The crossbar is built in two halves. A slice's request for a bank of the
-  other half waits in an outbound queue of its own half, and one link arbiter a half moves one such
-  request a cycle into an inbound queue of two entries at the far bank's arbiter, against a credit
-  for each inbound queue, returned through a register (a loop of 3 cycles). The slice's credits for a
-  bank of the other half count its outbound queue. The uncontended latency is 12 cycles instead of 11
-  (11 within a half). The slice's ports are unchanged
-  ([doc/interface.rst](doc/interface.rst), [doc/specification.rst](doc/specification.rst), data path
-  and crossbar).
-- The reorder window has 32 entries instead of 20, and every value of the 5-bit tag is issued. A stall
-  of `resN_ready` of 341 cycles is absorbed at the rated load, instead of 221.
-- The outline. Each slice is 2,966.88 x 453.60 um (118 rows) instead of 2,720.64 x 419.58 um (109
-  rows), and the die is 3,226.56 x 2,154.60 um (6.95 mm2) instead of 2,991.36 x 1,995.84 um
-  (5.97 mm2), with a spine of 227.4 um. The slice's and the top's pins, abstracts, power straps,
-  timing models, netlists and GDS all change, so chip integration must take both levels' hand-off
-  views again; the tables of [doc/integration.rst](doc/integration.rst) are regenerated from the new
-  layouts.
-- The flow extracts the vias at the technology LEF's resistance (it took a tenth of it before), and the
-  top's routed repair no longer aims 0.1 ns up for setup (record r26).
-- The testbench's random draws come in the same order in both simulators, so the hot flush takes the
-  same 1,180 cycles in each (record r27), and it checks the crossbar's new queues, credits and latency
-  (record r28).
+What changed since 1.2:
+
+- Spare groups of 17 cells (NAND, NOR, two inverters, AOI, OAI, MUX2, XOR, XNOR, buffers of two sizes,
+  two reset scan flops and four tie cells of their own) stand on a lattice over every region where
+  logic sits, no logic cell farther than 148.2 um from one. They are inserted on the global placement
+  after repair and the scan chains, fixed, dont_touch and on no chain
+  ([doc/specification.rst](doc/specification.rst), spare cells and revision field).
+- ID[7:0] is a metal revision field: each bit has its own tie-high and tie-low cell, within 4.8 um of
+  the read multiplexer's gate that it drives. ID[7:4] is the minor release and ID[3:0] the metal
+  revision.
+- The top's route stage checks the block pins with the open antenna checker, which sign-off's agrees
+  with, and buffers a pin over the ratio (record r32).
+- Release 1.3.1: the hairpin filter (forwarding decision, rule 3, of
+  [doc/interface.rst](doc/interface.rst)), as `eco/rtl.patch` and `eco/tb.patch` applied to a copy of
+  the RTL and bench, and `eco/patch.tcl` with the spare lists `eco/fe_slice.tcl` and
+  `eco/maduraite_fe.tcl` on 1.3's routed databases. `make signoff-base` signs off the base.
 
 ## Known limits
 
-- The top's worst setup path at sign-off, a crossbar answer into slice 3
-  (`u_crossbar.g_answer[0].answer[7]` to `u_slice3/xrsp_tag[2]`), keeps +0.017 ns at slow; flat
-  timing across both levels keeps +0.097 ns. The flow reads the top's 20 worst sign-off setup
-  paths 0.080 ns worse to 0.001 ns better than sign-off, 11 of them within 0.03 ns (record r30). The
-  rest comes from the extraction of the clock trunk, where the flow reads about 17 % more capacitance
-  and 20 % less resistance, and from coupling, 503 pF in the flow against 375 pF at sign-off. Why
-  sign-off gives the nets with a non-default rule almost no coupling was not looked into.
-- About 200 more nets cross each edge of the band than the estimate of about 440 (604 and 688 routed,
-  record r29), because each half's queues spread into the band beside both of its slices. The top
-  routes clean at 2.6 and 3.0 nets a micron of spine.
-- The cell count is 112,954 at sign-off (22,813 a slice, 21,702 top) against the requirements'
-  estimate of about 126,000, which assumed slices of about 24,000 cells and a top of about 30,000.
-- Mutants that survive the bench (the bars are met): at the slice, the lost reset of `compare_vid`; at
-  the top, the lost resets of `capture_paired` and of the APB request synchronizer's second stage, and
-  the management read data loaded in every cycle. None shows at a port of `maduraite_fe`; records r24
-  and r28 give the reasons from the RTL.
+- The top's pins are not those of release 1.2: the floorplan's pin placer reads the netlist, which the
+  revision field changed, and 410 of its 987 pins moved along their edges, on the same layers (record
+  r32). Setting them from a committed list at 1.2's places needs a new base release; it stands in
+  `signoff/pending`.
+- The slice's metal change reaches Metal4 and Metal5: the nets that it taps (the DA port, the hit and
+  the drop's next state) already run there, and the router routes a changed net again whole. A trial
+  that tapped only nets on Metal1 to Metal3 held Metal5 but lost 0.15 ns of setup on the slice's
+  worst paths (record r33).
+- The top's spare groups are 2.9 % of its synthesized cells, above the plan's 1 to 2 %, because its
+  port column, strip and spine are long and narrow (1.8 % of its placed cells).
+- The flow reads the top's worst sign-off setup paths up to 0.080 ns worse than sign-off (record r30),
+  from the extraction of the clock trunk and from coupling; why sign-off gives the nets with a
+  non-default rule almost no coupling was not looked into.
+- About 200 more nets cross each edge of the band than the estimate of about 440 (record r29).
+- The cell count is 113,226 at sign-off (22,813 a slice, 21,974 top) against the requirements'
+  estimate of about 126,000.
+- Mutants that survive the bench (the bars are met) are those of release 1.2: the lost reset of
+  `compare_vid` at the slice; at the top the lost resets of `capture_paired` and of the APB request
+  synchronizer's second stage, and the management read data loaded in every cycle (records r24 and
+  r28). The hairpin lines drew no mutant; five planted faults of the filter fail the new checks.
+- The spare flops are on no scan chain, so a flop taken into use by a later change is not covered by
+  scan test.
 - The top's crossing check takes the memory test start at the slices' pins on the reason that each
-  slice's own sign-off verifies its synchronizer there, and prints it as not verified at the top.
-- The timing models of the hand-off carry no on-chip derate, so chip timing must apply its 5 %; the
-  resets `rst_n` and `presetn` are not represented in them and are timed by their one-period bound.
+  slice's own sign-off verifies its synchronizer there.
+- The timing models of the hand-off carry no on-chip derate, so chip timing must apply its 5 %.
 - No metal fill is drawn, and the kit's density rules are not checked at either level; chip
-  integration fills. The kit's extra DRC rules, which the release bars leave out of designs of over
-  10,000 cells, ran on the slice in the release's `make signoff`; the top's configuration turned them
-  off there, and the drc check alone with them on passed on the same build (record r31). The top's
-  configuration now turns them on.
-- The protocol models are small: two slices, one bank, two buckets, a window of one entry and queues
-  of one, as the specification's protocol model section lists.
-- Power figures for the die count all four slices with slice 0's activity, and rest on the kit's SRAM
+  integration fills. The release bars leave the kit's extra DRC rules out of designs of over 10,000
+  cells; the whole runs check them at both levels.
+- The protocol models are small, as the specification's protocol model section lists.
+- Power figures for the die count all four slices with slice 0's activity and rest on the kit's SRAM
   models, so they are estimates.
 
 ## Documents
