@@ -84,9 +84,9 @@ r32,maduraite_fe,4dcfc93,make signoff from a clean clone,0.049,0.000,0.061,,0,85
 r32,maduraite_fe,19abb16,whole sign-off after the block-pin antenna step,0.049,0.000,0.061,,0,857914,SIGNOFF PASS 31 checks; one buffer at u_slice3/res_ready; drc with extra rules 1782 s; 38 spare groups 646 cells
 r32,both,19abb16,signoff --release on the same build,0.049,0.000,0.040,,0,,SIGNOFF PASS with the release bars: slice 29 checks (868 s) and top 32 (1631 s)
 r32,both,19abb16,project checks and hand-off on the same build,0.109,0.000,0.061,,0,,every project check passes (flat timing +0.109/+0.061 ns; clock slew 0.211 ns; spares within 148.2 um); handoff handoff-check mbist-sim (5127 cycles) power-corners pass; the top's 410 placer-set pins moved from release 1.2
-r33,fe_slice,f837ada,ECO stage trial with all five gates in group 23 (dev build of the release base),0.104,0.000,0.049,,0,740482,flow setup of the slice unchanged but the top's fell from +0.011 to -0.009 ns through u_slice3/xrsp_tag: the da_port[1] branch loads the crossbar answer's worst path; comparison moved to group 14
-r33,fe_slice,f837ada,ECO stage trial on Metal1 to Metal3 taps (dev build with an earlier draft of the spare ties),-0.154,-0.236,0.020,,0,742658,held Metal5 but loaded the da_port and da_hit gates; res_data[63] and res_data[54] missed; not taken
-r33,fe_slice,f837ada,ECO stage with the first spare list (CI's ECO step),,,,,0,,eqcheck NOT-EQUIVALENT at res_data[54] frame 532 (suspect spare_14_nor2_1_1): _03200_ carries slice_id[0] after repair; fixed in the spare list; the review found the same fault
+r33,both,working tree before 9006a07,ECO stage trial with all five gates in group 23 (dev build of the release base),0.104,0.000,0.049,,0,740482,flow setup of the slice unchanged but the top's fell from +0.011 to -0.009 ns through u_slice3/xrsp_tag: the da_port[1] branch loads the crossbar answer's worst path; comparison moved to group 14
+r33,fe_slice,working tree before 9006a07,ECO stage trial on Metal1 to Metal3 taps (dev build with an earlier draft of the spare ties),-0.154,-0.236,0.020,,0,742658,held Metal5 but loaded the da_port and da_hit gates; res_data[63] and res_data[54] missed; not taken
+r33,fe_slice,working tree before 9006a07,ECO stage with the first spare list (the ECO step of CI),,,,,0,,eqcheck NOT-EQUIVALENT at res_data[54] frame 532 (suspect spare_14_nor2_1_1): _03200_ carries slice_id[0] after repair; fixed in the spare list; the review found the same fault
 r33,both,f837ada,make signoff from a clean clone (base rebuilt and compared with 1.3; metal change; changed layouts signed off),0.049,0.000,0.042,,0,,SIGNOFF PASS fe_slice_eco 29 checks and maduraite_fe_eco 32 (frozen: no cell changed; 17 and 7 nets rerouted; Metal1-Metal5 and Via1-Via4 change); every project check and the mask report pass; 6066 s
 r33,both,13d298e,clean clone (CI),,,,,0,,make ci 13 passed 0 failed in 2135 s with an empty home folder; base and changed DEFs byte for byte those of the release run; a first try at f837ada failed only its base step (rule without a recipe)
 r33,both,f837ada,eco hand-off targets on the release build (with e5149b8's fix),,,,,,,eco-handoff eco-handoff-check (models within 0.009 ns) eco-mbist-sim (5127 cycles) eco-power-corners eco-integration-tables pass in 612 s; pin and spare tables equal release 1.3's
