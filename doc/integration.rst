@@ -245,11 +245,14 @@ Releases
 --------
 
 Release 1.3 adds spare cells to both levels and a revision field to the ID
-register, which reads 0x4D46_0130. Function, pins and outline are those of
-release 1.2. The spare cells change the layouts of both levels, so chip
-integration takes their GDS, netlists, SPEF and timing models again. The pins
-and the abstracts are unchanged, and the pin table below is written again from
-the layouts of release 1.3 to show it.
+register, which reads 0x4D46_0130. Function and outline are those of release
+1.2. The spare cells change the layouts of both levels, so chip integration
+takes their GDS, netlists, SPEF and timing models again. The slice's pins are
+those of release 1.2. The top's are not: 410 of its 987 pins, all those that the
+floorplan's pin placer sets, moved along their edges on the same layers, because
+the placer reads the netlist that the revision field changed (record r32). Chip
+integration therefore takes the top's abstract and the pin table below again.
+Release 1.3.1 keeps the pins of release 1.3.
 
 Release 1.3.1 is a metal-only change of release 1.3 at both levels (see
 Metal-only changes). In the slice, a DA that hits an entry on its own source port
