@@ -804,8 +804,11 @@ Spare cells and revision field
 
 From release 1.3 the base layers of both levels carry spare cells, and the top
 carries a revision field in the ID register, so that a later change of the
-function or of the revision number needs new metal masks only. Function, pins
-and outline are those of release 1.2, apart from the ID register.
+function or of the revision number needs new metal masks only. Function and
+outline are those of release 1.2, apart from the ID register, and so are the
+slice's pins. The top's pin placer reads the netlist, which the revision field
+changed, so 410 of the top's pins moved along their edges (record r32); holding
+them needs a committed pin list.
 
 Spare groups
 ~~~~~~~~~~~~
