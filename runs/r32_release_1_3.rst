@@ -1,5 +1,5 @@
 Release 1.3: spare groups and a metal revision field
-===================================================
+====================================================
 
 Release 1.3 keeps the function, pins and outline of release 1.2 and adds to the base layers of both
 levels the spare groups and the revision field of the specification (Spare cells and revision field).

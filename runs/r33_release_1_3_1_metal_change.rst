@@ -1,5 +1,5 @@
 Release 1.3.1: the hairpin filter as a metal-only change
-=======================================================
+========================================================
 
 Release 1.3.1 changes the slice's function and the top's revision in metal alone, on the routed
 databases of release 1.3 (record r32). The design's RTL, bench and scripts stay those of release 1.3,
@@ -68,6 +68,29 @@ the extra load on the da_port and da_hit gates took the slice's flow setup from 
 ``res_data[63]`` (on a build of the base with an earlier draft of the spare ties), so it was not
 taken.
 
+Bench
+-----
+
+``eco/tb.patch`` changes the bench of release 1.3 in three places, and no other check of it:
+
+- The reference model gives a DA hit on an unblocked entry of the source port a dropped result with
+  dest_map 0 and flood 0, keeping da_hit, da_port and da_static, and decides learning by rule 1 alone.
+  Random traffic makes such results in every run (26 of 4,859 in the workload run), which the 1.3 model
+  scored as mismatches on the changed RTL.
+- New checks, at the end of the latency run and alone as ``+test=hairpin``: a hairpin on each of the
+  four ports with learning on (dropped, its SA learned, and the port's next frame to that SA filtered
+  again) and with learning off; a hairpin from a port blocked in the VLAN's instance (rule 1, learn 0),
+  and the same frame after the unblock; a hairpin from a port outside the VLAN; and the exact rise of
+  every port counter, drops counting the hairpins and floods not. The sign-off bench list holds twelve
+  runs, its limit, so the checks joined the latency run.
+- ID 0x4D46_0131, checked field by field, and ``+errors=N`` to raise the cap of 20 reported failures.
+
+On the 1.3 RTL the hairpin run fails with 42 errors and the ID check names the metal revision field;
+on the 1.3.1 RTL every run passes in both simulators. Five faulty versions of the filter, each in a
+scratch copy (a lost learn, the wrong port compared, flood set, da_hit cleared, da_port lost), all fail
+the new checks. The mutant draws of the release run found the survivors of release 1.2 and no other
+(slice 96.7 % and 100 %, top 93.3 % and 95 %); none fell in the filter's lines.
+
 Release run
 -----------
 
@@ -104,24 +127,31 @@ Timing before and after
    :header-rows: 1
 
    * - Figure
+     - release 1.2 (record r31)
      - release 1.3 (record r32)
      - release 1.3.1
    * - setup slack at sign-off, slice / top
+     - +0.188 / +0.017 ns
      - +0.197 / +0.049 ns
      - +0.196 / +0.049 ns
    * - hold slack at sign-off, slice / top
+     - +0.031 / +0.070 ns
      - +0.040 / +0.061 ns
      - +0.042 / +0.061 ns
    * - flat timing, setup / hold
+     - +0.097 / +0.070 ns
      - +0.109 / +0.061 ns
      - +0.109 / +0.061 ns
-   * - the flow's setup after the change, slice / top
+   * - the flow's setup, slice / top
+     -
      - +0.104 / +0.011 ns (routed stage)
      - +0.088 / +0.011 ns (patch and final stage)
    * - power on the workload (typical), slice / top
+     - 28.18 / 160.07 mW
      - 28.46 / 162.68 mW
      - 28.46 / 162.68 mW
-   * - cells, placed
+   * - cells placed, slice / top
+     -
      - 34,355 / 38,589
      - the same, 5 spare cells of the slice in use
 
