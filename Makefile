@@ -130,7 +130,7 @@ $(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_pdn.odb flow/place.tcl flow/revisio
 $(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/4_place.odb flow/cts.tcl flow/cts_$$*.tcl flow/cts_report.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
-$(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/5_cts.odb flow/route.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
+$(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/5_cts.odb flow/route.tcl flow/block_antennas.tcl flow/antenna_check.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/%/final.stamp: $(BUILD_DIR)/%/6_route.odb flow/final.tcl flow/gds.py $(COMMON_FLOW) $(STAGE_READS) $$(LEVEL_LAYOUTS_$$*) FORCE

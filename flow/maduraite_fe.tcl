@@ -114,6 +114,7 @@ set routing_adjustment 0.15
 # Long wires across the die end just over the kit's antenna ratios after detailed routing, so diodes go in
 # on the global routes at 70% of them.
 set antenna_margin 30
+set block_antenna_buffer sg13g2_buf_2
 # Where routed repair finds a net over the slew limit, it buffers it to a tenth under the limit, as the slice's
 # does. Hold aims 50 ps up, as in the slice, because repair extracts with the slow corner's capacitance.
 # Setup aims at no margin: the answers into the far slices had read up to 0.18 ns worse at sign-off than at

@@ -112,6 +112,10 @@ if {[llength $left_nets] > 0} {
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer
 }
 
+if {[llength $block_masters] > 0} {
+  source flow/block_antennas.tcl
+}
+
 # fill, then a check of the whole route
 filler_placement $fill_cells
 global_connect
