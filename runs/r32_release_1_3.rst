@@ -3,8 +3,8 @@ Release 1.3: spare groups and a metal revision field
 
 Release 1.3 keeps the function, pins and outline of release 1.2 and adds to the base layers of both
 levels the spare groups and the revision field of the specification (Spare cells and revision field).
-It is built from commit 19abb16 on the branch release-1.3, which is commit 9d5a2d8 with the top's
-block-pin antenna step of commit fe74bb5 on main.
+It is built from commit 19abb16, which is commit 9d5a2d8 with the top's block-pin antenna step of
+commit fe74bb5 on main, and which main's history keeps through a merge.
 
 ``make signoff`` was run from a fresh clone of commit 4dcfc93 (its Makefile differs from 9d5a2d8's
 only in when stages are redone), with an empty build folder, eight threads and

@@ -27,8 +27,10 @@ open item, the top's pins, which moved from release 1.2's places in release 1.3 
 
 Release 1.3.1 is built from commit f837ada. The later commits give CI's base step a recipe of its own
 and keep the flow's stage rules out of the `eco-` hand-off targets; they change no layout, and `make ci`
-at 13d298e rebuilt the base and changed DEFs of both levels byte for byte. Release 1.3 (commit 19abb16,
-branch release-1.3) is signed off at both levels, also with the release bars (record r32). Release 1.2 is built from a452321, 1.1 from ec89c5d and 1.0 from 8483384.
+at 13d298e rebuilt the base and changed DEFs of both levels byte for byte. Release 1.3 is built from
+commit 19abb16, a side line that main's history keeps through a merge, and is signed off at both
+levels, also with the release bars (record r32). Release 1.2 is built from a452321, 1.1 from ec89c5d
+and 1.0 from 8483384.
 
 ## Targets and measured figures
 
