@@ -118,7 +118,10 @@ with an empty home folder in 2,135 s (a first try at f837ada failed only its bas
 no recipe, after its comparison had passed), and its base and changed DEFs are byte for byte those of
 the release run.
 
-@RELEASE@
+With the release bars, on the restored layouts of the same build::
+
+  SIGNOFF PASS fe_slice_eco: 30 passed; not applicable: rebuilt, levels, goals, faults      (895 s)
+  SIGNOFF PASS maduraite_fe_eco: 33 passed; not applicable: rebuilt                         (1,649 s)
 
 Timing before and after
 -----------------------

@@ -90,3 +90,4 @@ r33,fe_slice,working tree before 9006a07,ECO stage with the first spare list (th
 r33,both,f837ada,make signoff from a clean clone (base rebuilt and compared with 1.3; metal change; changed layouts signed off),0.049,0.000,0.042,,0,,SIGNOFF PASS fe_slice_eco 29 checks and maduraite_fe_eco 32 (frozen: no cell changed; 17 and 7 nets rerouted; Metal1-Metal5 and Via1-Via4 change); every project check and the mask report pass; 6066 s
 r33,both,13d298e,clean clone (CI),,,,,0,,make ci 13 passed 0 failed in 2135 s with an empty home folder; base and changed DEFs byte for byte those of the release run; a first try at f837ada failed only its base step (rule without a recipe)
 r33,both,f837ada,eco hand-off targets on the release build (with e5149b8's fix),,,,,,,eco-handoff eco-handoff-check (models within 0.009 ns) eco-mbist-sim (5127 cycles) eco-power-corners eco-integration-tables pass in 612 s; pin and spare tables equal release 1.3's
+r33,both,f837ada,signoff --release on the restored layouts of the release build,0.049,0.000,0.042,,0,,SIGNOFF PASS with the release bars: fe_slice_eco 30 checks (895 s) and maduraite_fe_eco 33 (1649 s)

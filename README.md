@@ -22,7 +22,7 @@ RTL and scripts, checks that its final layouts are byte for byte those of releas
 change, and gives SIGNOFF PASS at both levels with the change's own sign-off configurations (`fe_slice_eco` with
 29 checks, `maduraite_fe_eco` with 32), among them the frozen check against
 release 1.3, equivalence and rtl against the changed RTL, DRC, LVS, antennas, timing in every mode and
-corner, gate simulation, coverage and mutants. Every project check passes on the changed layouts, and the mask report finds the change in metal and via layers alone; the run took 101 minutes on eight threads. The release bars are in record r33. `signoff/pending` lists one
+corner, gate simulation, coverage and mutants. Every project check passes on the changed layouts, and the mask report finds the change in metal and via layers alone; the run took 101 minutes on eight threads. Both changed levels pass `signoff run --release` (30 and 33 checks). `signoff/pending` lists one
 open item, the top's pins, which moved from release 1.2's places in release 1.3 (record r32).
 
 Release 1.3.1 is built from commit f837ada. The later commits give CI's base step a recipe of its own
@@ -115,7 +115,7 @@ The project needs, beside make, Tcl and Python:
 | Figure | 1.2 (r31, a452321) | 1.3 (r32, 19abb16) | 1.3.1 (r33, f837ada) |
 |---|---|---|---|
 | sign-off, slice / top | PASS 28 / 31 | PASS 28 / 31 | PASS 29 / 32 |
-| release bars, slice / top | PASS 29 / 32 | PASS 29 / 32 | see record r33 |
+| release bars, slice / top | PASS 29 / 32 | PASS 29 / 32 | PASS 30 / 33 |
 | cells at sign-off, slice / top, synthesized | 22,813 / 21,702 | 22,813 / 21,974 | as 1.3 (the changed RTL synthesizes to 22,542 / 21,694) |
 | spare cells, slice / top (groups) | none | 408 (24) / 646 (38) | 408 / 646, of which 5 / 0 in use |
 | setup slack at sign-off, slice / top | +0.188 / +0.017 ns | +0.197 / +0.049 ns | +0.196 / +0.049 ns |
