@@ -25,6 +25,8 @@ PLACE_INPUTS_fe_slice :=
 PLACE_INPUTS_maduraite_fe := flow/port_buffers.tcl flow/tie_cells.tcl
 LEVEL_LAYOUTS_fe_slice :=
 LEVEL_LAYOUTS_maduraite_fe := $(BUILD_DIR)/fe_slice/fe_slice.gds
+FLOORPLAN_INPUTS_fe_slice :=
+FLOORPLAN_INPUTS_maduraite_fe := flow/maduraite_fe_pins.txt
 
 export THREADS BUILD_DIR
 
@@ -119,7 +121,7 @@ $(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.stamp
 	@cat $(@D)/synth_counts.rpt
 
 # layout stages, each on the database of the one before
-$(BUILD_DIR)/%/floorplan.stamp: $(BUILD_DIR)/%/synth.v $(SRAM_LIBS) flow/floorplan.tcl flow/floorplan_$$*.tcl flow/revision.tcl $(COMMON_FLOW) constraints/$$*_func.sdc constraints/$$*.sdc $$(LEVEL_INPUTS_$$*) FORCE
+$(BUILD_DIR)/%/floorplan.stamp: $(BUILD_DIR)/%/synth.v $(SRAM_LIBS) flow/floorplan.tcl flow/floorplan_$$*.tcl flow/revision.tcl $(COMMON_FLOW) constraints/$$*_func.sdc constraints/$$*.sdc $$(LEVEL_INPUTS_$$*) $$(FLOORPLAN_INPUTS_$$*) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/%/scan.stamp: $(BUILD_DIR)/%/1_floorplan.odb flow/scan.tcl $(COMMON_FLOW) $(STAGE_READS) FORCE

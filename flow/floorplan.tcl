@@ -73,7 +73,39 @@ source flow/revision.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
+# A level with a pin list sets each pin that the placer would set at the place that the list gives, as an
+# earlier release placed it, so that its pins stay where chip integration has them. Every such pin must be
+# in the list.
+if {[info exists pin_list]} {
+  set file [open $pin_list]
+  set listed 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 6} {
+      error "floorplan: $pin_list: unreadable line '$line'"
+    }
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: $pin_list names $name, which is no port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    incr listed
+  }
+  close $file
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "floorplan: [llength $unplaced] pins are not in $pin_list: [lrange $unplaced 0 9]"
+  }
+  puts "floorplan: $listed pins set from $pin_list"
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
+}
 
 # utilization against the rows left after the keep-outs and blockages
 set free_area 0.0

@@ -33,6 +33,9 @@ set port_buffer_column 26.4
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
+# The pins that the placer set in release 1.2 stay at its places (scripts/pin_list.py wrote the list from that
+# release's final layout), since a placer run on a changed netlist moves them.
+set pin_list flow/maduraite_fe_pins.txt
 
 # scan
 set scan_chains {clk {32 33 34 35 36 37 38 39 40 41 42} pclk {43}}
