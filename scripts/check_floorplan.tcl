@@ -312,6 +312,56 @@ if {"pins" in $checks} {
   if {$wrong == 0} {
     pass "pins: $counted signal pins on their edges"
   }
+
+  # A level whose flow sets pins from a list has each listed pin at its place: layer, centre and size.
+  set pin_list [flow_setting pin_list none]
+  if {$pin_list ne "none"} {
+    if {![file readable $pin_list]} {
+      fail "pins: missing pin list $pin_list"
+    } else {
+      set file [open $pin_list]
+      set lines [split [read $file] \n]
+      close $file
+      set listed 0
+      set off 0
+      foreach line $lines {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] != 6} {
+          fail "pins: $pin_list: unreadable line '$line'"
+          incr off
+          continue
+        }
+        lassign $line name layer x y width height
+        incr listed
+        set bterm [$block findBTerm $name]
+        set found "not placed"
+        if {$bterm ne "NULL" && [llength [$bterm getBPins]] == 1
+            && [llength [[lindex [$bterm getBPins] 0] getBoxes]] == 1} {
+          set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+          set found [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+            [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+        } elseif {$bterm eq "NULL"} {
+          set found "no such port"
+        }
+        set wanted [format "%s %.3f %.3f %.3f %.3f" $layer $x $y $width $height]
+        if {$found ne $wanted} {
+          incr off
+          if {$off <= 20} {
+            fail "pins: $name is at $found, the list has $wanted"
+          }
+        }
+      }
+      if {$off > 20} {
+        fail "pins: [expr {$off - 20}] more pins away from $pin_list"
+      }
+      if {$listed == 0} {
+        fail "pins: $pin_list lists no pin"
+      } elseif {$off == 0} {
+        pass "pins: $listed pins at the places of $pin_list"
+      }
+    }
+  }
 }
 
 # macro rows and orientation

@@ -237,6 +237,8 @@ check-cases:
 	@$(call expect_failure,$(CASE_FLOORPLAN) DEF=$(CASES)/floorplan_bad.def FLOW_SETTINGS=$(CASES)/floorplan_bad.tcl openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,check-floorplan)
 	$(CASE_TOP_FLOORPLAN) DEF=$(CASES)/floorplan_top_good.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	@$(call expect_failure,$(CASE_TOP_FLOORPLAN) DEF=$(CASES)/floorplan_top_bad.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,check-floorplan-top)
+	$(CASE_TOP_FLOORPLAN) CHECKS=pins FLOW_SETTINGS=$(CASES)/floorplan_pins_good.tcl DEF=$(CASES)/floorplan_top_good.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	@$(call expect_failure,$(CASE_TOP_FLOORPLAN) CHECKS=pins FLOW_SETTINGS=$(CASES)/floorplan_pins_bad.tcl DEF=$(CASES)/floorplan_top_good.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,check-floorplan-pin-list)
 	$(CASE_TIMING) SDC=$(CASES)/timing_good.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl
 	@$(call expect_failure,$(CASE_TIMING) SDC=$(CASES)/timing_bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,timing)
 	@$(call expect_failure,$(CASE_TIMING) CHECKS=slew SDC=$(CASES)/timing_slew_bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,clock-slew)
