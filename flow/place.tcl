@@ -83,6 +83,9 @@ source flow/revision.tcl
 source flow/spares.tcl
 detailed_placement
 improve_placement
+if {[revision_settle] > 0} {
+  detailed_placement
+}
 foreach inst $spare_insts {
   $inst setPlacementStatus FIRM
 }
