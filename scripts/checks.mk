@@ -201,6 +201,9 @@ ir-share:
 SPARE_LIMIT_UM := 150
 SPARE_LEFS_fe_slice := $(KIT_LEFS)
 SPARE_LEFS_maduraite_fe := $(KIT_LEFS) $(SLICE_LEF)
+# ID[7:0] of the top is a metal revision field: a tie pair a bit, beside the gate that the bit drives
+SPARE_REVISION_fe_slice :=
+SPARE_REVISION_maduraite_fe := --revision-bits 8
 
 .PHONY: spares
 spares:
@@ -208,7 +211,7 @@ spares:
 
 spares-%:
 	mkdir -p $(CHECKS_OUT)/spares
-	$(PYTHON_EXE) scripts/spare_report.py $* $(BUILD_DIR)/$*/final.def $(SPARE_LEFS_$*) --limit $(SPARE_LIMIT_UM) $(SPARE_IN_USE_$*) \
+	$(PYTHON_EXE) scripts/spare_report.py $* $(BUILD_DIR)/$*/final.def $(SPARE_LEFS_$*) --limit $(SPARE_LIMIT_UM) $(SPARE_IN_USE_$*) $(SPARE_REVISION_$*) \
 	  --groups $(CHECKS_OUT)/spares/$*_groups.csv > $(CHECKS_OUT)/spares/$*.txt; status=$$?; cat $(CHECKS_OUT)/spares/$*.txt; exit $$status
 
 # every own check on its good case, then on its bad case, which must fail
@@ -245,6 +248,8 @@ check-cases:
 	@$(call expect_failure,$(CASE_TIMING) CHECKS=slew SDC=$(CASES)/timing_slew_unset.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl,clock-slew-unset)
 	$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/spares_good.def $(KIT_LEFS)
 	@$(call expect_failure,$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/spares_bad.def $(KIT_LEFS),spares)
+	$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/revision_good.def $(KIT_LEFS) --revision-bits 1
+	@$(call expect_failure,$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/revision_bad.def $(KIT_LEFS) --revision-bits 1,revision-ties)
 	$(PYTHON_EXE) scripts/mask_diff.py $(CASES)/masks_base.def $(CASES)/masks_rerouted.def $(KIT_LEFS)
 	@$(call expect_failure,$(PYTHON_EXE) scripts/mask_diff.py $(CASES)/masks_base.def $(CASES)/masks_moved.def $(KIT_LEFS),masks)
 	LAYOUT=$(CASES)/tm2_good.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py

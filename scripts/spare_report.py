@@ -40,12 +40,15 @@ def read_def(path):
             components.append((name.replace("\\", ""), master, float(x) / units, float(y) / units, orient))
     nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     driven = set()
+    net_pins = []
     if nets:
         for entry in nets.group(1).split(";"):
-            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+            pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
+            net_pins.append(pins)
+            for inst, pin in pins:
                 if pin in ("Y", "X", "Q", "Q_N", "GCLK"):
-                    driven.add(inst.replace("\\", ""))
-    return die, components, driven
+                    driven.add(inst)
+    return die, components, driven, net_pins
 
 
 def box_of(component, macros):
@@ -98,6 +101,45 @@ def region_rule(level, components, macros):
     return rule
 
 
+def revision_ties(components, macros, net_pins, bits, limit):
+    """Each bit of the revision field has a tie-high and a tie-low cell, one of which drives the read gate of
+    the bit, and both stand within the limit of that gate, so that a new value is a short strap."""
+    failures = []
+    centres = {}
+    for component in components:
+        x0, y0, x1, y1 = box_of(component, macros)
+        centres[component[0]] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    pairs = defaultdict(list)
+    for name in centres:
+        match = re.search(r"u_revision\.g_bit\[(\d+)\]\.u_(high|low)$", name)
+        if match:
+            pairs[int(match.group(1))].append(name)
+    if len(pairs) != bits:
+        failures.append(f"revision field: {len(pairs)} bits with tie cells, {bits} expected")
+    farthest = 0.0
+    for bit, ties in sorted(pairs.items()):
+        if len(ties) != 2:
+            failures.append(f"revision bit {bit}: {len(ties)} tie cells, not two")
+            continue
+        loads = set()
+        for pins in net_pins:
+            insts = [inst for inst, _ in pins]
+            if any(tie in insts for tie in ties):
+                loads.update(inst for inst in insts if inst not in ties)
+        if len(loads) != 1:
+            failures.append(f"revision bit {bit}: its ties drive {len(loads)} cells, not one gate")
+            continue
+        gate = loads.pop()
+        for tie in ties:
+            distance = math.hypot(centres[tie][0] - centres[gate][0], centres[tie][1] - centres[gate][1])
+            farthest = max(farthest, distance)
+            if distance > limit:
+                failures.append(f"revision bit {bit}: {tie} is {distance:.1f} um from its gate {gate}, limit {limit:.0f}")
+    if pairs:
+        print(f"revision field: {len(pairs)} tie pairs, each at most {farthest:.1f} um from the gate that it drives")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -106,10 +148,14 @@ def main():
     parser.add_argument("--limit", type=float, default=150.0)
     parser.add_argument("--groups", help="write the groups' centres to this CSV file")
     parser.add_argument("--in-use", help="a metal change whose spare cells may drive nets")
+    parser.add_argument("--revision-bits", type=int, default=0,
+                        help="tie pairs of the revision field that the layout must have, each beside its gate")
+    parser.add_argument("--revision-limit", type=float, default=10.0,
+                        help="greatest distance in um from a revision tie to the gate that its bit drives")
     args = parser.parse_args()
 
     macros = read_lefs(args.lefs)
-    _, components, driven = read_def(args.def_file)
+    _, components, driven, net_pins = read_def(args.def_file)
     missing = sorted({c[1] for c in components} - set(macros))
     if missing:
         sys.exit(f"spares: no LEF for {', '.join(missing)}")
@@ -185,6 +231,8 @@ def main():
             out.write("group,region,x_um,y_um,cells\n")
             for group, (x, y) in sorted(centres.items()):
                 out.write(f"{group},{rule(x, y)},{x:.1f},{y:.1f},{len(groups[group])}\n")
+
+    failures.extend(revision_ties(components, macros, net_pins, args.revision_bits, args.revision_limit))
 
     for failure in failures:
         print(f"FAIL {failure}")
