@@ -806,9 +806,13 @@ From release 1.3 the base layers of both levels carry spare cells, and the top
 carries a revision field in the ID register, so that a later change of the
 function or of the revision number needs new metal masks only. Function and
 outline are those of release 1.2, apart from the ID register, and so are the
-slice's pins. The top's pin placer reads the netlist, which the revision field
-changed, so 410 of the top's pins moved along their edges (record r32); holding
-them needs a committed pin list.
+pins of both levels. The top's pin placer reads the netlist, which the revision
+field changes, so the top's floorplan sets each pin that the placer would set
+from a committed list of release 1.2's places (``flow/maduraite_fe_pins.txt``,
+written by ``scripts/pin_list.py`` from that release's final layout), and the
+floorplan check fails on a pin away from its listed place. A first build of
+release 1.3 without the list moved 410 of the top's 987 pins (records r32 and
+r34).
 
 Spare groups
 ~~~~~~~~~~~~
@@ -903,9 +907,12 @@ ID[7:0] of the ID register is set in metal. Each of its eight bits has a pair of
 tie cells of its own, an ``sg13g2_tiehi`` and an ``sg13g2_tielo``
 (``u_control.u_apb.u_revision.g_bit[i].u_high`` and ``u_low``, from
 ``fe_ctl_revision``), and the bit's net is strapped to one of the two. Both cells
-of a pair are kept through synthesis and repair, with the bit's net, and the pair
-stands beside the gate of the APB read multiplexer that the bit drives. A new
-value is therefore a change of short straps on the lower metals. A metal-only
+of a pair are kept through synthesis and repair, with the bit's net. After the
+placement is legal, the pair is fixed at the nearest place within three rows and
+10 um of the gate of the APB read multiplexer that the bit drives, and the
+legalizer moves the cells that it covers; the spare check fails on a tie more than
+10 um from its gate. A new value is therefore a change of short straps on the
+lower metals. A metal-only
 release raises the metal revision, ID[3:0]. The interface description gives the
 register's fields and the value of each release.
 
