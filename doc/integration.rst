@@ -245,20 +245,22 @@ Releases
 --------
 
 Release 1.3 adds spare cells to both levels and a revision field to the ID
-register, which reads 0x4D46_0130. Function and outline are those of release
-1.2. The spare cells change the layouts of both levels, so chip integration
-takes their GDS, netlists, SPEF and timing models again. The slice's pins are
-those of release 1.2. The top's are not: 410 of its 987 pins, all those that the
-floorplan's pin placer sets, moved along their edges on the same layers, because
-the placer reads the netlist that the revision field changed (record r32). Chip
-integration therefore takes the top's abstract and the pin table below again.
-Release 1.3.1 keeps the pins of release 1.3.
+register, which reads 0x4D46_0130. Function, outline and the pins of both levels
+are those of release 1.2: the top's floorplan sets each pin that its pin placer
+would set from a list of release 1.2's places, and the pin table below is the one
+that the same script writes from release 1.2's final layout. The spare cells
+change the layouts of both levels, so chip integration takes their GDS, netlists,
+SPEF, timing models and abstracts again. The abstracts keep the pins' places,
+layers and the outline, and change only in the block's own wires that they show at
+the pins and in the pins' antenna figures. A first build of release 1.3 (commit
+19abb16, record r32) had moved 410 of the top's pins and is withdrawn; record r34
+gives the release.
 
 Release 1.3.1 is a metal-only change of release 1.3 at both levels (see
 Metal-only changes). In the slice, a DA that hits an entry on its own source port
 now gives a filtered result (rule 3 of the forwarding decision in the interface
 description), and at the top ID reads 0x4D46_0131. Chip integration takes again
-only the masks listed in record r33:
+only the masks listed in record r34:
 
 ========== ========================================= ===============================
 Level      Masks that change                          Masks held by the frozen check
@@ -338,45 +340,45 @@ west  ``desc2_valid``     1    Metal5         1,374.24 1,374.24
 west  ``desc3_data``      128  Metal3, Metal5 1,824.48 1,963.92
 west  ``desc3_ready``     1    Metal5         1,826.16 1,826.16
 west  ``desc3_valid``     1    Metal5         1,827.84 1,827.84
-north ``apb_prdata``      32   Metal2, Metal4 2,998.56 3,070.56
-north ``apb_pwdata``      32   Metal2, Metal4 3,011.04 3,068.64
-north ``oam_ccm_mep``     6    Metal2, Metal4 3,025.44 3,169.44
-north ``oam_flush_ports`` 4    Metal2, Metal4 3,027.36 3,028.32
-north ``apb_paddr``       12   Metal2, Metal4 3,029.28 3,069.60
-north ``oam_flush_valid`` 1    Metal4         3,029.28 3,029.28
-north ``oam_raps_inst``   4    Metal2, Metal4 3,030.24 3,031.20
-north ``oam_raps_port``   2    Metal2, Metal4 3,032.16 3,032.16
-north ``oam_raps_ready``  1    Metal4         3,033.12 3,033.12
-north ``oam_raps_valid``  1    Metal4         3,034.08 3,034.08
-north ``pclk``            1    Metal2         3,036.96 3,036.96
-north ``clk``             1    Metal2         3,037.92 3,037.92
-north ``apb_pwrite``      1    Metal2         3,038.88 3,038.88
-north ``apb_pready``      1    Metal2         3,059.04 3,059.04
-north ``apb_pslverr``     1    Metal4         3,060.96 3,060.96
-north ``apb_irq``         1    Metal4         3,074.40 3,074.40
-north ``apb_penable``     1    Metal2         3,074.40 3,074.40
-north ``apb_psel``        1    Metal2         3,075.36 3,075.36
-north ``rst_n``           1    Metal2         3,082.08 3,082.08
-north ``presetn``         1    Metal2         3,084.00 3,084.00
-north ``oam_ccm_valid``   1    Metal4         3,158.88 3,158.88
-east  ``res0_data``       64   Metal3, Metal5 24.78    144.90
-east  ``res0_valid``      1    Metal3         71.82    71.82
-east  ``res0_ready``      1    Metal3         72.66    72.66
-east  ``res1_data``       64   Metal3, Metal5 654.78   800.94
-east  ``res1_valid``      1    Metal3         684.18   684.18
-east  ``res1_ready``      1    Metal3         685.02   685.02
-east  ``res2_data``       64   Metal3, Metal5 1,383.06 1,516.62
-east  ``res2_valid``      1    Metal3         1,425.06 1,425.06
-east  ``res2_ready``      1    Metal3         1,425.90 1,425.90
-east  ``res3_data``       64   Metal3, Metal5 1,934.10 2,103.78
-east  ``res3_valid``      1    Metal3         1,942.50 1,942.50
-east  ``res3_ready``      1    Metal3         1,943.34 1,943.34
+north ``apb_irq``         1    Metal2         2,998.56 2,998.56
+north ``apb_paddr``       12   Metal2, Metal4 2,998.56 3,083.04
+north ``apb_prdata``      32   Metal2, Metal4 3,002.40 3,017.76
+north ``apb_pready``      1    Metal4         3,017.76 3,017.76
+north ``apb_pslverr``     1    Metal2         3,018.72 3,018.72
+north ``apb_pwdata``      32   Metal2, Metal4 3,018.72 3,034.08
+north ``apb_pwrite``      1    Metal4         3,034.08 3,034.08
+north ``oam_ccm_mep``     6    Metal2, Metal4 3,035.04 3,060.00
+north ``oam_ccm_valid``   1    Metal2         3,036.96 3,036.96
+north ``oam_flush_ports`` 4    Metal2, Metal4 3,036.96 3,038.88
+north ``oam_flush_valid`` 1    Metal4         3,038.88 3,038.88
+north ``oam_raps_inst``   4    Metal2, Metal4 3,039.84 3,040.80
+north ``oam_raps_port``   2    Metal2, Metal4 3,041.76 3,041.76
+north ``oam_raps_ready``  1    Metal2         3,042.72 3,042.72
+north ``oam_raps_valid``  1    Metal4         3,042.72 3,042.72
+north ``pclk``            1    Metal2         3,043.68 3,043.68
+north ``presetn``         1    Metal4         3,043.68 3,043.68
+north ``rst_n``           1    Metal2         3,044.64 3,044.64
+north ``clk``             1    Metal2         3,052.32 3,052.32
+north ``apb_penable``     1    Metal2         3,075.36 3,075.36
+north ``apb_psel``        1    Metal2         3,076.32 3,076.32
+east  ``res0_data``       64   Metal3, Metal5 90.30    178.50
+east  ``res0_valid``      1    Metal3         108.78   108.78
+east  ``res0_ready``      1    Metal3         110.46   110.46
+east  ``res1_data``       64   Metal3, Metal5 611.10   733.74
+east  ``res1_ready``      1    Metal3         665.70   665.70
+east  ``res1_valid``      1    Metal5         665.70   665.70
+east  ``res2_data``       64   Metal3, Metal5 1,353.66 1,490.58
+east  ``res2_valid``      1    Metal5         1,437.66 1,437.66
+east  ``res2_ready``      1    Metal5         1,438.50 1,438.50
+east  ``res3_valid``      1    Metal3         1,972.74 1,972.74
+east  ``res3_ready``      1    Metal5         1,975.26 1,975.26
+east  ``res3_data``       64   Metal3, Metal5 1,979.46 2,083.62
 south ``mbist_done``      1    Metal2         2,998.56 2,998.56
 south ``mbist_en``        1    Metal4         2,998.56 2,998.56
-south ``mbist_fail``      5    Metal2         2,999.52 3,030.24
+south ``mbist_fail``      5    Metal2, Metal4 2,999.52 3,039.84
 south ``scan_in``         44   Metal2, Metal4 2,999.52 3,223.20
 south ``scan_out``        44   Metal2, Metal4 3,015.84 3,065.76
-south ``test_mode``       1    Metal4         3,032.16 3,032.16
+south ``test_mode``       1    Metal4         3,031.20 3,031.20
 south ``scan_en``         1    Metal2         3,052.32 3,052.32
 ===== =================== ==== ============== ======== ========
 
@@ -388,10 +390,10 @@ Insertion is the clock arrival from the block's clock pin, driven by the constra
 ======== ================= ====== =================== =================== ===================
 Clock    Sinks             Count  Slow                Typical             Fast
 ======== ================= ====== =================== =================== ===================
-``clk``  top's registers   8,017  2.90 (2.64 to 3.25) 1.85 (1.67 to 2.06) 1.27 (1.14 to 1.42)
-``clk``  slice clock pins  4      1.04 (1.04 to 1.05) 0.67 (0.66 to 0.67) 0.46 (0.46 to 0.47)
-``clk``  slices' registers 27,048 2.83 (2.70 to 3.13) 1.82 (1.73 to 1.99) 1.25 (1.20 to 1.37)
-``pclk`` top's registers   101    0.89 (0.89 to 0.89) 0.58 (0.58 to 0.59) 0.41 (0.41 to 0.42)
+``clk``  top's registers   8,017  2.92 (2.73 to 3.33) 1.86 (1.73 to 2.12) 1.28 (1.19 to 1.46)
+``clk``  slice clock pins  4      1.07 (1.07 to 1.08) 0.69 (0.69 to 0.70) 0.48 (0.48 to 0.49)
+``clk``  slices' registers 27,048 2.86 (2.72 to 3.15) 1.84 (1.76 to 2.02) 1.27 (1.22 to 1.39)
+``pclk`` top's registers   101    0.91 (0.91 to 0.91) 0.60 (0.60 to 0.60) 0.43 (0.42 to 0.43)
 ======== ================= ====== =================== =================== ===================
 
 Supply straps
@@ -508,44 +510,44 @@ fe_slice     20    east region 2350.9 338.1  17
 fe_slice     21    east region 2535.7 337.2  17
 fe_slice     22    east region 2698.6 337.9  17
 fe_slice     23    east region 2871.7 336.5  17
-maduraite_fe 0     port column 9.9    112.6  17
-maduraite_fe 1     port column 11.3   341.0  17
-maduraite_fe 2     port column 8.9    568.4  17
-maduraite_fe 3     port column 10.6   792.4  17
-maduraite_fe 4     port column 9.9    1353.8 17
-maduraite_fe 5     port column 10.5   1581.5 17
-maduraite_fe 6     port column 9.7    1806.5 17
-maduraite_fe 7     port column 11.1   2034.0 17
-maduraite_fe 8     strip       132.3  1076.5 17
-maduraite_fe 9     strip       391.9  1072.5 17
-maduraite_fe 10    strip       651.4  1074.3 17
-maduraite_fe 11    strip       915.9  1075.4 17
-maduraite_fe 12    strip       1178.3 1074.5 17
-maduraite_fe 13    strip       1441.3 1074.5 17
-maduraite_fe 14    strip       1639.2 1038.5 17
-maduraite_fe 15    strip       1769.9 1040.9 17
-maduraite_fe 16    strip       1899.3 1042.1 17
-maduraite_fe 17    strip       2032.4 1041.6 17
-maduraite_fe 18    strip       2165.8 1040.5 17
-maduraite_fe 19    strip       2297.2 1039.2 17
-maduraite_fe 20    band        2464.3 992.7  17
-maduraite_fe 21    band        2677.8 994.5  17
-maduraite_fe 22    band        2884.6 993.8  17
-maduraite_fe 23    band        2469.0 1157.2 17
-maduraite_fe 24    band        2673.0 1154.6 17
-maduraite_fe 25    band        2889.6 1156.6 17
-maduraite_fe 26    spine       3108.5 89.3   17
-maduraite_fe 27    spine       3109.5 271.4  17
-maduraite_fe 28    spine       3110.2 446.6  17
-maduraite_fe 29    spine       3106.7 631.8  17
-maduraite_fe 30    spine       3107.9 805.5  17
-maduraite_fe 31    spine       3104.6 984.0  17
-maduraite_fe 32    spine       3106.3 1163.0 17
-maduraite_fe 33    spine       3105.5 1342.7 17
-maduraite_fe 34    spine       3113.4 1520.1 17
-maduraite_fe 35    spine       3103.8 1702.2 17
-maduraite_fe 36    spine       3105.3 1878.3 17
-maduraite_fe 37    spine       3107.3 2062.2 17
+maduraite_fe 0     port column 9.4    113.1  17
+maduraite_fe 1     port column 10.8   341.2  17
+maduraite_fe 2     port column 9.6    567.6  17
+maduraite_fe 3     port column 9.4    792.8  17
+maduraite_fe 4     port column 9.6    1353.8 17
+maduraite_fe 5     port column 9.9    1582.4 17
+maduraite_fe 6     port column 9.7    1807.4 17
+maduraite_fe 7     port column 10.2   2034.4 17
+maduraite_fe 8     strip       124.4  1075.9 17
+maduraite_fe 9     strip       388.8  1075.6 17
+maduraite_fe 10    strip       652.5  1075.6 17
+maduraite_fe 11    strip       914.9  1073.0 17
+maduraite_fe 12    strip       1178.8 1073.2 17
+maduraite_fe 13    strip       1440.3 1073.4 17
+maduraite_fe 14    strip       1636.1 1040.1 17
+maduraite_fe 15    strip       1768.3 1041.6 17
+maduraite_fe 16    strip       1900.5 1041.4 17
+maduraite_fe 17    strip       2032.3 1039.2 17
+maduraite_fe 18    strip       2163.7 1039.2 17
+maduraite_fe 19    strip       2294.5 1039.4 17
+maduraite_fe 20    band        2466.8 993.6  17
+maduraite_fe 21    band        2675.2 994.0  17
+maduraite_fe 22    band        2883.1 994.7  17
+maduraite_fe 23    band        2461.2 1156.6 17
+maduraite_fe 24    band        2675.9 1153.0 17
+maduraite_fe 25    band        2896.2 1157.2 17
+maduraite_fe 26    spine       3107.7 89.9   17
+maduraite_fe 27    spine       3109.9 268.5  17
+maduraite_fe 28    spine       3106.2 448.8  17
+maduraite_fe 29    spine       3102.2 630.7  17
+maduraite_fe 30    spine       3102.9 808.1  17
+maduraite_fe 31    spine       3105.9 986.7  17
+maduraite_fe 32    spine       3106.6 1164.6 17
+maduraite_fe 33    spine       3102.5 1344.2 17
+maduraite_fe 34    spine       3104.1 1520.6 17
+maduraite_fe 35    spine       3101.5 1702.0 17
+maduraite_fe 36    spine       3104.4 1878.3 17
+maduraite_fe 37    spine       3112.2 2056.4 17
 ============ ===== =========== ====== ====== =====
 
 .. generated tables end

@@ -1,6 +1,12 @@
 Release 1.3: spare groups and a metal revision field
 ====================================================
 
+This record gives the first build of release 1.3, at commit 19abb16. It moved 410 of the top's pins
+from release 1.2's places and is withdrawn: record r34 rebuilt release 1.3 with release 1.2's pins and
+gives its figures. The figures below remain those of the first build. Its sentence that each tie pair
+of the revision field stands within 4.8 um of its gate held for the tie that drives each bit; the open
+tie of a pair stood up to 18.2 um away, as the spare check of record r34 finds.
+
 Release 1.3 keeps the function, pins and outline of release 1.2 and adds to the base layers of both
 levels the spare groups and the revision field of the specification (Spare cells and revision field).
 It is built from commit 19abb16, which is commit 9d5a2d8 with the top's block-pin antenna step of

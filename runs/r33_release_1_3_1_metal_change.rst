@@ -1,6 +1,10 @@
 Release 1.3.1: the hairpin filter as a metal-only change
 ========================================================
 
+This record gives the change as it was first made, on the first build of release 1.3 (record r32),
+which is withdrawn. Record r34 made the same change again on the rebuilt release 1.3; the patch, the
+bench changes, the trials and the review below stand for it, and its own figures are in record r34.
+
 Release 1.3.1 changes the slice's function and the top's revision in metal alone, on the routed
 databases of release 1.3 (record r32). The design's RTL, bench and scripts stay those of release 1.3,
 so that ``make`` rebuilds its database; the change is ``eco/rtl.patch`` and ``eco/tb.patch``, which

@@ -91,3 +91,10 @@ r33,both,f837ada,make signoff from a clean clone (base rebuilt and compared with
 r33,both,13d298e,clean clone (CI),,,,,0,,make ci 13 passed 0 failed in 2135 s with an empty home folder; base and changed DEFs byte for byte those of the release run; a first try at f837ada failed only its base step (rule without a recipe)
 r33,both,f837ada,eco hand-off targets on the release build (with e5149b8's fix),,,,,,,eco-handoff eco-handoff-check (models within 0.009 ns) eco-mbist-sim (5127 cycles) eco-power-corners eco-integration-tables pass in 612 s; pin and spare tables equal release 1.3's
 r33,both,f837ada,signoff --release on the restored layouts of the release build,0.049,0.000,0.042,,0,,SIGNOFF PASS with the release bars: fe_slice_eco 30 checks (895 s) and maduraite_fe_eco 33 (1649 s)
+r34,maduraite_fe,working tree,sign-off timing of the top rebuilt with 1.2's pins (before the tie pairs were fixed),0.147,0.000,0.057,,0,,signoff --only timing; pins equal to release 1.2's; the change's trial then failed the frozen check (Via3 and Metal4 on _15032_: its open tie stood 50.3 um from the gate)
+r34,maduraite_fe,working tree,sign-off timing with the tie pairs fixed beside their gates,0.186,0.000,0.075,,0,,signoff --only timing; ties within 4.3 um; the change's trial passes the frozen check with 2 nets rerouted on Metal1-Metal3
+r34,both,69941aa,clean clone (CI),,,,,0,,make ci 13 passed 0 failed in 2319 s with an empty home folder; base and changed DEFs equal those of the release run
+r34,both,69941aa,make signoff from a clean clone (base rebuilt and compared; metal change; changed layouts signed off),0.186,0.000,0.042,,0,,SIGNOFF PASS fe_slice_eco 29 checks and maduraite_fe_eco 32 (frozen: no cell changed; 17 and 2 nets rerouted); every project check and the mask report pass; 7504 s beside CI
+r34,maduraite_fe,69941aa,signoff --release of the changed top on the release build,0.186,0.000,0.075,,0,,SIGNOFF PASS with the release bars: maduraite_fe_eco 33 checks (1798 s)
+r34,both,69941aa,eco hand-off targets on the release build,,,,,,,eco-handoff eco-handoff-check eco-mbist-sim (5127 cycles) eco-power-corners eco-integration-tables pass in 645 s; pin table equal to the one written from release 1.2's layout
+r34,both,69941aa,whole sign-off of release 1.3 on the release build,0.186,0.000,0.040,,0,,SIGNOFF PASS fe_slice 28 checks (2286 s) and maduraite_fe 31 (2834 s)
