@@ -178,11 +178,13 @@ planted stuck and bridged cells, power at slow and typical is 23.74 and 28.59 mW
 46.60 mW for the top's own cells, and the integration tables were written from the changed layouts.
 Their pin table is line for line the one written from release 1.2's layout.
 
-The project's own checks on release 1.3's layouts (those of ``make signoff-base``) gave flat timing
-+0.217 ns setup and +0.075 ns hold, scan shift through every chain, the floorplan check with the listed
-pins and the clock slew of the changed layouts; the rest of them and the hand-off targets of release 1.3
-(``make handoff handoff-check mbist-sim power-corners integration-tables``) were still running on the
-release build when this record was written, and the README says whether they passed.
+The project's own checks of ``make signoff-base`` then all passed on release 1.3's layouts (2,343 s,
+beside the release-bar run): the floorplan check with the listed pins, scan shift through every chain,
+the four-state outputs after reset, the bench's 12 runs in the four-state simulator, flat timing
+(+0.217 ns setup, +0.075 ns hold), SRAM margin, clock slew (0.204 ns at slow), TopMetal2 spacing, IR share
+(0.079 % and 0.109 %) and the spare report with the revision ties within 4.3 um. The hand-off targets of
+release 1.3 (``make handoff handoff-check mbist-sim power-corners integration-tables``) were still
+running on the release build when this record was written; the README says whether they passed.
 
 Not run or not checked: the kit's density rules and fill, as before; the extra DRC rules under the
 release bars, which leave them out above 10,000 cells (the whole runs checked them); a test that
