@@ -183,8 +183,10 @@ beside the release-bar run): the floorplan check with the listed pins, scan shif
 the four-state outputs after reset, the bench's 12 runs in the four-state simulator, flat timing
 (+0.217 ns setup, +0.075 ns hold), SRAM margin, clock slew (0.204 ns at slow), TopMetal2 spacing, IR share
 (0.079 % and 0.109 %) and the spare report with the revision ties within 4.3 um. The hand-off targets of
-release 1.3 (``make handoff handoff-check mbist-sim power-corners integration-tables``) were still
-running on the release build when this record was written; the README says whether they passed.
+release 1.3 (``make handoff handoff-check mbist-sim power-corners integration-tables``) then passed on
+the release build in 713 s: the abstracts place and route to their ports, the timing models agree with
+their blocks, the memory test takes 5,127 cycles and finds the planted cells, power is within 0.002 mW
+of release 1.3.1's, and the pin table written from release 1.3's layout is again that of release 1.2.
 
 Not run or not checked: the kit's density rules and fill, as before; the extra DRC rules under the
 release bars, which leave them out above 10,000 cells (the whole runs checked them); a test that

@@ -98,3 +98,5 @@ r34,both,69941aa,make signoff from a clean clone (base rebuilt and compared; met
 r34,maduraite_fe,69941aa,signoff --release of the changed top on the release build,0.186,0.000,0.075,,0,,SIGNOFF PASS with the release bars: maduraite_fe_eco 33 checks (1798 s)
 r34,both,69941aa,eco hand-off targets on the release build,,,,,,,eco-handoff eco-handoff-check eco-mbist-sim (5127 cycles) eco-power-corners eco-integration-tables pass in 645 s; pin table equal to the one written from release 1.2's layout
 r34,both,69941aa,whole sign-off of release 1.3 on the release build,0.186,0.000,0.040,,0,,SIGNOFF PASS fe_slice 28 checks (2286 s) and maduraite_fe 31 (2834 s)
+r34,maduraite_fe,69941aa,signoff --release of release 1.3's top on the release build,0.186,0.000,0.075,,0,,SIGNOFF PASS with the release bars: maduraite_fe 32 checks
+r34,both,69941aa,own checks and hand-off of release 1.3 on the release build,,,,,,,every project check of make signoff-base passes (2343 s); handoff handoff-check mbist-sim (5127 cycles) power-corners integration-tables pass in 713 s; pin table equal to 1.2's

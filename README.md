@@ -134,6 +134,8 @@ both levels. Every pin stands at release 1.2's place on its layer, and the outli
 abstracts change only in the wires that they show at the pins and in the pins' antenna figures. For release 1.3.1 it
 takes the nine masks above and the hand-off views written from the changed layouts; the pins, the
 abstracts and every other mask are those of release 1.3 ([doc/integration.rst](doc/integration.rst)).
+On the release build of 69941aa, `make handoff handoff-check mbist-sim power-corners integration-tables`
+passed for release 1.3 and their `eco-` twins for release 1.3.1 (record r34).
 
 What changed since 1.2:
 
