@@ -221,7 +221,7 @@ ends with PSLVERR. All registers reset to 0 unless noted.
 ======== ============== ====== ====== ================================================
 Address  Name           Access Domain Fields
 ======== ============== ====== ====== ================================================
-0x000    ID             RO     pclk   0x4D46_0131, fields below
+0x000    ID             RO     pclk   0x4D46_0140, fields below
 0x004    CTRL           RW     clk    [0] fwd_enable, [1] age_enable
 0x008    STATUS         RO     both   [0] core_in_reset (pclk view), [1] clear_busy,
                                       [2] flush_busy (any bank or pending),
@@ -258,17 +258,18 @@ Address  Name           Access Domain Fields
 0x100    CNT            RO     clk    counter k of port p at 0x100 + 0x20p + 4k
 ======== ============== ====== ====== ================================================
 
-ID identifies the product and the release, and reads 0x4D46_0131 in release
-1.3.1, the first metal revision of release 1.3.
+ID identifies the product and the release. It reads 0x4D46_0140 from minor
+release 4 on, with metal revision 0, and 0x4D46_0131 in release 1.3.1, the first
+metal revision of release 1.3.
 
-====== ============== ============= ===========
-Bits   Field          Release 1.3.1 Release 1.3
-====== ============== ============= ===========
-31:16  product code   0x4D46        0x4D46
-15:8   major release  0x01          0x01
-7:4    minor release  3             3
-3:0    metal revision 1             0
-====== ============== ============= ===========
+====== ============== ============= ============= ===========
+Bits   Field          Release 1.4   Release 1.3.1 Release 1.3
+====== ============== ============= ============= ===========
+31:16  product code   0x4D46        0x4D46        0x4D46
+15:8   major release  0x01          0x01          0x01
+7:4    minor release  4             3             3
+3:0    metal revision 0             1             0
+====== ============== ============= ============= ===========
 
 ID[7:0] is set in metal, each bit by a strap to a tie-high or a tie-low cell of
 its own, so a release that changes only metal masks raises ID[3:0] and keeps the

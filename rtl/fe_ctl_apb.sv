@@ -28,7 +28,7 @@ module fe_ctl_apb (
   logic [7:0] revision;
 
   fe_ctl_revision #(
-    .VALUE(8'h30)
+    .VALUE(8'h40)
   ) u_revision (
     .revision(revision)
   );

@@ -66,6 +66,7 @@ module fe_result
   logic       drop;
   logic       da_hit;
   logic       flood;
+  logic       hairpin;
   logic [3:0] dest_map;
   logic       sa_moved;
   logic       sa_static;
@@ -78,6 +79,10 @@ module fe_result
   assign drop = ((member & source_bit) == '0) || ((head_blocked & source_bit) != '0);
   assign da_hit = !head_da_group && head_da_hit && ((head_blocked & da_port_bit) == '0);
   assign flood = !drop && !da_hit;
+
+  // A DA on the source port filters the frame. Learning still takes its SA, so only the result's drop
+  // bit sees it.
+  assign hairpin = da_hit && (head_da_port == slice_id);
 
   always_comb begin
     if (drop) begin
@@ -122,7 +127,7 @@ module fe_result
       res_data[RES_DEST_LSB +: 4] <= dest_map;
       res_data[RES_UNTAG_LSB +: 4] <= untag;
       res_data[RES_FLOOD] <= flood;
-      res_data[RES_DROP] <= drop;
+      res_data[RES_DROP] <= drop || hairpin;
       res_data[RES_DA_HIT] <= da_hit;
       res_data[RES_SA_HIT] <= head_sa_hit;
       res_data[RES_SRC_LSB +: 2] <= slice_id;

@@ -443,6 +443,13 @@ package fe_ref_model;
       learn = learn && (!sa.present || sa.port != s[1:0] || !sa.age);
       result[1] = learn;
 
+      // A DA on the source port filters the frame, which still learns, since learning looks at
+      // the drop of rule 1 alone.
+      if (result[53] && da.port == s[1:0]) begin
+        result[54] = 1'b1;
+        result[63:60] = 4'b0000;
+      end
+
       if (drop) begin
         result[54] = 1'b1;
         result[63:60] = 4'b0000;
