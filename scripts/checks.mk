@@ -252,6 +252,11 @@ check-cases:
 	@$(call expect_failure,$(PYTHON_EXE) scripts/spare_report.py fe_slice $(CASES)/revision_bad.def $(KIT_LEFS) --revision-bits 1,revision-ties)
 	$(PYTHON_EXE) scripts/mask_diff.py $(CASES)/masks_base.def $(CASES)/masks_rerouted.def $(KIT_LEFS)
 	@$(call expect_failure,$(PYTHON_EXE) scripts/mask_diff.py $(CASES)/masks_base.def $(CASES)/masks_moved.def $(KIT_LEFS),masks)
+	$(PYTHON_EXE) scripts/eco_config.py signoff/fe_slice.toml signoff/fe_slice_eco.toml
+	$(PYTHON_EXE) scripts/eco_config.py signoff/maduraite_fe.toml signoff/maduraite_fe_eco.toml
+	@$(call expect_failure,$(PYTHON_EXE) scripts/eco_config.py $(CASES)/eco_config_base.toml $(CASES)/eco_config_bad.toml,eco-config)
+	LEFS='$(KIT_LEFS)' DEF=$(CASES)/eco_patch.def PATCH=$(CASES)/eco_patch_good.tcl openroad -exit -no_init -no_splash $(CASES)/eco_patch_case.tcl
+	@$(call expect_failure,LEFS='$(KIT_LEFS)' DEF=$(CASES)/eco_patch.def PATCH=$(CASES)/eco_patch_bad.tcl openroad -exit -no_init -no_splash $(CASES)/eco_patch_case.tcl,eco-patch)
 	LAYOUT=$(CASES)/tm2_good.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py
 	@$(call expect_failure,LAYOUT=$(CASES)/tm2_bad.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py,tm2-spacing)
 	$(call CASE_IR,good) tclsh scripts/ir_share.tcl
@@ -289,23 +294,10 @@ ci:
 	  signoff-fe_slice signoff-maduraite_fe \
 	  flow-fe_slice early-fe_slice equivalence-fe_slice \
 	  flow-maduraite_fe early-maduraite_fe equivalence-maduraite_fe \
-	  eco-base eco-fe_slice eco-maduraite_fe \
 	  check-floorplan check-cases
 
 ci-signoff-%:
-	$(MAKE) eco-source
-	signoff run signoff/$*_eco.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$*
-
-# the rebuilt base against release 1.3, then the change on each level: its frozen check and its equivalence
-# with the changed RTL
-ci-eco-base:
-	$(MAKE) eco-base-check
-
-ci-eco-%:
-	$(MAKE) $(ECO_BUILD)/$*/final.def $(ECO_BUILD)/$*/synth.v
-	signoff run signoff/$*_eco.toml --only frozen --out $(CI_OUT)/eco/$*
-	$(call need_tool,equivalence)
-	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_$*='$(ECO_RTL_$*)' LEVEL=$* equivalence
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$*
 
 ci-flow-%:
 	$(MAKE) $(FLOW_CI_$*)
@@ -339,9 +331,8 @@ flow-gate-%:
 SIGNOFF_FLAGS ?= -j $(THREADS)
 OWN_CHECKS := check-floorplan scan-sim xprop bench-four-state flat-timing sram-slack clock-slew tm2-spacing ir-share spares
 
-# release 1.3, the base of the metal-only change
-.PHONY: signoff-base
-signoff-base:
+.PHONY: signoff
+signoff:
 	$(MAKE) LEVEL=fe_slice final views
 	$(MAKE) LEVEL=maduraite_fe final
 	@status=0; \
@@ -352,17 +343,17 @@ signoff-base:
 	done; \
 	exit $$status
 
-# release 1.3.1: the base rebuilt and compared with release 1.3, the change made on it, then sign-off of the
-# changed layouts with their own configurations and the project's checks on them
+# A later metal-only change: the base rebuilt and compared with its release, the change made on it, then
+# sign-off of the changed layouts with their own configurations and the project's checks on them
 ECO_SIGNOFF_OUT_fe_slice := build/signoff/fe_slice_eco
 ECO_SIGNOFF_OUT_maduraite_fe := build/signoff/maduraite_fe_eco
 ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) DESIGN_SUFFIX=_eco BENCH_DESIGN=designs/maduraite_fe_eco.json \
   SIGNOFF_OUT_fe_slice=$(ECO_SIGNOFF_OUT_fe_slice) SIGNOFF_OUT_maduraite_fe=$(ECO_SIGNOFF_OUT_maduraite_fe) \
   $(foreach level,$(LEVELS),FLOORPLAN_DEF_$(level)=$(BUILD_DIR)/$(level)/2_scan.def PLACED_DEF_$(level)=$(BUILD_DIR)/$(level)/4_place.def \
-    SPARE_IN_USE_$(level)='--in-use eco/$(level).tcl')
+    SPARE_IN_USE_$(level)='--in-use $(ECO_CHANGE)/$(level).tcl')
 
-.PHONY: signoff
-signoff:
+.PHONY: eco-signoff
+eco-signoff: eco-change
 	$(MAKE) eco-base-check
 	$(MAKE) eco-layout $(ECO_BUILD)/fe_slice/synth.v $(ECO_BUILD)/maduraite_fe/synth.v
 	@status=0; \

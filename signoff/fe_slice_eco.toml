@@ -1,13 +1,14 @@
 include = "signoff/fe_slice.limits.toml"
 design = "designs/fe_slice_eco.json"
 
-# Release 1.3.1 is a metal-only change of release 1.3. Its base is release 1.3's final layout, rebuilt from
-# this checkout, and the change keeps its cells, fill, pins and outline and every layer from TopVia1 up.
+# A metal-only change of a release (make eco-signoff, with the change in ECO_CHANGE). Its base is the
+# release's final layout, rebuilt from this checkout, and the change keeps its cells, fill, pins and outline
+# and the layers listed here, which each change sets for itself; release 1.3.1 kept every layer from TopVia1 up.
 [frozen]
 start = "build/fe_slice/final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the hairpin change is made in the metal and via layers with the spare cells of release 1.3"
+reason = "a metal-only change is made in the metal and via layers with the spare cells of its base"
 
 [files]
 synth = "build/eco/fe_slice/synth.v"

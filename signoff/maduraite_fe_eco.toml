@@ -2,14 +2,15 @@ include = "signoff/maduraite_fe.limits.toml"
 design = "designs/maduraite_fe_eco.json"
 patience = 3
 
-# Release 1.3.1 is a metal-only change of release 1.3. Its base is release 1.3's final layout, rebuilt from
-# this checkout. The change keeps its cells, fill, pins and outline and every layer from Via3 up; the slices
-# bring their own change with them, which their configuration judges.
+# A metal-only change of a release (make eco-signoff, with the change in ECO_CHANGE). Its base is the
+# release's final layout, rebuilt from this checkout. The change keeps its cells, fill, pins and outline and
+# the layers listed here, which each change sets for itself (release 1.3.1 kept every layer from Via3 up); the
+# slices bring their own change with them, which their configuration judges.
 [frozen]
 start = "build/maduraite_fe/final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the ID register's metal revision is restrapped beside its tie cells"
+reason = "a metal-only change restraps the ID register's metal revision beside its tie cells, and makes its edits in the metal and via layers with the spare cells of its base"
 
 [files]
 synth = "build/eco/maduraite_fe/synth.v"
