@@ -16,6 +16,10 @@ set dont_use {
 set core_rows 118
 set core_margin_x 0.96
 set utilization 0.63
+
+# Release 1.2's width, which later releases keep so that the top's outline and pins stay the same. A
+# change of logic then moves the utilization a little instead of the outline.
+set die_width_um 2966.88
 set macro_halo 4.0
 set macro_gap 4.0
 

@@ -7,6 +7,9 @@ set core_height [expr {$core_rows * $row_height}]
 set cluster_width [snap [expr {2 * $sram_width + $macro_gap + $macro_halo}] $site_width]
 set kept_out [expr {2 * $cluster_width * [snap [expr {$sram_height + $macro_halo}] $row_height]}]
 set core_width [snap [expr {($cell_area / $utilization + $kept_out) / $core_height}] $site_width]
+if {[info exists die_width_um]} {
+  set core_width [expr {$die_width_um - 2 * $core_margin_x}]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $row_height}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \

@@ -54,6 +54,9 @@ while {[strip_of $die_width] < $min_strip || ([free_of $die_width] < $cell_area 
     && [within_outline [expr {$die_width + $site_width}]])} {
   set die_width [expr {$die_width + $site_width}]
 }
+if {[info exists die_width_um]} {
+  set die_width $die_width_um
+}
 set die_height [die_height_of $die_width]
 set spine [expr {$die_width - 2 * $core_margin_x - $buffer_column - $slice_width - $macro_halo}]
 puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), spine %.1f um, strip %.1f um, utilization %.1f%%" \

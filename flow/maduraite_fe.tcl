@@ -21,6 +21,9 @@ set dont_use {
 set aspect 1.5
 set utilization 0.62
 set max_die_area 7.0e6
+
+# release 1.2's outline, which later releases keep with its pins
+set die_width_um 3226.56
 set core_margin_x 0.96
 set macro_halo 4.0
 set macro_gap 4.0
