@@ -1,0 +1,1 @@
+set ::so::libs [list "../../../power_good/cells.lib"]
