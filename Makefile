@@ -10,6 +10,9 @@ OUT = $(BUILD_DIR)/$(LEVEL)
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/power_activity.mk
+-include scripts/power.mk
+-include scripts/flow_paths.mk
 
 RTL_FILES ?= rtl/fe_pkg.sv $(filter-out rtl/fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_RTL := rtl/maduraite_fe.sv rtl/fe_mgmt_sender.sv $(wildcard rtl/fe_crossbar*.sv rtl/fe_xbar_*.sv rtl/fe_vlan_*.sv rtl/fe_out_stage*.sv rtl/fe_top_*.sv rtl/fe_ctl_*.sv)

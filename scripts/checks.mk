@@ -257,6 +257,10 @@ check-cases:
 	@$(call expect_failure,$(PYTHON_EXE) scripts/eco_config.py $(CASES)/eco_config_base.toml $(CASES)/eco_config_bad.toml,eco-config)
 	LEFS='$(KIT_LEFS)' DEF=$(CASES)/eco_patch.def PATCH=$(CASES)/eco_patch_good.tcl openroad -exit -no_init -no_splash $(CASES)/eco_patch_case.tcl
 	@$(call expect_failure,LEFS='$(KIT_LEFS)' DEF=$(CASES)/eco_patch.def PATCH=$(CASES)/eco_patch_bad.tcl openroad -exit -no_init -no_splash $(CASES)/eco_patch_case.tcl,eco-patch)
+	$(PYTHON_EXE) scripts/power_activity.py --log $(CASES)/power_activity_good.log --clocks $(CASES)/power_activity_clocks.json --run '+test=workload' --csv $(CASES_OUT)/power_activity.csv --needed $(CASES_OUT)/power_activity_needed.csv
+	@$(call expect_failure,$(PYTHON_EXE) scripts/power_activity.py --log $(CASES)/power_activity_bad.log --clocks $(CASES)/power_activity_clocks.json --run '+test=workload' --csv $(CASES_OUT)/power_activity.csv --needed $(CASES_OUT)/power_activity_needed.csv,power-activity)
+	$(PYTHON_EXE) scripts/power_tables.py --slice $(CASES)/power_good/fe_slice --top $(CASES)/power_good/maduraite_fe --needed $(CASES)/power_good/needed.csv --output $(CASES_OUT)/power_tables.rst
+	@$(call expect_failure,$(PYTHON_EXE) scripts/power_tables.py --slice $(CASES)/power_bad/fe_slice --top $(CASES)/power_good/maduraite_fe --output $(CASES_OUT)/power_tables_bad.rst,power-tables)
 	LAYOUT=$(CASES)/tm2_good.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py
 	@$(call expect_failure,LAYOUT=$(CASES)/tm2_bad.def $(CASE_TM2) $(PYTHON_EXE) scripts/tm2_spacing.py,tm2-spacing)
 	$(call CASE_IR,good) tclsh scripts/ir_share.tcl
