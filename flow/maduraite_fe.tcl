@@ -123,8 +123,8 @@ set antenna_margin 30
 set block_antenna_buffer sg13g2_buf_2
 # Where routed repair finds a net over the slew limit, it buffers it to a tenth under the limit, as the slice's
 # does. Hold aims 50 ps up, as in the slice, because repair extracts with the slow corner's capacitance.
-# Setup aims at no margin: the answers into the far slices had read up to 0.18 ns worse at sign-off than at
-# routed repair (record r22) because extraction took the cuts at a tenth of their resistance, and with the
-# LEF's cuts routed repair reads them as sign-off does or worse (record r26).
-set routed_repair_options {-hold_margin 0.05 -design_args {-slew_margin 10}}
+# Setup aims 0.15 ns up. With no margin, repair left a crossbar answer register (a scan flop of drive 1)
+# driving 105 fF across the band, and the top read +0.044 ns at sign-off where release 1.3 had +0.186
+# (record r35). The routed stage reads these paths up to 0.09 ns worse than sign-off (record r35).
+set routed_repair_options {-setup_margin 0.15 -hold_margin 0.05 -design_args {-slew_margin 10}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
