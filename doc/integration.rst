@@ -278,6 +278,12 @@ Every other mask, the pins and the abstracts are those of release 1.3. The
 hand-off views of both levels are written again from the patched databases, so
 that chip timing and LVS use those of release 1.3.1.
 
+Releases 1.3 and 1.3.1 are built from commit 69941aa. The design that follows
+them carries release 1.3.1's function in its RTL and reads 0x4D46_0140 (minor
+release 4, metal revision 0). It is the baseline of release 1.4 and not a
+release: its layouts are built and signed off with release 1.2's outline and
+pins, but chip integration takes nothing from it.
+
 Metal-only changes
 ------------------
 
