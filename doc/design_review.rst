@@ -709,3 +709,284 @@ record r33 gives it. The memory test on both changed netlists had no target then
        configuration, and equiv. The hairpin, apb_reset and latency runs pass on
        the final top netlist, and the hairpin run fails on the 1.3 netlist with
        the metal revision named as the wrong field.
+
+Release 1.4 power plan
+----------------------
+
+The power plan for release 1.4 was reviewed before any design work of that
+release by a reader who had no part in it. Each case was worked through the plan
+against the interface description and the specification, with the RTL, the
+constraints, the testbench and the sign-off and clock-tree reports of the
+baseline. Where a row says that the bench catches or misses a fault, the fault
+was put into a copy of the RTL and the runs of the bench list were simulated,
+and each bench check that a row asks for was tried in a copy of the bench. No
+timing run was made for this review, so the timing rows rest on the baseline's
+reports and the cell library. The testbench is held fixed for the power work
+from here on, so the bench checks that the rows name are added before that work
+starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Reset with the new gates closed. ``rst_n`` or ``presetn`` falls while a
+       gate is closed (the result register's with no head complete, a
+       configuration register's between writes) and is released with the gate
+       still closed. Every register that the plan gates has an asynchronous
+       reset of its own level (the slice's retimed ``rst_n``, the top's
+       synchronized core reset, or the ``pclk`` reset), so it reaches its reset
+       value without a clock edge and keeps it while the gate stays closed, as
+       its hold multiplexer kept it before. The ``pclk`` request payload has no
+       reset on purpose and keeps its value as before. The read-data capture
+       registers hold zero from reset until the first read, and no stage reads
+       them before then.
+     - none
+     - None, provided every gated register keeps its reset in the RTL, which the
+       next row makes the bench check.
+     - core_reset, apb_reset, both_resets and table_clear (resets in
+       mid-traffic), latency (reset values after power-on), xprop (no control
+       unknown after reset), bench-four-state (a register without reset reads
+       unknown when read before its first write)
+   * - A gated register built without its reset. After a core reset the bench
+       reads back only CTRL, IRQ_STATUS, BLOCKED_LO, RINGMASK_LO, the counters
+       and the tables. A copy of the RTL in which AGE_PERIOD, TICK, RINGMASK_HI
+       and FDB_ADDR keep their values through a core reset passes core_reset,
+       both_resets, table_clear, latency, protection and apb_reset.
+     - minor (test gap)
+     - Bench, core_reset run. Before the reset in mid-traffic every ``clk``
+       register that software writes (AGE_PERIOD, TICK, RINGMASK_LO and HI,
+       FDB_ADDR, FDB_DATA_LO and HI, VLAN_ADDR, VLAN_DATA, MEP_ADDR, MEP_DATA_LO
+       and HI) is written with a value other than its reset value, and after the
+       reset each must read its reset value (TICK 1,024, the others 0). The
+       reads of TICK, RINGMASK_HI and FDB_ADDR fail the copy above, and the
+       baseline passes.
+     - core_reset, with the added reads
+   * - Scan shift through the new gates. Every new gate is an ``fe_clock_gate``
+       with ``scan_en`` on its test enable, so every gated flop shifts while
+       ``scan_en`` is high, and in a capture cycle it loads only when its
+       functional enable is high, as behind the 420 gates of the baseline. No
+       flop leaves a chain. The plan says that the chains and their lengths stay
+       as they are, but change 8 adds at least a held flag for each VLAN memory,
+       so the top's ``clk`` chains grow.
+     - minor
+     - The plan lists the flops that its changes add, and the chain lengths of
+       the integration notes and of the hand-off's scan port list are taken
+       again from the final netlists. Nothing in the project simulates capture
+       cycles.
+     - scan-sim on both final netlists (44 chains, zeros and ones at every
+       position, lengths reported), check-floorplan (at most 1,000 flops a
+       chain, one clock a chain), the mbist run's shift and return to traffic in
+       gatesim
+   * - Memory test with the capture registers gated. The controllers read
+       through the bank's ``capture_data``, the VLAN stage's ``read_capture``
+       and the protection unit's ``mep_read_capture``, while the functional read
+       enables stay low. A bank capture gate opened only by the functional read
+       of the cycle before (``capture_valid`` without ``capture_shared``) leaves
+       every test read at its last functional value, and the mbist run ends with
+       ``mbist_fail`` 01111 after 5,127 cycles. The plan's rule that a capture
+       register also opens for the test's reads prevents this.
+     - none
+     - None beyond the plan's rule. The gate also takes the controller's level,
+       ``mbist_active`` in the bank and the macro's ``bist_enable`` in the VLAN
+       stage and the protection unit, which stay high for the whole test, so the
+       controllers are untouched. With that enable the mbist run passes in 5,127
+       cycles and mbist_fault finds its planted cells. A gate opened one cycle
+       early or one cycle late for the test's reads fails both runs.
+     - mbist and mbist_fault on RTL and in gatesim, mbist-sim on the hand-off
+       netlists
+   * - A flush while window and queue entries are gated. Each new gate opens on
+       the load condition that its hold multiplexer used, so every register
+       holds as before, and the bank schedule, the sweep pace, the join and the
+       learn epoch reports are unchanged. The bank's capture reloads on every
+       SRAM read, flush and aging steps and a step paired with a copy hit
+       included. A copy of the RTL with the bank's capture gated by
+       ``capture_valid`` without ``capture_shared`` passes workload, hot,
+       latency, flush_join and table_clear.
+     - none
+     - None. The flush of 4,096 entries keeps its 1,250 cycles, and no stale
+       entry survives a joined flush.
+     - hot and workload (flush cycles, no parser stall, no flushed station after
+       the bound), flush_join (joins, a join during aging, learns right after
+       requests, stale learns, four flushes across the epoch wrap), stall (tags
+       wrapping in a flush), the tag check of bench-four-state
+   * - APB reads of gated state. The plan opens the configuration registers'
+       gates on an APB write, but FDB_DATA, VLAN_DATA and MEP_DATA are also
+       loaded by the answer of a table read, and the blocked map is also set by
+       a MEP loss. With the data registers loaded on writes alone, a table read
+       returns the value last written. Latency fails at its first VLAN read
+       (VLAN 10 reads 159f, written 111f), protection at its MEP read, workload
+       at its first bucket check and core_reset at its VLAN read after the
+       reset. ID (``pclk`` ties), STATUS (registered status inputs) and the
+       counters (gated already) are not affected, and the crossing is unchanged.
+     - serious
+     - Each register opens on exactly its own load condition: a data register on
+       its write strobe or on the done pulse of a read of its table, the blocked
+       map on BLOCK_SET, BLOCK_CLR or a loss, and a configuration register on
+       the write strobe of its own word, decoded from the ``clk`` side's
+       registered request.
+     - latency (VLAN records read back, reset values), protection (MEP read, 13
+       read-write registers read twice, blocked map after each loss), the bucket
+       checks of workload, hot, flush_join, table_clear and core_reset,
+       apb_reset (a ``pclk`` reset in every cycle of a crossing write)
+   * - Gate enables taken from late load conditions (change 1). The result
+       register loads when the window's head is complete, which comes from the
+       crossbar answers through the head bypass, and its flops see those inputs
+       with +0.280 ns at slow (``u_result.res_data[54]`` from ``xrsp_tag[14]``),
+       the learn register's with +0.398 ns. The slice's clock tree reaches its
+       clock gates 575 to 709 ps before the last register of each tap, so the
+       same condition on a gate's enable misses the gating setup by roughly 0.1
+       to 0.2 ns for the result register and comes close to zero for the learn
+       register, even with the hold logic gone.
+     - minor
+     - Such a register opens on an early superset that cannot load a wrong
+       value, and the late terms stay in its data. The result and learn
+       registers open when the head entry holds its descriptor and VLAN answer,
+       the result register is free and the learn register empty. The learn
+       register does not open on the learn decision, which the RTL keeps out of
+       the load path on purpose.
+     - sign-off setup slack at slow in every mode (gate enables are among its
+       endpoints), flat-timing at slow, the bench for the superset enables
+   * - Delay cells in the top's trunk (change 7). The 79 ``sg13g2_buf_16`` are
+       the chains at the roots of the top's 16 taps, two to seven each, which
+       the tree builder adds one at a time at the slow corner until each tap is
+       within 0.05 ns of the slices' insertion (2.799 ns). The taps needed 0.16
+       to 0.71 ns, about 0.1 ns a cell. An ``sg13g2_dlygate4sd3_1`` gives about
+       0.55 to 0.7 ns at slow, so a tap that needs 0.16 ns ends about 0.4 to 0.5
+       ns late, since the builder never takes a cell out. The top's registers
+       then spread over about 0.5 ns against the 0.25 ns target, and the paths
+       from the top into the slices, the worst at +0.044 ns at slow (crossbar
+       answer ``g_answer[2].answer[7]`` to slice 3's ``xrsp_tag[12]``), lose
+       what their tap gains. Tracking across corners is the smaller effect. Slow
+       over fast is about 2.2 for the delay cell and 1.8 to 2.0 for
+       ``sg13g2_buf_16``, about 0.04 ns on 0.6 ns.
+     - minor
+     - The chains use ``sg13g2_buf_2`` (about 0.13 ns a cell at slow, close to
+       today's step), or a delay cell only for whole multiples of its delay,
+       trimmed with ``sg13g2_buf_2``. No new check is needed at fast, since flat
+       timing already times both levels at slow and fast in every mode.
+     - flat-timing (func, shift and mbist at slow and fast), sign-off slack of
+       the top in every mode and corner, clock-slew
+   * - Capture flops below the new capture gates (changes 4 and 6). The flow
+       clocks each SRAM's capture flops 0.25 ns after the SRAM by setting that
+       latency on their clock pins, and only the taps' trees build it. The gated
+       trees are built first, without it. Below a gate the capture flops come
+       out level with the other registers, about 0.1 ns after their SRAM instead
+       of about 0.35 ns at slow today, so about 0.25 ns leaves the read paths,
+       which keep +0.555 ns in the slice and +0.554 ns at the top. About 0.3 ns
+       remains against the 0.2 ns margin, but the specification's SRAM read path
+       budget and its clock target (at least 0.25 ns at slow, 0.1 ns at fast) no
+       longer hold.
+     - minor
+     - The gated trees of the capture gates are built with the capture latency
+       taken as skew, as the taps' trees are, and the clock report's capture row
+       shows the advance at both corners. The capture gates stand on the pin
+       edge, with leaves of at most eight sinks.
+     - sram-slack (setup margin 0.2 ns at slow in every mode, hold at slow and
+       fast), the clock report of the layout flow
+   * - Hold at the new gates, below them and between the levels after the tree
+       is resized (change 2). At fast the baseline's gating hold checks keep
+       +0.098 ns in the slice (a window gate enabled from the crossbar answers)
+       and +0.257 ns at the top (an output gate from ``res0_ready``), and new
+       enables from slice inputs, such as the result register's, stand in the
+       same place. Resizing moves both levels' insertion, and the baseline keeps
+       +0.042 ns (slice) and +0.060 ns (top) of hold at fast, with the slice
+       ports' minimum delays of -0.3 ns as the skew allowed between the levels.
+       Resizing against the constraints' 0.25 ns slew limit leaves nothing for
+       routing, where the tree builder aims at 0.2 ns on register and SRAM clock
+       pins and sizes inner buffers up above that.
+     - none
+     - None beyond the reclosure that the plan foresees, with hold repair at new
+       gate enables where needed. Buffers are sized down only where register and
+       SRAM clock pins stay under 0.2 ns, and the flow's step that sizes inner
+       buffers up is set to leave them.
+     - flat-timing at fast in every mode (both netlists with parasitics, so skew
+       between the levels beyond the views shows), sign-off hold in every mode
+       and corner at both levels, clock-slew at slow and fast
+   * - Output stage (change 5). The output register's gate opens today on
+       ``resN_ready`` or ``!resN_valid``, so ``resN_valid`` is already in it.
+       What it lacks is a result to load. Read as written (load only an accepted
+       valid result), the register never loads while ``resN_valid`` is low, and
+       the first result after an idle cycle leaves with the old data: workload
+       and latency fail at their first results. An enable without the skid entry
+       (output register free and the slice's ``res_valid``) or without
+       ``resN_ready`` passes workload and latency, where ``resN_ready`` is held
+       high, and fails stall.
+     - serious
+     - The output register opens on (``resN_ready`` or ``!resN_valid``) and (the
+       slice's ``res_valid`` or a full skid entry), the skid entry on skid empty
+       and the slice's ``res_valid``. ``resN_ready`` takes the last input of one
+       AND-OR cell, since its path to the gate has +0.147 ns at slow
+       (``res2_ready``), while the slice's result register reaches the stage
+       with about 2.5 ns to spare. With these enables stall passes.
+     - stall (``resN_ready`` held low, 35 % random ready, four held results
+       leaving back to back, absorbed stall of exactly 341 cycles), sign-off
+       setup at the gate
+   * - Output stage, held result. The interface requires ``resN_valid``, once
+       raised, to stay high with ``resN_data`` unchanged until the transfer. The
+       bench compares a result only in the cycle of its transfer, so a change of
+       a held result that comes back before the transfer, or a valid that drops
+       and rises again, is not seen.
+     - minor (test gap)
+     - Bench, every run. A cycle with ``resN_valid`` high and ``resN_ready`` low
+       must be followed by ``resN_valid`` high with the same ``resN_data``.
+     - stall and flush_join, which hold ``resN_ready`` low, with the added check
+   * - VLAN memory, a write to the held word (change 8). The latency run
+       rewrites a record while lookups of its three neighbours reach the same
+       word every second cycle, then reads the word back over APB before any
+       lookup of the rewritten record, and those reads refresh the word. A held
+       word whose clear on the write loses to the lookup in the next cycle
+       forwards the rewritten VID with its old record for as long as only that
+       word is looked up, yet passes all twelve runs of the bench list and
+       vlan_word. A write that never clears the flag is caught by core_reset and
+       table_clear only where a management read also loads the held word,
+       through the VLAN read just before software writes the record again. A
+       core reset clears the flag and the capture register together, both zero
+       like the cleared word, and MBIST is left through a core reset, so the
+       table clear and the memory test leave no stale word.
+     - serious (test gap)
+     - Bench, latency run (records of one word). Once the write of record k has
+       completed, while the neighbours' lookups still run, four descriptors on
+       VID k from another port must get the new record. The held design above
+       fails this, and the baseline and a correct held design pass it. In the
+       RTL the flag is cleared in the cycle the write issues, ahead of a lookup.
+       The interface's row for a VLAN write and lookups is restated for lookups
+       issued after the write completes, since a held lookup reads nothing.
+     - latency with the added lookups, core_reset, table_clear, mbist
+   * - Outline kept while cells go (changes 1 and 3). At the floorplan (records
+       r32 and r34) the slice measures 62.57 % against 63 ± 1 % and the top
+       61.36 % against 62 ± 1 %, so the slice may lose about 5,300 um2 of cells
+       and the top about 3,800 um2. Synthesis folds each hold multiplexer into
+       the D logic of its bit (the slice's netlist has five multiplexer cells in
+       all), so a bit's hold costs about one two-input cell at least
+       (``sg13g2_nand2_1``, 7.26 um2). Changes 1 and 3 take at least 5,050 um2
+       from a slice and 8,240 um2 from the top and add about 900 and 1,400 um2
+       of gates, which leaves the top at about 60.7 % and the slice at about
+       62.1 %, or 61.9 % at one ``sg13g2_a22oi_1`` a bit.
+     - serious
+     - Before design work the utilization is estimated from a synthesis of the
+       gated RTL, and the plan states the figure it expects. Either the outline
+       is derived again from the new area, with a new pin list, integration
+       notes and hand-off views, or the starting utilization at the fixed
+       outline is taken to the customer as a change to the requirements' 63 %
+       and 62 %.
+     - check-floorplan at both levels (utilization after the scan swap), in CI
+   * - The workload probe of the bench binds to names inside the design: the
+       bank's SRAM pin registers and stage signals (``read_valid``,
+       ``share_valid``, ``compare_kind``, ``issue_shared`` and others), each
+       VLAN memory's ``issue_mgmt``, ``word_data`` and ``word_mask``, the
+       protection unit's SRAM pin registers, ``sweep_valid1`` and
+       ``mgmt_valid1``, and the ports of ``fe_clock_gate``. With the bench held
+       fixed, a change that renames or drops one of them stops the activity
+       count that the plan needs for its gates. New gates are counted through
+       the wrapper. A lookup answered from the held VLAN word raises no SRAM
+       read, so the probe's VLAN lookups then count reads only.
+     - minor
+     - Release 1.4's RTL keeps the bound names with their meaning, or the probe
+       is changed together with the bench checks of this review, before the
+       design work.
+     - power-activity (fails when the probe does not elaborate or a count is
+       missing)
