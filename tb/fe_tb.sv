@@ -225,6 +225,8 @@ module fe_tb;
   longint worst_latency = 0;
   int res_ready_percent = 100;
   bit res_hold[4] = '{0, 0, 0, 0};
+  bit result_waiting[4] = '{0, 0, 0, 0};
+  logic [63:0] waiting_result[4];
 
   // oam side
   int ccm_queue[$];
@@ -354,6 +356,14 @@ module fe_tb;
         accepted_count[p]++;
       end
       if (measure_stalls && desc_valid[p] && !desc_ready[p]) stalls++;
+
+      // a result refused by res_ready stays offered, unchanged
+      if (live && result_waiting[p] && (differs(valid_seen[p], 1'b1) || differs(data_seen[p], waiting_result[p])))
+        fail($sformatf("res%0d_valid %b data %h in the cycle after result %h waited with res%0d_ready low", p, valid_seen[p],
+                       data_seen[p], waiting_result[p], p));
+      result_waiting[p] = live && valid_seen[p] === 1'b1 && !res_ready[p];
+      waiting_result[p] = data_seen[p];
+
       if (live && valid_seen[p] && first_visible[p] < 0) first_visible[p] = cycle;
       if (live && valid_seen[p] && res_ready[p]) begin
         if (model.pending[p].size() > 0 && res_ready_percent == 100) note_latency(p, model.pending[p][0].desc, first_visible[p] - model.pending[p][0].accepted);
@@ -1374,6 +1384,43 @@ module fe_tb;
     end
   endfunction
 
+  // clk registers that software writes and reads back, CTRL aside
+  logic [11:0] core_settings[12] = '{REG_AGE_PERIOD, REG_TICK, REG_RINGMASK_LO, REG_RINGMASK_HI, REG_FDB_ADDR, REG_FDB_DATA_LO,
+                                     REG_FDB_DATA_HI, REG_VLAN_ADDR, REG_VLAN_DATA, REG_MEP_ADDR, REG_MEP_DATA_LO, REG_MEP_DATA_HI};
+
+  function automatic logic [31:0] setting_mask(logic [11:0] address);
+    case (address)
+      REG_AGE_PERIOD: return 32'h00FF_FFFF;
+      REG_TICK, REG_VLAN_DATA: return 32'h0000_FFFF;
+      REG_FDB_ADDR, REG_VLAN_ADDR: return 32'h0000_0FFF;
+      REG_MEP_ADDR: return 32'h0000_003F;
+      default: return '1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] setting_reset(logic [11:0] address);
+    return address == REG_TICK ? 32'd1024 : 32'h0;
+  endfunction
+
+  // every setting away from its reset value before a core reset, with no table command
+  task automatic load_core_settings();
+    logic [31:0] value[12];
+    logic [63:0] masks;
+    foreach (core_settings[i]) begin
+      value[i] = random32() & setting_mask(core_settings[i]);
+      if (value[i] == setting_reset(core_settings[i])) value[i] = value[i] ^ 32'h1;
+      apb_write(core_settings[i], value[i]);
+      if (core_settings[i] == REG_RINGMASK_LO) masks[31:0] = value[i];
+      if (core_settings[i] == REG_RINGMASK_HI) masks[63:32] = value[i];
+    end
+    foreach (core_settings[i]) apb_expect(core_settings[i], value[i], setting_mask(core_settings[i]));
+    for (int i = 0; i < 16; i++) model.ring_mask[i] = masks[4*i +: 4];
+  endtask
+
+  task automatic expect_setting_reset(input logic [11:0] address);
+    apb_expect(address, setting_reset(address), setting_mask(address));
+  endtask
+
   task automatic first_access_after_core_reset();
     logic [31:0] rdata;
     bit error;
@@ -1396,6 +1443,17 @@ module fe_tb;
     station_key_t station_key;
     logic [47:0] destination;
 
+    // The VLAN pair is read back first, since the table write below uses it. That write must still
+    // meet the clear, so the other settings are read after it.
+    for (int tries = 0; tries < 64; tries++) begin
+      apb_access(0, REG_VLAN_ADDR, 0, rdata, error, aborted);
+      if (!error) break;
+    end
+    if (error) fail("VLAN_ADDR read kept getting PSLVERR after reset");
+    else if (differs(rdata & setting_mask(REG_VLAN_ADDR), setting_reset(REG_VLAN_ADDR)))
+      fail($sformatf("VLAN_ADDR reads %h after core reset, expected %h", rdata, setting_reset(REG_VLAN_ADDR)));
+    expect_setting_reset(REG_VLAN_DATA);
+
     // the table write right after reset waits for the clear and survives it
     apb_write_retry(REG_VLAN_ADDR, 32'd4095);
     apb_write(REG_VLAN_DATA, 32'h0000_1A5F);
@@ -1413,7 +1471,8 @@ module fe_tb;
     apb_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
     apb_expect(REG_CTRL, 32'h0, 32'h3);
     apb_expect(REG_BLOCKED_LO, 32'h0, '1);
-    apb_expect(REG_RINGMASK_LO, 32'h0, '1);
+    foreach (core_settings[i])
+      if (core_settings[i] != REG_VLAN_ADDR && core_settings[i] != REG_VLAN_DATA) expect_setting_reset(core_settings[i]);
     for (int k = 0; k < 5; k++) apb_expect(REG_CNT + 12'h4 * k, 32'h0, '1);
 
     // tables are empty again
@@ -1449,6 +1508,7 @@ module fe_tb;
     configure();
     make_pool(256, 12'd10, 2, 0, 0);
     learn_pool();
+    load_core_settings();
     for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
     background = 1;
     expect_no_sweep(cycle + 300);
@@ -1467,6 +1527,9 @@ module fe_tb;
     foreach (offers[p]) offers[p].delete();
     for (int p = 0; p < 4; p++) offer(p, make_desc(BROADCAST, random_unicast(), 12'd10), 0);
     first_access_after_core_reset();
+
+    // IRQ_ENABLE is a pclk register and keeps what configure wrote
+    apb_expect(REG_IRQ_ENABLE, 32'h7, 32'h7);
     core_reset_checks();
     background = 1;
     expect_no_sweep(cycle + 600);
@@ -2335,6 +2398,7 @@ module fe_tb;
   // The four records of one VLAN word share a memory word, bit i of record k at word bit 4i+k,
   // so a write must change its own record alone and a read must pick its own lane.
   localparam logic [11:0] WORD_VID = 12'hA5C;
+  localparam int NEIGHBOURS_AFTER = 10;
 
   task automatic check_word_records(input logic [15:0] expected[4]);
     logic [15:0] record;
@@ -2369,6 +2433,7 @@ module fe_tb;
     logic [15:0] first[4] = '{16'h3_1_3_5, 16'hC_4_A_E, 16'h0_0_0_0, 16'hF_3_9_B};
     logic [15:0] second[4] = '{16'h8_5_6_3, 16'h7_2_1_D, 16'h5_2_C_F, 16'h2_1_F_6};
     int order[4] = '{2, 0, 3, 1};
+    longint limit;
     logic [15:0] expected[4];
     logic [47:0] station[4][4];
 
@@ -2395,6 +2460,15 @@ module fe_tb;
         offer(n, make_desc(BROADCAST, BROADCAST, WORD_VID + 12'((k + 1 + i % 3) % 4)), start + 2 * longint'(i));
       cycles(6);
       vlan_write(WORD_VID + 12'(k), second[k]);
+
+      // Another port looks up the rewritten record while the neighbours' lookups still reach its word.
+      // A design that keeps the last word read must not answer these from the old word.
+      for (int j = 0; j < 4; j++) offer((n + 1) % 4, make_desc(BROADCAST, BROADCAST, WORD_VID + 12'(k)), 0);
+      limit = cycle + 200;
+      while (offers[(n + 1) % 4].size() > 0 && cycle < limit) cycles(1);
+      if (offers[n].size() < NEIGHBOURS_AFTER)
+        fail($sformatf("VLAN %0d: %0d neighbour lookups left when its own four were accepted, expected %0d or more",
+                       WORD_VID + 12'(k), offers[n].size(), NEIGHBOURS_AFTER));
       wait_quiet();
       expected[k] = second[k];
       check_word_records(expected);
