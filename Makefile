@@ -28,7 +28,7 @@ PLACE_INPUTS_fe_slice :=
 PLACE_INPUTS_maduraite_fe := flow/port_buffers.tcl flow/tie_cells.tcl
 LEVEL_LAYOUTS_fe_slice :=
 LEVEL_LAYOUTS_maduraite_fe := $(BUILD_DIR)/fe_slice/fe_slice.gds
-FLOORPLAN_INPUTS_fe_slice :=
+FLOORPLAN_INPUTS_fe_slice := flow/fe_slice_pins.txt
 FLOORPLAN_INPUTS_maduraite_fe := flow/maduraite_fe_pins.txt
 
 export THREADS BUILD_DIR

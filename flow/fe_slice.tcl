@@ -26,6 +26,10 @@ set macro_gap 4.0
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
+# Every pin stays at release 1.2's place (scripts/pin_list.py wrote the list from that release's final
+# layout). The placer moved them on the netlist of the hairpin filter, and the top's descriptor pins,
+# which stand level with the slices', moved with them.
+set pin_list flow/fe_slice_pins.txt
 # The abstract keeps the exact shapes within this distance of the edge, so the top lands on the pins.
 set abstract_edge_detail 3.0
 
