@@ -812,7 +812,11 @@ from a committed list of release 1.2's places (``flow/maduraite_fe_pins.txt``,
 written by ``scripts/pin_list.py`` from that release's final layout), and the
 floorplan check fails on a pin away from its listed place. A first build of
 release 1.3 without the list moved 410 of the top's 987 pins (records r32 and
-r34).
+r34). The slice's pin placer reads its netlist too, and on the netlist of the
+hairpin filter it moved every one of the slice's 596 signal pins, and with them
+the top's descriptor pins (record r35), so the slice's floorplan also sets its
+pins from a list of release 1.2's places (``flow/fe_slice_pins.txt``). Both
+levels keep release 1.2's outline as a setting, whatever their cell area.
 
 Spare groups
 ~~~~~~~~~~~~

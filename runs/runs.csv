@@ -100,3 +100,13 @@ r34,both,69941aa,eco hand-off targets on the release build,,,,,,,eco-handoff eco
 r34,both,69941aa,whole sign-off of release 1.3 on the release build,0.186,0.000,0.040,,0,,SIGNOFF PASS fe_slice 28 checks (2286 s) and maduraite_fe 31 (2834 s)
 r34,maduraite_fe,69941aa,signoff --release of release 1.3's top on the release build,0.186,0.000,0.075,,0,,SIGNOFF PASS with the release bars: maduraite_fe 32 checks
 r34,both,69941aa,own checks and hand-off of release 1.3 on the release build,,,,,,,every project check of make signoff-base passes (2343 s); handoff handoff-check mbist-sim (5127 cycles) power-corners integration-tables pass in 713 s; pin table equal to 1.2's
+r35,both,7c87823,first build of the 1.4 baseline (make signoff from a clean clone),0.044,0.000,0.042,,0,,SIGNOFF PASS 28 / 31 and every project check (137 min); top setup +0.044 ns from a crossbar answer register of drive 1 on 105 fF; slice --release PASS 29
+r35,maduraite_fe,7c87823,trial: routed repair with 0.15 ns setup margin from the same clocked database,0.193,0.000,0.061,,0,,routed stage +0.164 ns; sign-off --only slack +0.193 / +0.061 ns
+r35,both,d217533,baseline release build (make signoff from a clean clone),0.193,0.000,0.042,,0,,SIGNOFF PASS fe_slice 28 and maduraite_fe 31 and every project check (123 min); flat +0.230 / +0.061 ns; power 27.93 / 161.22 mW at typical
+r35,fe_slice,d217533,signoff --release on the baseline release build,0.193,0.000,0.042,,0,,SIGNOFF PASS fe_slice 29 checks with the release bars
+r35,both,d217533,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2557 s; final DEFs equal those of the release build
+r35,both,d217533,flow against sign-off on the baseline,,,,,,,20 worst setup paths a level: routed stage 0.008 to 0.084 ns worse; 15 (slice) and 9 (top) over 0.03 ns; causes extraction engine and trunk width
+r35,both,d217533,pins against release 1.2,,,,,,,slice's 596 signal pins and the top's 520 descriptor pins moved; integration pin table differs in the 12 descriptor rows
+r35,fe_slice,e3f4399,slice pins held from release 1.2's list: flow and sign-off slack only,0.212,0.000,0.045,,0,,598 of 598 DEF pins equal release 1.2's; signoff --only slack +0.212 / +0.045 ns
+r35,maduraite_fe,d217533,signoff --release on the baseline release build,0.193,0.000,0.061,,0,,SIGNOFF PASS maduraite_fe 32 checks with the release bars
+r35,maduraite_fe,e3f4399,pins held at both levels: flow and sign-off slack only,0.194,0.000,0.074,,0,,989 of 989 top DEF pins equal release 1.2's; signoff --only slack +0.194 / +0.074 ns
