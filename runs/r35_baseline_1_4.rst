@@ -639,12 +639,41 @@ The plan for release 1.4 (``doc/power_plan.rst``) ranks eight changes by their e
 by a reader with no part in it, whose 15 rows are in the design review ("Release 1.4 power plan");
 the plan was revised on four of them, and the three bench checks above came from it.
 
+Pins held: whole sign-off of e3f4399
+------------------------------------
+
+``make signoff`` then ran on the same clone of e3f4399, whose flow stages had been built from its
+committed files in an empty build folder (the run reused them by their inputs' content), with
+``SIGNOFF_FLAGS="-j 8 --record"`` (108 minutes)::
+
+  SIGNOFF PASS fe_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS maduraite_fe: 31 passed; not applicable: frozen, rebuilt, record
+  SIGNOFF PASS fe_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults   (--release)
+
+Setup and hold are +0.212 / +0.045 ns (slice) and +0.194 / +0.074 ns (top), flat timing +0.239 /
++0.074 ns, power 28.37 mW a slice and 161.76 mW for the die at typical. Every pin of both levels is
+release 1.2's. CI (``.ci/run``) passed 10 of 10 in a clean clone of d84ccca with an empty HOME
+(2,169 s), and its final DEFs equal these (slice 222049cd..., top c98bc3fe...). The top's release
+bars were started after the whole run and had not ended when this record was written.
+
+Every project check passed but one. The spare report fails the top's revision field::
+
+  revision field: 8 tie pairs, each at most 16.1 um from the gate that it drives
+  FAIL revision bit 3: u_control.u_apb.u_revision.g_bit[3].u_high is 16.1 um from its gate _22386_, limit 10
+  FAIL revision bit 5: u_control.u_apb.u_revision.g_bit[5].u_low is 10.5 um from its gate _22393_, limit 10
+  FAIL revision bit 7: u_control.u_apb.u_revision.g_bit[7].u_high is 15.1 um from its gate _22399_, limit 10
+
+The placement fixes each tie pair within 10 um of its gate, but the gates themselves are not fixed,
+and in this layout three of them stand farther off at the end; why they moved (the later repair or
+legalization) was not looked into. A metal change of these bits would need a longer strap. It is
+listed in ``signoff/pending``, which now holds this row in place of the pins. The power tables, the
+workload activity and the flow comparison above are those of d217533.
+
 Not run, and open
 -----------------
 
-- The pins of the signed-off build are not release 1.2's (above). The fix at e3f4399 was built
-  through the flow and its slack checked, but neither level has had a whole sign-off, the release
-  bars or the project's checks on it, and CI has not run on it. ``signoff/pending`` lists this.
+- On e3f4399's layouts three revision tie pairs stand 10.5 to 16.1 um from their gates, over the
+  spare check's 10 um (above); the top's release bars had not ended there.
 - The extraction engine that agrees with sign-off changes the layouts and is left to release 1.4.
   Hold, the typical corner and the shift and mbist modes were not compared between the flow and
   sign-off.

@@ -110,3 +110,5 @@ r35,both,d217533,pins against release 1.2,,,,,,,slice's 596 signal pins and the 
 r35,fe_slice,e3f4399,slice pins held from release 1.2's list: flow and sign-off slack only,0.212,0.000,0.045,,0,,598 of 598 DEF pins equal release 1.2's; signoff --only slack +0.212 / +0.045 ns
 r35,maduraite_fe,d217533,signoff --release on the baseline release build,0.193,0.000,0.061,,0,,SIGNOFF PASS maduraite_fe 32 checks with the release bars
 r35,maduraite_fe,e3f4399,pins held at both levels: flow and sign-off slack only,0.194,0.000,0.074,,0,,989 of 989 top DEF pins equal release 1.2's; signoff --only slack +0.194 / +0.074 ns
+r35,both,d84ccca,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2169 s; final DEFs equal those of the e3f4399 build
+r35,both,e3f4399,whole sign-off with every pin of release 1.2 held,0.194,0.000,0.045,,0,,SIGNOFF PASS fe_slice 28 and maduraite_fe 31 (108 min); slice --release PASS 29; own checks pass but the spare report: revision ties of bits 3 5 7 at 10.5 to 16.1 um (limit 10)

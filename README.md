@@ -23,13 +23,15 @@ against the RTL on main, DRC with the kit's extra rules, LVS, antennas, timing i
 gate simulation, coverage and mutants; every project check passes on the final layouts (record r35).
 With the release bars `fe_slice` passes 29 checks and `maduraite_fe` 32. CI passed at d217533.
 
-One requirement of the baseline is open. That build keeps release 1.2's outline and the top's 467
-listed pins, but the slice's pin placer moved all 596 of the slice's signal pins on the new netlist,
-and the top's 520 descriptor pins, which stand level with the slices' own, moved with them; the
-integration notes' pin table changes in its twelve descriptor rows. From commit e3f4399 the slice's
-floorplan sets every pin from release 1.2's list, as the top's does: its flow puts all 598 pins at
-release 1.2's places, and sign-off's slack check reads +0.212 / +0.045 ns (setup / hold) at the slice and +0.194 / +0.074 ns at the top, but the layouts of e3f4399
-have not had a whole sign-off. `signoff/pending` lists this.
+That build kept release 1.2's outline and the top's 467 listed pins, but the slice's pin placer moved
+all 596 of the slice's signal pins on the new netlist, and the top's 520 descriptor pins, which stand
+level with the slices' own, moved with them. From commit e3f4399 the slice's floorplan sets every pin
+from release 1.2's list, as the top's does. `make signoff` on a clean clone of e3f4399 gives SIGNOFF
+PASS at both levels (28 and 31 checks), the slice's release bars pass (29), every pin of both levels
+is at release 1.2's place, setup is +0.212 / +0.194 ns and hold +0.045 / +0.074 ns (slice / top),
+and CI passed at d84ccca with the same layouts. One project check fails there: three of the top's
+revision tie pairs stand 10.5 to 16.1 um from their read gates, over the spare check's 10 um, and
+`signoff/pending` lists it (record r35). The top's release bars had not ended on these layouts.
 
 Release 1.3.1 is the current release. Releases 1.3 and 1.3.1 are built from commit 69941aa: there
 `make signoff-base` signs off release 1.3 and `make signoff` makes and signs off the metal change of
@@ -61,14 +63,14 @@ row names another record.
 | flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r35 bench |
 | reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; a stall of `resN_ready` of 341 cycles is absorbed at the rated load | met | r35 bench |
 | hairpin filter (forwarding decision, rule 3) | on each port, with learning on and off, from a blocked port and a port outside the VLAN, with the drop and flood counters, in the latency run; equivalence and rtl against the RTL on main | met | r35 |
-| ID 0x4D46_0140, ID[7:0] set in metal | read field by field by the bench on RTL and on the final netlist; each revision tie stands within 6.0 um of its read gate (spare check, limit 10 um) | met | r35 |
+| ID 0x4D46_0140, ID[7:0] set in metal | read field by field by the bench on RTL and on the final netlist; each revision tie stands within 6.0 um of its read gate at d217533, but up to 16.1 um at e3f4399 (spare check, limit 10 um) | open at e3f4399 | r35 |
 | MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and in gate simulation; the planted stuck and bridged cells are found | met | r35 |
 | every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast; 0.555 ns at worst (read data into a slice's bank capture register) | met | r35 |
 | scan chains at most 1,000 flops | 8 chains a slice of at most 845 flops, 12 of the top's own of at most 729; shift passes through every chain; the 48 spare flops of a slice and 76 of the top are on none | met | r35 |
 | spare cells, about 1 to 2 % of the cells, every logic cell within about 150 um of a group | slice 24 groups, 408 cells (1.8 % of its 22,542 synthesized cells), 144.9 um at most; top 38 groups, 646 cells (3.0 % of 21,723), 148.8 um at most | met at the slice; the top above 2 % | r35 |
 | static IR drop 1.5 % a level | 0.072 % (slice), 0.115 % (top) | met | r35 |
 | outline within 7 mm2, 3:2 | 3,226.56 x 2,154.60 um, 6.95 mm2, as release 1.2; the slice 2,966.88 x 453.60 um, as release 1.2 | met | r35 |
-| pins of release 1.2 kept | not met in the signed-off build: the top's 467 listed pins and the outline are 1.2's, but the slice's 596 signal pins and the top's 520 descriptor pins moved; fixed at e3f4399, not yet signed off | open | r35 |
+| pins of release 1.2 kept | every pin of both levels at 1.2's place and layer from e3f4399 (DEF compared entry by entry, 598 and 989); d217533 had moved the slice's 596 signal pins and the top's 520 descriptor pins | met from e3f4399 | r35 |
 | starting utilization 63 % slice, 62 % top, within one point, spares counted | 62.34 % slice, 61.21 % top before the spares, 63.06 % and 62.21 % with them | met | r35 |
 | layers: slice signals to Metal5, grid Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 power | as specified; TopMetal2 spacing check passes | met | r35 |
 | DRC, LVS and antennas, both levels | clean, with the kit's extra DRC rules in both whole runs; density not checked | met | r35 |
@@ -142,7 +144,7 @@ The project needs, beside make, Tcl and Python:
 | hold slack at sign-off, slice / top | +0.031 / +0.070 ns | +0.040 / +0.075 ns | +0.042 / +0.075 ns | +0.042 / +0.061 ns |
 | flat timing, setup / hold | +0.097 / +0.070 ns | +0.217 / +0.075 ns | +0.217 / +0.075 ns | +0.230 / +0.061 ns |
 | utilization at the floorplan, slice / top | 62.57 / 61.24 % | 62.57 / 61.36 %, with spares 63.29 / 62.36 % | as 1.3 | 62.34 / 61.21 %, with spares 63.06 / 62.21 % |
-| pins against release 1.2 | | the same at both levels | the same | the slice's 596 pins and the top's 520 descriptor pins moved (held from e3f4399, not yet signed off) |
+| pins against release 1.2 | | the same at both levels | the same | the same at both levels from e3f4399 (d217533 had moved the slice's 596 and the top's 520 descriptor pins) |
 | masks that change | all | all | Metal1 to Metal5 and Via1 to Via4 (the slices'; the top's own Metal1 to Metal3, Via1 and Via2) | all |
 | nets routed again (frozen check), slice / top | | | 17 / 2, no cell added, removed, resized or moved | |
 | ID register | 0x4D46_0001 | 0x4D46_0130 | 0x4D46_0131 | 0x4D46_0140 |
@@ -174,9 +176,10 @@ What changed in the baseline since 1.3.1 (record r35):
 
 ## Known limits
 
-- The signed-off baseline (d217533) moved the slice's 596 signal pins and the top's 520 descriptor
-  pins from release 1.2's places. From e3f4399 both levels set every pin from release 1.2's lists,
-  but those layouts have had only the flow and sign-off's slack check (record r35).
+- The figures of the table above, the power tables and the flow comparison come from d217533, whose
+  slice pins and the top's descriptor pins had moved. The layouts of e3f4399 hold every pin and were
+  signed off afterwards, but three revision tie pairs there stand up to 16.1 um from their gates,
+  over the spare check's 10 um (record r35, `signoff/pending`).
 - The slice's release bars were not run again for releases 1.3 and 1.3.1 in record r34: the slice's
   layouts, RTL, bench and configurations are byte for byte those of records r32 and r33, where they
   passed (29 and 30 checks). Its whole sign-off was run again at both releases.
