@@ -131,8 +131,9 @@ Reset       Domain   Minimum length                     Effect of this reset alo
                                                         with PSLVERR.
 ``presetn`` ``pclk`` 4 ``pclk`` cycles (80 ns)          The ``pclk`` registers are reset and the
                                                         access in progress is aborted. Its effect on
-                                                        the core happens exactly once, and the core
-                                                        keeps forwarding.
+                                                        the core happens at most once, so software
+                                                        repeats such an access where its effect is
+                                                        needed. The core keeps forwarding.
 =========== ======== ================================== ==========================================
 
 After a core reset the macro clears its tables in 256 cycles. Software then loads
@@ -155,9 +156,10 @@ mbist    ``test_mode`` 0, ``scan_en`` 0,         raise ``mbist_en`` after reset 
 ======== ======================================= ==================================
 
 Capture cycles in scan use ``scan_en`` 0 with ``test_mode`` 1. MBIST runs all
-five controllers in parallel at the functional ``clk`` and takes 5,126 cycles for
-all 21 macros, within the specification's 6,000, on the final netlists of both
-levels. It is left through a core reset, which clears the tables again.
+five controllers in parallel at the functional ``clk`` and tests all 21 macros in
+5,126 cycles, counted from the first edge that samples ``mbist_en`` high to the
+first that samples ``mbist_done`` high (5,128 when it is started during the
+clear), within the specification's 6,000, on the final netlists of both levels. It is left through a core reset, which clears the tables again.
 
 Port budgets
 ------------
@@ -204,10 +206,10 @@ levels, because their drops add.
 ================ ====================== ============== =========================================
 Level            Share, measured from   Share          Measured (sign-off)
 ================ ====================== ============== =========================================
-``maduraite_fe`` strap ends             1.5%           0.118% (VDD), 0.124% (VSS), estimate:
-                                                       the slices by their models, which
-                                                       carry no power (record r21)
-``fe_slice``     its TopMetal1 pins     1.5%           0.080% (VDD), 0.058% (VSS)
+``maduraite_fe`` strap ends             1.5%           0.115%, worst rail, estimate: the
+                                                       slices by their models, which
+                                                       carry no power (record r35)
+``fe_slice``     its TopMetal1 pins     1.5%           0.072%, worst rail (record r35)
 ================ ====================== ============== =========================================
 
 Keep-outs

@@ -12,11 +12,14 @@ Normal operation
 After reset and the table clear, software loads the VLAN table, the MEP table,
 the ring-port masks and any static FDB entries, then sets ``CTRL.fwd_enable``.
 From then on each port accepts descriptors on ``descN_*`` and returns one result
-per accepted descriptor on ``resN_*``, in the order of acceptance. A result is
-valid at the east edge 12 cycles after its descriptor is accepted when nothing
-contends, or 11 cycles when the DA and SA banks both lie in the port's own half
-of the die (ports 0 and 1, or 2 and 3), and never later than 13 cycles without
-contention.
+per accepted descriptor on ``resN_*``, in the order of acceptance. The slice
+sends a descriptor's SA lookup in the cycle after its DA lookup, so without
+contention the SA bank sets the latency, whatever the DA bank. Counted from the
+edge that accepts the descriptor to the first edge that samples its
+``resN_valid`` high, a result is valid at the east edge 12 cycles after
+acceptance when the SA bank lies in the port's own half of the die (ports 0 and
+1, or 2 and 3), and 13 cycles when it lies in the other half. A group DA is not
+looked up, and its result is valid after 11 or 12 cycles by the SA bank.
 
 Both links use valid/ready. A transfer takes place in a cycle in which valid and
 ready are both high. ``descN_ready`` and ``resN_valid`` come from registers.
@@ -206,17 +209,21 @@ Bits     Field
 34:19    tick count (state)
 38:35    quarter count (state)
 39       lost (state)
-63:40    spare
+63:40    spare, written and read back without effect
 ======== ========================================================================
 
 Software writes bits 18:0. A software write of a MEP word clears its state
-fields. A tick is ``TICK`` cycles of ``clk``.
+fields. A tick is ``TICK`` cycles of ``clk``. A CCM clears the tick and quarter
+counts at the MEP's next visit, so the MEP is lost 14 quarters after that visit.
 
 Registers
 ---------
 
 Registers are 32 bits wide at byte addresses. An access to an unmapped address
-ends with PSLVERR. All registers reset to 0 unless noted.
+ends with PSLVERR. All registers reset to 0 unless noted. A write to a read-only
+register ends without PSLVERR and has no effect. A read of FLUSH, BLOCK_SET,
+BLOCK_CLR or LOSS_CLR returns 0. Bits outside a register's fields read 0 and
+ignore writes.
 
 ======== ============== ====== ====== ================================================
 Address  Name           Access Domain Fields
@@ -247,14 +254,16 @@ Address  Name           Access Domain Fields
 0x050    FDB_ADDR       RW     clk    [11:10] bank, [9:2] bucket, [1:0] way
 0x054    FDB_DATA_LO    RW     clk    way word [31:0]
 0x058    FDB_DATA_HI    RW     clk    way word [63:32]
-0x05C    FDB_CMD        WO     clk    1 reads the way word into FDB_DATA, 2 writes it
+0x05C    FDB_CMD        WO     clk    1 reads the way word into FDB_DATA, 2 writes
+                                      it, other values are ignored
 0x060    VLAN_ADDR      RW     clk    [11:0] VID
 0x064    VLAN_DATA      RW     clk    [15:0] record
-0x068    VLAN_CMD       WO     clk    1 read, 2 write of the record's lane
+0x068    VLAN_CMD       WO     clk    1 read, 2 write of the record's lane, other
+                                      values are ignored
 0x070    MEP_ADDR       RW     clk    [5:0] MEP
 0x074    MEP_DATA_LO    RW     clk    word [31:0]
 0x078    MEP_DATA_HI    RW     clk    word [63:32]
-0x07C    MEP_CMD        WO     clk    1 read, 2 write
+0x07C    MEP_CMD        WO     clk    1 read, 2 write, other values are ignored
 0x100    CNT            RO     clk    counter k of port p at 0x100 + 0x20p + 4k
 ======== ============== ====== ====== ================================================
 
@@ -296,8 +305,9 @@ Protection and blocking
 On the loss of a MEP the top sets the blocked bit of the MEP's port in every
 instance whose ring-port mask contains it, sets LOSS for that port, raises the
 loss interrupt, requests a flush of the port and sets a pending R-APS bit for
-every affected instance. The pending requests are sent over ``oam_raps_*`` in
-instance order, one per transfer. A CCM for a lost MEP clears its lost bit and
+every affected instance. One request is pending per instance and failed port.
+The pending requests are sent over ``oam_raps_*`` one per transfer, lowest
+instance first and, within an instance, lowest port first. A CCM for a lost MEP clears its lost bit and
 raises the restore interrupt.
 
 BLOCK_SET and BLOCK_CLR act only on the named bits, so software never writes the
@@ -327,15 +337,18 @@ learn and flush                    A learn whose epoch differs from the bank's i
                                    dropped and counts as discarded. After a flush
                                    of port P ends, no entry for P remains that was
                                    learned from a lookup made before the request.
+                                   A flush removes its ports' learned entries and
+                                   keeps static ones.
 flush and flush                    A pending port mask is issued in the cycle
                                    after its request when no learn carries the
-                                   next epoch and no issue was made in the
-                                   previous 8 cycles. Requests that arrive while
+                                   next epoch and the last issue was at least 8
+                                   cycles before. Requests that arrive while
                                    it waits are merged into it. A request during
                                    a sweep joins it. Each request ends within one
-                                   sweep (at most 1,250 cycles) of its issue.
-flush and aging                    The flush pre-empts the aging sweep, whose
-                                   remaining buckets wait for the next period.
+                                   sweep (at most 1,250 cycles) of its issue. A
+                                   request that names no port is ignored.
+flush and aging                    The flush pre-empts the aging sweep. The next
+                                   period's sweep starts again from bucket 0.
 management and lookups (FDB)       The management access is served in an idle
                                    port cycle, before the background engine.
                                    A lookup sees the word before or after the
@@ -362,6 +375,10 @@ APB table access and the clear     The access waits with PREADY low until the
 after reset                        clear has ended, then completes.
 counter read and increment         The read returns the value before or after the
                                    increment of that cycle.
+loss and LOSS_CLR of its port in   LOSS stays set.
+one cycle
+interrupt event and the W1C of its The bit stays set.
+bit in one cycle
 ================================== =============================================
 
 Resets
@@ -381,10 +398,13 @@ Reset                  Effect
                        core_in_reset 1. Accesses to ``pclk`` registers continue
                        normally.
 ``presetn`` alone      The ``pclk`` registers are reset and the access in progress
-                       is aborted. Its effect on the core happens exactly once,
-                       because the ``clk`` side completes any request it has seen,
-                       and the ``pclk`` side starts no new request until it has
-                       seen the acknowledge fall. The core keeps forwarding.
+                       is aborted. Its effect on the core happens at most once.
+                       The ``clk`` side completes any request it has seen, a
+                       request that ``presetn`` clears before the ``clk`` side has
+                       seen it has no effect, and the ``pclk`` side starts no new
+                       request until it has seen the acknowledge fall. Software
+                       repeats such an access where its effect is needed. The
+                       core keeps forwarding.
                        ``apb_irq`` is low until an interrupt is enabled again.
 both                   Both of the above. IRQ_STATUS.core_reset is set in either
                        order of release, because every core reset leaves one
@@ -397,7 +417,8 @@ ports in 256 cycles: every FDB way invalid, every VLAN record 0 and every MEP
 disabled. STATUS.clear_busy is high meanwhile. A table command waits with PREADY
 low until the clear ends. Forwarding starts when software sets CTRL.fwd_enable.
 Until the clear has ended and fwd_enable is 1, ``descN_ready`` is low, OAM events
-are ignored and the protection unit is idle.
+are ignored and the protection unit is idle. A FLUSH write is served whether or
+not forwarding is enabled.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -406,23 +427,27 @@ Each reset is asserted asynchronously, so every register of its domain is cleare
 at once. The length is set by what must be seen on clock edges while the reset is
 low, with both clocks running.
 
-For ``rst_n``, the slice resets follow one retiming flop, so one ``clk`` edge is
-needed for them to assert. The ``pclk`` view of the core reset passes a two-flop
-synchronizer and one more register for the sticky bit, and an access in flight
-sees it one cycle later, so four ``pclk`` edges are needed. ``rst_n`` must
-therefore be low for at least 8 ``pclk`` cycles, twice that need, and for at
-least 32 ``clk`` cycles. At the functional clocks the ``clk`` count is the longer
-one (205 ns against 160 ns), and it leaves the ``clk`` domain a wide margin over
-its own need.
+For ``rst_n``, the core reset synchronizer and the retiming flops of the slice
+resets are cleared by ``rst_n`` itself, so the whole ``clk`` domain is reset
+without a clock edge. The length rests on the ``pclk`` view of the core reset,
+which passes a two-flop synchronizer and one more register for the sticky bit,
+and an access in flight sees it one cycle later, so four ``pclk`` edges are
+needed. ``rst_n`` must therefore be low for at least 8 ``pclk`` cycles, twice
+that need, and for at least 32 ``clk`` cycles. At the functional clocks the
+``clk`` count is the longer one (205 ns against 160 ns).
 
-For ``presetn``, the APB reset synchronizer needs two ``pclk`` edges to assert
-and the handshake flops reset at once. ``presetn`` must be low for at least four
-``pclk`` cycles (80 ns), twice the need.
+For ``presetn``, the APB reset synchronizer and the handshake flops are cleared
+by ``presetn`` itself, so the ``pclk`` domain is reset without a clock edge, and
+the length rests only on the minimum pulse width of the flops' asynchronous
+clear. ``presetn`` must be low for at least four ``pclk`` cycles (80 ns), far
+above that width.
 
-No port accepts a transfer while the logic behind it is in reset, and an access
-in the first cycle after a reset ends is served normally: ``descN_ready`` is low
-until the clear has ended and forwarding is enabled, and the first APB access
-after ``presetn`` completes with its normal response.
+No port accepts a transfer while the logic behind it is in reset.
+``descN_ready`` is low until the clear has ended and forwarding is enabled, and
+the first APB access after ``presetn`` completes with its normal response. An
+access to a ``clk`` register ends with PSLVERR and has no effect until the
+``pclk`` view of the core reset has cleared, about two ``clk`` and two to three
+``pclk`` cycles after ``rst_n`` rises, and is served normally afterwards.
 
 Slice ports
 -----------

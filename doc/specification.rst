@@ -35,10 +35,11 @@ been issued. A window entry, and so its tag, is freed only when its result
 leaves, which is after every answer for it has returned.
 
 Uncontended latency is counted from the cycle in which the descriptor is
-accepted. The table gives a lookup of a bank in the other half of the die
-(slices and banks 0 and 1 form the south half, 2 and 3 the north half). A
-lookup of a bank in the source's own half skips cycle 3 and every later step
-comes one cycle earlier.
+accepted. The table gives a DA lookup of a bank in the other half of the die
+(slices and banks 0 and 1 form the south half, 2 and 3 the north half). The SA
+lookup follows the DA lookup by one cycle, since the slice has one crossbar
+request port. A lookup of a bank in the source's own half skips cycle 3 and
+every later step comes one cycle earlier.
 
 ===== ============================ =============================================
 Cycle Place                        Step
@@ -60,11 +61,13 @@ Cycle Place                        Step
 12    top, east edge               output register, ``resN_valid`` asserted
 ===== ============================ =============================================
 
-The VLAN lookup runs beside the FDB lookup (queue written at 2, arbitration at 3,
-SRAM address sampled at 4, data captured at 5, answer registered at 6, window
-written at 7), three cycles ahead of a far DA answer. The result is therefore
-valid at cycle 12, one cycle inside the bound of 13, and at cycle 11 when both
-lookups stay in the source's half.
+The VLAN lookup runs beside the FDB lookup (queue written at 2, arbitration at
+3, SRAM address sampled at 4, data captured at 5, answer registered at 6, window
+written at 7), three cycles ahead of a far DA answer, so the SA answer sets the
+latency, whatever the DA bank. With a unicast DA the result is valid at cycle 13
+when the SA bank lies in the other half, within the bound of 13, and at cycle 12
+when it lies in the source's half. A group DA is not looked up, and its result
+is valid at cycle 12 or 11 by the SA bank.
 
 The crossbar is built in two halves, one on each side of the band. Each half
 switches the requests of its own two slices to its own two banks, and a
@@ -273,7 +276,7 @@ the top, and the link takes one cycle on a request between the halves.
 The reorder window holds an entry from acceptance until its result leaves. At one
 descriptor per 10 cycles, a window of D entries back-pressures the parser only
 when a descriptor stays longer than about 10 x D cycles. Without contention an
-entry is freed within the 12 cycles of the latency. During a flush, lookups that
+entry is freed within the 13 cycles of the latency. During a flush, lookups that
 miss the shared-read copy wait in the bank queues while the sweep is behind its
 pace, and their entries wait with them. The longest stay measured in the flush
 runs at 32 entries is 24 cycles at the first seed (hot destination, 20 with
@@ -286,22 +289,25 @@ A window fills at any depth when the queue manager holds ``resN_ready`` low or t
 parser sends faster than the rated load, and the parser is then back-pressured as
 intended. The window and the three registers behind it (the slice's result
 register and the output stage's skid entry and output register) hold D + 3
-results. One of them is taken by the descriptor in flight when the stall begins,
-so at the rated load a stall of ``resN_ready`` is absorbed while D + 2 further
-descriptors can arrive, about 10 x (D + 2) cycles. The stall run starts the stall
-5 cycles after an arrival, and a result released by ``resN_ready`` raises
-``descN_ready`` 4 cycles later, so the longest absorbed stall is 10 x (D + 3) - 9
-cycles.
+results. A stall is counted from the clock edge at which ``resN_ready`` is first
+sampled low, and its length is the number of edges at which it is sampled low.
+At the rated load, a stall that begins at the fifth edge after an accepting
+edge is absorbed up to 10 x (D + 3) - 8 cycles when the result of that arrival
+has left before the stall begins, as it has on one port alone. Each further
+result still in flight when the stall begins takes 10 cycles from it. When the
+four ports' arrivals coincide, contention can hold the result of the arrival
+before the stall past the stall's start, so one arrival fewer fits and the
+parser waits about 9 cycles.
 
-========= ====================== =========================================
-Entries   Longest absorbed stall One cycle more
-========= ====================== =========================================
-32        341 cycles             back-pressures the parser (stall run)
-20        221 cycles             back-pressures the parser (stall run,
-                                 with ``REORDER_DEPTH`` set to 20)
-16        181 cycles             back-pressures the parser (stall run,
-                                 with ``REORDER_DEPTH`` set to 16)
-========= ====================== =========================================
+========= ================= ==============================================
+Entries   One port alone    Stall run (four ports, stall from the fifth
+                            edge)
+========= ================= ==============================================
+32        342 cycles        341 cycles absorbed, 342 back-pressure the
+                            parser
+20        222 cycles        221 cycles absorbed (``REORDER_DEPTH`` 20)
+16        182 cycles        181 cycles absorbed (``REORDER_DEPTH`` 16)
+========= ================= ==============================================
 
 The peaks below are the largest occupancies over all testbench runs at the chosen
 sizes, with the run that reached them, read by an occupancy probe in the
@@ -345,8 +351,9 @@ reuses each of them before the sweep ends.
 Protection
 ----------
 
-Each of the 64 MEPs counts quarters of its own CCM period in a four-bit counter,
-which a CCM arrival clears. At 14 quarters (3.5 periods) the MEP is lost. The
+Each of the 64 MEPs counts quarters of its own CCM period in a four-bit counter.
+A CCM clears the tick and quarter counts at the MEP's next visit, so the MEP is
+lost 14 quarters (3.5 periods) after that visit. The
 protection unit then sets the blocked bit of the MEP's port in every ring
 instance whose ring-port mask contains that port, sets the port's sticky loss
 flag, requests a flush of the port in all four banks, raises the loss interrupt

@@ -59,12 +59,12 @@ row names another record.
 | uncertainty 0.19 / 0.05 ns, 5 % OCV, modes func, shift, mbist | constraints checked at slow, typical and fast in every mode | met | r35 |
 | clock-path slew 0.25 ns (constraints), every clock-tree pin | worst 0.226 ns at slow, 0.152 ns at fast | met | r35 |
 | port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r35 |
-| latency within 13 cycles | 12 cycles across the link, 11 within a half | met | r35 bench |
+| latency within 13 cycles | with a unicast DA, 13 cycles when the SA bank lies in the other half and 12 in the port's own half, whatever the DA bank; a group DA 12 or 11 by the SA bank | met | r35 bench |
 | flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r35 bench |
-| reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; a stall of `resN_ready` of 341 cycles is absorbed at the rated load | met | r35 bench |
+| reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; at the rated load a stall of `resN_ready` from the fifth edge after an arrival is absorbed up to 342 cycles on one port alone, less 10 cycles for each further result in flight when it begins; the stall run (four ports) absorbs 341 | met | r35 bench |
 | hairpin filter (forwarding decision, rule 3) | on each port, with learning on and off, from a blocked port and a port outside the VLAN, with the drop and flood counters, in the latency run; equivalence and rtl against the RTL on main | met | r35 |
 | ID 0x4D46_0140, ID[7:0] set in metal | read field by field by the bench on RTL and on the final netlist; each revision tie stands within 6.0 um of its read gate at d217533, but up to 16.1 um at e3f4399 (spare check, limit 10 um) | open at e3f4399 | r35 |
-| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,127 cycles on RTL and in gate simulation; the planted stuck and bridged cells are found | met | r35 |
+| MBIST of 21 macros within 6,000 cycles, RTL and final netlist | 5,126 cycles from the first edge that samples `mbist_en` high to the first that samples `mbist_done` high (the mbist run counts 5,127 from the cycle in which it raises `mbist_en`), on RTL and in gate simulation; the planted stuck and bridged cells are found | met | r35 |
 | every SRAM path 0.2 ns setup slack in every mode | sram-slack passes in func, shift and mbist at slow and fast; 0.555 ns at worst (read data into a slice's bank capture register) | met | r35 |
 | scan chains at most 1,000 flops | 8 chains a slice of at most 845 flops, 12 of the top's own of at most 729; shift passes through every chain; the 48 spare flops of a slice and 76 of the top are on none | met | r35 |
 | spare cells, about 1 to 2 % of the cells, every logic cell within about 150 um of a group | slice 24 groups, 408 cells (1.8 % of its 22,542 synthesized cells), 144.9 um at most; top 38 groups, 646 cells (3.0 % of 21,723), 148.8 um at most | met at the slice; the top above 2 % | r35 |
