@@ -63,10 +63,10 @@ foreach bit [array names revision_pairs] {
 puts "revision tie cells: $revision_cells"
 
 # After legalization and improvement each tie pair is put beside the gate that its bit drives, at the nearest
-# place in the rows within three rows and 10 um of the gate where it covers no fixed or spare cell, and fixed
-# there. The legalizer then moves the movable cells that it covers, and the later stages keep the pair. A tie
-# whose output is open has no net to hold it, and the legalizer alone left such ties up to 50 um from their
-# gate.
+# place in the rows within three rows and 10 um of the gate where it covers no fixed or spare cell, and the pair
+# and its gate are fixed there. The legalizer then moves the movable cells that the pair covers, and the later
+# stages keep both. A tie whose output is open has no net to hold it, and the legalizer alone left such ties up
+# to 50 um from their gate.
 proc revision_settle {} {
   set block [ord::get_db_block]
   set pairs {}
@@ -158,6 +158,10 @@ proc revision_settle {} {
       lappend fixed [$inst getBBox]
       incr x [[$inst getMaster] getWidth]
     }
+
+    # the gate stays beside its pair, since repair would otherwise resize or move it later
+    $load setPlacementStatus FIRM
+    $load setDoNotTouch 1
     puts [format "revision: %s beside %s, %.1f um from its centre" $bit [$load getName] [ord::dbu_to_microns [expr {round($cost)}]]]
   }
   return [expr {[llength $pairs] / 2}]
