@@ -442,6 +442,9 @@ module fe_tb;
   int apb_issued = 0;
   int apb_served = 0;
   bit apb_abort = 0;
+
+  // access-phase pclk cycles of the transfer in progress, or of the last one once it has ended
+  int apb_access_cycles = 0;
   event apb_kick;
   event apb_finished;
 
@@ -480,8 +483,10 @@ module fe_tb;
       #0.05;
       apb_penable = 1'b1;
       waited = 0;
+      apb_access_cycles = 0;
       forever begin
         @(pclk_sample);
+        apb_access_cycles = waited + 1;
         if (!presetn || apb_abort) begin
           apb_reply_aborted = 1;
           break;
@@ -1537,6 +1542,7 @@ module fe_tb;
     wait_quiet();
     full_credit_rates("a core reset in traffic");
     check_counters();
+    reads_cut_by_core_reset();
   endtask
 
   task automatic check_during_core_reset();
@@ -1546,6 +1552,78 @@ module fe_tb;
     apb_access(0, REG_CTRL, 0, rdata, error, aborted);
     if (!error) fail("CTRL read during core reset did not get PSLVERR");
     read_id("during core reset");
+  endtask
+
+  // A read of a clk register cut by a core reset ends with PSLVERR, or OKAY with what the register
+  // held. The reset falls at steps over the whole access, 2 ns apart over the last two pclk cycles
+  // before PREADY, where the acknowledge may already be on its way to pclk, and 6 ns apart elsewhere.
+  // Each step starts from the previous step's reset while the clear still runs, so STATUS holds
+  // clear_busy and a read that ends OKAY shows clear_busy or core_in_reset.
+  localparam logic [31:0] CUT_TICK = 32'h0000_1234;
+
+  function automatic bit cut_read_allowed(logic [11:0] address, logic [31:0] value);
+    if (address == REG_TICK) return !differs(value, CUT_TICK);
+    return value[0] === 1'b1 || !differs(value, 32'h2);
+  endfunction
+
+  // The access phase begins on the same pclk edge of the eight that one clk phase pattern spans,
+  // so that every step sees the crossing in the same phase.
+  task automatic read_cut_by_core_reset(input logic [11:0] address, input real delay, output logic [31:0] rdata,
+                                        output bit error, output int taken);
+    bit aborted;
+    apb_write_retry(REG_TICK, CUT_TICK);
+    do @(pclk_sample); while (pclk_cycle % 8 != 7);
+    fork
+      apb_access(0, address, 0, rdata, error, aborted);
+      if (delay >= 0) begin
+        @(posedge apb_penable);
+        #(delay);
+        core_reset_pulse();
+      end
+    join
+    taken = apb_access_cycles;
+  endtask
+
+  task automatic reads_cut_by_core_reset();
+    logic [11:0] address[2] = '{REG_TICK, REG_STATUS};
+    logic [31:0] rdata;
+    bit error;
+    int taken;
+    real ready_at;
+    real delay;
+    int steps;
+    int refused;
+    int wrong;
+    string first_wrong;
+    core_reset_pulse();
+    foreach (address[r]) begin
+      read_cut_by_core_reset(address[r], -1, rdata, error, taken);
+      if (error || !cut_read_allowed(address[r], rdata))
+        fail($sformatf("read of %h alone after a core reset: %h, PSLVERR %b", address[r], rdata, error));
+      ready_at = (taken - 1) * pclk_period;
+      steps = 0;
+      refused = 0;
+      wrong = 0;
+      delay = 0.0;
+      while (delay < ready_at + pclk_period) begin
+        read_cut_by_core_reset(address[r], delay, rdata, error, taken);
+        steps++;
+        if (error) refused++;
+        if (!error && !cut_read_allowed(address[r], rdata)) begin
+          if (wrong == 0) begin
+            first_wrong = $sformatf("%.1f ns", ready_at - delay);
+            fail($sformatf("read of %h with a core reset falling %.1f ns before PREADY ended OKAY with %h", address[r],
+                           ready_at - delay, rdata));
+          end
+          wrong++;
+        end
+        delay += delay >= ready_at - 2 * pclk_period - 4.0 && delay < ready_at + 4.0 ? 2.0 : 6.0;
+      end
+      $display("read of %h cut by a core reset at %0d steps: %0d PSLVERR, %0d OKAY with another value", address[r], steps, refused, wrong);
+      if (wrong > 1) fail($sformatf("read of %h cut by a core reset ended OKAY with another value at %0d of %0d steps, from %s before PREADY",
+                                    address[r], wrong, steps, first_wrong));
+    end
+    wait_clear_done();
   endtask
 
   // an apb reset alone, then in every cycle of one crossing transfer
@@ -1960,6 +2038,7 @@ module fe_tb;
     bit was_busy;
     power_on();
     configure();
+    requests_at_sweep_end();
     make_pool(768, 12'd10, 2, 0, 0);
     learn_pool();
 
@@ -2167,6 +2246,62 @@ module fe_tb;
       fdb_read(slot, w[1:0], word);
       if (differs(word[63:4] == expected[63:4], 1'b0))
         fail($sformatf("station %h learned from a lookup made before three flushes of its port", station));
+    end
+  endtask
+
+  // A flush of port 0 whose sweep of bank 0 is met at its end by a request for port 1, the second
+  // request stepped over the cycles in which the sweep's last buckets may still be between read
+  // and write. Port 0 has stations only in the last buckets of bank 0, learned before each step.
+  localparam int SWEEP_END_FIRST = 635;
+  localparam int SWEEP_END_STEPS = 7;
+  localparam int SWEEP_END_BUCKETS = 3;
+
+  task automatic port_results(input int port, input int count, output logic [63:0] results[$]);
+    longint seen;
+    longint limit;
+    seen = result_count[port];
+    limit = cycle + 200;
+    results.delete();
+    while (results.size() < count && cycle < limit) begin
+      cycles(1);
+      if (result_count[port] > seen) begin
+        results.push_back(last_result[port]);
+        seen++;
+      end
+    end
+    if (results.size() < count) fail($sformatf("port %0d returned %0d of %0d results", port, results.size(), count));
+  endtask
+
+  task automatic requests_at_sweep_end();
+    logic [47:0] station[SWEEP_END_BUCKETS];
+    logic [63:0] results[$];
+    longint requested;
+    longint idle_at;
+    int offset;
+    for (int step = 0; step < SWEEP_END_STEPS; step++) begin
+      offset = SWEEP_END_FIRST + step;
+      foreach (station[b]) begin
+        station[b] = mac_in_slot(12'd10, 10'(256 - SWEEP_END_BUCKETS + b));
+        offer(0, make_desc(BROADCAST, station[b], 12'd10), 0);
+      end
+      wait_quiet_short();
+      cycles(20);
+      flush_request = 4'b0001;
+      cycles(2);
+      requested = flush_request_cycle;
+      while (cycle < requested + offset - 2) cycles(1);
+      flush_request = 4'b0010;
+      cycles(2);
+      wait_flush_idle(flush_request_cycle + FLUSH_BOUND, idle_at);
+      while (cycle < requested + FLUSH_BOUND) cycles(1);
+
+      // every station of port 0 must miss
+      foreach (station[b]) offer(3, make_desc(station[b], BROADCAST, 12'd10), 0);
+      port_results(3, SWEEP_END_BUCKETS, results);
+      foreach (results[b])
+        if (differs(results[b][53], 1'b0))
+          fail($sformatf("station of port 0 in bank 0 bucket %0d found after its flush, with the flush of port 1 requested %0d cycles after it: da_hit %b da_port %0d",
+                         256 - SWEEP_END_BUCKETS + b, flush_request_cycle - requested, results[b][53], results[b][5:4]));
     end
   endtask
 
@@ -2542,6 +2677,7 @@ module fe_tb;
       wait_quiet();
     end
 
+    commands_under_load();
     links_loaded();
 
     // With the queue manager stopped, the output register, the skid entry and the slice's
@@ -2559,6 +2695,99 @@ module fe_tb;
     tags_wrap_in_a_flush();
     sample_buckets(4);
     check_counters();
+  endtask
+
+  // A table command under traffic that asks its memory for more than it can serve may wait for the
+  // memory's port, and must still end within the interface's bound, counted in pclk cycles from the
+  // first access cycle to PREADY. A command that waits longer stops the traffic, so that it ends and
+  // its wait is reported.
+  localparam int FDB_COMMAND_BOUND = 68;
+  localparam int VLAN_COMMAND_BOUND = 16;
+
+  // offers not yet presented are withdrawn, a presented one stays until it is taken
+  function automatic void stop_offers();
+    foreach (offers[p]) while (offers[p].size() > 1) void'(offers[p].pop_back());
+  endfunction
+
+  task automatic timed_command(input logic [11:0] address, input logic [31:0] command, input int limit, input string name,
+                               output int taken, output bit stopped);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit done;
+    done = 0;
+    stopped = 0;
+    fork
+      begin
+        apb_access(1, address, command, rdata, error, aborted);
+        done = 1;
+      end
+      begin
+        @(posedge apb_penable);
+        while (!done && apb_access_cycles <= limit) @(posedge pclk);
+        if (!done) begin
+          stop_offers();
+          stopped = 1;
+        end
+      end
+    join
+    taken = apb_access_cycles;
+    if (error) fail($sformatf("%s got PSLVERR", name));
+    if (stopped)
+      fail($sformatf("%s still waited after %0d pclk cycles, %0d allowed; with the traffic stopped it ended after %0d",
+                     name, limit + 1, limit, taken));
+  endtask
+
+  task automatic commands_under_load();
+    logic [11:0] quiet_vid;
+    logic [9:0] slot;
+    logic [47:0] destination;
+    int alone[2];
+    int taken;
+    int worst[2];
+    bit stopped;
+    longint start;
+
+    // each command alone
+    quiet_vid = 12'd44;
+    slot = {2'd2, 8'h5A};
+    apb_write(REG_FDB_ADDR, {20'h0, slot, 2'd1});
+    timed_command(REG_FDB_CMD, 32'd1, FDB_COMMAND_BOUND, "FDB read alone", alone[0], stopped);
+    apb_write(REG_VLAN_ADDR, {20'h0, quiet_vid});
+    apb_write(REG_VLAN_DATA, 32'h0000_1A5F);
+    model.vlan[quiet_vid] = 16'h1A5F;
+    timed_command(REG_VLAN_CMD, 32'd2, VLAN_COMMAND_BOUND, "VLAN write alone", alone[1], stopped);
+
+    // rated load with every DA and every new SA in bank 2, so that the parsers are back-pressured
+    start = cycle + 4;
+    for (int n = 0; n < 90; n++)
+      for (int p = 0; p < 4; p++) begin
+        destination = mac_in_bank(12'd10, 2);
+        offer(p, make_desc(destination, mac_in_bank(12'd10, 2), 12'd10), start + 10 * longint'(n));
+      end
+    while (cycle < start + 400) cycles(1);
+    worst[0] = 0;
+    for (int n = 0; n < 2 && !stopped; n++) begin
+      apb_write(REG_FDB_ADDR, {20'h0, slot + 10'(n), 2'(n)});
+      timed_command(REG_FDB_CMD, 32'd1, FDB_COMMAND_BOUND, "FDB read of bank 2 under traffic", taken, stopped);
+      if (taken > worst[0]) worst[0] = taken;
+    end
+    stop_offers();
+    wait_quiet();
+
+    // every port faster than the rated load, every VID in VLAN memory 3 as is quiet_vid
+    stopped = 0;
+    for (int p = 0; p < 4; p++) for (int n = 0; n < 200; n++) offer(p, make_desc(BROADCAST, BROADCAST, 12'd30), 0);
+    cycles(400);
+    worst[1] = 0;
+    for (int n = 0; n < 2 && !stopped; n++) begin
+      timed_command(REG_VLAN_CMD, 32'd2, VLAN_COMMAND_BOUND, "VLAN write to memory 3 under traffic", taken, stopped);
+      if (taken > worst[1]) worst[1] = taken;
+    end
+    stop_offers();
+    wait_quiet();
+    $display("table commands under load, pclk cycles from the access phase to PREADY: FDB read %0d (alone %0d, bound %0d), VLAN write %0d (alone %0d, bound %0d)",
+             worst[0], alone[0], FDB_COMMAND_BOUND, worst[1], alone[1], VLAN_COMMAND_BOUND);
   endtask
 
   // Every source sends only to banks of the other half, as fast as its ingress takes descriptors,
