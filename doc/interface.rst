@@ -296,8 +296,11 @@ issued.
 
 An access to a ``clk`` register crosses by a four-phase request and acknowledge
 handshake, so it takes several ``pclk`` cycles with PREADY low. A command (FDB,
-VLAN or MEP) keeps PREADY low until the table access has completed. A read of a
-command register returns 0.
+VLAN or MEP) keeps PREADY low until the table access has completed. Once the
+clear has ended, whatever the traffic, an FDB_CMD access ends within 68 ``pclk``
+cycles of its first access cycle, most of them on the management link, and a
+VLAN_CMD access within 16, with ``pclk`` at 50 MHz and ``clk`` at 156.25 MHz. A
+read of a command register returns 0.
 
 Protection and blocking
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,13 +354,20 @@ flush and aging                    The flush pre-empts the aging sweep. The next
                                    period's sweep starts again from bucket 0.
 management and lookups (FDB)       The management access is served in an idle
                                    port cycle, before the background engine.
-                                   A lookup sees the word before or after the
+                                   Once it has waited 16 cycles it goes ahead
+                                   of the lookups, and only a sweep step behind
+                                   its pace still goes first, so it issues
+                                   within 31 cycles of reaching the bank. A
+                                   lookup sees the word before or after the
                                    access, and the order is free.
 VLAN lookups of one record         Served one at a time per VLAN SRAM, in
                                    round-robin order over the four slices.
-VLAN write and VLAN lookups        A lookup sees the old or the new record, order
-                                   free. Lookups read after the write completes
-                                   see the new record.
+VLAN write and VLAN lookups        The access is served in a cycle with no
+                                   lookup of its SRAM, or ahead of the lookups
+                                   once it has waited 16 cycles. A lookup sees
+                                   the old or the new record, order free.
+                                   Lookups read after the write completes see
+                                   the new record.
 register write and traffic         A register write takes effect in the ``clk``
                                    cycle in which the crossing delivers it, before
                                    PREADY rises. Descriptors whose VLAN record was
@@ -396,7 +406,12 @@ Reset                  Effect
                        PSLVERR while the core is in reset, except a read of
                        STATUS, which the ``pclk`` side answers with
                        core_in_reset 1. Accesses to ``pclk`` registers continue
-                       normally.
+                       normally. An access in flight that the core reset cuts
+                       ends with PSLVERR, or, when the ``clk`` side had answered
+                       it before the reset, with that answer (for a read, OKAY
+                       and the register's value before the reset). The answer
+                       register of the crossing is the only ``clk`` register
+                       that ``rst_n`` does not clear, and it is kept for this.
 ``presetn`` alone      The ``pclk`` registers are reset and the access in progress
                        is aborted. Its effect on the core happens at most once.
                        The ``clk`` side completes any request it has seen, a

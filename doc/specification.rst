@@ -187,7 +187,11 @@ does not.
 Requests from the queues are served first. The background engine (flush, aging
 and management accesses) takes the idle port cycles, and it takes priority when
 it falls behind a pace that ends 256 buckets by cycle 1,200 after the start or
-the last join. Management accesses go before the sweeps. The engine keeps two
+the last join. Management accesses go before the sweeps, and a management access
+that has waited 16 cycles also goes before the queues, behind only a step that
+is behind its pace, so that APB commands end whatever the traffic. A flush step
+carries the ports of its sweep to the compare, so a request that starts or joins
+a sweep changes only the steps issued after it. The engine keeps two
 buckets in flight, so a bucket costs two port cycles and a sweep needs at most
 512 of them.
 

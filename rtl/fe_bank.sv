@@ -98,7 +98,7 @@ module fe_bank
   logic       step_issued;
   logic       behind;
   logic [1:0] bank_epoch;
-  logic [3:0] flush_mask;
+  logic [3:0] step_ports;
   logic       flush_entering;
   logic       age_entering;
 
@@ -120,7 +120,7 @@ module fe_bank
     .step_bucket(step_bucket),
     .behind(behind),
     .bank_epoch(bank_epoch),
-    .flush_mask(flush_mask),
+    .step_ports(step_ports),
     .ctl_flush_busy(ctl_flush_busy),
     .ctl_age_busy(ctl_age_busy)
   );
@@ -132,6 +132,8 @@ module fe_bank
   logic [1:0]  mgmt_way;
   logic [63:0] mgmt_wdata;
   logic        mgmt_issued;
+  logic [3:0]  mgmt_wait;
+  logic        mgmt_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,6 +148,22 @@ module fe_bank
       mgmt_way <= ctl_mgmt_way;
     end else if (mgmt_issued) begin
       mgmt_pending <= 1'b0;
+    end
+  end
+
+  // after 16 cycles of waiting the access goes ahead of the lookups
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mgmt_wait <= '0;
+      mgmt_first <= 1'b0;
+    end else if (ctl_mgmt_valid || mgmt_issued) begin
+      mgmt_wait <= '0;
+      mgmt_first <= 1'b0;
+    end else if (mgmt_pending) begin
+      mgmt_wait <= mgmt_wait + 1'b1;
+      if (mgmt_wait == 4'd15) begin
+        mgmt_first <= 1'b1;
+      end
     end
   end
 
@@ -182,6 +200,7 @@ module fe_bank
   logic [11:0]         read_vid;
   logic [TAG_W-1:0]    read_tag;
   logic [1:0]          read_epoch;
+  logic [3:0]          read_flush_ports;
   logic                capture_valid;
   logic [2:0]          capture_kind;
   logic                capture_shared;
@@ -193,6 +212,7 @@ module fe_bank
   logic [11:0]         capture_vid;
   logic [TAG_W-1:0]    capture_tag;
   logic [1:0]          capture_epoch;
+  logic [3:0]          capture_flush_ports;
   logic                compare_valid;
   logic [2:0]          compare_kind;
   logic                compare_shared;
@@ -205,6 +225,7 @@ module fe_bank
   logic [11:0]         compare_vid;
   logic [TAG_W-1:0]    compare_tag;
   logic [1:0]          compare_epoch;
+  logic [3:0]          compare_flush_ports;
 
   logic read_modify;
   logic capture_modify;
@@ -234,6 +255,7 @@ module fe_bank
   logic               step_first;
   logic               copy_only;
   logic               copy_allowed;
+  logic               hold_lookups;
 
   // a read of a bucket with a modify step in the read or capture stage would
   // miss that step's write, so the read waits
@@ -255,6 +277,10 @@ module fe_bank
   assign copy_only = write_slot || step_first;
   assign copy_allowed = !(step_first && step_bucket == share_bucket);
 
+  // a management access that has waited long enough holds back every lookup
+  // that would take the port, while copy hits beside a step or a write still go
+  assign hold_lookups = mgmt_first && !copy_only;
+
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       logic [1:0] head_kind;
@@ -263,7 +289,7 @@ module fe_bank
       head_bucket = queue_head[s*ENTRY_W+ENTRY_W-3 -: 8];
       source_shared[s] = head_kind != KIND_LEARN && share_valid && head_bucket == share_bucket;
       source_conflict[s] = (read_modify && read_bucket == head_bucket) || (capture_modify && capture_bucket == head_bucket);
-      source_ready[s] = queue_valid[s] && !issue_blocked && !source_conflict[s] && (!copy_only || (source_shared[s] && copy_allowed));
+      source_ready[s] = queue_valid[s] && !issue_blocked && !hold_lookups && !source_conflict[s] && (!copy_only || (source_shared[s] && copy_allowed));
     end
   end
 
@@ -277,7 +303,7 @@ module fe_bank
 
   assign incoming_shared = breq_kind != KIND_LEARN && share_valid && breq_bucket == share_bucket;
   assign incoming_conflict = (read_modify && read_bucket == breq_bucket) || (capture_modify && capture_bucket == breq_bucket);
-  assign incoming_ready = breq_valid && queue_valid == '0 && !issue_blocked && !incoming_conflict && !step_first && (!write_slot || incoming_shared);
+  assign incoming_ready = breq_valid && queue_valid == '0 && !issue_blocked && !hold_lookups && !incoming_conflict && !step_first && (!write_slot || incoming_shared);
 
   // arbiter
   logic [1:0]         last_source;
@@ -307,7 +333,7 @@ module fe_bank
     end else if (mgmt_ready) begin
       grant_mgmt = 1'b1;
     end else begin
-      grant_step = step_ready;
+      grant_step = step_ready && !mgmt_first;
     end
   end
 
@@ -372,34 +398,40 @@ module fe_bank
       read_shared <= 1'b0;
       read_paired <= 1'b0;
       read_bucket <= '0;
+      read_flush_ports <= '0;
       capture_valid <= 1'b0;
       capture_kind <= '0;
       capture_shared <= 1'b0;
       capture_paired <= 1'b0;
       capture_bucket <= '0;
+      capture_flush_ports <= '0;
       compare_valid <= 1'b0;
       compare_kind <= '0;
       compare_shared <= 1'b0;
       compare_paired <= 1'b0;
       compare_copy <= 1'b0;
       compare_bucket <= '0;
+      compare_flush_ports <= '0;
     end else begin
       read_valid <= issue_valid;
       read_kind <= issue_kind;
       read_shared <= issue_shared;
       read_paired <= issue_paired;
       read_bucket <= issue_bucket;
+      read_flush_ports <= step_ports;
       capture_valid <= read_valid;
       capture_kind <= read_kind;
       capture_shared <= read_shared;
       capture_paired <= read_paired;
       capture_bucket <= read_bucket;
+      capture_flush_ports <= read_flush_ports;
       compare_valid <= capture_valid;
       compare_kind <= capture_kind;
       compare_shared <= capture_shared;
       compare_paired <= capture_paired;
       compare_copy <= capture_shared || capture_paired;
       compare_bucket <= capture_bucket;
+      compare_flush_ports <= capture_flush_ports;
     end
   end
 
@@ -647,7 +679,7 @@ module fe_bank
     .vid(compare_vid),
     .epoch(compare_epoch),
     .bank_epoch(bank_epoch),
-    .flush_mask(flush_mask),
+    .flush_mask(compare_flush_ports),
     .mgmt_way(mgmt_way),
     .mgmt_wdata(mgmt_wdata),
     .hit(hit),

@@ -18,7 +18,7 @@ module fe_bank_engine
   output logic [7:0] step_bucket,
   output logic       behind,
   output logic [1:0] bank_epoch,
-  output logic [3:0] flush_mask,
+  output logic [3:0] step_ports,
   output logic       ctl_flush_busy,
   output logic       ctl_age_busy
 );
@@ -30,6 +30,7 @@ module fe_bank_engine
 
   logic       flush_active;
   logic       age_active;
+  logic [3:0] flush_mask;
   logic [7:0] sweep_end;
   logic       join_flush;
   logic       start_flush;
@@ -98,6 +99,11 @@ module fe_bank_engine
 
   assign step_valid = (flush_active || age_active) && !clearing;
   assign step_flush = flush_active;
+
+  // a step carries its ports down the pipeline, so a later start or join
+  // cannot change the compare of a step in flight. The step issued with a
+  // join is the first of the joined sweep and takes the joined ports.
+  assign step_ports = join_flush ? flush_mask | ctl_flush_ports : flush_mask;
 
   // pace
   always_ff @(posedge clk or negedge rst_n) begin

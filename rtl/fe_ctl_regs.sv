@@ -225,11 +225,10 @@ module fe_ctl_regs (
   end
 
   // read data and refusal
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
-    end else if (state == STATE_EXECUTE) begin
+  // Not cleared by rst_n. A core reset can cut an access after the acknowledge has risen and before
+  // pclk has seen the core reset, and pclk then still takes the answer, which must be the one given.
+  always_ff @(posedge clk) begin
+    if (state == STATE_EXECUTE) begin
       response_rdata <= write ? 32'd0 : read_value;
       response_error <= write && word == WORD_BLOCK_CLR && |(wdata[3:0] & loss);
     end

@@ -55,6 +55,8 @@ module fe_vlan_stage
 
   // management request, held until an idle cycle of its memory
   logic                mgmt_pending;
+  logic [3:0]          mgmt_wait;
+  logic                mgmt_first;
   logic                mgmt_write;
   logic [11:0]         mgmt_vid;
   logic [15:0]         mgmt_wdata;
@@ -73,6 +75,22 @@ module fe_vlan_stage
       mgmt_wdata <= vlan_mgmt_wdata;
     end else if (mgmt_issue != '0) begin
       mgmt_pending <= 1'b0;
+    end
+  end
+
+  // after 16 cycles of waiting the access goes ahead of the lookups
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mgmt_wait <= '0;
+      mgmt_first <= 1'b0;
+    end else if (vlan_mgmt_valid || mgmt_issue != '0) begin
+      mgmt_wait <= '0;
+      mgmt_first <= 1'b0;
+    end else if (mgmt_pending) begin
+      mgmt_wait <= mgmt_wait + 1'b1;
+      if (mgmt_wait == 4'd15) begin
+        mgmt_first <= 1'b1;
+      end
     end
   end
 
@@ -112,8 +130,9 @@ module fe_vlan_stage
       );
     end
 
-    // lookups wait for the end of the clear
-    assign request = vlan_clear_done ? head_valid : '0;
+    // lookups wait for the end of the clear and for a management access that
+    // has waited long enough. A held head is not popped and keeps its credit.
+    assign request = vlan_clear_done && !(mgmt_first && mgmt_vid[3:2] == 2'(memory)) ? head_valid : '0;
 
     fe_xbar_arbiter #(
       .REQUESTERS(SLICES)

@@ -77,8 +77,8 @@ reason = "each slice's controller synchronizes the memory test start behind its 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_apb.request_*", "u_control.u_regs.*"]
-reason = "address, write data and read data are held from before the request rises until the acknowledge has been seen in the other domain"
+from = ["u_control.u_apb.request_address", "u_control.u_apb.request_write", "u_control.u_apb.request_wdata", "u_control.u_regs.response_rdata", "u_control.u_regs.response_error"]
+reason = "the request's address, direction and write data are held while the request is high, and the answer's read data and refusal are loaded before the acknowledge rises and held, through a core reset too, until the next request, which starts only after pclk has seen the acknowledge fall"
 
 # a joining flush that loses its ports must leave a stale entry that the bench finds
 [[fault]]
