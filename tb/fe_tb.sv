@@ -2039,6 +2039,7 @@ module fe_tb;
     power_on();
     configure();
     requests_at_sweep_end();
+    join_at_each_step();
     make_pool(768, 12'd10, 2, 0, 0);
     learn_pool();
 
@@ -2302,6 +2303,44 @@ module fe_tb;
         if (differs(results[b][53], 1'b0))
           fail($sformatf("station of port 0 in bank 0 bucket %0d found after its flush, with the flush of port 1 requested %0d cycles after it: da_hit %b da_port %0d",
                          256 - SWEEP_END_BUCKETS + b, flush_request_cycle - requested, results[b][53], results[b][5:4]));
+    end
+  endtask
+
+  // A flush of port 1 joins a sweep of bank 0 for port 0 at four consecutive cycles, so that at
+  // least one join meets a step issued in its own cycle. That step is the first of the joined sweep,
+  // which ends just before it, so it must take port 1 as well. Port 1 has a station in each of the
+  // first JOIN_BUCKETS buckets, where the sweep stands at the join.
+  localparam int JOIN_FIRST = 100;
+  localparam int JOIN_STEPS = 4;
+  localparam int JOIN_BUCKETS = 64;
+
+  task automatic join_at_each_step();
+    logic [47:0] station[JOIN_BUCKETS];
+    logic [63:0] results[$];
+    longint requested;
+    longint idle_at;
+    foreach (station[b]) station[b] = mac_in_slot(12'd10, 10'(b));
+    for (int step = 0; step < JOIN_STEPS; step++) begin
+      foreach (station[b]) offer(1, make_desc(BROADCAST, station[b], 12'd10), 0);
+      wait_quiet_short();
+      cycles(20);
+      flush_request = 4'b0001;
+      cycles(2);
+      requested = flush_request_cycle;
+      while (cycle < requested + JOIN_FIRST + step - 2) cycles(1);
+      flush_request = 4'b0010;
+      cycles(2);
+      wait_flush_idle(flush_request_cycle + FLUSH_BOUND, idle_at);
+
+      // every station of port 1 must miss
+      for (int first = 0; first < JOIN_BUCKETS; first += 32) begin
+        for (int b = first; b < first + 32; b++) offer(3, make_desc(station[b], BROADCAST, 12'd10), 0);
+        port_results(3, 32, results);
+        foreach (results[n])
+          if (differs(results[n][53], 1'b0))
+            fail($sformatf("station of port 1 in bank 0 bucket %0d found after a flush of port 1 that joined a sweep %0d cycles after its start: da_hit %b da_port %0d",
+                           first + n, flush_request_cycle - requested, results[n][53], results[n][5:4]));
+      end
     end
   endtask
 
