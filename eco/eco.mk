@@ -2,8 +2,10 @@
 # the release and are rebuilt as they are. The change lives in a folder of its own, ECO_CHANGE: the change of
 # RTL and bench as rtl.patch and tb.patch, which are applied to a copy, each level's list of spare cells and
 # edits as LEVEL.tcl, which eco/patch.tcl makes on the routed database, and base_layouts.txt, the SHA-256 of
-# the release's final layouts. Release 1.3.1 was made so from release 1.3 at commit 69941aa; no change of the
-# current design is defined yet, so these targets stop until ECO_CHANGE holds one.
+# the release's final layouts. Release 1.3.1 was made so from release 1.3 at commit 69941aa, where its files
+# stand in eco/. The same files are kept in eco/release_1_3_1 for reference; they fit release 1.3's sources and
+# layouts only, so no target of this tree reads them. No change of the current design is defined yet, so these
+# targets stop until ECO_CHANGE holds one.
 ECO_CHANGE ?= eco/change
 ECO_CHANGE_FILES := $(addprefix $(ECO_CHANGE)/,rtl.patch tb.patch fe_slice.tcl maduraite_fe.tcl base_layouts.txt)
 ECO_BUILD := $(BUILD_DIR)/eco
