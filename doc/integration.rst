@@ -208,8 +208,8 @@ Level            Share, measured from   Share          Measured (sign-off)
 ================ ====================== ============== =========================================
 ``maduraite_fe`` strap ends             1.5%           0.115%, worst rail, estimate: the
                                                        slices by their models, which
-                                                       carry no power (record r35)
-``fe_slice``     its TopMetal1 pins     1.5%           0.072%, worst rail (record r35)
+                                                       carry no power (record r36)
+``fe_slice``     its TopMetal1 pins     1.5%           0.077%, worst rail (record r36)
 ================ ====================== ============== =========================================
 
 Keep-outs

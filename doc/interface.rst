@@ -407,11 +407,11 @@ Reset                  Effect
                        STATUS, which the ``pclk`` side answers with
                        core_in_reset 1. Accesses to ``pclk`` registers continue
                        normally. An access in flight that the core reset cuts
-                       ends with PSLVERR, or, when the ``clk`` side had answered
-                       it before the reset, with that answer (for a read, OKAY
-                       and the register's value before the reset). The answer
-                       register of the crossing is the only ``clk`` register
-                       that ``rst_n`` does not clear, and it is kept for this.
+                       ends with PSLVERR, or with the answer that the ``clk``
+                       side gave before the reset (for a read, OKAY and the
+                       register's value before the reset). The answer register
+                       of the crossing is the only ``clk`` register that
+                       ``rst_n`` does not clear, and it is kept for this.
 ``presetn`` alone      The ``pclk`` registers are reset and the access in progress
                        is aborted. Its effect on the core happens at most once.
                        The ``clk`` side completes any request it has seen, a
