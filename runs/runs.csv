@@ -86,7 +86,7 @@ r32,both,19abb16,signoff --release on the same build,0.049,0.000,0.040,,0,,SIGNO
 r32,both,19abb16,project checks and hand-off on the same build,0.109,0.000,0.061,,0,,every project check passes (flat timing +0.109/+0.061 ns; clock slew 0.211 ns; spares within 148.2 um); handoff handoff-check mbist-sim (5127 cycles) power-corners pass; the top's 410 placer-set pins moved from release 1.2
 r33,both,working tree before 9006a07,ECO stage trial with all five gates in group 23 (dev build of the release base),0.104,0.000,0.049,,0,740482,flow setup of the slice unchanged but the top's fell from +0.011 to -0.009 ns through u_slice3/xrsp_tag: the da_port[1] branch loads the crossbar answer's worst path; comparison moved to group 14
 r33,fe_slice,working tree before 9006a07,ECO stage trial on Metal1 to Metal3 taps (dev build with an earlier draft of the spare ties),-0.154,-0.236,0.020,,0,742658,held Metal5 but loaded the da_port and da_hit gates; res_data[63] and res_data[54] missed; not taken
-r33,fe_slice,working tree before 9006a07,ECO stage with the first spare list (the ECO step of CI),,,,,0,,eqcheck NOT-EQUIVALENT at res_data[54] frame 532 (suspect spare_14_nor2_1_1): _03200_ carries slice_id[0] after repair; fixed in the spare list; the review found the same fault
+r33,fe_slice,working tree before 9006a07,ECO stage with the first spare list (the ECO step of CI),,,,,0,,equivalence: not equivalent at res_data[54] frame 532 (suspect spare_14_nor2_1_1): _03200_ carries slice_id[0] after repair; fixed in the spare list; the review found the same fault
 r33,both,f837ada,make signoff from a clean clone (base rebuilt and compared with 1.3; metal change; changed layouts signed off),0.049,0.000,0.042,,0,,SIGNOFF PASS fe_slice_eco 29 checks and maduraite_fe_eco 32 (frozen: no cell changed; 17 and 7 nets rerouted; Metal1-Metal5 and Via1-Via4 change); every project check and the mask report pass; 6066 s
 r33,both,13d298e,clean clone (CI),,,,,0,,make ci 13 passed 0 failed in 2135 s with an empty home folder; base and changed DEFs byte for byte those of the release run; a first try at f837ada failed only its base step (rule without a recipe)
 r33,both,f837ada,eco hand-off targets on the release build (with e5149b8's fix),,,,,,,eco-handoff eco-handoff-check (models within 0.009 ns) eco-mbist-sim (5127 cycles) eco-power-corners eco-integration-tables pass in 612 s; pin and spare tables equal release 1.3's
@@ -112,3 +112,10 @@ r35,maduraite_fe,d217533,signoff --release on the baseline release build,0.193,0
 r35,maduraite_fe,e3f4399,pins held at both levels: flow and sign-off slack only,0.194,0.000,0.074,,0,,989 of 989 top DEF pins equal release 1.2's; signoff --only slack +0.194 / +0.074 ns
 r35,both,d84ccca,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2169 s; final DEFs equal those of the e3f4399 build
 r35,both,e3f4399,whole sign-off with every pin of release 1.2 held,0.194,0.000,0.045,,0,,SIGNOFF PASS fe_slice 28 and maduraite_fe 31 (108 min); slice --release PASS 29; own checks pass but the spare report: revision ties of bits 3 5 7 at 10.5 to 16.1 um (limit 10)
+r36,maduraite_fe,3026e24,revision tie gates fixed with their pairs: flow and spare report only,,,,,0,,top flow of the e3f4399 layouts with the read gates fixed; every revision tie pair within 4.1 um of its gate (before 10.5 to 16.1 um); slice final DEF unchanged
+r36,both,575d54a,bench checks of dcb2618 and 0b668d5 on the RTL of c73ed6a,,,,,,,core_reset flush_join and stall fail for their faults (flush stations of buckets 254 255 kept; FDB read over 68 and VLAN write over 16 pclk cycles; cut reads OKAY with 0); the other nine runs pass
+r36,fe_slice,0b668d5,whole sign-off of the mended RTL,0.199,0.000,0.047,,0,,SIGNOFF PASS 28; power 28.25 mW; IR 0.077 %; bench runs 41 s (note over 40 s)
+r36,maduraite_fe,0b668d5,whole sign-off of the mended RTL,0.285,0.000,0.068,,0,,SIGNOFF PASS 31 (make signoff 169 min with own checks, all pass); flat +0.256 / +0.068 ns; power 161.02 mW; revision ties within 4.1 um
+r36,both,0b668d5,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 3204 s beside the release run; final DEFs equal those of the release run
+r36,both,0b668d5,release bars on the release build,,,,,,,SIGNOFF PASS fe_slice 29 (20 min) and maduraite_fe 32 (30 min) with --release
+r36,fe_slice,0b668d5,hand-off views and their timing check,,,,,,,make handoff-timing FAIL: slice model's breq input hold 0.054 ns above the block's at slow (0.024 at typ; tolerance 0.020); top model within 0.009; e3f4399 layouts passed (0.006)
