@@ -141,7 +141,9 @@ Not run or left open
 
   The worst input is ``breq_mac[15]``, which reaches the bank's queue and read-stage registers
   through ``rebuffer193`` (``sg13g2_buf_4``), a hold buffer and ``rebuffer194``; at typical the
-  difference is 0.024 ns. The same targets on the rebuilt e3f4399 layouts passed (+0.006 ns at
+  difference is 0.024 ns. Its pin is on the east edge (x = 2,966.5 um), and ``rebuffer193`` stands
+  at x = 2,000.6 um, so the input drives about 966 um of wire before its first buffer. That long
+  input net is the likely cause of the model's difference; it was not confirmed. The same targets on the rebuilt e3f4399 layouts passed (+0.006 ns at
   most), so the difference comes with this layout's buffer tree on the ``breq`` inputs, not with a
   setting. Flat timing of both extracted netlists, which does not use the models, meets hold with
   +0.068 ns. The baseline is not handed off, and the check is not part of ``make signoff``; its

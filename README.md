@@ -192,9 +192,9 @@ What changed in the baseline since 1.3.1 (records r35 and r36):
   descriptor pins had moved, and was not run again on the layouts of 0b668d5.
 - `make handoff-timing` fails on the layouts of 0b668d5: the slice's timing model reads the hold
   slack of the `breq` inputs 0.054 ns (slow) and 0.024 ns (typical) above the block's own, over the
-  check's 0.020 ns. The worst input, `breq_mac[15]`, reaches the bank's queue and read-stage
-  registers through a buffer tree that repair built in this layout; the first baseline's layouts
-  passed (0.006 ns at most). Flat timing of both extracted netlists, which does not use the models,
+  check's 0.020 ns. The worst input, `breq_mac[15]`, drives about 966 um of wire from its pin to
+  the first buffer that repair placed in this layout, the likely cause (not confirmed); the first
+  baseline's layouts passed (0.006 ns at most). Flat timing of both extracted netlists, which does not use the models,
   meets hold with +0.068 ns. The baseline is not handed off, and the check is not part of `make
   signoff` (record r36).
 - The bench's twelve runs take 41 s in sign-off's simulator, one over the 40 s above which the
