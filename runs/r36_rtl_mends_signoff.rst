@@ -97,8 +97,8 @@ minutes)::
   SIGNOFF PASS maduraite_fe: 32 passed; not applicable: frozen, rebuilt                  (--release)
 
 CI (``.ci/run``, ``make ci``) passed 10 of 10 steps in a clean clone of 0b668d5 with an empty HOME
-(3,204 s, run at a lower priority beside the release run). Its final DEFs are those of the release
-run.
+(3,204 s, run at a lower priority beside the release run), and again at 55906e8, which adds this
+record and the documents (2,439 s). Both runs' final DEFs are those of the release run.
 
 Both levels keep release 1.2's outline, and the PINS sections of both final DEFs (598 and 989 pins)
 are byte for byte those of the rebuilt e3f4399 layouts, which record r35 found equal to release 1.2's.

@@ -119,3 +119,4 @@ r36,maduraite_fe,0b668d5,whole sign-off of the mended RTL,0.285,0.000,0.068,,0,,
 r36,both,0b668d5,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 3204 s beside the release run; final DEFs equal those of the release run
 r36,both,0b668d5,release bars on the release build,,,,,,,SIGNOFF PASS fe_slice 29 (20 min) and maduraite_fe 32 (30 min) with --release
 r36,fe_slice,0b668d5,hand-off views and their timing check,,,,,,,make handoff-timing FAIL: slice model's breq input hold 0.054 ns above the block's at slow (0.024 at typ; tolerance 0.020); top model within 0.009; e3f4399 layouts passed (0.006)
+r36,both,55906e8,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2439 s; final DEFs equal those of the release run of 0b668d5

@@ -26,7 +26,8 @@ PASS at both levels (`fe_slice` with 28 checks, `maduraite_fe` with 31), among t
 rtl against the RTL on main, DRC with the kit's extra rules, LVS, antennas, timing in every mode and
 corner, gate simulation, coverage and mutants; every project check passes on the final layouts,
 the spare report's revision ties among them (record r36). With the release bars `fe_slice` passes
-29 checks and `maduraite_fe` 32. CI passed at 0b668d5. Open: the hand-off timing check of the
+29 checks and `maduraite_fe` 32. CI passed at 0b668d5 and at 55906e8, whose records and documents
+follow the run. Open: the hand-off timing check of the
 slice's model (Known limits).
 
 Release 1.3.1 is the current release. Releases 1.3 and 1.3.1 are built from commit 69941aa: there
