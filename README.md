@@ -27,8 +27,7 @@ rtl against the RTL on main, DRC with the kit's extra rules, LVS, antennas, timi
 corner, gate simulation, coverage and mutants; every project check passes on the final layouts,
 the spare report's revision ties among them (record r36). With the release bars `fe_slice` passes
 29 checks and `maduraite_fe` 32. CI passed at 0b668d5 and at 55906e8, whose records and documents
-follow the run. Open: the hand-off timing check of the
-slice's model (Known limits).
+follow the run. Open: the hand-off timing check of the slice's model (Known limits).
 
 Release 1.3.1 is the current release. Releases 1.3 and 1.3.1 are built from commit 69941aa: there
 `make signoff-base` signs off release 1.3 and `make signoff` makes and signs off the metal change of
