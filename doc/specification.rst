@@ -296,15 +296,19 @@ register and the output stage's skid entry and output register) hold D + 3
 results. A stall is counted from the clock edge at which ``resN_ready`` is first
 sampled low, and its length is the number of edges at which it is sampled low.
 At the rated load, a stall that begins at the fifth edge after an accepting
-edge is absorbed up to 10 x (D + 3) - 8 cycles when the result of that arrival
-has left before the stall begins, as it has on one port alone. Each further
-result still in flight when the stall begins takes 10 cycles from it. When the
-four ports' arrivals coincide, contention can hold the result of the arrival
-before the stall past the stall's start, so one arrival fewer fits and the
-parser waits about 9 cycles.
+edge is absorbed up to 10 x (D + 3) - 8 cycles when the result of the arrival
+before it has left before the stall begins, so that the result of the arrival at
+that accepting edge is the only one in flight, as on one port alone. Each further
+result still in flight when the stall begins takes 10 cycles from it, so at 32
+entries 332 cycles are absorbed with two results in flight. A stall that begins
+one edge later, with the same results in flight, is absorbed one cycle less,
+since the next arrival then comes one edge sooner after it begins. The
+testbench's stall run holds ``res0_ready`` low from the sixth edge after an
+edge at which all four ports' arrivals are accepted, with one result in flight,
+and absorbs 10 x (D + 3) - 9 cycles.
 
 ========= ================= ==============================================
-Entries   One port alone    Stall run (four ports, stall from the fifth
+Entries   One port alone    Stall run (four ports, stall from the sixth
                             edge)
 ========= ================= ==============================================
 32        342 cycles        341 cycles absorbed, 342 back-pressure the

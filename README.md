@@ -60,7 +60,7 @@ another record.
 | port budgets (descriptors 2.6 ns, results 4.2 ns, OAM 3.2 ns, APB 8 ns) | constraints pass; slice ports budgeted by wire length | met | r36 |
 | latency within 13 cycles | with a unicast DA, 13 cycles when the SA bank lies in the other half and 12 in the port's own half, whatever the DA bank; a group DA 12 or 11 by the SA bank | met | r36 bench |
 | flush of 4,096 entries within 1,250 cycles at one descriptor per 10 cycles, no stall | 945 cycles (random), 1,180 (one hot destination), 0 stalls | met | r36 bench |
-| reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; at the rated load a stall of `resN_ready` from the fifth edge after an arrival is absorbed up to 342 cycles on one port alone, less 10 cycles for each further result in flight when it begins; the stall run (four ports) absorbs 341 | met | r36 bench |
+| reorder window of 32 entries planned, 8 to 40 accepted | 32 entries; at the rated load a stall of `resN_ready` from the fifth edge after an arrival is absorbed up to 342 cycles when that arrival's result is the only one in flight, as on one port alone, less 10 cycles for each further result in flight when it begins; the stall run (four ports, stall from the sixth edge after an arrival) absorbs 341 | met | r36 bench |
 | every flush request ends within one sweep, and after it no entry of its ports learned before it remains | also for a request that reaches a bank just after its sweep has ended and for a join in the cycle of a step (flush_join run) | met | r36 bench |
 | every APB access completes | FDB_CMD within 68 `pclk` cycles and VLAN_CMD within 16 whatever the traffic (61 and 13 under the stall run's load); a `clk`-register read cut by a core reset ends with PSLVERR or the register's value | met | r36 bench |
 | hairpin filter (forwarding decision, rule 3) | on each port, with learning on and off, from a blocked port and a port outside the VLAN, with the drop and flood counters, in the latency run; equivalence and rtl against the RTL on main | met | r36 |
