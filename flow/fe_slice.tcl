@@ -55,6 +55,8 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # placement
 set place_density 0.68
 set port_buffer_cell sg13g2_buf_2
+# an input buffer farther than this from its pin, before legalization, is not taken as the pin's own
+set port_buffer_reach 10.0
 # The memory test start runs from the east edge to the bank's controller, so layout times and buffers it
 # like the scan enable.
 set layout_free_ports {mbist_en}

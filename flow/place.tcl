@@ -69,6 +69,62 @@ if {[info exists port_buffers_per_row]} {
 if {[info exists port_buffer_cell]} {
   set_opt_config -keep_port_buffers 1
   buffer_ports -buffer_cell $port_buffer_cell
+
+  # Input buffers held at their pins
+  # Timing-driven placement buffers some input nets where their loads lie, and buffer_ports keeps such a
+  # lone repeater, up to a millimetre from the pin; setup and hold repair also take an input's buffer out
+  # and buffer the port's net again. The pin then drives that wire, which the level's timing model holds
+  # as one lumped pin capacitance, reading the input's hold slack better than the block's own. Each input
+  # whose net has no buffer of its own at the pin gets one there. Every input's buffer is legalized once,
+  # then fixed, and it and the port's net stay as they are, so that repairs buffer behind it.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set core [$block getCoreArea]
+  set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+  set reach [ord::microns_to_dbu $port_buffer_reach]
+  set held_ports {}
+  set inserted {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$port getName] in $clock_ports || [llength [$net getITerms]] == 0} continue
+    set box [$port getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    set loads [$net getITerms]
+    set inst [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] load_x load_y
+    if {[llength $loads] != 1 || [[$inst getMaster] getName] ne $port_buffer_cell
+        || abs($load_x - $x) + abs($load_y - $y) > $reach} {
+      regsub -all {[^A-Za-z0-9_]} [$port getName] _ base
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_buffer_$base -net_name port_net_$base
+      lappend inserted [$port getName]
+    }
+    lappend held_ports $port
+  }
+  detailed_placement
+  set held_buffers {}
+  set held_nets {}
+  set farthest 0
+  foreach port $held_ports {
+    set net [$port getNet]
+    set inst [[lindex [$net getITerms] 0] getInst]
+    $inst setPlacementStatus FIRM
+    lappend held_buffers [$inst getName]
+    lappend held_nets [$net getName]
+    set box [$port getBBox]
+    lassign [$inst getLocation] load_x load_y
+    set farthest [expr {max($farthest, abs($load_x - [$box xCenter]) + abs($load_y - [$box yCenter]))}]
+  }
+  set_dont_touch [get_cells $held_buffers]
+  set_dont_touch [get_nets $held_nets]
+  puts "input buffers held at their pins: [llength $held_buffers], [llength $inserted] of them added ([join $inserted { }]); farthest [format %.1f [ord::dbu_to_microns $farthest]] um from its pin"
 }
 
 estimate_parasitics -placement
