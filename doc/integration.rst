@@ -206,10 +206,10 @@ levels, because their drops add.
 ================ ====================== ============== =========================================
 Level            Share, measured from   Share          Measured (sign-off)
 ================ ====================== ============== =========================================
-``maduraite_fe`` strap ends             1.5%           0.115%, worst rail, estimate: the
+``maduraite_fe`` strap ends             1.5%           0.120%, worst rail, estimate: the
                                                        slices by their models, which
-                                                       carry no power (record r36)
-``fe_slice``     its TopMetal1 pins     1.5%           0.077%, worst rail (record r36)
+                                                       carry no power (record r37)
+``fe_slice``     its TopMetal1 pins     1.5%           0.080%, worst rail (record r37)
 ================ ====================== ============== =========================================
 
 Keep-outs

@@ -689,6 +689,12 @@ cells, because it otherwise took about 10,000 um2 of the band's VLAN and
 memory-test cells beside a narrow strip, whose wires then ran the height of the
 column.
 
+Each input of the slice has an ``sg13g2_buf_2`` of its own within about 25 um of
+its pin, which placement fixes and repair leaves as it is, with the net from the
+pin. The slice's timing model holds an input's net as one pin capacitance, so an
+input that drove a long wire to its first buffer would read better hold slack in
+the model than in the slice.
+
 Every constant load at the top has a tie cell of its own beside it. Repair
 otherwise merges the constant loads into one tie cell and repeats its net like a
 signal, and one such net once reached both reset synchronizers from the strip
