@@ -26,7 +26,7 @@ r18,maduraite_fe,5a017b8,whole sign-off,0.080,0.000,0.006,0,0,721204,SIGNOFF PAS
 r18,both,5a017b8,project checks on the signed-off layouts,0.054,,0.035,,,,flat timing met in every mode with sign-off's cell views (was -0.102 ns with the PDK's); floorplan check fails the top's utilization only (52.7 %)
 r19,maduraite_fe,b2e5f16,whole sign-off,0.257,0.000,0.077,0,0,718981,SIGNOFF PASS; 31 checks; top clock trunk runs of at most 500 um; worst clock-tree slew 0.228 ns
 r19,both,b2e5f16,project checks on the signed-off layouts,0.101,,0.035,,,,flat timing met in every mode; clock slew 0.228 ns worst; scan shift and four-state runs pass; floorplan check fails the top's utilization only (52.7 %)
-r19,both,b2e5f16,signoff --release,0.257,0.000,0.077,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks, top 32 checks
+r19,both,b2e5f16,signoff --release,0.257,0.000,0.077,0,0,,SIGNOFF PASS at both levels with the release bars: slice 29 checks; top 32 checks
 r19,both,b2e5f16,clean clone (CI),,,,,0,,make ci 9 passed 0 failed; final DEF and netlists of both levels byte for byte those signed off
 r20,maduraite_fe,7b2f2ac,global route at 62 % (16-bit lanes; interleaved records),,,,18826 / 7322 tracks over,,,failed at the strip's west end (637 / 515 nets against 350 tracks); die 5.658 mm2
 r20,maduraite_fe,6ca835b,detailed route with the port column blocked during placement,,,,101 tracks over all with free tracks,0,,die 5.697 mm2; 59.3 %
@@ -115,8 +115,14 @@ r35,both,e3f4399,whole sign-off with every pin of release 1.2 held,0.194,0.000,0
 r36,maduraite_fe,3026e24,revision tie gates fixed with their pairs: flow and spare report only,,,,,0,,top flow of the e3f4399 layouts with the read gates fixed; every revision tie pair within 4.1 um of its gate (before 10.5 to 16.1 um); slice final DEF unchanged
 r36,both,575d54a,bench checks of dcb2618 and 0b668d5 on the RTL of c73ed6a,,,,,,,core_reset flush_join and stall fail for their faults (flush stations of buckets 254 255 kept; FDB read over 68 and VLAN write over 16 pclk cycles; cut reads OKAY with 0); the other nine runs pass
 r36,fe_slice,0b668d5,whole sign-off of the mended RTL,0.199,0.000,0.047,,0,,SIGNOFF PASS 28; power 28.25 mW; IR 0.077 %; bench runs 41 s (note over 40 s)
-r36,maduraite_fe,0b668d5,whole sign-off of the mended RTL,0.285,0.000,0.068,,0,,SIGNOFF PASS 31 (make signoff 169 min with own checks, all pass); flat +0.256 / +0.068 ns; power 161.02 mW; revision ties within 4.1 um
+r36,maduraite_fe,0b668d5,whole sign-off of the mended RTL,0.285,0.000,0.068,,0,,SIGNOFF PASS 31 (make signoff 169 min with own checks; all pass); flat +0.256 / +0.068 ns; power 161.02 mW; revision ties within 4.1 um
 r36,both,0b668d5,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 3204 s beside the release run; final DEFs equal those of the release run
 r36,both,0b668d5,release bars on the release build,,,,,,,SIGNOFF PASS fe_slice 29 (20 min) and maduraite_fe 32 (30 min) with --release
 r36,fe_slice,0b668d5,hand-off views and their timing check,,,,,,,make handoff-timing FAIL: slice model's breq input hold 0.054 ns above the block's at slow (0.024 at typ; tolerance 0.020); top model within 0.009; e3f4399 layouts passed (0.006)
 r36,both,55906e8,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2439 s; final DEFs equal those of the release run of 0b668d5
+r37,fe_slice,c7860eb,input buffers held at their pins: slice flow and hand-off timing,0.127,,0.043,,0,,flow's final report; from r36's synthesis and floorplan; 388 input buffers held (14 added) farthest 25.4 um from its pin; make handoff-timing-fe_slice PASS (breq hold +0.000; largest -0.019 at the ctl inputs)
+r37,fe_slice,c7860eb,whole sign-off with the held input buffers,0.202,0.000,0.042,,0,,SIGNOFF PASS 28; power 29.03 mW (clock tree +0.6 mW against r36); IR 0.080 %
+r37,maduraite_fe,c7860eb,whole sign-off with the held input buffers,0.222,0.000,0.066,,0,,SIGNOFF PASS 31 (make signoff 143 min with own checks; all pass); flat +0.244 / +0.066 ns; power 163.99 mW; revision ties within 4.1 um
+r37,both,c7860eb,hand-off views and their timing check,,,,,,,make handoff handoff-timing PASS: slice model within +0.002 / -0.019 ns of its block and top within +0.002 / -0.008 at slow typ fast (0b668d5: FAIL +0.054)
+r37,both,c7860eb,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2245 s beside the release run; final DEFs equal those of the release run
+r37,both,c7860eb,release bars and hand-off targets on the release build,,,,,,,SIGNOFF PASS fe_slice 29 (20 min) and maduraite_fe 32 (34 min) with --release; make handoff-check mbist-sim integration-tables PASS (MBIST 5127 cycles; pin table equal to the committed one)

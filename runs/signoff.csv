@@ -8,18 +8,18 @@ fe_slice,bench_latency_cycles,12
 fe_slice,bench_latency_far_cycles,12
 fe_slice,bench_latency_near_cycles,11
 fe_slice,bench_mbist_cycles,5127
-fe_slice,cell_area_um2,733395
+fe_slice,cell_area_um2,739315
 fe_slice,core_area_um2,1.32249e+06
 fe_slice,die_area_um2,1.34578e+06
 fe_slice,excepted_endpoints,0
 fe_slice,exceptions,4
-fe_slice,hold_slack_ns,0.04745
+fe_slice,hold_slack_ns,0.041897
 fe_slice,period_ns,6.4
-fe_slice,power_mw,28.2518
-fe_slice,setup_slack_ns,0.198554
+fe_slice,power_mw,29.0302
+fe_slice,setup_slack_ns,0.201767
 fe_slice,synth_cells,22597
-fe_slice,timed_endpoints,64103
-fe_slice,wire_length_um,2.64091e+06
+fe_slice,timed_endpoints,64100
+fe_slice,wire_length_um,2.68582e+06
 fe_slice_eco,bench_absorbed_stall_cycles,341
 fe_slice_eco,bench_flush_cycles,945
 fe_slice_eco,bench_flush_stalls,0
@@ -50,19 +50,19 @@ maduraite_fe,bench_latency_cycles,12
 maduraite_fe,bench_latency_far_cycles,12
 maduraite_fe,bench_latency_near_cycles,11
 maduraite_fe,bench_mbist_cycles,5127
-maduraite_fe,cell_area_um2,867276
+maduraite_fe,cell_area_um2,857944
 maduraite_fe,core_area_um2,6.92343e+06
 maduraite_fe,die_area_um2,6.95195e+06
 maduraite_fe,excepted_endpoints,16616
 maduraite_fe,exceptions,13
-maduraite_fe,hold_slack_ns,0.068118
+maduraite_fe,hold_slack_ns,0.065775
 maduraite_fe,max_delays_ns,46.4
 maduraite_fe,period_ns,6.4
-maduraite_fe,power_mw,161.018
-maduraite_fe,setup_slack_ns,0.285207
+maduraite_fe,power_mw,163.989
+maduraite_fe,setup_slack_ns,0.221874
 maduraite_fe,synth_cells,21716
-maduraite_fe,timed_endpoints,82081
-maduraite_fe,wire_length_um,3.86643e+06
+maduraite_fe,timed_endpoints,82072
+maduraite_fe,wire_length_um,3.91134e+06
 maduraite_fe_eco,bench_absorbed_stall_cycles,341
 maduraite_fe_eco,bench_flush_cycles,945
 maduraite_fe_eco,bench_flush_stalls,0
