@@ -203,9 +203,8 @@ What changed in the baseline since 1.3.1 (records r35 to r37):
 - The hand-off timing check is not part of `make signoff`; it was run after it (record r37). The
   slice's model reads the hold slack of the `ctl` inputs 0.019 ns below the block's at slow, within
   the check's tolerance, which costs the chip that margin; its cause was not looked into.
-- The bench's twelve runs take about 40 s in sign-off's simulator. In record r36 they took 41 s, and
-  the command noted that runs over 40 s slow gate simulation and mutants; in record r37 it gave no
-  such note.
+- The bench's twelve runs lie near the 40 s above which sign-off notes that gate simulation and
+  mutants slow down: in record r36 the command noted 41 s, and in record r37 it gave no such note.
 - The slice draws 0.78 mW more than in record r36 (29.03 mW at typical), most of it in its clock
   tree, which the new placement built differently; why was not looked into. The power tables are
   those of record r36's layouts (record r37).
@@ -220,7 +219,7 @@ What changed in the baseline since 1.3.1 (records r35 to r37):
   the drop's next state) already run there, and the router routes a changed net again whole. A trial
   that tapped only nets on Metal1 to Metal3 held Metal5 but lost 0.15 ns of setup on the slice's
   worst paths (record r33).
-- The top's spare groups are 2.9 % of its synthesized cells, above the plan's 1 to 2 %, because its
+- The top's spare groups are 3.0 % of its synthesized cells, above the plan's 1 to 2 %, because its
   port column, strip and spine are long and narrow (1.8 % of its placed cells).
 - The routed stage reads each level's 20 worst sign-off setup paths 0.008 to 0.084 ns worse than
   sign-off, 15 of the slice's and 9 of the top's by more than 0.03 ns (record r35). The layout
