@@ -92,7 +92,8 @@ that input, so the model costs the chip a little margin there. Its cause was not
 
 CI (``.ci/run``, ``make ci``) passed 10 of 10 steps in a clean clone of c7860eb with an empty HOME
 (2,245 s, run at a lower priority beside the release run). Both levels' final DEFs equal the
-release run's (slice 012631a6..., top 3ca8f865...). The slice's final DEF is also byte for byte that
+release run's (slice 012631a6..., top 3ca8f865...). CI passed again at 9791854, which adds this
+record and the documents (10 of 10, 2,075 s, the same final DEFs). The slice's final DEF is also byte for byte that
 of the first build of the mend, which began from the synthesis and floorplan of record r36's build.
 
 Then ``make handoff-check mbist-sim integration-tables`` passed on the same build: both abstracts

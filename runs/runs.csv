@@ -126,3 +126,4 @@ r37,maduraite_fe,c7860eb,whole sign-off with the held input buffers,0.222,0.000,
 r37,both,c7860eb,hand-off views and their timing check,,,,,,,make handoff handoff-timing PASS: slice model within +0.002 / -0.019 ns of its block and top within +0.002 / -0.008 at slow typ fast (0b668d5: FAIL +0.054)
 r37,both,c7860eb,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2245 s beside the release run; final DEFs equal those of the release run
 r37,both,c7860eb,release bars and hand-off targets on the release build,,,,,,,SIGNOFF PASS fe_slice 29 (20 min) and maduraite_fe 32 (34 min) with --release; make handoff-check mbist-sim integration-tables PASS (MBIST 5127 cycles; pin table equal to the committed one)
+r37,both,9791854,CI in a clean clone with an empty HOME,,,,,,,make ci 10 of 10 in 2075 s; final DEFs equal those of the release run of c7860eb

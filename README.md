@@ -29,7 +29,8 @@ corner, gate simulation, coverage and mutants; every project check passes on the
 the spare report's revision ties among them (record r37). With the release bars `fe_slice` passes
 29 checks and `maduraite_fe` 32. The hand-off views written from these layouts pass the hand-off
 timing check: each level's model is within 0.020 ns of its block at slow, typical and fast. CI
-passed at c7860eb with the same final layouts.
+passed at c7860eb and at 9791854, whose records and documents follow the run, with the same final
+layouts.
 
 Release 1.3.1 is the current release. Releases 1.3 and 1.3.1 are built from commit 69941aa: there
 `make signoff-base` signs off release 1.3 and `make signoff` makes and signs off the metal change of
